@@ -14,7 +14,7 @@ package rtp_pkg;
   parameter int PARTITIONS      = 4;
   parameter int TRACKS_PER_EVENT = PARTITIONS * TRACKS_PER_PART;
   parameter int BINS            = 32;
-  parameter int HIT_FIFO_DEPTH  = 32;
+  parameter int HIT_FIFO_DEPTH  = 48;
   parameter int QUEUE_DEPTH     = 256;
 
   // partition seed bus kinds

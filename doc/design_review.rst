@@ -1,0 +1,108 @@
+.. ============================================================================
+.. design_review.rst : design review findings and their coverage
+.. ============================================================================
+
+#########################
+Himlung-RTP design review
+#########################
+
+==========
+1 Findings
+==========
+
+The specification was reviewed before design work by reviewers who had no
+part in it and worked only from it and the customer requirements. They
+worked concrete cases through the design and its budgets and reported each
+fault that they could show with a failing case. This gave thirteen findings
+(R1 to R13). A second review of the specification added four cases (S1 to
+S4). Every finding is fixed in the specification, and no requirement was
+eased.
+
+The findings are listed in the following table. M is the number of
+multipliers in each angle solver. The last column names the testbench run,
+flow run or script in which each case is tested. Whether each of them has
+run, and with what result, is recorded in the README.
+
+====  ========  ========================================  ====================================  ======================
+Id    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ======================
+R1    high      Event N+1 loads 20 tracks into the        A valid bit for each box, cleared     stale_boxes
+                filter bank that held 32 for event N-1.   when a bank starts loading. A
+                A hit inside stale box 27 reaches         last-track flag in seed word 0. An
+                partition 3, pairs with a stale track     end-of-seeds word gives every
+                and adds counts.                          partition its loaded count.
+R2    high      The track store flips halves only on the  The write half flips on end of seeds  seed_race
+                hit end of event. Seeds of event N+2      and the read half on the hit end of
+                then land in the half still being read,   event. The partition's seed_ready is
+                or overwrite unread tracks of N+1.        low while the write half holds an
+                                                          unread event.
+R3    high      An event shorter than the 256-cycle scan  The pair sequencer holds each end of  short_events
+                ends, and the first increments of the     event until the peak finder reports
+                next event land in the bank that has not  the other bank clear.
+                yet been read and cleared.
+R4    medium    The head hit waits for one partition's    The dispatcher delivers the head hit  workload
+                full FIFO, and the other three            to each partition as it becomes
+                partitions run dry behind it.             ready, with a sent flag for each.
+                                                          The FIFO depth is set from the
+                                                          sustained run.
+R5    medium    Partition 3 still scans event N while     The merger completes event N from     merger_order
+                partition 0 has results of N+1. A         all partitions first. Partitions
+                round-robin merger interleaves the two    flag their last result and an empty
+                events, and an event without tracks       event. The result word marks each
+                gives no word at all.                     event's last word, and an empty
+                                                          event gives one word.
+R6    high      Gate simulation starts with SRAMs full    The peak finder writes zeros to both  core_reset, and the
+                of ones, or a core reset in mid-event     banks after every core reset and      sign-off gate
+                leaves partial counts, so the first       every BIST run, before the first      simulation from random
+                results are wrong.                        pair.                                 and all-ones starts
+R7    high      BIST starts while 40 hits are queued.     BIST is destructive. The ports drop   bist
+                The March test overwrites the queue,      ready, memory enables are held low
+                stale entries read as ends of event, and  for a cycle either side of each BIST
+                pairs are lost on a disabled functional   enable change, and the datapath is
+                port.                                     reinitialized afterwards.
+R8    high      A ring reset 10 ns after a configuration  A four-phase handshake loads only on  ring_reset, core_reset
+                strobe, or a core reset after             completion, with a
+                configuration, leaves the core with       configuration-valid level held by
+                reset values or a mix of bits while the   the ring. The core asks again after
+                ring reports the load done.               its own reset and keeps seed_ready
+                                                          low until every partition is
+                                                          configured.
+R9    medium    A 150 ns core reset ends while the        The core arms only after it has seen  core_reset,
+                ring's BIST request is still high, and    the request low since its reset. The  both_resets
+                the idle controller takes it for a new    minimum core reset covers four
+                start.                                    ring_clk periods.
+R10   high      The top was sized at 15 um2 a cell, but   Sizing counts every register as a     First synthesis and
+                its 4,096 box flip-flops alone take       63.5 um2 scan flip-flop and adds the  floorplan, runs/
+                260,000 um2 as scan cells. The top's own  growth from clock tree and repair.
+                area is about 1.08 mm2, not 0.80.
+R11   high      A 1.5:1 die 1,630 um tall with two rows   The spine height is set first from    Top global route,
+                of 800 um partitions leaves a 30 um       its wire count (70 to 80 um). The     runs/
+                spine for about 210 wires and the clock   die height is two partitions plus
+                trunk.                                    the spine.
+R12   medium    A queue SRAM read reaches the dispatcher  Every SRAM output is registered next  Placed timing and hit
+                register in one cycle. With 5.6 ns clock  to the macro. A queued hit takes one  latency script
+                to output after derate, 0.9 mm of wire    more cycle, and the bypass keeps the
+                and a multiplexer, the path is about      8-cycle latency.
+                0.33 ns short at the slow corner.
+R13   medium    At M = 5 a whole-cycle interval rounds    The solver starts M pairs in each     workload
+                up to 10 cycles, 0.96 of the planned      48-cycle frame, so the average
+                rate and below the 0.98 goal. M = 7       interval is 48 / M for every M from
+                gives 0.974 to 0.981.                     4 to 8.
+S1    high      Hits arrive before the seeds of their     The filter holds the hits, and        hits_first
+                event and are compared with a bank that   hit_ready stays low, until the
+                is not loaded yet, so their pairs are     event's bank is ready.
+                lost.
+S2    medium    Consecutive tracks loaded into one        Track i goes to partition i mod 4,    workload
+                partition, with hits arriving in runs     and hit_fifo holds 48 entries.
+                for each ring, fill that partition's
+                FIFO while the others idle. The rate
+                falls below the goal.
+S3    medium    A configuration change during traffic     The change waits for an event         config_change
+                gives the pairs of one event two mirror   boundary with no event in flight and
+                geometries, and its results match         applies from the next seeded event.
+                neither setting.
+S4    high      An event without tracks has no track      A one-word empty-event marker (kind   merger_order (events
+                word to carry the last flag. It cannot    1) frames it.                         A, B empty, C)
+                be framed, and its hit end of event is
+                taken against the next event's seeds.
+====  ========  ========================================  ====================================  ======================

@@ -1,0 +1,852 @@
+.. ============================================================================
+.. specification.rst : Himlung-RTP specification
+.. ============================================================================
+
+##########################
+Himlung-RTP specification
+##########################
+
+========
+1 Design
+========
+
+Himlung-RTP is the Cherenkov angle histogram engine of one detector sector of
+a RICH trigger. Tracks arrive on the seed port at the north edge and detector
+hits on the hit port at the west edge. A window filter tests each hit against
+the ring boxes of the current event's tracks, queues the hits that fall in at
+least one box and sends each to the partitions that own a matching track.
+
+Each of the four identical partitions (``u_partition_0`` to
+``u_partition_3`` of module ``rtp_partition``) owns eight tracks of an event.
+For every hit-track pair its angle solver finds the reflection point on the
+spherical mirror and the cosine of the emission angle against the track
+direction. The histogram unit bins that cosine in a window set for each
+track, and at the end of the event the peak finder returns one 32-bit result
+for each track. The result merger at the top sends the results out of the
+result port at the east edge, event by event.
+
+Configuration and memory BIST are controlled from an 8-bit daisy-chained
+register ring. The design is synthesized for IHP SG13G2 with the kit's
+standard cells and 14 SRAM macros. The partition is hardened once and placed
+four times.
+
+The design uses two clocks, which are asynchronous to each other. They are
+listed in the following table.
+
+=============  ==========  ==========  =========================================
+Clock          Frequency   Period      Domain
+=============  ==========  ==========  =========================================
+``core_clk``   137.5 MHz   7.27 ns     All logic except the ring node
+``ring_clk``   20 MHz      50 ns       Ring node and its side of the handshakes
+=============  ==========  ==========  =========================================
+
+The core clock is timed at the slow corner (1.08 V, 125 C). Setup
+uncertainty is 220 ps and hold uncertainty 50 ps at both levels, with 5% OCV.
+Coordinates are in detector pixels and solver values are in units of the
+mirror radius.
+
+The size parameter ``SOLVER_MULTIPLIERS`` (M) in package ``rtp_pkg`` sets
+the number of multipliers in each angle solver. It is planned at 6 and may
+take any value from 4 to 8. No instance overrides it.
+
+==============
+2 Word formats
+==============
+
+Detector coordinates are 15-bit unsigned pixel indices. Solver values are
+16-bit signed Q2.13 numbers (value = integer / 8192, range -4 to 4).
+
+2.1 Hit word
+------------
+
+A hit word carries one detector hit or the end of an event. Its fields are
+given in the following table.
+
+============  ===============================================================
+Bits          Field
+============  ===============================================================
+14:0          x
+30:16         y
+63            End of event (EOE). The other bits of an EOE word are ignored
+15, 62:31     Ignored
+============  ===============================================================
+
+2.2 Seed words
+--------------
+
+A track record has three seed words, sent in the order 0, 1, 2. Word 0 holds
+the ring box and the framing bits, as shown in the following table.
+
+============  ===============================================================
+Bits          Field
+============  ===============================================================
+14:0          ``x_min``
+29:15         ``x_max``
+44:30         ``y_min``
+59:45         ``y_max``
+60            Ignored
+61            Last track of the event
+63:62         Kind (0 track, 1 empty-event marker, 2 and 3 reserved)
+============  ===============================================================
+
+The box bounds are unsigned and inclusive. An empty-event marker and a
+reserved word are single words. A reserved word is accepted and discarded.
+Words 1 and 2 follow word 0 of a track and are taken in sequence whatever
+their upper bits hold. Their fields are given in the following table.
+
+======  ========  ===========================================================
+Word    Bits      Field
+======  ========  ===========================================================
+1       15:0      ``ex``, emission point x in the mirror frame (Q2.13)
+1       31:16     ``ey``, emission point y in the mirror frame (Q2.13)
+1       47:32     ``ux``, unit track direction x (Q2.13)
+1       63:48     ``uy``, unit track direction y (Q2.13)
+2       15:0      Window offset, cosine at the lower edge of bin 0 (Q2.13)
+2       31:16     Window scale, bins per unit of cosine (unsigned integer)
+2       63:32     Ignored
+======  ========  ===========================================================
+
+2.3 Configuration word
+----------------------
+
+The configuration word is 64 bits. It is written through the ring and
+forwarded to the partitions. Its fields are given in the following table.
+
+============  ======================  =======================================
+Bits          Field                   Use
+============  ======================  =======================================
+14:0          ``mirror_cx``           Mirror centre x in pixels
+29:15         ``mirror_cy``           Mirror centre y in pixels
+44:30         ``mirror_scale``        Pixel to mirror frame factor (6.2)
+60:45         ``peak_threshold``      Smallest reported signal (5.5)
+62:61         ``sideband_distance``   d, sidebands at peak +/- (2 + d)
+63            Ignored
+============  ======================  =======================================
+
+All fields are unsigned. The 15-bit ``mirror_scale`` enters the solver as a
+positive signed 16-bit operand.
+
+2.4 Result word
+---------------
+
+Every track of an event gives one result word, and an event without tracks
+gives one empty-event word. The fields are given in the following table.
+
+============  ===============================================================
+Bits          Field
+============  ===============================================================
+31            Last word of the event
+30            Empty event (all other bits 0, bit 31 set)
+29:27         Slot of the track in its partition
+26:25         Partition
+24:20         Peak bin, centre of the best three-bin window (1 to 30)
+19:18         Zero
+17:0          Peak signal
+============  ===============================================================
+
+Bits 29:25 equal the track's index in seed order, because track i is slot
+i div 4 of partition i mod 4.
+
+2.5 Partition bus words
+-----------------------
+
+The seed loader drives the partitions' seed bus. The meaning of its data
+depends on ``seed_kind``, as shown in the following table.
+
+=============  =============================  ===============================
+``seed_kind``  Word                           ``seed_data``
+=============  =============================  ===============================
+0              Track word                     Seed word 1 or 2 of the track
+                                              at ``seed_slot``, ``seed_word``
+1              End of seeds                   Bits 3:0 hold the loaded track
+                                              count (0 to 8)
+2              Configuration                  Configuration word
+3              Unused
+=============  =============================  ===============================
+
+A partition result word has the layout of 2.4 with three differences. Bit 31
+marks the partition's last result of the event, bit 30 marks a partition that
+had no track in the event (one such word), and bits 26:25 are 0. The merger
+inserts the partition index and recomputes bits 31 and 30 for the event.
+
+================
+3 Event framing
+================
+
+A seed event consists of the track records up to and including the one whose
+word 0 has the last flag set, or of one empty-event marker. Track i of an
+event (0-based, in seed order) is loaded into partition i mod 4 at slot
+i div 4, so consecutive tracks go to different partitions. A partition's
+loaded count is the number of its slots that were written in the event.
+
+An event holds at most 32 tracks. The 32nd record closes the event as if its
+last flag were set. The records that follow it, up to and including the next
+one with the last flag, are accepted and discarded.
+
+A hit event consists of the hit words up to and including an EOE word. The
+n-th hit event belongs to the n-th seed event, so every seed event, an empty
+one included, must be matched by exactly one EOE on the hit port. Hits of an
+event are compared only with the boxes of that event.
+
+A hit lies in a box when ``x_min`` <= x <= ``x_max`` and
+``y_min`` <= y <= ``y_max``. It forms one pair with every track whose box
+contains it. A hit that lies in no box is dropped.
+
+==============
+4 Top units
+==============
+
+The top contains the units listed in the following table.
+
+===================  ========================================================
+Unit                 Function
+===================  ========================================================
+``hit_ingress``      Two-entry skid register at the west pins
+``window_filter``    Two banks of 32 boxes with a valid bit each, one-cycle
+                     compare, registered 32-bit track mask
+``hit_queue``        256-entry queue in two 256x32 two-port SRAMs, bypassed
+                     while empty
+``hit_dispatcher``   Delivers the head hit to the partitions with a set mask
+                     bit, EOE to all four
+``seed_loader``      Frames seed events, loads boxes and track words, sends
+                     end of seeds and configuration
+``result_merger``    Orders results by event and marks each event's last word
+``config_ring``      Ring node on ``ring_clk`` and its crossings to the core
+``mbist_march``      March controller for the queue SRAMs
+===================  ========================================================
+
+4.1 Hit path
+------------
+
+``hit_ready`` is driven from a register. It is high only when the skid still
+has a free entry after taking a word in that cycle, so a word offered while
+``hit_ready`` is high is always taken. The hit port's external delay of
+4.73 ns leaves about 2.3 ns inside the block, so both the data and the ready
+path end in registers next to the pins.
+
+The window filter holds two banks of 32 boxes (60 bits each) in flip-flops.
+The seed loader writes the idle bank, and the first write of an event clears
+that bank's valid bits. A bank becomes ready when its end-of-seeds word has
+been accepted by all four partitions. The filter compares a hit only with the
+bank of the hit's event and holds it while that bank is not ready. An EOE
+switches the filter to the other bank and releases the old bank for loading.
+The compare uses 128 unsigned comparators in one cycle, and only valid boxes
+set mask bits.
+
+A hit with a zero mask that is not an EOE is dropped before the queue. An EOE
+is queued with a zero mask, which marks the end of an event in the queue.
+Queue SRAM 0 holds {y, x} in 30 of its 32 bits and queue SRAM 1 holds the
+mask. Read data are registered at the macro pins, because the SRAM's clock to
+data time is 5.3 ns at the slow corner. While the queue is empty a hit takes
+the bypass register instead.
+
+The dispatcher splits the head mask into four 8-bit masks. It delivers the
+head hit to each partition whose mask is not zero as that partition becomes
+ready, and keeps a sent flag for each. An EOE goes to all four. The head is
+popped when every delivery is done. A dispatcher register at the west end of
+the spine and a spine register in the middle of the die carry the hit to the
+partitions.
+
+4.2 Seed path
+-------------
+
+The seed loader writes box word 0 into the filter's idle bank and sends words
+1 and 2 to the owning partition (``seed_kind`` 0). It closes every event with
+an end-of-seeds word to all four partitions, each with its own loaded count.
+An empty-event marker gives end-of-seeds words with count 0. The loader works
+at most one event ahead of the filter's current hit event.
+
+``seed_ready`` is driven from a register. It is low while the filter has no
+idle bank, while no configuration is held, while a configuration is being
+applied (7.2), during BIST and during reset.
+
+4.3 Result path
+---------------
+
+The merger completes event N from all four partitions before it passes any
+result of event N+1. Within an event it serves the partitions round-robin.
+It writes the partition index into bits 26:25, drops the partitions'
+empty words and sets bit 31 on the event's last word. When all four
+partitions report no track, it sends one word with bits 31 and 30 set.
+
+The top counts the events in flight, which are the events whose seeds are
+complete and whose last result word has not yet left the result port.
+
+===================
+5 Partition units
+===================
+
+The partition contains the units listed in the following table.
+
+===================  ========================================================
+Unit                 Function
+===================  ========================================================
+``hit_fifo``         48-entry flip-flop FIFO of x, y, mask and EOE (39 bits)
+``track_store``      One 64x64 single-port SRAM holding two halves of eight
+                     tracks
+``pair_sequencer``   Issues hit-track pairs and the end-of-event marker
+``angle_solver``     M pipelined multipliers under a static schedule
+``histogram``        Bins the cosine into two 256x16 two-port SRAM banks
+``peak_finder``      Scans and clears the idle bank, one result per track
+``mbist_march``      March controllers for the partition's three SRAMs
+===================  ========================================================
+
+5.1 Track store and pair sequencer
+----------------------------------
+
+The track store address is {half, slot, word[1:0]}, and only words 1 and 2
+are used. The write half flips when an end-of-seeds word is accepted, and the
+loaded count is stored for each half. The read half flips when the pair
+sequencer consumes a hit EOE. ``seed_ready`` of the partition is low while
+the write half holds an event that has not been read, while no configuration
+is held, during BIST and during reset. Solver reads take priority over seed
+writes. A seed word that meets a read waits in a one-entry holding register.
+
+For the head hit the pair sequencer issues one pair for every set mask bit
+whose slot is below the read half's loaded count, in ascending slot order.
+Each pair reads track words 1 and 2 of its slot. A hit with no such bit gives
+no pair. At the head EOE the sequencer waits until the peak finder reports
+the other histogram bank clear. It then sends an end-of-event marker through
+the solver behind the event's last pair, flips the read half and pops the
+EOE.
+
+5.2 Hit latency
+---------------
+
+An uncontended hit reaches a solver input register within 8 cycles of its
+transfer at the west port when the queue is empty. The stages are given in
+the following table.
+
+=======  ====================================================================
+Cycle    Stage
+=======  ====================================================================
+0        Transfer at the west port, captured in ``hit_ingress``
+1        Window compare, mask registered
+2        Bypass register (queue empty)
+3        Dispatcher register at the west end of the spine
+4        Spine register in the middle of the die
+5        Partition ``hit_fifo``
+6        Pair issued, first track word addressed
+7        Track word registered at the track store
+8        Hit and track words registered at the solver input
+=======  ====================================================================
+
+A hit that is queued takes one more cycle for the registered SRAM read.
+
+5.3 Angle solver
+----------------
+
+The solver has M lanes. Each lane holds one pipelined signed multiplier that
+is used in every cycle under a static schedule. A 16 x 16 multiplier is
+enough, because every operand fits in 16 bits (6.1). Each lane
+interleaves several pairs to cover the round trip from operand read through
+the multiplier to write-back. M pairs or markers can start in every 48-cycle
+frame, 48 / M cycles apart on average. The latency is fixed, so results
+leave in start order. A pair carries its slot, window offset and window scale
+to the output, and uses the configuration held at its start.
+
+5.4 Histogram
+-------------
+
+For every solved pair the bin is
+
+    bin = ((cos - window_offset) * window_scale) >>> 13
+
+with a 17-bit signed difference and an arithmetic (floor) shift. The pair is
+counted only when 0 <= bin <= 31. The count address is {slot, bin[4:0]}, and
+counts saturate at 65535.
+
+Two banks alternate by event. The fill bank is read on port A and written on
+port B, and the scan bank belongs to the peak finder. The read-modify-write
+is pipelined over three cycles with forwarding between consecutive
+increments, so two increments of one address on successive cycles count
+twice. The end-of-event marker flips the fill bank after every earlier
+increment is written and starts the peak finder on the bank just filled,
+with the event's loaded count.
+
+5.5 Peak finder
+---------------
+
+For each slot s below the count the peak finder reads bins 0 to 31 of slot s
+and writes zero behind each read, which leaves the bank clear. With h(b) the
+count of bin b, and h(b) = 0 outside 0 to 31, it forms the following values.
+
+=======================  ====================================================
+Value                    Definition
+=======================  ====================================================
+Window sum w(c)          h(c-1) + h(c) + h(c+1), for c = 1 to 30
+Peak bin c               Smallest c with the largest w(c)
+Sideband                 h(c-2-d) + h(c+2+d), d = ``sideband_distance``
+Background               (3 x sideband) >> 1
+Signal                   w(c) - background, clamped to 0 to 262143
+Reported signal          Signal, or 0 when signal < ``peak_threshold``
+=======================  ====================================================
+
+The peak bin is reported even when the signal field is 0. Results leave in
+slot order with bit 31 on the last. A count of 0 gives one word with bits 31
+and 30 set. A low ``result_ready`` stalls the scan.
+
+After reset and after BIST the peak finder writes zeros to all 256 words of
+both banks, holding the pair sequencer, and then reports idle. Gate-level
+simulation and silicon can therefore start from any SRAM contents.
+
+=========================
+6 Angle solver arithmetic
+=========================
+
+The reference model (``model/solver.py``, function ``solve``) is normative,
+and the RTL must match it bit for bit. This section restates its fixed-point
+choices.
+
+6.1 Number handling
+-------------------
+
+Every stored value is a 16-bit signed integer. Sums, differences and small
+multiples are formed exactly at full width and then saturated once to
+-32768..32767 (written sat). Right shifts are arithmetic, so they round
+toward minus infinity. The two multiply forms are
+
+    mul(a, b) = sat((a * b + 2^12) >> 13)
+
+    mul_k(a, b) = sat((a * b + 2^(k-1)) >> k)
+
+so products round half up. Every multiplier operand lies in the 16-bit
+signed range, including the intermediate operands of the reciprocal and the
+inverse square root. The shift k ranges from 4 to 18.
+
+Two normalizations feed the tables. ``normalize`` clamps a magnitude to
+1..32767 and shifts it left one bit at a time until it is at least 2^14,
+which gives a mantissa in [2^14, 2^15) and a shift of 0 to 14.
+``normalize_even`` clamps the same way and shifts two bits at a time until
+the value is at least 2^13, which gives a mantissa in [2^13, 2^15) and an
+even shift of 0 to 14.
+
+6.2 Steps
+---------
+
+The 48 multiplications of one pair fall into four groups, listed in the
+following table.
+
+===================  =======  ===============================================
+Group                Count    Multiplications
+===================  =======  ===============================================
+Setup                6        dx, dy, then p1 to p4
+Newton iterations    3 x 10   4 for g, 3 for the slope, 2 for the
+                              reciprocal, 1 for the step
+Reflection point     5        t^2, 2 for the reciprocal, cosine and sine
+Emission angle       7        2 for the dot product, 2 for the length
+                              squared, 2 for the inverse square root, 1 for
+                              the cosine
+===================  =======  ===============================================
+
+Setup moves the hit into the mirror frame and forms the quartic. With x, y
+the hit, ``ex``, ``ey`` the emission point and ``cx``, ``cy``, ``scale`` from
+the configuration:
+
+* ox = sat(x - cx), oy = sat(y - cy), dx = mul_15(ox, scale),
+  dy = mul_15(oy, scale)
+* p1 = mul(ex, dx), p2 = mul(ey, dy), p3 = mul(ex, dy), p4 = mul(ey, dx)
+* a = sat(p1 - p2), b = sat(p3 + p4), sx = sat(ex + dx),
+  sy = sat(ey + dy)
+* a4 = sat((-(b + sy)) >> 1), a3 = sat(-(2a + sx)), a2 = sat(3b),
+  a1 = sat(2a - sx), a0 = sat((sy - b) >> 1)
+* d3 = sat((3 a3) >> 2), d2 = sat(a2 >> 1), d1 = sat(a1 >> 2)
+* t = sat((sy >> 3) + (sy >> 5))
+
+One pixel therefore spans ``mirror_scale`` x 2^-28 in the mirror frame. The
+negation in a4 comes before the shift, so it rounds toward minus infinity.
+The d coefficients are those of the derivative divided by four.
+
+Each of the three Newton iterations evaluates the quartic g(t) and the
+quarter slope by Horner's rule, with a saturated add after every
+multiplication:
+
+* g = (((a4 t + a3) t + a2) t + a1) t + a0
+* slope = ((a4 t + d3) t + d2) t + d1
+* (m, k) = normalize(abs(slope)), r = reciprocal(m)
+* step = mul_(18-k)(g, r), negated with saturation when slope < 0
+* t = sat(t - step)
+
+The product a4 t is formed twice, once for each polynomial, which keeps the
+count at 48. The shift 18 - k undoes the normalization and the factor of
+four in the slope.
+
+The reflection point on the unit circle follows from the final t:
+
+* q = mul(t, t), (m, k) = normalize(sat(2^13 + q)), r = reciprocal(m)
+* cos_point = mul_(16-k)(sat(2^13 - q), r)
+* sin_point = mul_(16-k)(sat(2t), r)
+
+The emission angle cosine is the normalized dot product of the direction
+from the emission point to the reflection point with the track direction:
+
+* wx = sat(cos_point - ex), wy = sat(sin_point - ey)
+* dot = sat(mul(wx, ux) + mul(wy, uy))
+* l = sat(mul(wx, wx) + mul(wy, wy)), (m, k) = normalize_even(l)
+* v = inverse_sqrt(m)
+* cosine = mul_(15-k/2)(dot, v)
+
+6.3 Reciprocal and inverse square root
+--------------------------------------
+
+Both use a table seed and one Newton step of two multiplications. The
+reciprocal of a mantissa m in [2^14, 2^15) is
+
+* i = m[13:8], y = R(i), p = (m y + 2^14) >> 15
+* r = min(32767, (y (32768 - p) + 2^13) >> 14)
+
+and the inverse square root of a mantissa m in [2^13, 2^15) is
+
+* i = m[14:9], y = S(i), z = Q(i), p = (m z + 2^14) >> 15
+* c = sat(3 x 2^13 - p), v = min(32767, (y c + 2^13) >> 14)
+
+Both results are Q1.14. The tables are defined by formula, as given in the
+following table. The inverse square root index is never below 16, because
+the mantissa is at least 2^13.
+
+=======  =======  ====================================  ==================
+Table    Index    Entry                                 Range
+=======  =======  ====================================  ==================
+R        0..63    floor(2^29 / (2^14 + 256 i + 128))    32513 to 16448
+S        16..63   nearest(2^14 / sqrt((512 i + 256)     32268 to 16448
+                  / 2^15))
+Q        16..63   floor(2^28 / (512 i + 256))           31775 to 8256
+=======  =======  ====================================  ==================
+
+R holds 1/x and S holds 1/sqrt(x) at the middle of each mantissa interval,
+both in Q1.14. Q is the square of S, computed directly as 1/x in Q2.13 so
+that no multiplication is spent on it.
+
+===================================
+7 Configuration ring and handshakes
+===================================
+
+7.1 Ring node
+-------------
+
+The ring node is a 9-byte shift register S on ``ring_clk``. Every cycle it
+registers ``ring_in_frame`` to ``ring_out_frame`` and the top byte of S to
+``ring_out``. While ``ring_in_frame`` is high, S shifts in one byte from
+``ring_in``. While it is low, S loads the status capture. On the first edge
+at which ``ring_in_frame`` is low after being high, the update register U
+takes S, so the last nine bytes of a frame become U. The outgoing frame
+starts one cycle after the incoming one and has the same length. It carries
+the node's nine status bytes first and then the incoming frame less its last
+nine bytes, which lets nodes be chained. U holds the configuration word, the
+configuration-valid bit and the BIST request.
+Bit positions and frame timing are given in the Himlung-RTP interface,
+section 2.
+
+7.2 Configuration handshake
+---------------------------
+
+Configuration crosses from ``ring_clk`` to ``core_clk`` by a four-phase
+handshake. The ring raises its request when the configuration-valid bit of U
+is set and either U has been updated since the last completed handshake or
+the core reports that it holds no configuration. The core's
+``core_needs_config`` level reaches the ring through a synchronizer. U is
+stable while the request is high. The handshake runs as follows.
+
+1. The core sees the request, captures U into a shadow register and raises
+   its acknowledge.
+2. The ring sees the acknowledge and drops the request.
+3. The core sees the request low on two successive cycles, commits the
+   shadow unless a ring reset has been seen since the capture, and drops the
+   acknowledge.
+4. The ring sees the acknowledge low. The handshake is complete, and the
+   status bit "configuration loaded" is set if ``core_needs_config`` is low.
+
+A reset of either side aborts a handshake, and nothing is loaded.
+
+A committed configuration is applied at a seed event boundary. The seed
+loader stops taking seeds at the next boundary, waits until no event is in
+flight, sends the configuration word to all four partitions and resumes. The
+new values apply from the next seeded event. After a core reset the core
+holds no configuration and ``seed_ready`` stays low until the first one has
+been committed and sent.
+
+7.3 Memory BIST
+---------------
+
+The BIST request bit of U is synchronized into ``core_clk``. The core arms
+only after it has seen the request low since its own reset. On a rising
+request the following happens in order.
+
+1. ``hit_ready`` and ``seed_ready`` fall and all traffic in flight is
+   abandoned.
+2. Every macro's memory enables are held low for one cycle before and after
+   each change of its BIST enable, as the macro datasheet requires.
+3. The top's controllers test the two queue SRAMs, and ``bist_start`` rises
+   to every partition, whose controllers test its three SRAMs.
+4. Status shows busy while any controller runs, then done and fail with the
+   fail map. Done stays set until the request falls.
+5. When the request is low after completion, the top and every partition
+   reinitialize their datapath as after ``core_rst_n``, keeping the
+   configuration. The histogram banks are cleared again before the first
+   pair.
+
+A request that falls before completion aborts the test, which then ends with
+step 5. Each controller runs March C- on port A of its SRAM with all-zero
+and all-one data and a full bit mask:
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+Two-port macros are then read through port B at every address. The test
+takes 11 x 256 accesses on a 256-word two-port macro, about 20 us at
+137.5 MHz, plus the pipeline and enable guard cycles. ``A_BIST_CLK`` and
+``B_BIST_CLK`` are ``core_clk``.
+
+========
+8 Resets
+========
+
+Each reset is asserted asynchronously and released through its own
+two-flop synchronizer. The minimum lengths are given in the following table.
+
+===============  ===========================  ===============================
+Reset            Minimum low time             Reason
+===============  ===========================  ===============================
+``core_rst_n``   200 ns + 4 ``core_clk``      Four ``ring_clk`` periods let
+                 periods (229.1 ns)           the ring side see the core
+                                              reset and drop its request.
+                                              Four core periods cover the
+                                              release synchronizer.
+``ring_rst_n``   100 ns                       Two ``ring_clk`` periods are
+                                              seen at any phase by the
+                                              core's synchronizer of
+                                              ``ring_rst_n``.
+===============  ===========================  ===============================
+
+While ``core_rst_n`` is low, until its synchronized release and during the
+partitions' clear of both histogram banks that follows, no port accepts a
+transfer. ``hit_ready``, ``seed_ready`` and ``result_valid`` are low.
+
+A reset of one domain alone returns its side of each handshake to idle. The
+other side sees it through a synchronizer and aborts its half. The effect of
+each reset is given in the following table.
+
+=====================  ==============================  ======================
+Reset                  Core side                       Ring side
+=====================  ==============================  ======================
+``core_rst_n`` alone   Datapath emptied and events in  U and S kept. Status
+                       flight lost. No configuration   "configuration
+                       held, BIST disarmed. Both       loaded" clears, and
+                       banks are cleared after the     the request is raised
+                       release.                        again while U holds a
+                                                       valid configuration.
+``ring_rst_n`` alone   An open handshake is aborted    S, U, status and ring
+                       without a load. The held        outputs cleared, so
+                       configuration is kept and       the configuration-
+                       traffic continues. A running    valid bit and the
+                       BIST is aborted and followed    BIST request are low.
+                       by the reinitialization of
+                       7.3.
+Both                   As ``core_rst_n`` alone         As ``ring_rst_n``
+                                                       alone
+=====================  ==============================  ======================
+
+After both resets ``seed_ready`` stays low until a frame sets the
+configuration-valid bit and the handshake completes.
+
+===============================
+9 Modes, clock gating and scan
+===============================
+
+The design is timed in three modes at the slow and fast corners. The modes
+are given in the following table.
+
+=========  ============  ============  ======================================
+Mode       ``core_clk``  ``ring_clk``  Conditions
+=========  ============  ============  ======================================
+``func``   7.27 ns       50 ns         ``test_mode`` = 0, ``test_se`` = 0
+``shift``  50 ns         50 ns         ``test_mode`` = 1, ``test_se`` = 1
+``bist``   7.27 ns       50 ns         SRAMs on their BIST ports, March
+                                       controllers running
+=========  ============  ============  ======================================
+
+Clock gating is explicit. Every register group with an enable sits behind a
+``clock_gate`` instance (cell ``sg13g2_slgcp_1``) where that saves area, and
+the gate's test enable is driven by ``test_se`` so that all gates are open
+during shift. Synchronizers, clock gates and SRAMs are used only through
+their wrappers.
+
+Every register is a scan flip-flop. The top has eight chains on
+``test_si[7:0]`` and ``test_so[7:0]``, and each partition has two on
+``test_si[1:0]`` and ``test_so[1:0]``. Every top chain passes through one of
+the eight partition chains and a share of the top's ``core_clk`` registers.
+The ring's registers end one chain behind a lockup latch, and no chain ends
+on the first stage of a synchronizer. The RTL ties ``test_so`` low and the
+flow stitches the chains. In ``test_mode`` each reset synchronizer passes the
+reset pin straight through.
+
+==========================
+10 Floorplan and clocking
+==========================
+
+10.1 Arrangement
+----------------
+
+The die is a 1.5:1 landscape rectangle. The four partitions form a 2 x 2
+array in its east part, the north row placed R0 and the south row MX, so that
+each partition's pin edge faces a horizontal spine between the rows and its
+SRAMs lie against the die's north or south edge. The top's own area is a
+full-height column along the west edge plus the spine. The channel between
+the partition columns carries no logic and is at most 25 um wide.
+
+The west column holds ``hit_ingress`` at the middle of the west edge, the
+window filter beside it, the hit queue, the dispatcher at the west end of the
+spine, the seed loader near the north edge below the seed pins, and the ring,
+BIST control and reset synchronizers near the south edge. The spine carries
+the hit and seed buses east, holds their middle register stage, and ends at
+the result merger beside the result pins.
+
+Inside a partition, the two histogram SRAMs lie side by side against the far
+edge with the track store below them, all with their pins toward the logic.
+The solver is in the middle, and the hit, seed and result pins are centred on
+the spine edge. Partitions route on Metal1 to Metal5 and TopMetal1, and the
+top routes up to TopMetal2.
+
+10.2 Sizes
+----------
+
+Cell areas are taken from the first synthesis with every register counted as
+a scan flip-flop (``sg13g2_sdfrbpq_1``, 63.5 um2) and raised by a growth
+factor g of 0.15 to 0.20 for the clock tree and repair. The SRAM areas are
+165,530 um2 for a partition (one 64x64 and two 256x16 macros) and
+192,532 um2 for the top (two 256x32 macros).
+
+The spine height is set first from its wire count. West of the channel it
+carries the hit bus (30 coordinate bits, EOE and, for each partition, valid,
+ready and an 8-bit mask, 71 wires), the seed bus (71 shared wires and a valid
+and ready for each partition, 79 wires) and the result buses of the two west
+partitions (68 wires), about 220 in all. On Metal3 and Metal5 at 0.42 um
+pitch that is 46 um of tracks. With 60% of the tracks available to the spine
+and room for the clock trunk at twice the default width and spacing, the
+height is about 78 um, and 80 um is used.
+
+The derived sizes are given in the following table. The first estimate
+assumes cell areas of 250,000 um2 for a partition and 370,000 um2 for the
+top, both including growth.
+
+=========================  ======================================  ===============
+Quantity                   Formula                                 First estimate
+=========================  ======================================  ===============
+Partition cell area A_p    From the first synthesis, runs/         250,000 um2
+Top cell area A_t          From the first synthesis, runs/         370,000 um2
+Partition core P           (A_p + 165,530 um2) / 0.54              769,500 um2
+Top's own area T           (A_t + 192,532 um2) / 0.52              1,081,800 um2
+Spine height s             From the wire count                     80 um
+Die core height H          sqrt((T + 4 P) / 1.5)                   1,665 um
+Die core width W           1.5 H                                   2,498 um
+Partition height h         (H - s) / 2                             793 um
+Partition width w          P / h, with 1 <= w / h <= 1.3           971 um
+West column width          W - 2 w - channel - east margin         506 um
+=========================  ======================================  ===============
+
+The die core holds the top's own area and the four partitions, so
+W x H = T + 4 P with W = 1.5 H. The estimate takes the channel and the east
+margin as 25 um each and gives partitions with an aspect of 1.22:1. It
+rounds to partitions of about 980 x 800 um and a die core of about
+2,510 x 1,680 um. The column is narrower than a queue SRAM
+(702.83 um), so the two queue SRAMs stand upright (R90 and R270) with their
+pins toward the queue logic between them, and TopMetal1 straps cross their
+Metal4 supply pins. If the measured areas give a column of 760 um or more,
+they lie flat (R0 and MX) instead. Utilization counts standard cells and
+macros over the core, and a project script measures the top's own area.
+
+10.3 Clocking
+-------------
+
+The ``core_clk`` pin is on the south edge at the channel. Its trunk runs up
+the channel on TopMetal1 and along the spine on Metal5, both at twice the
+default width and spacing, to each partition's clock pin and to the column's
+tree. Insertion delay must stay within 5.1 ns and skew within 0.7 ns over all
+registers of the flat design. ``ring_clk`` feeds only the ring node near the
+south edge.
+
+========
+11 Power
+========
+
+The top's grid has TopMetal2 straps across the whole die and TopMetal1 straps
+in the column, the channel and the east margin. A partition's TopMetal1
+straps are its supply pins and are joined from TopMetal2. Each SRAM has its
+own macro grid. Supply enters at five taps per rail along the north edge and
+five along the south edge, on TopMetal2, and these are the only feed points
+in sign-off.
+
+Peak draw comes from the sustained workload, with every solver busy, one
+histogram bank filling and the other being scanned. The limits derived from
+the 2% budget are given in the following table.
+
+=========================  ========================  ========================
+Limit                      At 1.25 x workload power  At workload power
+=========================  ========================  ========================
+Static IR drop, top        1.2%                      0.96% (11.5 mV at 1.2 V)
+Static IR drop, partition  0.8%                      0.64% (7.7 mV at 1.2 V)
+Current density            60% of the LEF DC limit   48% of the LEF DC limit
+=========================  ========================  ========================
+
+The drops of the two levels add, so the 2% budget is shared between them.
+Sign-off measures at the workload's own power, and static drop scales with
+current, so the locked IR limits are the shares divided by 1.25. Current
+density is checked by a project script over the sign-off current reports.
+
+==============
+12 Throughput
+==============
+
+A partition accepts M pairs in every 48-cycle frame. With four partitions at
+137.5 MHz this gives the rates listed in the following table.
+
+===  ================  ====================  ==================  =============
+M    Cycles per pair   Pairs per kcycle      Pairs per second    Goal minimum
+     (48 / M)          (chip)                (chip)              N
+===  ================  ====================  ==================  =============
+4    12                333.3                 45.8 million        326.7
+5    9.6               416.7                 57.3 million        408.3
+6    8                 500.0                 68.75 million       490.0
+7    6.86              583.3                 80.2 million        571.7
+8    6                 666.7                 91.7 million        653.3
+===  ================  ====================  ==================  =============
+
+When 48 / M is not an integer the starts are spaced unevenly within the frame
+(10, 10, 10, 9 and 9 cycles at M = 5). Every end-of-event marker uses one
+start in each partition.
+
+The testbench's sustained workload run prints ``FIGURE pairs_per_kcycle N``
+and ``FIGURE solver_multipliers M``. N counts the pairs accepted by all
+partitions per 1,000 cycles over the steady part of a stream of several
+thousand cycles, whose hits are spread over all partitions and arrive in runs
+for each ring. The goal is
+
+    N x 48 / (4000 x M) >= 0.98
+
+==================================
+13 Rules from the second review
+==================================
+
+A second review of the specification added four cases. They hold as the rules given
+in the following table.
+
+====  =======================================================================
+Id    Rule
+====  =======================================================================
+S1    Hits wait for the seeds of their event. ``hit_ready`` stays low, because
+      the filter holds the hit, until the event's bank is ready (its
+      end-of-seeds word accepted by all four partitions).
+S2    ``hit_fifo`` has 48 entries, and consecutive tracks go to different
+      partitions (track i to partition i mod 4), so that runs of hits for
+      one ring spread over all partitions.
+S3    A configuration change applies from the next seeded event (7.2).
+S4    An event without tracks is sent as one empty-event marker (kind 1) on
+      the seed port and is matched by one EOE on the hit port.
+====  =======================================================================
+
+=============
+14 RTL freeze
+=============
+
+The RTL is not frozen yet. Ports, word formats and ordering rules in this
+specification may still change, and any change that alters the architecture
+is reviewed as in the Himlung-RTP design review before it is made.

@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+# ============================================================================
+# generate_cases.py : test vectors in tests/cases from the model
+# ============================================================================
+
+import argparse
+import filecmp
+import pathlib
+import random
+import sys
+import tempfile
+
+import rtp_model as model
+import stimulus
+from solver import solve
+
+CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+NOMINAL = model.pack_config(mirror_cx=16384, mirror_cy=16384, mirror_scale=16384,
+                            peak_threshold=8, sideband_distance=1)
+
+
+# ----------------------------------------------------------------------------
+# File output
+# ----------------------------------------------------------------------------
+
+def write_hex(path, words, width):
+    digits = width // 4
+    lines = [f"{len(words):0{digits}x}"]
+    for word in words:
+        assert 0 <= word < 1 << width
+        lines.append(f"{word:0{digits}x}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def stream_words(events):
+    seed_words = []
+    hit_words = []
+    for tracks, hits in events:
+        seed_words += model.pack_event(tracks)
+        hit_words += [model.pack_hit(x, y) for x, y in hits] + [model.HIT_EOE]
+    return seed_words, hit_words
+
+
+def write_case(folder, name, configs, events):
+    """configs: (first event, word) pairs; events: (tracks, hits) in order."""
+    seed_words, hit_words = stream_words(events)
+    results, pairs = model.run(configs, seed_words, hit_words)
+
+    write_hex(folder / f"{name}_config.hex", [word for _, word in configs], 64)
+    write_hex(folder / f"{name}_config_events.hex", [first for first, _ in configs], 32)
+    write_hex(folder / f"{name}_seed.hex", seed_words, 64)
+    write_hex(folder / f"{name}_hit.hex", hit_words, 64)
+    write_hex(folder / f"{name}_result.hex", results, 32)
+    write_hex(folder / f"{name}_pairs.hex", pairs, 32)
+    return len(events), len(hit_words), sum(pairs), len(results)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_basic(rng):
+    events = []
+    for track_count in (3, 5, 2):
+        events.append(stimulus.physics_event(rng, track_count, run_length=(6, 10)))
+    return [(0, NOMINAL)], events
+
+
+def case_workload(rng, run_shuffle=None):
+    events = []
+    for track_count in (20, 16, 24, 16):
+        events.append(stimulus.physics_event(rng, track_count, run_length=(8, 24),
+                                             cherenkov=(0.02, 0.12), balance=True,
+                                             run_shuffle=run_shuffle))
+    return [(0, NOMINAL)], events
+
+
+def case_stale_boxes(rng):
+    near, near_hits = stimulus.physics_event(rng, 20, run_length=(8, 16))
+
+    # boxes 20..31 of the first event lie on the other side of the detector
+    # from every box of the second event
+    far, far_hits = stimulus.physics_event(rng, 12, run_length=(8, 16),
+                                           angle=(0.25, 0.4), cherenkov=(0.02, 0.1))
+    second, second_hits = stimulus.physics_event(rng, 20, run_length=(8, 16),
+                                                 angle=(-0.4, -0.05), cherenkov=(0.02, 0.1))
+
+    stale = []
+    for track in far:
+        x_min, x_max, y_min, y_max = track["box"]
+        found = 0
+        for _ in range(1000):
+            hit = (rng.randint(x_min, x_max), rng.randint(y_min, y_max))
+            if model.box_mask(second, *hit) == 0:
+                stale.append(hit)
+                found += 1
+                if found == 3:
+                    break
+        assert found, "stale box without a free pixel"
+
+    first = near + far
+    for hit in stale:
+        assert model.box_mask(first, *hit) >> 20 and model.box_mask(second, *hit) == 0
+    return [(0, NOMINAL)], [(first, near_hits + far_hits),
+                            (second, stimulus.scatter(rng, second_hits, stale))]
+
+
+def case_seed_race(rng):
+    events = []
+    for i in range(10):
+        track_count = rng.randint(1, 3) if i % 2 == 0 else rng.randint(28, 32)
+        events.append(stimulus.physics_event(rng, track_count, run_length=(4, 10)))
+    return [(0, NOMINAL)], events
+
+
+def case_short_events(rng):
+    events = []
+    for _ in range(12):
+        events.append(stimulus.sparse_event(rng, 8, rng.randint(2, 6)))
+    return [(0, NOMINAL)], events
+
+
+def stale_hits(rng, tracks, count):
+    """Hits inside boxes of an earlier event; an empty event must not match them."""
+    hits = []
+    for track in rng.sample(tracks, count):
+        x_min, x_max, y_min, y_max = track["box"]
+        hits.append((rng.randint(x_min, x_max), rng.randint(y_min, y_max)))
+    return hits
+
+
+def case_merger_order(rng):
+    events = []
+    for track_count in (1, 5, 13, 32, 6):
+        events.append(stimulus.physics_event(rng, track_count, run_length=(4, 10)))
+
+    # the empty event uses the filter bank last loaded by the 32-track event
+    events.append(([], stale_hits(rng, events[3][0], 4)))
+    events.append(stimulus.physics_event(rng, 9, run_length=(4, 10)))
+    events.append(([], []))
+    events.append(([], []))
+    events.append(stimulus.physics_event(rng, 2, run_length=(4, 10)))
+    return [(0, NOMINAL)], events
+
+
+ALTERED = model.pack_config(mirror_cx=16384, mirror_cy=16384, mirror_scale=12288,
+                            peak_threshold=12, sideband_distance=3)
+
+
+def case_config_change(rng):
+    events = []
+    for track_count in (8, 12, 5):
+        events.append(stimulus.physics_event(rng, track_count, run_length=(8, 16)))
+    for track_count in (8, 12, 6):
+        events.append(stimulus.physics_event(rng, track_count, run_length=(8, 16),
+                                             mirror_scale=12288))
+    configs = [(0, NOMINAL), (3, ALTERED)]
+
+    # the case must fail if either configuration is applied to every event
+    words = stream_words(events)
+    expected, _ = model.run(configs, *words)
+    assert model.run([(0, NOMINAL)], *words)[0] != expected
+    assert model.run([(0, ALTERED)], *words)[0] != expected
+    return configs, events
+
+
+# ----------------------------------------------------------------------------
+# Peak finder paths
+# ----------------------------------------------------------------------------
+
+THRESHOLD_TEN = model.pack_config(mirror_cx=16384, mirror_cy=16384, mirror_scale=16384,
+                                  peak_threshold=10, sideband_distance=1)
+THRESHOLD_ZERO = model.pack_config(mirror_cx=16384, mirror_cy=16384, mirror_scale=16384,
+                                   peak_threshold=0, sideband_distance=3)
+
+# bin counts of each track and the expected (peak bin, signal)
+PEAK_PATTERNS = [
+    [
+        ({0: 4, 1: 6, 2: 4, 4: 2}, 1, 11),
+        ({27: 3, 29: 4, 30: 6, 31: 4}, 30, 10),
+        ({15: 3, 16: 3, 17: 3}, 16, 0),
+        ({8: 2, 10: 4, 11: 5, 12: 4, 14: 2}, 11, 0),
+        ({5: 3, 6: 5, 7: 3, 20: 3, 21: 5, 22: 3}, 6, 11),
+        ({-1: 2, -3: 1, 32: 2, 35: 1}, 1, 0),
+        ({16: 1, 18: 5, 19: 9, 20: 5, 22: 2}, 19, 15),
+        ({}, 1, 0),
+    ],
+    [
+        ({5: 3, 9: 2, 10: 2, 11: 2, 15: 3}, 10, 0),
+        ({20: 1}, 19, 1),
+        ({0: 2, 1: 3, 2: 2, 6: 2}, 1, 4),
+        ({25: 2, 26: 1, 29: 2, 30: 3, 31: 2}, 30, 4),
+        ({12: 4, 13: 7, 14: 4, 8: 1}, 13, 14),
+        ({}, 1, 0),
+    ],
+]
+
+
+def placed_track(index, config, needed):
+    """Track whose ring side spans a narrow angle range, and the detector pixels
+    that land in each needed bin of its window."""
+    angle = -0.35 + 0.07 * index
+    physical = {"ex": 0.5, "ey": 0.0, "angle": angle, "cherenkov": 0.205, "window_shift": 0.0}
+    ends = [stimulus.photon_hit(0.5, 0.0, angle + opening) for opening in (0.175, 0.235)]
+    x = stimulus.clamp_pixel(ends[0][0])
+    low, high = sorted(stimulus.clamp_pixel(y) for _, y in ends)
+    track = stimulus.seed_track(physical, (x - 3, x + 3, low, high), scale=4096)
+    cosines = {(column, y): solve(column, y, track, config)
+               for column in range(x - 3, x + 4) for y in range(low, high + 1)}
+
+    # The solver skips some cosine values near this angle, so the window
+    # offset is moved until every needed bin has pixels.
+    middle = sorted(cosines.values())[len(cosines) // 2]
+    for shift in range(24):
+        track["offset"] = middle - 32 + shift
+        pixels = {}
+        for pixel, cosine in sorted(cosines.items()):
+            pixels.setdefault(model.histogram_bin(cosine, track), []).append(pixel)
+        if all(target in pixels for target in needed):
+            return track, pixels
+    raise ValueError(f"no window offset reaches bins {sorted(needed)}")
+
+
+def case_saturation(rng):
+    configs = [(0, THRESHOLD_TEN), (1, THRESHOLD_ZERO)]
+    events = []
+    for event, patterns in enumerate(PEAK_PATTERNS):
+        config = model.config_for_event(configs, event)
+        tracks = []
+        hits = []
+        for index, (counts, _, _) in enumerate(patterns):
+            track, pixels = placed_track(index, config, counts)
+            tracks.append(track)
+            run = []
+            for target, count in counts.items():
+                run += [rng.choice(pixels[target]) for _ in range(count)]
+            rng.shuffle(run)
+            hits += run
+        for a in range(len(tracks)):
+            for b in range(a):
+                assert tracks[a]["box"][2] > tracks[b]["box"][3] or tracks[a]["box"][3] < tracks[b]["box"][2]
+        events.append((tracks, hits))
+
+    # the model must give the hand-computed peaks
+    results, _ = model.run(configs, *stream_words(events))
+    expected = [(peak, signal) for patterns in PEAK_PATTERNS for _, peak, signal in patterns]
+    assert [(word >> 20 & 31, word & 0x3FFFF) for word in results] == expected
+    return configs, events
+
+
+CASES = {
+    "basic": (case_basic, 1),
+    "workload": (case_workload, 2),
+    "stale_boxes": (case_stale_boxes, 3),
+    "seed_race": (case_seed_race, 4),
+    "short_events": (case_short_events, 5),
+    "merger_order": (case_merger_order, 6),
+    "config_change": (case_config_change, 7),
+    "saturation": (case_saturation, 8),
+}
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def generate(folder, verbose):
+    folder.mkdir(parents=True, exist_ok=True)
+    for name, (builder, seed) in CASES.items():
+        configs, events = builder(random.Random(seed))
+        counts = write_case(folder, name, configs, events)
+        if verbose:
+            print("%-14s events %3d  hit words %5d  pairs %6d  results %4d" % ((name,) + counts))
+
+
+def check(folder):
+    with tempfile.TemporaryDirectory(prefix="cases_") as scratch:
+        fresh = pathlib.Path(scratch)
+        generate(fresh, verbose=False)
+        expected = sorted(path.name for path in fresh.glob("*.hex"))
+        present = sorted(path.name for path in folder.glob("*.hex"))
+        problems = [f"missing {name}" for name in expected if name not in present]
+        problems += [f"not generated {name}" for name in present if name not in expected]
+        for name in expected:
+            if name in present and not filecmp.cmp(fresh / name, folder / name, shallow=False):
+                problems.append(f"differs {name}")
+    for problem in problems:
+        print(problem)
+    print(f"{len(expected)} files compared, {len(problems)} differences")
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the test vectors in tests/cases.")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    parser.add_argument("--cases", type=pathlib.Path, default=CASES_FOLDER,
+                        help="case folder (default tests/cases)")
+    arguments = parser.parse_args()
+    if arguments.check:
+        return check(arguments.cases)
+    generate(arguments.cases, verbose=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

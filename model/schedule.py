@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+# ============================================================================
+# schedule.py : solver start schedule and dispatcher queue model
+# ============================================================================
+
+import argparse
+import pathlib
+import random
+import sys
+
+import generate_cases
+import rtp_model as model
+
+FRAME = 48
+PLAN_MULTIPLIERS = 6
+PARTITIONS = 4
+CASES_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+# ----------------------------------------------------------------------------
+# Static schedule
+# ----------------------------------------------------------------------------
+
+def frame_starts(multipliers):
+    """Start cycle of each lane's pair inside the 48-cycle frame."""
+    return [FRAME * lane // multipliers for lane in range(multipliers)]
+
+
+def print_schedule():
+    print("Static solver schedule (starts of one partition, pair rate of all four)")
+    print("  M  starts in the frame              intervals          mean   pairs/kcycle  ratio  ratio(rounded)")
+    for multipliers in range(4, 9):
+        starts = frame_starts(multipliers)
+        intervals = [b - a for a, b in zip(starts, starts[1:] + [starts[0] + FRAME])]
+        mean = sum(intervals) / len(intervals)
+        rate = 1000.0 * PARTITIONS * multipliers / FRAME
+
+        # goal ratio against a lane that rounds the interval up to whole cycles
+        rounded = -(-FRAME // multipliers)
+        rounded_ratio = FRAME / (rounded * multipliers)
+
+        print("  %d  %-32s %-18s %5.2f  %7.2f      %5.3f  %5.3f" % (
+            multipliers,
+            " ".join(str(start) for start in starts),
+            " ".join(str(interval) for interval in intervals),
+            mean, rate, rate * FRAME / (4000.0 * multipliers), rounded_ratio))
+    print()
+
+
+# ----------------------------------------------------------------------------
+# Dispatcher queue model
+# ----------------------------------------------------------------------------
+
+def read_hex(path):
+    lines = path.read_text().split()
+    count = int(lines[0], 16)
+    return [int(line, 16) for line in lines[1:1 + count]]
+
+
+def queue_entries(seed_words, hit_words):
+    """Per event: the track count of each partition and the queued entries
+    (per-partition pair counts of a hit, None for an end of event)."""
+    events = model.frame_events(seed_words)
+    hit_events = model.split_hit_events(hit_words)
+    stream = []
+    for tracks, hits in zip(events, hit_events):
+        counts = [len(range(p, len(tracks), PARTITIONS)) for p in range(PARTITIONS)]
+        entries = []
+        for x, y in hits:
+            mask = model.box_mask(tracks, x, y)
+            if mask:
+                entries.append([bin(mask >> p & 0x11111111).count("1") for p in range(PARTITIONS)])
+        entries.append(None)
+        stream.append((counts, entries))
+    return stream
+
+
+def simulate(stream, multipliers, fifo_depth, queue_depth=256, solver_latency=160,
+             scan_slot=36, seed_cycles_per_track=3):
+    """Cycle-approximate run: filter at one queued hit a cycle, queue,
+    dispatcher with a sent flag per partition, partition FIFOs, and a pair
+    sequencer that issues one pair or marker per solver start slot. Returns the
+    cycle of every accepted pair.
+
+    Register stages between the units, the late FIFO ready seen through the
+    spine, track store write conflicts and result back-pressure are left out,
+    so the figures are an upper bound for the RTL.
+    """
+    starts = set(frame_starts(multipliers))
+    queue = []
+    fifos = [[] for _ in range(PARTITIONS)]
+    sent = [False] * PARTITIONS
+    remaining = [0] * PARTITIONS
+    scan_busy_until = [0] * PARTITIONS
+    eoe_consumed = [[] for _ in range(PARTITIONS)]
+    pair_cycles = []
+
+    event = 0
+    position = 0
+    bank_ready = [None] * len(stream)
+    next_load = 0
+    loader_free = 0
+    cycle = 0
+    while True:
+        # seed loader: at most one event ahead of the filter, and only into a
+        # track store half that every partition has finished reading
+        if (next_load < len(stream) and cycle >= loader_free and next_load <= event + 1
+                and all(len(eoe_consumed[p]) >= next_load - 1 for p in range(PARTITIONS))):
+            loader_free = cycle + seed_cycles_per_track * sum(stream[next_load][0]) + PARTITIONS
+            bank_ready[next_load] = loader_free
+            next_load += 1
+
+        # filter: one entry a cycle once its event's bank is ready
+        if (event < len(stream) and bank_ready[event] is not None and cycle >= bank_ready[event]
+                and len(queue) < queue_depth):
+            _, entries = stream[event]
+            queue.append((event, entries[position]))
+            position += 1
+            if position == len(entries):
+                event += 1
+                position = 0
+
+        # dispatcher: deliver the head to every partition with room, pop when done
+        if queue:
+            head_event, head = queue[0]
+            for p in range(PARTITIONS):
+                wanted = head is None or head[p] > 0
+                if wanted and not sent[p] and len(fifos[p]) < fifo_depth:
+                    fifos[p].append((head_event, None if head is None else head[p]))
+                    sent[p] = True
+            if all(sent[p] or not (head is None or head[p] > 0) for p in range(PARTITIONS)):
+                queue.pop(0)
+                sent = [False] * PARTITIONS
+
+        # pair sequencers on the static start slots
+        if cycle % FRAME in starts:
+            for p in range(PARTITIONS):
+                if not fifos[p]:
+                    continue
+                entry_event, pairs = fifos[p][0]
+                if pairs is None:
+                    if cycle < scan_busy_until[p]:
+                        continue
+                    count = stream[entry_event][0][p]
+                    scan_busy_until[p] = cycle + solver_latency + scan_slot * max(count, 1)
+                    eoe_consumed[p].append(cycle)
+                    fifos[p].pop(0)
+                    continue
+                if remaining[p] == 0:
+                    remaining[p] = pairs
+                remaining[p] -= 1
+                pair_cycles.append(cycle)
+                if remaining[p] == 0:
+                    fifos[p].pop(0)
+
+        cycle += 1
+        if event == len(stream) and not queue and not any(fifos):
+            return pair_cycles
+
+
+def pairs_per_kcycle(pair_cycles, trim=0.1):
+    """Rate over the middle of the run, leaving out the fill and the drain."""
+    count = len(pair_cycles)
+    first = pair_cycles[int(count * trim)]
+    last = pair_cycles[int(count * (1 - trim)) - 1]
+    return 1000.0 * (int(count * (1 - trim)) - int(count * trim) - 1) / (last - first)
+
+
+def workload_stream(seed, run_shuffle=None):
+    """A workload built like the committed one, from another seed or with each
+    event's ring runs in random order."""
+    _, events = generate_cases.case_workload(random.Random(seed), run_shuffle=run_shuffle)
+    return queue_entries(*generate_cases.stream_words(events))
+
+
+def ratio(stream, multipliers, depth):
+    rate = pairs_per_kcycle(simulate(stream, multipliers, depth))
+    return rate * FRAME / (1000.0 * PARTITIONS * multipliers)
+
+
+def print_queue_model(depths, alternatives):
+    workload_seed = generate_cases.CASES["workload"][1]
+    committed = queue_entries(read_hex(CASES_FOLDER / "workload_seed.hex"),
+                              read_hex(CASES_FOLDER / "workload_hit.hex"))
+    shuffled = workload_stream(workload_seed, run_shuffle=random.Random(1))
+    others = [workload_stream(seed) for seed in range(100, 100 + alternatives)]
+
+    print(f"Dispatcher queue model (pair rate relative to {PARTITIONS} x M / {FRAME} a cycle)")
+    print(f"  M  FIFO  workload  shuffled runs  {alternatives} other seeds: mean  min")
+    for multipliers in (4, PLAN_MULTIPLIERS, 8):
+        for depth in depths:
+            spread = [ratio(stream, multipliers, depth) for stream in others]
+            print("  %d  %4d  %8.3f  %13.3f  %24.3f  %5.3f" % (
+                multipliers, depth, ratio(committed, multipliers, depth),
+                ratio(shuffled, multipliers, depth), sum(spread) / len(spread), min(spread)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Solver schedule and dispatcher queue model.")
+    parser.add_argument("--depths", default="16,32,40,48,64")
+    parser.add_argument("--alternatives", type=int, default=8,
+                        help="number of other workload seeds for the spread")
+    arguments = parser.parse_args()
+    print_schedule()
+    print_queue_model([int(depth) for depth in arguments.depths.split(",")], arguments.alternatives)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
