@@ -5,7 +5,7 @@
 package rtp_pkg;
 
   // size parameter
-  parameter int SOLVER_MULTIPLIERS = 6;
+  parameter int SOLVER_MULTIPLIERS = 4;
 
   // datapath widths
   parameter int COORD_WIDTH     = 15;

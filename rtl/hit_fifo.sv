@@ -1,0 +1,103 @@
+// ============================================================================
+// hit_fifo.sv : flip-flop queue of broadcast hits
+// ============================================================================
+
+module hit_fifo
+  import rtp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        block,
+  input  logic        test_se,
+
+  // from the spine
+  input  logic        in_valid,
+  input  logic [14:0] in_x,
+  input  logic [14:0] in_y,
+  input  logic [7:0]  in_mask,
+  input  logic        in_eoe,
+  output logic        in_ready,
+
+  // head
+  output logic        head_valid,
+  output logic [14:0] head_x,
+  output logic [14:0] head_y,
+  output logic [7:0]  head_mask,
+  output logic        head_eoe,
+  input  logic        pop
+);
+
+  localparam int DEPTH = HIT_FIFO_DEPTH;
+  localparam int INDEX = $clog2(DEPTH);
+
+  logic [INDEX-1:0] write_index;
+  logic [INDEX-1:0] read_index;
+  logic [INDEX:0]   count;
+  logic [INDEX:0]   count_next;
+  logic             push;
+  logic             take;
+
+  assign push       = in_valid & in_ready;
+  assign take       = pop & head_valid;
+  assign count_next = count + (INDEX + 1)'(push) - (INDEX + 1)'(take);
+  assign head_valid = count != '0;
+
+  // ---------------------------------------------------------------------------
+  // Pointers and ready
+  // ---------------------------------------------------------------------------
+
+  // Ready is registered and high only if one more hit fits after this cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+      in_ready    <= 1'b0;
+    end else if (clear) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+      in_ready    <= 1'b0;
+    end else begin
+      if (push) begin
+        write_index <= (write_index == INDEX'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (take) begin
+        read_index <= (read_index == INDEX'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+      end
+      count       <= count_next;
+      in_ready    <= !block && count_next < (INDEX + 1)'(DEPTH);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+
+  logic [38:0] entry [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_enable;
+    logic        entry_clk;
+    logic [38:0] value;
+
+    assign entry_enable = push && write_index == INDEX'(i);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (test_se),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {in_eoe, in_mask, in_y, in_x};
+    end
+
+    assign entry[i] = value;
+  end
+
+  assign {head_eoe, head_mask, head_y, head_x} = entry[read_index];
+
+endmodule

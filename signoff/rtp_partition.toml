@@ -1,0 +1,90 @@
+# ============================================================================
+# rtp_partition.toml : partition sign-off configuration
+# ============================================================================
+
+include = "signoff/rtp_partition.limits.toml"
+design  = "designs/rtp_partition.json"
+
+[files]
+synth = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/1_synth.v"
+odb   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.odb"
+gds   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rtp_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rtp_partition.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/rtp_partition.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The spine registers of the top drive and capture every hit_, seed_, result_
+# and bist_ pin; half of the 7.27 ns cycle is left to the top for its clock to
+# output, up to 0.8 mm of repeated wire and setup.
+[[timing.port]]
+name      = "hit_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.635]
+output_ns = [0.0, 3.635]
+
+[[timing.port]]
+name      = "seed_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.635]
+output_ns = [0.0, 3.635]
+
+[[timing.port]]
+name      = "result_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.635]
+output_ns = [0.0, 3.635]
+
+[[timing.port]]
+name      = "bist_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.635]
+output_ns = [0.0, 3.635]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { test_se = 0, test_mode = 0 }
+ports  = ["test_so*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func", "bist"]
+reason = "asynchronous reset, released through the reset synchronizer"
