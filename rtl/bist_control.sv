@@ -40,7 +40,11 @@ module bist_control (
   logic [2:0] release_count;
   logic       all_done;
 
-  sync_2ff u_request_sync (
+  // The synchronizer comes out of reset showing a request, so a request that
+  // is still high from before the reset never looks like a fresh low.
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .data_in  (bist_request),

@@ -2,7 +2,9 @@
 // sync_2ff.sv : two-stage synchronizer for single-bit levels
 // ============================================================================
 
-module sync_2ff (
+module sync_2ff #(
+  parameter bit RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic data_in,
@@ -13,8 +15,8 @@ module sync_2ff (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_stage <= 1'b0;
-      data_out    <= 1'b0;
+      first_stage <= RESET_VALUE;
+      data_out    <= RESET_VALUE;
     end else begin
       first_stage <= data_in;
       data_out    <= first_stage;
