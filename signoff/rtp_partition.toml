@@ -71,6 +71,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# the hit queue's SRAM, only for the top's testbench around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -145,7 +145,7 @@ def build(build_dir, multipliers, simulator):
         handle.write(text.replace("SOLVER_MULTIPLIERS = 6;", "SOLVER_MULTIPLIERS = %d;" % multipliers))
     sources = [package] + [os.path.join(ROOT, name) for name in RTL_FILES]
     sources += [os.path.join(KIT, name) for name in KIT_FILES]
-    sources += [os.path.join(ROOT, "tests", "unit", "sg13g2_slgcp_1.sv"),
+    sources += [os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.v"),
                 os.path.join(ROOT, "tests", "unit", "partition", "partition_bench.sv")]
     if simulator == "icarus":
         image = os.path.join(build_dir, "partition_bench.vvp")

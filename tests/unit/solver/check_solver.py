@@ -103,7 +103,7 @@ def build(build_dir, multipliers):
     with open(package, "w") as handle:
         handle.write(text)
     sources = [package] + [os.path.join(ROOT, name) for name in RTL_FILES]
-    sources += [os.path.join(ROOT, "tests", "unit", "sg13g2_slgcp_1.sv"),
+    sources += [os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.v"),
                 os.path.join(ROOT, "tests", "unit", "solver", "solver_bench.sv")]
     command = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", "solver_bench",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", os.path.join(build_dir, "obj"),

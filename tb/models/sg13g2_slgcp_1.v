@@ -1,20 +1,20 @@
 // ============================================================================
-// sg13g2_slgcp_1.v : behavioural clock gate for RTL simulation
+// sg13g2_slgcp_1.v : behavioural clock gate cell for simulation
 // ============================================================================
 
 module sg13g2_slgcp_1 (
-  output GCLK,
-  input  GATE,
-  input  CLK,
-  input  SCE
+  input  wire CLK,
+  input  wire GATE,
+  input  wire SCE,
+  output wire GCLK
 );
 
   reg enable_latch;
 
-  always @(CLK or GATE or SCE) begin
-    if (!CLK) begin
-      enable_latch <= GATE | SCE;
-    end
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latch = GATE | SCE;
   end
 
   assign GCLK = CLK & enable_latch;

@@ -1,0 +1,62 @@
+# ============================================================================
+# Makefile : Himlung-RTP build, tests, flow and sign-off
+# ============================================================================
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+SIGNOFF_J  ?= 4
+LEVELS     := rtp_partition himlung_rtp
+
+.PHONY: all ci lock cases check-cases model-tests bench unit-tests \
+        bench-signoff mutants early check-placed signoff handoff
+
+all: place
+
+include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+cases:
+	$(PYTHON) model/generate_cases.py
+
+check-cases:
+	$(PYTHON) model/generate_cases.py --check
+
+model-tests:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# ----------------------------------------------------------------------------
+# Testbench and unit checks
+# ----------------------------------------------------------------------------
+bench:
+	bash tb/run.sh
+
+unit-tests:
+	bash tests/unit/run.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+lock:
+	signoff lock
+
+bench-signoff:
+	signoff run signoff/rtp_partition.toml --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/ci_rtp_partition_bench
+	signoff run signoff/himlung_rtp.toml --only lock,design,bench -j $(SIGNOFF_J) --out build/signoff/ci_himlung_rtp_bench
+
+mutants:
+	signoff run signoff/himlung_rtp.toml --only mutants,coverage -j $(SIGNOFF_J) --out build/signoff/ci_himlung_rtp_mutants
+
+early: place-rtp_partition synth-himlung_rtp
+	signoff run signoff/rtp_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(SIGNOFF_J) --out build/signoff/ci_rtp_partition_early
+	signoff run signoff/himlung_rtp.toml --early $(TOP_RESULTS)/1_synth.v -j $(SIGNOFF_J) --out build/signoff/ci_himlung_rtp_early
+
+signoff: route
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: lock check-cases model-tests bench-signoff mutants early check-placed
+	@echo "ci: every step passed"

@@ -1,0 +1,1355 @@
+// ============================================================================
+// himlung_tb.sv : self-checking top-level testbench of himlung_rtp
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module himlung_tb;
+
+  import rtp_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam real RING_PERIOD_NS  = 50.0;
+  localparam real RING_START_NS   = 13.37;
+  localparam real DRIVE_DELAY_NS  = 1.0;
+  localparam real RESET_DELAY_NS  = 2.0;
+  localparam real RING_DRIVE_NS   = 5.0;
+  localparam real RING_RESET_NS   = 2.0 * RING_PERIOD_NS;
+  localparam int  ERROR_LIMIT     = 8;
+  localparam int  QUIET_CYCLES    = 100;
+  localparam int  STALL_CYCLES    = 30000;
+  localparam int  WORKLOAD_PASSES = 3;
+
+  real core_period_ns = 7.27;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        core_clk       = 1'b0;
+  logic        core_rst_n     = 1'b1;
+  logic        ring_clk       = 1'b0;
+  logic        ring_rst_n     = 1'b1;
+  logic        hit_valid      = 1'b0;
+  logic [63:0] hit_data       = '0;
+  logic        hit_ready;
+  logic        seed_valid     = 1'b0;
+  logic [63:0] seed_data      = '0;
+  logic        seed_ready;
+  logic        result_valid;
+  logic [31:0] result_data;
+  logic        result_ready   = 1'b0;
+  logic [7:0]  ring_in        = '0;
+  logic        ring_in_frame  = 1'b0;
+  logic [7:0]  ring_out;
+  logic        ring_out_frame;
+  logic        test_mode      = 1'b0;
+  logic        test_se        = 1'b0;
+  logic [7:0]  test_si        = '0;
+  logic [7:0]  test_so;
+
+  himlung_rtp dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .hit_valid      (hit_valid),
+    .hit_data       (hit_data),
+    .hit_ready      (hit_ready),
+    .seed_valid     (seed_valid),
+    .seed_data      (seed_data),
+    .seed_ready     (seed_ready),
+    .result_valid   (result_valid),
+    .result_data    (result_data),
+    .result_ready   (result_ready),
+    .ring_in        (ring_in),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out       (ring_out),
+    .ring_out_frame (ring_out_frame),
+    .test_mode      (test_mode),
+    .test_se        (test_se),
+    .test_si        (test_si),
+    .test_so        (test_so)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      $display("core_clk period %0.3f ns", core_period_ns);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The ring clock starts off the core grid, so the two clocks slide past
+  // each other through every phase during a run.
+  initial begin : ring_clock
+    #(RING_START_NS);
+    forever begin
+      ring_clk = ~ring_clk;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Errors and end of run
+  // ==========================================================================
+
+  int  error_count   = 0;
+  bit  run_completed = 1'b0;
+
+  task automatic finish_run();
+    if (error_count == 0 && run_completed) begin
+      $display("BENCH PASS");
+      $finish;
+      return;
+    end
+    $display("%0d errors, run %s", error_count, run_completed ? "completed" : "not completed");
+    $display("BENCH FAIL");
+    $error("himlung_tb failed");
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("[%0.1f ns] ERROR %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("error limit reached");
+      $display("BENCH FAIL");
+      $error("himlung_tb failed");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // ==========================================================================
+  // Test case files
+  // ==========================================================================
+
+  localparam int SEED_CAPACITY   = 32768;
+  localparam int HIT_CAPACITY    = 65536;
+  localparam int RESULT_CAPACITY = 8192;
+  localparam int CONFIG_CAPACITY = 16;
+  localparam int EVENT_CAPACITY  = 2048;
+
+  logic [63:0] seed_file         [0:SEED_CAPACITY];
+  logic [63:0] hit_file          [0:HIT_CAPACITY];
+  logic [31:0] result_file       [0:RESULT_CAPACITY];
+  logic [31:0] pairs_file        [0:HIT_CAPACITY];
+  logic [63:0] config_file       [0:CONFIG_CAPACITY];
+  logic [31:0] config_event_file [0:CONFIG_CAPACITY];
+
+  int seed_count   = 0;
+  int hit_count    = 0;
+  int result_count = 0;
+  int config_count = 0;
+  int event_count  = 0;
+
+  // word ranges of each event, first word inclusive, end exclusive
+  int seed_begin   [0:EVENT_CAPACITY-1];
+  int seed_end     [0:EVENT_CAPACITY-1];
+  int hit_begin    [0:EVENT_CAPACITY-1];
+  int hit_end      [0:EVENT_CAPACITY-1];
+  int result_begin [0:EVENT_CAPACITY-1];
+  int result_end   [0:EVENT_CAPACITY-1];
+
+  string case_dir = "tests/cases";
+
+  // The first line of every file is its entry count. Entry 0 is preset to
+  // all ones so that a missing file, which only warns, is caught.
+  task automatic read_case(input string name);
+    string prefix;
+    int    events_seen;
+
+    void'($value$plusargs("case_dir=%s", case_dir));
+    prefix = {case_dir, "/", name};
+    seed_file[0]         = '1;
+    hit_file[0]          = '1;
+    result_file[0]       = '1;
+    pairs_file[0]        = '1;
+    config_file[0]       = '1;
+    config_event_file[0] = '1;
+    $readmemh({prefix, "_seed.hex"}, seed_file);
+    $readmemh({prefix, "_hit.hex"}, hit_file);
+    $readmemh({prefix, "_result.hex"}, result_file);
+    $readmemh({prefix, "_pairs.hex"}, pairs_file);
+    $readmemh({prefix, "_config.hex"}, config_file);
+    $readmemh({prefix, "_config_events.hex"}, config_event_file);
+
+    if (seed_file[0] >= SEED_CAPACITY || hit_file[0] >= HIT_CAPACITY
+        || result_file[0] >= RESULT_CAPACITY || pairs_file[0] >= HIT_CAPACITY
+        || config_file[0] >= CONFIG_CAPACITY || config_event_file[0] >= CONFIG_CAPACITY) begin
+      fail($sformatf("case %s: a file is missing or larger than the bench holds", name));
+      finish_run();
+    end
+    seed_count   = int'(seed_file[0]);
+    hit_count    = int'(hit_file[0]);
+    result_count = int'(result_file[0]);
+    config_count = int'(config_file[0]);
+    if (int'(pairs_file[0]) != hit_count)
+      fail($sformatf("case %s: %0d pair counts for %0d hit words", name, pairs_file[0], hit_count));
+    if (int'(config_event_file[0]) != config_count || config_count == 0)
+      fail($sformatf("case %s: %0d configurations, %0d first events", name, config_count,
+                     config_event_file[0]));
+
+    frame_seed_file();
+    events_seen = event_count;
+    frame_hit_file(events_seen);
+    frame_result_file(events_seen);
+    note($sformatf("case %s: %0d events, %0d seed words, %0d hit words, %0d results, %0d configurations",
+                   name, event_count, seed_count, hit_count, result_count, config_count));
+    if (error_count != 0)
+      finish_run();
+  endtask
+
+  // Seed framing: three words a track, last flag or 32nd track closes the
+  // event, a marker is a one-word event. Reserved words go with the next
+  // event and discarded records after the 32nd with the event before.
+  task automatic frame_seed_file();
+    int position   = 1;
+    int start      = 1;
+    int tracks     = 0;
+    bit discarding = 1'b0;
+    logic [63:0] word;
+
+    event_count = 0;
+    while (position <= seed_count) begin
+      word = seed_file[position];
+      if (word[63:62] != 2'd0) begin
+        position++;
+        if (word[63:62] == 2'd1) begin
+          seed_begin[event_count] = start;
+          seed_end[event_count]   = position;
+          event_count++;
+          start = position;
+        end
+      end else begin
+        position += 3;
+        if (discarding) begin
+          discarding = !word[61];
+          seed_end[event_count-1] = position;
+          start = position;
+        end else begin
+          tracks++;
+          if (word[61] || tracks == TRACKS_PER_EVENT) begin
+            seed_begin[event_count] = start;
+            seed_end[event_count]   = position;
+            event_count++;
+            start      = position;
+            tracks     = 0;
+            discarding = !word[61];
+          end
+        end
+      end
+      if (event_count >= EVENT_CAPACITY) begin
+        fail("too many events in the seed file");
+        return;
+      end
+    end
+    if (position != seed_count + 1 || tracks != 0 || discarding)
+      fail("seed file ends inside an event");
+  endtask
+
+  task automatic frame_hit_file(input int expected_events);
+    int events = 0;
+    int start  = 1;
+
+    for (int i = 1; i <= hit_count; i++) begin
+      if (hit_file[i][63]) begin
+        if (events < expected_events) begin
+          hit_begin[events] = start;
+          hit_end[events]   = i + 1;
+        end
+        events++;
+        start = i + 1;
+      end
+    end
+    if (events != expected_events || start != hit_count + 1)
+      fail($sformatf("hit file has %0d events, seed file %0d", events, expected_events));
+  endtask
+
+  task automatic frame_result_file(input int expected_events);
+    int events = 0;
+    int start  = 1;
+
+    for (int i = 1; i <= result_count; i++) begin
+      if (result_file[i][31]) begin
+        if (events < expected_events) begin
+          result_begin[events] = start;
+          result_end[events]   = i + 1;
+        end
+        events++;
+        start = i + 1;
+      end
+    end
+    if (events != expected_events || start != result_count + 1)
+      fail($sformatf("result file has %0d events, seed file %0d", events, expected_events));
+  endtask
+
+  function automatic int config_index_for_event(input int event_index);
+    int chosen = 0;
+
+    for (int k = 1; k <= config_count; k++)
+      if (int'(config_event_file[k]) <= event_index)
+        chosen = k;
+    return chosen;
+  endfunction
+
+  // ==========================================================================
+  // Stream queues
+  // ==========================================================================
+
+  logic [63:0] seed_queue     [$];
+  logic [63:0] hit_queue      [$];
+  logic [31:0] expected_words [$];
+  int          expected_sizes [$];
+  logic [31:0] pending        [$];
+
+  task automatic push_seeds(input int first, input int last);
+    for (int e = first; e <= last; e++)
+      for (int i = seed_begin[e]; i < seed_end[e]; i++)
+        seed_queue.push_back(seed_file[i]);
+  endtask
+
+  task automatic push_hits(input int first, input int last);
+    for (int e = first; e <= last; e++)
+      for (int i = hit_begin[e]; i < hit_end[e]; i++)
+        hit_queue.push_back(hit_file[i]);
+  endtask
+
+  task automatic push_expected(input int first, input int last);
+    for (int e = first; e <= last; e++) begin
+      expected_sizes.push_back(result_end[e] - result_begin[e]);
+      for (int i = result_begin[e]; i < result_end[e]; i++)
+        expected_words.push_back(result_file[i]);
+    end
+  endtask
+
+  task automatic push_events(input int first, input int last);
+    push_expected(first, last);
+    push_seeds(first, last);
+    push_hits(first, last);
+  endtask
+
+  // ==========================================================================
+  // Port drivers
+  // ==========================================================================
+
+  // Inputs change DRIVE_DELAY_NS after the rising edge. Outputs are sampled
+  // at the falling edge, where registered outputs and driven inputs are
+  // both settled, and a transfer is booked for the following rising edge.
+
+  int hit_gap_percent      = 0;
+  int hit_gap_max          = 0;
+  int seed_gap_percent     = 0;
+  int seed_gap_max         = 0;
+  int result_stall_percent = 0;
+  int result_stall_max     = 1;
+  bit random_activity      = 1'b0;
+
+  bit     hit_fire            = 1'b0;
+  bit     seed_fire           = 1'b0;
+  int     hits_accepted       = 0;
+  int     seeds_accepted      = 0;
+  int     results_received    = 0;
+  int     events_completed    = 0;
+  longint hit_blocked_cycles  = 0;
+  longint last_result_cycle   = 0;
+  longint last_transfer_cycle = 0;
+
+  longint hit_accept_cycle   [0:HIT_CAPACITY-1];
+  longint event_done_cycle   [0:EVENT_CAPACITY-1];
+  longint hit_accept_blocked [0:HIT_CAPACITY-1];
+
+  initial begin : hit_driver
+    int idle = 0;
+
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS);
+      if (hit_fire) begin
+        hit_fire = 1'b0;
+        if (hits_accepted < HIT_CAPACITY) begin
+          hit_accept_cycle[hits_accepted]   = cycle;
+          hit_accept_blocked[hits_accepted] = hit_blocked_cycles;
+        end
+        hits_accepted++;
+        if (hit_queue.size() != 0)
+          void'(hit_queue.pop_front());
+        hit_valid = 1'b0;
+        idle = ($urandom_range(99) < hit_gap_percent) ? $urandom_range(hit_gap_max, 1) : 0;
+      end
+      if (random_activity) begin
+        hit_valid = $urandom_range(1);
+        hit_data  = {$urandom, $urandom};
+      end else if (!hit_valid) begin
+        if (idle > 0) begin
+          idle--;
+        end else if (hit_queue.size() != 0) begin
+          hit_data  = hit_queue[0];
+          hit_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  initial begin : seed_driver
+    int idle = 0;
+
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS);
+      if (seed_fire) begin
+        seed_fire = 1'b0;
+        seeds_accepted++;
+        if (seed_queue.size() != 0)
+          void'(seed_queue.pop_front());
+        seed_valid = 1'b0;
+        idle = ($urandom_range(99) < seed_gap_percent) ? $urandom_range(seed_gap_max, 1) : 0;
+      end
+      if (random_activity) begin
+        seed_valid = $urandom_range(1);
+        seed_data  = {$urandom, $urandom};
+      end else if (!seed_valid) begin
+        if (idle > 0) begin
+          idle--;
+        end else if (seed_queue.size() != 0) begin
+          seed_data  = seed_queue[0];
+          seed_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  initial begin : result_driver
+    int stall = 0;
+
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY_NS);
+      if (random_activity) begin
+        result_ready = $urandom_range(1);
+      end else if (stall > 0) begin
+        stall--;
+        result_ready = 1'b0;
+      end else if ($urandom_range(99) < result_stall_percent) begin
+        stall = $urandom_range(result_stall_max, 1) - 1;
+        result_ready = 1'b0;
+      end else begin
+        result_ready = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Port monitor
+  // ==========================================================================
+
+  bit          reset_checks          = 1'b0;
+  bit          ports_closed          = 1'b0;
+  bit          result_drop_allowed   = 1'b0;
+  int          quiet_after_reset     = 0;
+  logic        previous_result_valid = 1'b0;
+  logic        previous_result_ready = 1'b0;
+  logic        previous_core_rst_n   = 1'b0;
+  logic [31:0] previous_result_data  = '0;
+  int          event_number          = 0;
+
+  always @(negedge core_clk) begin
+    hit_fire  = hit_valid && hit_ready;
+    seed_fire = seed_valid && seed_ready;
+    if (hit_valid && !hit_ready)
+      hit_blocked_cycles++;
+    if (hit_fire || seed_fire || (result_valid && result_ready))
+      last_transfer_cycle = cycle;
+
+    // closed ports
+    if (reset_checks && !core_rst_n && (hit_ready || seed_ready || result_valid))
+      fail($sformatf("core reset: hit_ready %b seed_ready %b result_valid %b",
+                     hit_ready, seed_ready, result_valid));
+    if (ports_closed && (hit_ready || seed_ready))
+      fail($sformatf("BIST: hit_ready %b seed_ready %b", hit_ready, seed_ready));
+    if (quiet_after_reset > 0) begin
+      quiet_after_reset--;
+      if (hit_fire || seed_fire || (result_valid && result_ready))
+        fail($sformatf("transfer %0d cycles after core reset release (hit %b seed %b result %b)",
+                       QUIET_CYCLES - quiet_after_reset, hit_fire, seed_fire, result_valid && result_ready));
+    end
+
+    // result held until taken
+    if (previous_result_valid && !previous_result_ready && previous_core_rst_n && core_rst_n
+        && !result_drop_allowed && !random_activity) begin
+      if (!result_valid)
+        fail("result_valid fell before the word was taken");
+      else if (result_data != previous_result_data)
+        fail($sformatf("result_data changed from %h to %h while stalled",
+                       previous_result_data, result_data));
+    end
+    previous_result_valid = result_valid;
+    previous_result_ready = result_ready;
+    previous_result_data  = result_data;
+    previous_core_rst_n   = core_rst_n;
+
+    if (result_valid && result_ready)
+      check_result(result_data);
+  end
+
+  // Each event's words are compared as a set: the merger's round robin makes
+  // the order inside an event depend on timing. Bit 31 must be set exactly on
+  // the event's final word.
+  function automatic void check_result(input logic [31:0] word);
+    int          found      = -1;
+    logic [31:0] same_track = '1;
+
+    if (random_activity)
+      return;
+    results_received++;
+    last_result_cycle = cycle;
+    if (pending.size() == 0) begin
+      if (expected_sizes.size() == 0) begin
+        fail($sformatf("unexpected result %h", word));
+        return;
+      end
+      repeat (expected_sizes.pop_front())
+        pending.push_back(expected_words.pop_front());
+    end
+
+    for (int i = 0; i < pending.size(); i++)
+      if (pending[i][30:0] == word[30:0])
+        found = i;
+    if (found < 0) begin
+      for (int i = 0; i < pending.size(); i++)
+        if (pending[i][29:25] == word[29:25])
+          same_track = pending[i];
+      fail($sformatf("event %0d: result %h (track %0d, bin %0d, signal %0d) not expected, track %0d expects %h",
+                     event_number, word, word[29:25], word[24:20], word[17:0], word[29:25], same_track));
+      return;
+    end
+    pending.delete(found);
+    if (word[31] != (pending.size() == 0))
+      fail($sformatf("event %0d: result %h has last flag %b with %0d words to come",
+                     event_number, word, word[31], pending.size()));
+    if (pending.size() == 0) begin
+      if (events_completed < EVENT_CAPACITY)
+        event_done_cycle[events_completed] = cycle;
+      events_completed++;
+      event_number++;
+    end
+  endfunction
+
+  function automatic bit results_outstanding();
+    return expected_sizes.size() != 0 || pending.size() != 0;
+  endfunction
+
+  // ==========================================================================
+  // Flow control helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_for_results(input int limit, input string what);
+    int waited = 0;
+
+    while (results_outstanding() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (results_outstanding())
+      fail($sformatf("%s: %0d events still missing after %0d cycles (%0d seed and %0d hit words unsent)",
+                     what, expected_sizes.size() + (pending.size() != 0), limit,
+                     seed_queue.size(), hit_queue.size()));
+  endtask
+
+  task automatic wait_for_seeds(input int limit, input string what);
+    int waited = 0;
+
+    while ((seed_queue.size() != 0 || seed_valid) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (seed_queue.size() != 0)
+      fail($sformatf("%s: %0d seed words not taken after %0d cycles", what, seed_queue.size(), limit));
+  endtask
+
+  // Finish a phase: all words sent, all results in, and nothing more for a while.
+  task automatic drain(input int limit, input string what);
+    int saved_percent = result_stall_percent;
+
+    wait_for_results(limit, what);
+    result_stall_percent = 0;
+    wait_cycles(300);
+    result_stall_percent = saved_percent;
+    if (seed_queue.size() != 0 || hit_queue.size() != 0)
+      fail($sformatf("%s: %0d seed and %0d hit words left over", what, seed_queue.size(), hit_queue.size()));
+  endtask
+
+  // Drop everything the bench still has to send or expects. Called just after
+  // a rising edge, once the drivers have booked that edge's transfers.
+  task automatic flush_traffic();
+    seed_queue.delete();
+    hit_queue.delete();
+    expected_words.delete();
+    expected_sizes.delete();
+    pending.delete();
+    hit_valid  = 1'b0;
+    seed_valid = 1'b0;
+    hit_fire   = 1'b0;
+    seed_fire  = 1'b0;
+  endtask
+
+  task automatic align_to_core();
+    @(posedge core_clk);
+    #(RESET_DELAY_NS);
+  endtask
+
+  function automatic int stream_limit(input int first, input int last);
+    int words = 0;
+
+    for (int e = first; e <= last; e++)
+      words += hit_end[e] - hit_begin[e] + seed_end[e] - seed_begin[e];
+    return 20000 + 40 * words;
+  endfunction
+
+  // ==========================================================================
+  // Configuration ring
+  // ==========================================================================
+
+  logic [71:0] ring_collect        = '0;
+  int          ring_collect_bytes  = 0;
+  logic [71:0] ring_status         = '0;
+  int          ring_status_bytes   = 0;
+  int          ring_frames_seen    = 0;
+  logic        previous_in_frame   = 1'b0;
+  int          ring_settle         = 0;
+  bit          ring_checks         = 1'b0;
+  bit          random_ring         = 1'b0;
+
+  logic [63:0] ring_config  = '0;
+  logic        ring_valid   = 1'b0;
+  logic        bist_request = 1'b0;
+
+  always @(negedge ring_clk) begin
+    if (ring_out_frame) begin
+      ring_collect = {ring_collect[63:0], ring_out};
+      ring_collect_bytes++;
+    end else if (ring_collect_bytes != 0) begin
+      ring_status       = ring_collect;
+      ring_status_bytes = ring_collect_bytes;
+      ring_collect_bytes = 0;
+      ring_frames_seen++;
+    end
+
+    // A single node delays the frame by one ring_clk cycle. The check rests
+    // for three cycles after a ring reset, while the node's reset
+    // synchronizer still holds it.
+    if (ring_checks && !ring_rst_n && ring_out_frame)
+      fail("ring_out_frame high during ring reset");
+    if (ring_checks && ring_rst_n && ring_settle == 0 && !random_ring
+        && ring_out_frame != previous_in_frame)
+      fail($sformatf("ring_out_frame %b, ring_in_frame one cycle before %b", ring_out_frame,
+                     previous_in_frame));
+    if (!ring_rst_n)
+      ring_settle = 3;
+    else if (ring_settle > 0)
+      ring_settle--;
+    previous_in_frame = ring_in_frame;
+  end
+
+  // Random frames of 1 to 12 bytes, used only to scramble the start state.
+  initial begin : ring_scrambler
+    int length = 0;
+
+    forever begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+      if (random_ring) begin
+        if (length > 0) begin
+          length--;
+          ring_in = $urandom;
+          ring_in_frame = 1'b1;
+        end else begin
+          ring_in_frame = 1'b0;
+          if ($urandom_range(3) == 0)
+            length = $urandom_range(12, 1);
+        end
+      end
+    end
+  end
+
+  function automatic logic [71:0] ring_word();
+    logic [5:0] spare = $urandom;
+
+    return {spare, bist_request, ring_valid, ring_config};
+  endfunction
+
+  // Sends U[71:64] first, so the last byte sent lands in U[7:0]. The node
+  // returns the status captured just before the frame, byte 8 first.
+  task automatic ring_frame(output logic [71:0] status, input bit right_away = 1'b0);
+    logic [71:0] frame = ring_word();
+    int          seen  = ring_frames_seen;
+    int          waited = 0;
+
+    if (!right_away) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end
+    for (int i = 8; i >= 0; i--) begin
+      ring_in_frame = 1'b1;
+      ring_in = frame[8*i +: 8];
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end
+    ring_in_frame = 1'b0;
+    ring_in = '0;
+    while (ring_frames_seen == seen && waited < 4 && !right_away) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    status = ring_status;
+    if (right_away) begin
+      repeat (4) @(negedge ring_clk);
+      note($sformatf("frame sent in the first ring cycle after reset came back with %0d bytes",
+                     ring_frames_seen == seen ? 0 : ring_status_bytes));
+      return;
+    end
+    if (ring_frames_seen == seen) begin
+      fail("no frame came back on ring_out");
+      status = '0;
+    end else if (ring_status_bytes != 9 && !right_away) begin
+      fail($sformatf("ring_out_frame lasted %0d cycles for a 9-byte frame", ring_status_bytes));
+    end
+    if (status[71:14] != '0 || status[7:4] != '0)
+      fail($sformatf("status %h has bits set outside the status and fail map fields", status));
+  endtask
+
+  // The status is captured before a frame, so a read returns what the
+  // previous frame's handshake left behind. Every read also restarts the
+  // configuration handshake with the same word.
+  task automatic ring_poll(output logic [71:0] status);
+    ring_frame(status);
+  endtask
+
+  // A load can wait for the events in flight to drain, and a frame sent
+  // before it completes starts it over, so the polls back off.
+  task automatic load_config(input logic [63:0] word, input string what);
+    logic [71:0] status;
+    int          tries    = 0;
+    int          interval = 30;
+
+    ring_config = word;
+    ring_valid  = 1'b1;
+    ring_frame(status);
+    do begin
+      repeat (interval) @(posedge ring_clk);
+      ring_poll(status);
+      tries++;
+      interval = (interval < 500) ? 2 * interval : 1000;
+    end while (!status[0] && tries < 9);
+    if (!status[0])
+      fail($sformatf("%s: configuration %h not reported loaded (status %h)", what, word, status[13:0]));
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic real core_reset_length();
+    return 4.0 * RING_PERIOD_NS + 4.0 * core_period_ns;
+  endfunction
+
+  // Asserted just after a rising edge, after the drivers have booked it.
+  // Traffic still queued is dropped and new traffic may be pushed at once, so
+  // the first access lands in the first cycle after the release.
+  task automatic core_reset_pulse(input bit with_ring, input string what);
+    align_to_core();
+    core_rst_n = 1'b0;
+    if (with_ring)
+      ring_rst_n = 1'b0;
+    random_activity = 1'b0;
+    random_ring     = 1'b0;
+    flush_traffic();
+    #0.1;
+    if (hit_ready || seed_ready || result_valid)
+      fail($sformatf("%s: outputs not low at core reset assertion", what));
+    if (with_ring) begin
+      ring_in_frame = 1'b0;
+      ring_valid    = 1'b0;
+      bist_request  = 1'b0;
+      #(RING_RESET_NS - 0.1);
+      ring_rst_n = 1'b1;
+      #(core_reset_length() - RING_RESET_NS);
+    end else begin
+      #(core_reset_length() - 0.1);
+    end
+    core_rst_n = 1'b1;
+    quiet_after_reset = QUIET_CYCLES;
+    fork
+      check_release();
+    join_none
+  endtask
+
+  // The synchronized reset holds the ports low for at least two edges.
+  task automatic check_release();
+    repeat (2) begin
+      @(posedge core_clk);
+      @(negedge core_clk);
+      if (hit_ready || seed_ready || result_valid)
+        fail("ports open within two edges of the core reset release");
+    end
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(posedge ring_clk);
+    #($urandom_range(45, 1) * 1.0);
+    ring_rst_n = 1'b0;
+    random_ring = 1'b0;
+    ring_in_frame = 1'b0;
+    ring_valid = 1'b0;
+    bist_request = 1'b0;
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Start of every run
+  // ==========================================================================
+
+  task automatic start_up(input string name);
+    read_case(name);
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #20;
+    reset_checks = 1'b1;
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+    #(core_reset_length());
+    align_to_core();
+    core_rst_n = 1'b1;
+    ring_checks = 1'b1;
+    load_config(config_file[config_index_for_event(0)], "start");
+  endtask
+
+  // Pushes events first..last with their configurations: a configuration
+  // change waits until every seed before it has been taken, so that it
+  // applies from the right event.
+  task automatic stream_with_configs(input int first, input int last, input string what);
+    int segment_start = first;
+    int current = config_index_for_event(first);
+
+    push_expected(first, last);
+    push_hits(first, last);
+    for (int e = first; e <= last + 1; e++) begin
+      if (e == last + 1 || config_index_for_event(e) != current) begin
+        push_seeds(segment_start, e - 1);
+        if (e <= last) begin
+          wait_for_seeds(stream_limit(segment_start, e - 1), what);
+          if (!results_outstanding())
+            note($sformatf("%s: traffic ended before the configuration change", what));
+          current = config_index_for_event(e);
+          note($sformatf("%s: configuration %0d from event %0d", what, current - 1, e));
+          load_config(config_file[current], what);
+          segment_start = e;
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_plain(input string name);
+    start_up(name);
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    stream_with_configs(0, event_count - 1, name);
+    drain(stream_limit(0, event_count - 1), name);
+    run_completed = 1'b1;
+  endtask
+
+  // The workload is sent three times in a row, and the pair window spans
+  // exactly one pass: it opens when the first end of event past a quarter of
+  // the second pass is accepted and closes when the same word of the third
+  // pass is accepted. Both ends then fall at the same point of the stream,
+  // so the queue and the partition FIFOs hold the same hits at both ends and
+  // the pairs counted at the west port are the pairs the partitions took.
+  // The first pass absorbs the start-up, whose queue filling would
+  // otherwise be counted. The bench offers a hit in every cycle, so the hit
+  // port is blocked whenever the design is the bottleneck.
+  task automatic run_workload();
+    longint start_cycle;
+    int     open_event = -1;
+    int     open_index;
+    int     close_index;
+    longint window_pairs = 0;
+    longint window_cycles;
+    longint window_blocked;
+    real    rate;
+
+    start_up("workload");
+    if (config_count != 1)
+      fail("workload case must use one configuration");
+    result_stall_percent = 5;
+    result_stall_max     = 3;
+    start_cycle = cycle;
+    repeat (WORKLOAD_PASSES)
+      push_events(0, event_count - 1);
+    drain(WORKLOAD_PASSES * stream_limit(0, event_count - 1), "workload");
+    $display("FIGURE solver_multipliers %0d", SOLVER_MULTIPLIERS);
+    $display("FIGURE cycles %0d", last_result_cycle - start_cycle);
+
+    for (int e = event_count - 1; e >= 0; e--)
+      if (hit_end[e] - 1 >= hit_count / 4)
+        open_event = e;
+    if (hits_accepted != WORKLOAD_PASSES * hit_count || WORKLOAD_PASSES * hit_count > HIT_CAPACITY) begin
+      fail($sformatf("%0d hit words accepted, %0d sent", hits_accepted, WORKLOAD_PASSES * hit_count));
+    end else begin
+      // hit word i of the file is accepted as number i - 1 of a pass
+      open_index  = (WORKLOAD_PASSES - 2) * hit_count + hit_end[open_event] - 2;
+      close_index = open_index + hit_count;
+      for (int i = 1; i <= hit_count; i++)
+        window_pairs += pairs_file[i];
+      window_cycles  = hit_accept_cycle[close_index] - hit_accept_cycle[open_index];
+      window_blocked = hit_accept_blocked[close_index] - hit_accept_blocked[open_index];
+      rate = 1000.0 * window_pairs / window_cycles;
+      note($sformatf("pair window: end of event %0d in passes 2 and 3, %0d pairs in %0d cycles, hit port blocked %0d cycles",
+                     open_event, window_pairs, window_cycles, window_blocked));
+      if (window_blocked == 0)
+        note("hit port never blocked in the window: the figure is a lower bound");
+      $display("FIGURE pairs_per_kcycle %0.1f", rate);
+
+      // cross-check over the same period at the result port
+      open_event += (WORKLOAD_PASSES - 2) * event_count;
+      if (events_completed == WORKLOAD_PASSES * event_count)
+        note($sformatf("result port: one pass took %0d cycles, %0.1f pairs per 1000 cycles",
+                       event_done_cycle[open_event + event_count] - event_done_cycle[open_event],
+                       1000.0 * window_pairs / (event_done_cycle[open_event + event_count] - event_done_cycle[open_event])));
+      note($sformatf("rate against plan %0.3f", rate * 48.0 / (4000.0 * SOLVER_MULTIPLIERS)));
+    end
+    run_completed = 1'b1;
+  endtask
+
+  // Back-to-back short events, then again with long result stalls, which
+  // hold the peak finder on one bank while the next events complete.
+  task automatic run_short_events();
+    start_up("short_events");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    push_events(0, event_count - 1);
+    drain(stream_limit(0, event_count - 1), "short events");
+
+    result_stall_percent = 60;
+    result_stall_max     = 40;
+    push_events(0, event_count - 1);
+    drain(4 * stream_limit(0, event_count - 1), "short events with stalls");
+    run_completed = 1'b1;
+  endtask
+
+  // The first half of the events runs with seeds ahead and hits lagging,
+  // the second half the other way round.
+  task automatic run_seed_race();
+    int middle;
+
+    start_up("seed_race");
+    middle = event_count / 2;
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+
+    // seeds race ahead, hits lag
+    hit_gap_percent = 60;
+    hit_gap_max     = 8;
+    push_expected(0, middle - 1);
+    push_seeds(0, middle - 1);
+    wait_cycles(400);
+    push_hits(0, middle - 1);
+    drain(2 * stream_limit(0, middle - 1), "hits lagging");
+
+    // hits ahead, seeds lag
+    hit_gap_percent  = 0;
+    seed_gap_percent = 60;
+    seed_gap_max     = 8;
+    push_expected(middle, event_count - 1);
+    push_hits(middle, event_count - 1);
+    wait_cycles(400);
+    push_seeds(middle, event_count - 1);
+    drain(2 * stream_limit(middle, event_count - 1), "seeds lagging");
+    run_completed = 1'b1;
+  endtask
+
+  task automatic run_merger_order();
+    start_up("merger_order");
+
+    // long result stalls
+    result_stall_percent = 40;
+    result_stall_max     = 24;
+    push_events(0, event_count - 1);
+    drain(4 * stream_limit(0, event_count - 1), "long stalls");
+
+    // ready toggling every few cycles, seeds and hits sparse
+    result_stall_percent = 50;
+    result_stall_max     = 2;
+    hit_gap_percent      = 20;
+    hit_gap_max          = 3;
+    seed_gap_percent     = 20;
+    seed_gap_max         = 3;
+    event_number         = 0;
+    push_events(0, event_count - 1);
+    drain(4 * stream_limit(0, event_count - 1), "short stalls");
+    run_completed = 1'b1;
+  endtask
+
+  task automatic run_hits_first();
+    int hits_before;
+    int results_before;
+    int open_cycles;
+
+    start_up("basic");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    for (int e = 0; e < event_count; e++) begin
+      hits_before   = hits_accepted;
+      results_before = results_received;
+      push_expected(e, e);
+      push_hits(e, e);
+      wait_cycles(50);
+      open_cycles = 0;
+      repeat (150) begin
+        @(negedge core_clk);
+        if (hit_ready)
+          open_cycles++;
+      end
+      if (hits_accepted - hits_before > 4)
+        fail($sformatf("event %0d: %0d hits taken before its seeds", e, hits_accepted - hits_before));
+      if (open_cycles != 0)
+        fail($sformatf("event %0d: hit_ready high in %0d cycles while its seeds were missing", e, open_cycles));
+      if (results_received != results_before)
+        fail($sformatf("event %0d: results before its seeds", e));
+      note($sformatf("event %0d: %0d hits taken while waiting for seeds", e, hits_accepted - hits_before));
+      push_seeds(e, e);
+      drain(stream_limit(e, e), $sformatf("event %0d", e));
+    end
+    run_completed = 1'b1;
+  endtask
+
+  task automatic run_core_reset();
+    logic [71:0] status;
+    int          mark;
+
+    start_up("basic");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+
+    // mid-event: half the hits of the second event taken
+    push_events(0, event_count - 1);
+    mark = hit_begin[1] - 1 + (hit_end[1] - hit_begin[1]) / 2;
+    while (hits_accepted < mark)
+      @(posedge core_clk);
+    wait_cycles($urandom_range(7));
+    note($sformatf("core reset after %0d hit words", hits_accepted));
+    core_reset_pulse(1'b0, "mid-event reset");
+    event_number = 0;
+    push_events(0, event_count - 1);
+    drain(stream_limit(0, event_count - 1), "after mid-event reset");
+
+    // mid-result: first word of the second event taken, long stalls
+    result_stall_percent = 40;
+    result_stall_max     = 12;
+    mark = events_completed + 1;
+    push_events(0, event_count - 1);
+    while ((events_completed < mark || pending.size() == 0) && results_outstanding())
+      @(posedge core_clk);
+    if (!results_outstanding())
+      fail("no point found with part of an event's results delivered");
+    note($sformatf("core reset with %0d words of an event still due", pending.size()));
+    core_reset_pulse(1'b0, "mid-result reset");
+    event_number = 0;
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    push_events(0, event_count - 1);
+    drain(stream_limit(0, event_count - 1), "after mid-result reset");
+
+    ring_poll(status);
+    if (!status[0])
+      fail($sformatf("configuration not reported loaded after the core resets (status %h)", status[13:0]));
+    run_completed = 1'b1;
+  endtask
+
+  // Configurations 0 and 1 of the config_change case. A load of
+  // configuration 1 is cut by a ring reset and must leave configuration 0 in
+  // force. The seeds of the last configuration 0 event are held back until
+  // then, so that a load that slipped through would show in its results.
+  task automatic run_ring_reset();
+    int first_new = -1;
+    int transfers_before;
+
+    start_up("config_change");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    for (int e = event_count - 1; e >= 0; e--)
+      if (config_index_for_event(e) != config_index_for_event(0))
+        first_new = e;
+    if (config_count < 2 || first_new < 2)
+      fail("config_change case needs two configurations and two events before the change");
+
+    // ring reset in mid-traffic
+    push_expected(0, first_new - 1);
+    push_hits(0, first_new - 1);
+    push_seeds(0, first_new - 2);
+    while (hits_accepted < 10)
+      @(posedge core_clk);
+    transfers_before = hits_accepted + seeds_accepted + results_received;
+    ring_reset_pulse();
+    ring_config = config_file[config_index_for_event(0)];
+    ring_valid  = 1'b1;
+    begin
+      logic [71:0] status;
+      ring_frame(status, 1'b1);
+    end
+    if (hits_accepted + seeds_accepted + results_received == transfers_before)
+      fail("core ports stopped during the ring reset");
+    load_config(config_file[config_index_for_event(0)], "load after mid-traffic ring reset");
+
+    // ring reset during a configuration load
+    wait_for_seeds(stream_limit(0, first_new - 2), "before the cut load");
+    ring_config = config_file[config_index_for_event(first_new)];
+    ring_valid  = 1'b1;
+    begin
+      logic [71:0] status;
+      ring_frame(status);
+    end
+    ring_reset_pulse();
+    note("configuration load cut by a ring reset");
+    push_seeds(first_new - 1, first_new - 1);
+    drain(stream_limit(0, first_new - 1), "configuration 0 events");
+
+    // a later load
+    load_config(config_file[config_index_for_event(first_new)], "load after ring resets");
+    push_events(first_new, event_count - 1);
+    drain(stream_limit(first_new, event_count - 1), "configuration 1 events");
+    run_completed = 1'b1;
+  endtask
+
+  task automatic run_config_change();
+    start_up("config_change");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    if (config_count < 2)
+      fail("config_change case has one configuration");
+    stream_with_configs(0, event_count - 1, "config_change");
+    drain(stream_limit(0, event_count - 1), "config_change");
+    run_completed = 1'b1;
+  endtask
+
+  // Random traffic on every port and random ring frames, then both resets
+  // together at their minimum lengths. Each round starts from the state the
+  // one before left.
+  task automatic run_both_resets();
+    start_up("basic");
+    for (int round = 0; round < 3; round++) begin
+      random_activity = 1'b1;
+      random_ring     = 1'b1;
+      result_drop_allowed = 1'b1;
+      wait_cycles($urandom_range(1200, 200));
+      note($sformatf("round %0d: both resets", round));
+      core_reset_pulse(1'b1, "both resets");
+      result_drop_allowed = 1'b0;
+      event_number = 0;
+      result_stall_percent = 10;
+      result_stall_max     = 4;
+      push_events(0, event_count - 1);
+      ring_config = config_file[config_index_for_event(0)];
+      load_config(ring_config, "after both resets");
+      drain(stream_limit(0, event_count - 1), "after both resets");
+    end
+    run_completed = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // BIST
+  // ==========================================================================
+
+  bit bist_busy_seen = 1'b0;
+
+  task automatic wait_bist_done(input string what);
+    logic [71:0] status;
+    int          polls = 0;
+
+    bist_busy_seen = 1'b0;
+    do begin
+      repeat (50) @(posedge ring_clk);
+      ring_poll(status);
+      if (status[1])
+        bist_busy_seen = 1'b1;
+      polls++;
+    end while (!status[2] && polls < 80);
+    if (!status[2])
+      fail($sformatf("%s: BIST not done after %0d polls (status %h)", what, polls, status[13:0]));
+    else if (status[3] || status[13:8] != '0)
+      fail($sformatf("%s: BIST failed, fail map %b", what, status[13:8]));
+    else
+      note($sformatf("%s: BIST done without fail after %0d polls", what, polls));
+    if (!bist_busy_seen && polls > 1)
+      fail($sformatf("%s: busy never reported while BIST ran", what));
+  endtask
+
+  task automatic raise_bist();
+    logic [71:0] status;
+
+    bist_request = 1'b1;
+    result_drop_allowed = 1'b1;
+    ring_frame(status);
+  endtask
+
+  task automatic drop_bist();
+    logic [71:0] status;
+
+    bist_request = 1'b0;
+    ring_frame(status);
+  endtask
+
+  // Full BIST with traffic: ports closed while it runs, clean status, traffic
+  // restarts afterwards. Words and results still in flight are abandoned.
+  task automatic bist_in_traffic(input string what);
+    int base = hits_accepted;
+
+    push_events(0, event_count - 1);
+    push_events(0, event_count - 1);
+    while (hits_accepted - base < hit_count / 2)
+      @(posedge core_clk);
+    note($sformatf("%s: BIST request", what));
+    raise_bist();
+    repeat (2) @(posedge ring_clk);
+    wait_cycles(8);
+    ports_closed = 1'b1;
+    wait_bist_done(what);
+    align_to_core();
+    flush_traffic();
+    ports_closed = 1'b0;
+    drop_bist();
+    result_drop_allowed = 1'b0;
+    event_number = 0;
+    push_events(0, event_count - 1);
+    drain(stream_limit(0, event_count - 1) + 20000, {what, ": traffic after BIST"});
+  endtask
+
+  // Core reset at its minimum length in one phase of the BIST handshake.
+  // While the request stays high after the reset the core must not start a
+  // test, and traffic must run normally.
+  task automatic bist_reset_phase(input int phase);
+    logic [71:0] status;
+    string       what = $sformatf("BIST phase %0d", phase);
+
+    push_events(0, event_count - 1);
+    wait_cycles($urandom_range(300, 50));
+    raise_bist();
+    case (phase)
+      0: repeat ($urandom_range(3)) @(posedge ring_clk);
+      1: begin
+        repeat (20) @(posedge ring_clk);
+        ring_poll(status);
+        if (!status[1])
+          fail($sformatf("%s: BIST not busy 20 ring cycles after the request (status %h)", what, status[13:0]));
+        repeat ($urandom_range(40)) @(posedge ring_clk);
+      end
+      2: wait_bist_done(what);
+      default: begin
+        wait_bist_done(what);
+        drop_bist();
+        repeat ($urandom_range(3)) @(posedge ring_clk);
+      end
+    endcase
+    wait_cycles($urandom_range(7));
+    note($sformatf("%s: core reset", what));
+    core_reset_pulse(1'b0, what);
+    result_drop_allowed = 1'b0;
+
+    // with the request still high no test may start
+    event_number = 0;
+    push_events(0, event_count - 1);
+    repeat (60) @(posedge ring_clk);
+    ring_poll(status);
+    if (status[2:1] != 2'b00)
+      fail($sformatf("%s: BIST started or done after the core reset (status %h)", what, status[13:0]));
+    drain(stream_limit(0, event_count - 1) + 20000, {what, ": traffic after reset"});
+    if (bist_request)
+      drop_bist();
+  endtask
+
+  task automatic run_bist();
+    start_up("basic");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    bist_in_traffic("first BIST");
+    for (int phase = 0; phase < 4; phase++)
+      bist_reset_phase(phase);
+    bist_in_traffic("BIST after resets");
+    run_completed = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Watchdog and main
+  // ==========================================================================
+
+  real watchdog_ns = 2.0e6;
+
+  initial begin : watchdog
+    while ($realtime < watchdog_ns) begin
+      #1000;
+      if (ports_closed || !(results_outstanding() || hit_queue.size() != 0 || seed_queue.size() != 0))
+        last_transfer_cycle = cycle;
+      if (cycle - last_transfer_cycle > STALL_CYCLES) begin
+        fail($sformatf("watchdog: no transfer for %0d cycles with traffic outstanding", STALL_CYCLES));
+        finish_run();
+      end
+    end
+    fail($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  initial begin : main
+    string test_name = "workload";
+    int    seed      = 0;
+
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    note($sformatf("test %s, SOLVER_MULTIPLIERS %0d", test_name, SOLVER_MULTIPLIERS));
+    case (test_name)
+      "workload":     run_workload();
+      "bist":         run_bist();
+      "stale_boxes":  run_plain("stale_boxes");
+      "seed_race":    run_seed_race();
+      "short_events": run_short_events();
+      "merger_order": run_merger_order();
+      "core_reset":   run_core_reset();
+      "ring_reset":   run_ring_reset();
+      "both_resets":  run_both_resets();
+      "config_change": run_config_change();
+      "hits_first":   run_hits_first();
+      "saturation":   run_plain("saturation");
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("%0d hit words, %0d seed words and %0d results transferred, %0d events checked",
+                   hits_accepted, seeds_accepted, results_received, events_completed));
+    finish_run();
+  end
+
+endmodule
