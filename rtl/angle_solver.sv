@@ -56,6 +56,7 @@ module angle_solver
   // ---------------------------------------------------------------------------
 
   logic [LANES-1:0] lane_start;
+  logic [LANES-1:0] lane_start_next;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0] lane_marker;
   logic [15:0]      lane_cosine [LANES];
@@ -82,6 +83,7 @@ module angle_solver
       .pair_offset_y     (offset_y),
       .pair_carried      (carried),
       .start             (lane_start[l]),
+      .start_next        (lane_start_next[l]),
       .rsqrt_request     (lane_rsqrt_request[l]),
       .rsqrt_index       (lane_rsqrt_index[l]),
       .rsqrt_seed        (rsqrt_seed),
@@ -93,7 +95,15 @@ module angle_solver
     );
   end
 
-  assign pair_ready = |lane_start;
+  // Ready is registered from the lanes' own schedule one cycle ahead, and it
+  // equals the OR of their start slots.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_ready <= 1'b0;
+    end else begin
+      pair_ready <= |lane_start_next;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Inverse square root table, one request at a time
@@ -118,9 +128,8 @@ module angle_solver
   // Result register
   // ---------------------------------------------------------------------------
 
-  // Lane l is offset by 48 l / M cycles. Its slots and those of the other
-  // lanes then lie at least four cycles apart, so at most one lane finishes
-  // in a cycle.
+  // Lane l is offset by 48 l / M cycles. The start slots of all lanes are
+  // then distinct, so at most one lane finishes in a cycle.
   logic        any_valid;
   logic        any_marker;
   logic [15:0] any_cosine;

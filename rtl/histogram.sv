@@ -189,20 +189,25 @@ module histogram (
   logic        w2_bank;
   logic [7:0]  w2_address;
   logic [15:0] w2_value;
-  logic [15:0] old_value;
   logic [15:0] new_value;
+
+  // Every source is incremented before the selection, so the late macro
+  // data passes the incrementer and one multiplexer only.
+  function automatic logic [15:0] saturating_increment(input logic [15:0] value);
+    return (value == 16'hffff) ? value : value + 16'd1;
+  endfunction
 
   always_comb begin
     if (w1_valid && w1_bank == m_bank && w1_address == m_address) begin
-      old_value = w1_value;
+      new_value = saturating_increment(w1_value);
     end else if (w2_valid && w2_bank == m_bank && w2_address == m_address) begin
-      old_value = w2_value;
+      new_value = saturating_increment(w2_value);
+    end else if (m_bank) begin
+      new_value = saturating_increment(bank_read_data[1]);
     end else begin
-      old_value = bank_read_data[m_bank];
+      new_value = saturating_increment(bank_read_data[0]);
     end
   end
-
-  assign new_value = (old_value == 16'hffff) ? old_value : old_value + 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

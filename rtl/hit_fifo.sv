@@ -32,31 +32,37 @@ module hit_fifo
   localparam int INDEX = $clog2(DEPTH);
 
   logic [INDEX-1:0] write_index;
-  logic [INDEX-1:0] read_index;
+  logic [DEPTH-1:0] read_select;
   logic [INDEX:0]   count;
   logic [INDEX:0]   count_next;
+  logic [INDEX:0]   count_pushed;
+  logic [INDEX:0]   count_popped;
   logic             push;
   logic             take;
 
-  assign push       = in_valid & in_ready;
-  assign take       = pop & head_valid;
-  assign count_next = count + (INDEX + 1)'(push) - (INDEX + 1)'(take);
-  assign head_valid = count != '0;
+  assign push         = in_valid & in_ready;
+  assign take         = pop & head_valid;
+  assign count_pushed = count + (INDEX + 1)'(push);
+  assign count_popped = count_pushed - 1'b1;
+  assign count_next   = take ? count_popped : count_pushed;
+  assign head_valid   = count != '0;
 
   // ---------------------------------------------------------------------------
   // Pointers and ready
   // ---------------------------------------------------------------------------
 
   // Ready is registered and high only if one more hit fits after this cycle.
+  // It leaves out this cycle's pop, which comes late from the pair sequencer,
+  // so a full queue reopens one cycle after the pop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index  <= '0;
+      read_select <= DEPTH'(1);
       count       <= '0;
       in_ready    <= 1'b0;
     end else if (clear) begin
       write_index <= '0;
-      read_index  <= '0;
+      read_select <= DEPTH'(1);
       count       <= '0;
       in_ready    <= 1'b0;
     end else begin
@@ -64,10 +70,10 @@ module hit_fifo
         write_index <= (write_index == INDEX'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       if (take) begin
-        read_index <= (read_index == INDEX'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count       <= count_next;
-      in_ready    <= !block && count_next < (INDEX + 1)'(DEPTH);
+      in_ready    <= !block && count_pushed < (INDEX + 1)'(DEPTH);
     end
   end
 
@@ -98,6 +104,17 @@ module hit_fifo
     assign entry[i] = value;
   end
 
-  assign {head_eoe, head_mask, head_y, head_x} = entry[read_index];
+  // The read pointer is one-hot, so the head is an AND-OR of the entries
+  // without a wide select tree in front.
+  logic [38:0] head;
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | (read_select[i] ? entry[i] : 39'd0);
+    end
+  end
+
+  assign {head_eoe, head_mask, head_y, head_x} = head;
 
 endmodule

@@ -101,7 +101,7 @@ module peak_finder (
         end
         SCAN: begin
           step <= step + 6'd1;
-          if (step == 6'd38) begin
+          if (step == 6'd39) begin
             state <= SIGNAL;
           end
         end
@@ -189,14 +189,40 @@ module peak_finder (
   assign window_sum = 18'(bin_below) + 18'(bin_centre) + 18'(bin_above);
   assign band_sum   = 17'(band_below) + 17'(band_above);
 
-  // best centre: the first with the largest window sum
+  // Sums are registered and compared with the best one cycle later, so the
+  // scan runs to step 39 for the last centre at step 38.
+  logic        candidate_valid;
+  logic        candidate_first;
+  logic [17:0] candidate_sum;
+  logic [16:0] candidate_band;
+  logic [4:0]  candidate_centre;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else if (clear) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= centre_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_first  <= centre == 6'd1;
+    candidate_sum    <= window_sum;
+    candidate_band   <= band_sum;
+    candidate_centre <= centre[4:0];
+  end
+
+  // best centre: the first with the largest window sum, with its
+  // background of 1.5 times the sideband sum
   logic [17:0] best_sum;
-  logic [16:0] best_band;
+  logic [18:0] best_background;
   logic [4:0]  best_centre;
   logic        best_update;
   logic        best_clk;
 
-  assign best_update = centre_valid && (centre == 6'd1 || window_sum > best_sum);
+  assign best_update = candidate_valid && (candidate_first || candidate_sum > best_sum);
 
   clock_gate u_best_gate (
     .clk         (clk),
@@ -206,19 +232,16 @@ module peak_finder (
   );
 
   always_ff @(posedge best_clk) begin
-    best_sum    <= window_sum;
-    best_band   <= band_sum;
-    best_centre <= centre[4:0];
+    best_sum        <= candidate_sum;
+    best_background <= 19'((20'(candidate_band) * 20'd3) >> 1);
+    best_centre     <= candidate_centre;
   end
 
   // ---------------------------------------------------------------------------
-  // Signal: window sum less 1.5 times the sideband sum, at least zero, and
-  // reported as zero below the threshold
+  // Signal: window sum less 1.5 times the sideband sum, at least zero
   // ---------------------------------------------------------------------------
 
-  logic [18:0] background;
   logic [17:0] signal;
-  logic [17:0] reported;
   logic [31:0] word;
   logic        signal_load;
   logic        signal_clk;
@@ -226,10 +249,8 @@ module peak_finder (
 
   assign signal_load = state == SIGNAL;
 
-  assign background = 19'((20'(best_band) * 20'd3) >> 1);
-  assign signal     = (19'(best_sum) > background) ? 18'(19'(best_sum) - background) : 18'd0;
-  assign reported   = (signal < 18'(peak_threshold)) ? 18'd0 : signal;
-  assign word       = {last_slot, 1'b0, slot, 2'b00, best_centre, 2'b00, reported};
+  assign signal = (19'(best_sum) > best_background) ? 18'(19'(best_sum) - best_background) : 18'd0;
+  assign word       = {last_slot, 1'b0, slot, 2'b00, best_centre, 2'b00, signal};
 
   clock_gate u_signal_gate (
     .clk         (clk),
@@ -246,8 +267,13 @@ module peak_finder (
   // Result register
   // ---------------------------------------------------------------------------
 
-  logic load_result;
-  logic result_clk;
+  logic        load_result;
+  logic        result_clk;
+  logic [17:0] reported;
+
+  // The threshold is applied here rather than in the signal state, which
+  // keeps the subtraction and the comparison in separate cycles.
+  assign reported = (pending_word[17:0] < 18'(peak_threshold)) ? 18'd0 : pending_word[17:0];
 
   assign load_result = output_free && (state == EMIT || state == EMPTY);
 
@@ -271,7 +297,7 @@ module peak_finder (
   );
 
   always_ff @(posedge result_clk) begin
-    result_data <= (state == EMPTY) ? 32'hc000_0000 : pending_word;
+    result_data <= (state == EMPTY) ? 32'hc000_0000 : {pending_word[31:18], reported};
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// solver_lane.sv : one multiplier and its three solver contexts
+// solver_lane.sv : one multiplier and its four solver contexts
 // ============================================================================
 
 module solver_lane #(
@@ -21,6 +21,7 @@ module solver_lane #(
   input  logic [15:0] pair_offset_y,
   input  logic [34:0] pair_carried,
   output logic        start,
+  output logic        start_next,
 
   // inverse square root table shared by the lanes
   output logic        rsqrt_request,
@@ -37,64 +38,81 @@ module solver_lane #(
 
   import solver_pkg::*;
 
-  localparam int START_TIME = (PERIOD - OFFSET) % PERIOD;
-  localparam int NEXT_TIME  = (START_TIME + 1) % PERIOD;
+  localparam int START_TIME  = (PERIOD - OFFSET) % PERIOD;
+  localparam int FIRST_TIME  = (START_TIME + 1) % PERIOD;
+  localparam int SECOND_TIME = (START_TIME + 2) % PERIOD;
 
   // ---------------------------------------------------------------------------
   // Schedule
   // ---------------------------------------------------------------------------
 
-  // Context k starts 49 k cycles after context 0, so its step is the round
-  // number less 16 k, and the lane's start slots fall 49, 49 and 46 cycles
-  // apart. The lane offsets keep the slots of all lanes on distinct cycles.
-  logic [1:0]    next_phase;
-  logic [5:0]    next_round;
-  logic [6:0]    next_difference;
-  logic [5:0]    next_step;
-  logic [2:0]    o_phase;
-  step_control_t o_control;
+  // The context in phase p is at step (round + 12 p) mod 48, so the lane's
+  // contexts start at cycles 0, 51, 98 and 145 of its frame. Together with
+  // the lane offsets this keeps start slots of different lanes at least five
+  // cycles apart and never exactly four apart, which would put two lanes on
+  // the shared inverse square root table in the same cycle (steps 44 and 45
+  // of a context lie four cycles apart).
+  function automatic logic [5:0] step_at(input logic [1:0] phase, input logic [5:0] round);
+    logic [6:0] total;
 
-  assign next_difference = {1'b0, next_round} - {1'b0, next_phase, 4'd0};
-  assign next_step       = next_difference[6] ? 6'(next_difference + 7'd48) : next_difference[5:0];
-  assign start           = next_step == 6'd0;
+    total = {1'b0, round} + {2'b00, phase, 3'b000} + {3'b000, phase, 2'b00};
+    return (total >= 7'd48) ? 6'(total - 7'd48) : total[5:0];
+  endfunction
+
+  // Counters run one cycle ahead, so the start and the step come from
+  // registers.
+  logic [1:0]          ahead_phase;
+  logic [5:0]          ahead_round;
+  logic [5:0]          ahead_step;
+  logic [CONTEXTS-1:0] phase;
+  logic [5:0]          step;
+  logic [CONTEXTS-1:0] o_phase;
+  step_control_t       o_control;
+
+  assign ahead_step = step_at(ahead_phase, ahead_round);
+  assign start_next = ahead_step == 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_phase <= 2'(NEXT_TIME % CONTEXTS);
-      next_round <= 6'(NEXT_TIME / CONTEXTS);
-      o_phase    <= 3'b001 << (START_TIME % CONTEXTS);
+      ahead_phase <= 2'(SECOND_TIME % CONTEXTS);
+      ahead_round <= 6'(SECOND_TIME / CONTEXTS);
+      phase       <= CONTEXTS'(1) << (FIRST_TIME % CONTEXTS);
+      step        <= step_at(2'(FIRST_TIME % CONTEXTS), 6'(FIRST_TIME / CONTEXTS));
+      start       <= step_at(2'(FIRST_TIME % CONTEXTS), 6'(FIRST_TIME / CONTEXTS)) == 6'd0;
+      o_phase     <= CONTEXTS'(1) << (START_TIME % CONTEXTS);
     end else begin
-      o_phase <= 3'b001 << next_phase;
-      if (next_phase == 2'd2) begin
-        next_phase <= 2'd0;
-        next_round <= (next_round == 6'd47) ? 6'd0 : next_round + 6'd1;
-      end else begin
-        next_phase <= next_phase + 2'd1;
+      phase   <= CONTEXTS'(1) << ahead_phase;
+      step    <= ahead_step;
+      start   <= start_next;
+      o_phase <= phase;
+      if (ahead_phase == 2'(CONTEXTS - 1)) begin
+        ahead_round <= (ahead_round == 6'(STEPS - 1)) ? 6'd0 : ahead_round + 6'd1;
       end
+      ahead_phase <= ahead_phase + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    o_control <= step_control(next_step);
+    o_control <= step_control(step);
   end
 
   // ---------------------------------------------------------------------------
   // Context state
   // ---------------------------------------------------------------------------
 
-  logic [2:0] context_valid;
-  logic [2:0] context_marker;
-  logic [2:0] load_select;
+  logic [CONTEXTS-1:0] context_valid;
+  logic [CONTEXTS-1:0] context_marker;
+  logic [CONTEXTS-1:0] load_select;
 
-  assign load_select = start ? (3'b001 << next_phase) : 3'b000;
+  assign load_select = start ? phase : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      context_valid  <= 3'b000;
-      context_marker <= 3'b000;
+      context_valid  <= '0;
+      context_marker <= '0;
     end else if (clear) begin
-      context_valid  <= 3'b000;
-      context_marker <= 3'b000;
+      context_valid  <= '0;
+      context_marker <= '0;
     end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
         if (load_select[k]) begin
@@ -125,7 +143,7 @@ module solver_lane #(
 
   logic [8:0]  field_write;
   logic        shift_write;
-  logic [2:0]  w_phase;
+  logic [CONTEXTS-1:0] w_phase;
   logic        w_compute;
   logic [15:0] a_in;
   logic [15:0] b_in;
@@ -185,7 +203,7 @@ module solver_lane #(
   end
 
   // ---------------------------------------------------------------------------
-  // Operand stage: read the context, partial products
+  // Operand stage: context view and operand selection
   // ---------------------------------------------------------------------------
 
   logic        o_valid;
@@ -294,17 +312,6 @@ module solver_lane #(
     endcase
   end
 
-  // Partial products on the nibbles of operand b, the low three unsigned.
-  // They are summed with the rounding constant in the product stage, which
-  // keeps the operand stage short.
-  logic signed [20:0] nibble_product [4];
-
-  for (genvar n = 0; n < 3; n++) begin : g_nibble
-    assign nibble_product[n] = operand_a * $signed({1'b0, operand_b[4*n+3:4*n]});
-  end
-
-  assign nibble_product[3] = operand_a * $signed(operand_b[15:12]);
-
   // addend of the write-back adder
   logic [16:0] addend;
 
@@ -324,10 +331,11 @@ module solver_lane #(
     endcase
   end
 
-  // coefficient adder: sat((u + v) >> half), u and v optionally negated
+  // coefficient adder inputs: sat((u + v) >> half), u and v optionally
+  // negated, added in the multiply stage
   logic signed [18:0] coef_u;
   logic signed [18:0] coef_v;
-  logic signed [18:0] coef_sum;
+  logic [1:0]         coef_carry;
 
   always_comb begin
     case (o_control.coef_u)
@@ -352,44 +360,33 @@ module solver_lane #(
     endcase
   end
 
-  assign coef_sum = (o_control.coef_u_negate ? ~coef_u : coef_u)
-                  + (o_control.coef_v_negate ? ~coef_v : coef_v)
-                  + 19'({o_control.coef_u_negate & o_control.coef_v_negate,
-                         o_control.coef_u_negate ^ o_control.coef_v_negate});
+  assign coef_carry = {o_control.coef_u_negate & o_control.coef_v_negate,
+                       o_control.coef_u_negate ^ o_control.coef_v_negate};
 
-  // normalizer input: slope magnitude, length squared or mantissa
-  logic [15:0] slope_magnitude;
-  logic [14:0] norm_input;
+  // normalizer source: length squared, else slope or mantissa
+  logic [15:0] norm_source;
 
-  assign slope_magnitude = sm[15] ? 16'(-sm) : sm;
-
-  always_comb begin
-    case (o_control.norm)
-      NORM_SLOPE:  norm_input = slope_magnitude[15] ? 15'h7fff : slope_magnitude[14:0];
-      NORM_LENGTH: norm_input = g[14:0];
-      default:     norm_input = sm[14:0];
-    endcase
-    if (norm_input == 15'd0) begin
-      norm_input = 15'd1;
-    end
-  end
+  assign norm_source = (o_control.norm == NORM_LENGTH) ? g : sm;
 
   // ---------------------------------------------------------------------------
   // Pipeline registers after the operand stage
   // ---------------------------------------------------------------------------
 
-  logic               lane_clk;
-  logic               r1_valid;
-  logic               r1_output;
-  logic [2:0]         r1_phase;
-  step_control_t      r1_control;
-  logic signed [20:0] r1_nibble [4];
-  logic [4:0]         r1_shift_amount;
-  logic [16:0]        r1_addend;
-  logic               r1_negative;
-  logic signed [18:0] r1_coef_sum;
-  logic [14:0]        r1_norm_input;
-  logic               r1_slope_negative;
+  logic                lane_clk;
+  logic                r1_valid;
+  logic                r1_output;
+  logic [CONTEXTS-1:0] r1_phase;
+  step_control_t       r1_control;
+  logic signed [15:0]  r1_operand_a;
+  logic [15:0]         r1_operand_b;
+  logic [4:0]          r1_shift_amount;
+  logic [16:0]         r1_addend;
+  logic                r1_negative;
+  logic signed [18:0]  r1_coef_u;
+  logic signed [18:0]  r1_coef_v;
+  logic [1:0]          r1_coef_carry;
+  logic [15:0]         r1_norm_source;
+  logic                r1_slope_negative;
 
   // Pipeline data registers only run while a context of the lane is busy.
   logic lane_busy;
@@ -419,41 +416,85 @@ module solver_lane #(
   always_ff @(posedge lane_clk) begin
     r1_phase          <= o_phase;
     r1_control        <= o_control;
-    for (int n = 0; n < 4; n++) begin
-      r1_nibble[n] <= nibble_product[n];
-    end
+    r1_operand_a      <= operand_a;
+    r1_operand_b      <= operand_b;
     r1_shift_amount   <= shift_amount;
     r1_addend         <= addend;
     r1_negative       <= negative;
-    r1_coef_sum       <= coef_sum;
-    r1_norm_input     <= norm_input;
+    r1_coef_u         <= o_control.coef_u_negate ? ~coef_u : coef_u;
+    r1_coef_v         <= o_control.coef_v_negate ? ~coef_v : coef_v;
+    r1_coef_carry     <= coef_carry;
+    r1_norm_source    <= norm_source;
     r1_slope_negative <= sm[15];
   end
 
   // ---------------------------------------------------------------------------
-  // Product stage: carry-propagate add and result shift
+  // Multiply stage: partial products reduced to carry-save form
   // ---------------------------------------------------------------------------
 
-  logic [17:0]        rounding;
-  logic signed [31:0] product;
-  logic signed [31:0] shifted;
+  // One row a b[i] 2^i for each bit of operand b, the top row negated as
+  // ~row + 1. That 1 joins the rounding constant, whose lowest bit is free
+  // because every shift is at least two.
+  logic [31:0] product_row [17];
 
-  assign rounding = 18'd1 << (r1_shift_amount - 5'd1);
+  for (genvar i = 0; i < 15; i++) begin : g_row
+    assign product_row[i] = r1_operand_b[i] ? 32'(r1_operand_a) << i : 32'd0;
+  end
 
-  assign product = 32'(r1_nibble[0])
-                 + (32'(r1_nibble[1]) <<< 4)
-                 + (32'(r1_nibble[2]) <<< 8)
-                 + (32'(r1_nibble[3]) <<< 12)
-                 + 32'(rounding);
-  assign shifted = product >>> r1_shift_amount;
+  assign product_row[15] = ~(r1_operand_b[15] ? 32'(r1_operand_a) << 15 : 32'd0);
+  assign product_row[16] = 32'(18'd1 << (r1_shift_amount - 5'd1)) | 32'd1;
 
-  // coefficient saturation and derived coefficient
+  // Carry-save tree: each level adds groups of three rows into two, from
+  // 17 rows to 12, 8, 6, 4, 3 and 2, all modulo 2^32. The carry-propagate
+  // add is left to the product stage.
+  function automatic logic [63:0] carry_save(input logic [31:0] x, input logic [31:0] y,
+                                             input logic [31:0] z);
+    logic [31:0] carry;
+
+    carry = (x & y) | (x & z) | (y & z);
+    return {x ^ y ^ z, carry[30:0], 1'b0};
+  endfunction
+
+  logic [31:0] level_1 [12];
+  logic [31:0] level_2 [8];
+  logic [31:0] level_3 [6];
+  logic [31:0] level_4 [4];
+  logic [31:0] level_5 [3];
+  logic [63:0] level_6;
+
+  for (genvar g = 0; g < 5; g++) begin : g_level_1
+    assign {level_1[2*g], level_1[2*g+1]} = carry_save(product_row[3*g], product_row[3*g+1], product_row[3*g+2]);
+  end
+
+  assign level_1[10] = product_row[15];
+  assign level_1[11] = product_row[16];
+
+  for (genvar g = 0; g < 4; g++) begin : g_level_2
+    assign {level_2[2*g], level_2[2*g+1]} = carry_save(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_level_3
+    assign {level_3[2*g], level_3[2*g+1]} = carry_save(level_2[3*g], level_2[3*g+1], level_2[3*g+2]);
+  end
+
+  assign level_3[4] = level_2[6];
+  assign level_3[5] = level_2[7];
+
+  for (genvar g = 0; g < 2; g++) begin : g_level_4
+    assign {level_4[2*g], level_4[2*g+1]} = carry_save(level_3[3*g], level_3[3*g+1], level_3[3*g+2]);
+  end
+
+  assign {level_5[0], level_5[1]} = carry_save(level_4[0], level_4[1], level_4[2]);
+  assign level_5[2]               = level_4[3];
+  assign level_6                  = carry_save(level_5[0], level_5[1], level_5[2]);
+
+  // coefficient sum and saturation
+  logic signed [18:0] coef_sum;
   logic signed [18:0] coef_halved;
   logic signed [15:0] coef_base;
-  logic signed [17:0] coef_triple;
-  logic signed [15:0] coef_value;
 
-  assign coef_halved = r1_control.coef_half ? (r1_coef_sum >>> 1) : r1_coef_sum;
+  assign coef_sum    = r1_coef_u + r1_coef_v + 19'(r1_coef_carry);
+  assign coef_halved = r1_control.coef_half ? (coef_sum >>> 1) : coef_sum;
 
   always_comb begin
     if (coef_halved > 19'sd32767) begin
@@ -465,50 +506,57 @@ module solver_lane #(
     end
   end
 
-  assign coef_triple = 18'(coef_base) + 18'(signed'({coef_base, 1'b0}));
-
-  always_comb begin
-    case (r1_control.derive)
-      DERIVE_HALF:           coef_value = coef_base >>> 1;
-      DERIVE_QUARTER:        coef_value = coef_base >>> 2;
-      DERIVE_THREE_QUARTERS: coef_value = 16'(coef_triple >>> 2);
-      default:               coef_value = coef_base;
-    endcase
-  end
-
   // normalization: shift left until bit 14 is set, or in steps of two
   // until bit 13 or 14 is set for the inverse square root
   logic [3:0]  leading_zeros;
   logic [3:0]  norm_amount;
   logic [14:0] mantissa;
 
+  logic [15:0] slope_magnitude;
+  logic [14:0] norm_input;
+
+  assign slope_magnitude = r1_norm_source[15] ? 16'(-r1_norm_source) : r1_norm_source;
+
+  always_comb begin
+    if (r1_control.norm == NORM_SLOPE) begin
+      norm_input = slope_magnitude[15] ? 15'h7fff : slope_magnitude[14:0];
+    end else begin
+      norm_input = r1_norm_source[14:0];
+    end
+    if (norm_input == 15'd0) begin
+      norm_input = 15'd1;
+    end
+  end
+
   always_comb begin
     leading_zeros = 4'd14;
     for (int i = 0; i < 15; i++) begin
-      if (r1_norm_input[i]) begin
+      if (norm_input[i]) begin
         leading_zeros = 4'(14 - i);
       end
     end
   end
 
   assign norm_amount = (r1_control.norm == NORM_SLOPE) ? leading_zeros : {leading_zeros[3:1], 1'b0};
-  assign mantissa    = r1_norm_input << norm_amount;
+  assign mantissa    = norm_input << norm_amount;
 
   // ---------------------------------------------------------------------------
-  // Pipeline registers after the product stage
+  // Pipeline registers after the multiply stage
   // ---------------------------------------------------------------------------
 
-  logic          r2_valid;
-  logic          r2_output;
-  logic [2:0]    r2_phase;
-  step_control_t r2_control;
-  logic [27:0]   r2_shifted;
-  logic [16:0]   r2_addend;
-  logic          r2_negative;
-  logic [15:0]   r2_coef_value;
-  logic [14:0]   r2_mantissa;
-  logic [3:0]    r2_norm_amount;
-  logic          r2_slope_negative;
+  logic                r2_valid;
+  logic                r2_output;
+  logic [CONTEXTS-1:0] r2_phase;
+  step_control_t       r2_control;
+  logic [31:0]         r2_save_sum;
+  logic [31:0]         r2_save_carry;
+  logic [4:0]          r2_shift_amount;
+  logic [16:0]         r2_addend;
+  logic                r2_negative;
+  logic signed [15:0]  r2_coef_base;
+  logic [14:0]         r2_mantissa;
+  logic [3:0]          r2_norm_amount;
+  logic                r2_slope_negative;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -526,13 +574,147 @@ module solver_lane #(
   always_ff @(posedge lane_clk) begin
     r2_phase          <= r1_phase;
     r2_control        <= r1_control;
-    r2_shifted        <= shifted[27:0];
-    r2_addend         <= (r1_control.addend == ADDEND_COEF) ? {coef_value[15], coef_value} : r1_addend;
+    r2_save_sum       <= level_6[63:32];
+    r2_save_carry     <= level_6[31:0];
+    r2_shift_amount   <= r1_shift_amount;
+    r2_addend         <= r1_addend;
     r2_negative       <= r1_negative;
-    r2_coef_value     <= coef_value;
+    r2_coef_base      <= coef_base;
     r2_mantissa       <= mantissa;
     r2_norm_amount    <= norm_amount;
     r2_slope_negative <= r1_slope_negative;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Product stage: carry-propagate add, result shift and saturation
+  // ---------------------------------------------------------------------------
+
+  // Carry-select adder: each block adds with carry 0 and 1, and the carry
+  // out of the block below picks one. A block ends at every set bit of
+  // block_end, and the blocks grow upwards so that each one is ready when
+  // its carry arrives.
+  function automatic logic [31:0] select_sum(input logic [31:0] x, input logic [31:0] y,
+                                             input logic carry_in, input logic [31:0] block_end);
+    logic        carry;
+    logic        plain_carry;
+    logic        set_carry;
+    logic [31:0] total;
+
+    carry       = carry_in;
+    plain_carry = 1'b0;
+    set_carry   = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      total[i]    = x[i] ^ y[i] ^ (carry ? set_carry : plain_carry);
+      plain_carry = (x[i] & y[i]) | (x[i] & plain_carry) | (y[i] & plain_carry);
+      set_carry   = (x[i] & y[i]) | (x[i] & set_carry) | (y[i] & set_carry);
+      if (block_end[i]) begin
+        carry       = carry ? set_carry : plain_carry;
+        plain_carry = 1'b0;
+        set_carry   = 1'b1;
+      end
+    end
+    return total;
+  endfunction
+
+  // blocks of 5, 6, 6, 7 and 8 bits, and of 4, 4, 5 and 5 bits
+  localparam logic [31:0] PRODUCT_BLOCKS = 32'h8081_0410;
+  localparam logic [31:0] MAIN_BLOCKS    = 32'h0002_1088;
+
+  logic signed [31:0] product;
+  logic signed [31:0] shifted;
+  logic               product_overflow;
+  logic signed [15:0] product_value;
+  logic               product_minimum;
+
+  assign product          = select_sum(r2_save_sum, r2_save_carry, 1'b0, PRODUCT_BLOCKS);
+  assign shifted          = product >>> r2_shift_amount;
+  assign product_overflow = shifted[27:15] != {13{shifted[15]}};
+
+  always_comb begin
+    if (product_overflow) begin
+      product_value   = shifted[27] ? -16'sd32768 : 16'sd32767;
+      product_minimum = shifted[27];
+    end else begin
+      product_value   = shifted[15:0];
+      product_minimum = shifted[15:0] == 16'h8000;
+    end
+  end
+
+  // Newton update: t - step, or t - sat(-step) when the slope is negative,
+  // which differs from t + step only at step = -32768.
+  logic subtract;
+  logic carry_in;
+
+  assign subtract = r2_control.newton_step ? ~r2_negative : r2_control.product_negate;
+  assign carry_in = subtract | r2_control.addend_invert | (r2_control.newton_step & r2_negative & product_minimum);
+
+  // The main adder's operand is inverted here for a subtraction, on both
+  // inputs of the saturation multiplexer, so the inversion is off the late
+  // overflow select.
+  logic [15:0] operand_inside;
+  logic [15:0] operand_saturated;
+  logic [15:0] main_operand_next;
+
+  assign operand_inside    = shifted[15:0] ^ {16{subtract}};
+  assign operand_saturated = (shifted[27] ? 16'h8000 : 16'h7fff) ^ {16{subtract}};
+  assign main_operand_next = product_overflow ? operand_saturated : operand_inside;
+
+  // derived coefficient
+  logic signed [17:0] coef_triple;
+  logic signed [15:0] coef_value;
+
+  assign coef_triple = 18'(r2_coef_base) + 18'(signed'({r2_coef_base, 1'b0}));
+
+  always_comb begin
+    case (r2_control.derive)
+      DERIVE_HALF:           coef_value = r2_coef_base >>> 1;
+      DERIVE_QUARTER:        coef_value = r2_coef_base >>> 2;
+      DERIVE_THREE_QUARTERS: coef_value = 16'(coef_triple >>> 2);
+      default:               coef_value = r2_coef_base;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pipeline registers after the product stage
+  // ---------------------------------------------------------------------------
+
+  logic                r3_valid;
+  logic                r3_output;
+  logic [CONTEXTS-1:0] r3_phase;
+  step_control_t       r3_control;
+  logic signed [15:0]  r3_product;
+  logic [15:0]         r3_operand;
+  logic                r3_carry_in;
+  logic [16:0]         r3_addend;
+  logic [15:0]         r3_coef_value;
+  logic [14:0]         r3_mantissa;
+  logic [3:0]          r3_norm_amount;
+  logic                r3_slope_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      r3_valid  <= 1'b0;
+      r3_output <= 1'b0;
+    end else if (clear) begin
+      r3_valid  <= 1'b0;
+      r3_output <= 1'b0;
+    end else begin
+      r3_valid  <= r2_valid;
+      r3_output <= r2_output;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    r3_phase          <= r2_phase;
+    r3_control        <= r2_control;
+    r3_product        <= product_value;
+    r3_operand        <= main_operand_next;
+    r3_carry_in       <= carry_in;
+    r3_addend         <= (r2_control.addend == ADDEND_COEF) ? {coef_value[15], coef_value} : r2_addend;
+    r3_coef_value     <= coef_value;
+    r3_mantissa       <= r2_mantissa;
+    r3_norm_amount    <= r2_norm_amount;
+    r3_slope_negative <= r2_slope_negative;
   end
 
   // ---------------------------------------------------------------------------
@@ -540,28 +722,20 @@ module solver_lane #(
   // ---------------------------------------------------------------------------
 
   logic signed [15:0] x;
-  logic               x_minimum;
 
-  always_comb begin
-    if (r2_shifted[27:15] != {13{r2_shifted[15]}}) begin
-      x = r2_shifted[27] ? -16'sd32768 : 16'sd32767;
-    end else begin
-      x = r2_shifted[15:0];
-    end
-  end
+  assign x = r3_product;
 
-  assign x_minimum = x == -16'sd32768;
-
-  // Newton update: t - step, or t - sat(-step) when the slope is negative,
-  // which differs from t + step only at step = -32768.
-  logic               subtract;
-  logic               carry_in;
+  // main adder
+  logic [31:0]        main_addend;
+  logic [31:0]        main_operand;
+  logic [31:0]        main_total;
   logic signed [17:0] sum;
   logic signed [15:0] main_value;
 
-  assign subtract = r2_control.newton_step ? ~r2_negative : r2_control.product_negate;
-  assign carry_in = subtract | r2_control.addend_invert | (r2_control.newton_step & r2_negative & x_minimum);
-  assign sum      = 18'(signed'(r2_addend)) + 18'(signed'(subtract ? ~x : x)) + 18'(carry_in);
+  assign main_addend  = 32'(signed'(r3_addend));
+  assign main_operand = 32'(signed'(r3_operand));
+  assign main_total   = select_sum(main_addend, main_operand, r3_carry_in, MAIN_BLOCKS);
+  assign sum          = main_total[17:0];
 
   always_comb begin
     if (sum > 18'sd32767) begin
@@ -587,20 +761,20 @@ module solver_lane #(
   logic [14:0] reciprocal_seed;
   logic [14:0] seed;
 
-  assign reciprocal_index = r2_control.denominator ? denominator_mantissa[13:8] : r2_mantissa[13:8];
+  assign reciprocal_index = r3_control.denominator ? denominator_mantissa[13:8] : r3_mantissa[13:8];
 
   solver_reciprocal_table u_reciprocal_table (
     .index (reciprocal_index),
     .seed  (reciprocal_seed)
   );
 
-  // The lanes use the shared table at steps 44 and 45 only. Start slots are
-  // at least four cycles apart, so two lanes never ask in the same cycle.
-  assign rsqrt_request = r2_valid && (r2_control.seed_table == TABLE_RSQRT_SQUARE || r2_control.seed_table == TABLE_RSQRT);
-  assign rsqrt_index   = r2_mantissa[14:9];
+  // The lanes use the shared table at steps 44 and 45 only, and the schedule
+  // keeps any two lanes from asking in the same cycle.
+  assign rsqrt_request = r3_valid && (r3_control.seed_table == TABLE_RSQRT_SQUARE || r3_control.seed_table == TABLE_RSQRT);
+  assign rsqrt_index   = r3_mantissa[14:9];
 
   always_comb begin
-    case (r2_control.seed_table)
+    case (r3_control.seed_table)
       TABLE_RECIPROCAL:   seed = reciprocal_seed;
       TABLE_RSQRT_SQUARE: seed = rsqrt_square_seed;
       default:            seed = rsqrt_seed;
@@ -610,36 +784,36 @@ module solver_lane #(
   // field write data
   logic [14:0] new_mantissa;
 
-  assign new_mantissa = r2_control.denominator ? denominator_mantissa : r2_mantissa;
+  assign new_mantissa = r3_control.denominator ? denominator_mantissa : r3_mantissa;
 
   assign a_in        = main_value;
   assign b_in        = main_value;
-  assign s_in        = r2_control.side_write[FIELD_S] ? r2_coef_value : main_value;
-  assign tsum_in     = r2_control.side_write[FIELD_TSUM] ? r2_coef_value : main_value;
-  assign a4_in       = r2_control.side_write[FIELD_A4] ? r2_coef_value : main_value;
-  assign t_in        = r2_control.side_write[FIELD_T] ? r2_coef_value : main_value;
+  assign s_in        = r3_control.side_write[FIELD_S] ? r3_coef_value : main_value;
+  assign tsum_in     = r3_control.side_write[FIELD_TSUM] ? r3_coef_value : main_value;
+  assign a4_in       = r3_control.side_write[FIELD_A4] ? r3_coef_value : main_value;
+  assign t_in        = r3_control.side_write[FIELD_T] ? r3_coef_value : main_value;
   assign g_in        = start ? pair_offset_x : main_value;
-  assign se_in       = (r2_control.seed_table != TABLE_NONE) ? {1'b0, seed} : main_value;
-  assign shift_in    = r2_control.denominator ? {3'd0, ~denominator[14]} : r2_norm_amount;
-  assign negative_in = r2_slope_negative;
+  assign se_in       = (r3_control.seed_table != TABLE_NONE) ? {1'b0, seed} : main_value;
+  assign shift_in    = r3_control.denominator ? {3'd0, ~denominator[14]} : r3_norm_amount;
+  assign negative_in = r3_slope_negative;
 
   always_comb begin
     if (start) begin
       sm_in = pair_offset_y;
-    end else if (r2_control.norm_write | r2_control.denominator) begin
+    end else if (r3_control.norm_write | r3_control.denominator) begin
       sm_in = {1'b0, new_mantissa};
     end else begin
       sm_in = main_value;
     end
   end
 
-  assign w_phase     = r2_phase;
-  assign w_compute   = r2_valid;
-  assign field_write = r2_control.main_write
-                     | r2_control.side_write
-                     | ((r2_control.norm_write | r2_control.denominator) ? WRITE_SM : WRITE_NONE)
-                     | ((r2_control.seed_table != TABLE_NONE) ? WRITE_SE : WRITE_NONE);
-  assign shift_write = r2_control.norm_write | r2_control.denominator;
+  assign w_phase     = r3_phase;
+  assign w_compute   = r3_valid;
+  assign field_write = r3_control.main_write
+                     | r3_control.side_write
+                     | ((r3_control.norm_write | r3_control.denominator) ? WRITE_SM : WRITE_NONE)
+                     | ((r3_control.seed_table != TABLE_NONE) ? WRITE_SE : WRITE_NONE);
+  assign shift_write = r3_control.norm_write | r3_control.denominator;
 
   // ---------------------------------------------------------------------------
   // Result, leaving with the parameters carried by the context
@@ -652,14 +826,14 @@ module solver_lane #(
     w_carried = '0;
     w_marker  = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (r2_phase[k]) begin
+      if (r3_phase[k]) begin
         w_carried = w_carried | ctx_carried[k];
         w_marker  = w_marker | context_marker[k];
       end
     end
   end
 
-  assign result_valid   = r2_output;
+  assign result_valid   = r3_output;
   assign result_marker  = w_marker;
   assign result_cosine  = x;
   assign result_carried = w_carried;

@@ -8,7 +8,7 @@ package solver_pkg;
   // Schedule
   // ---------------------------------------------------------------------------
 
-  parameter int CONTEXTS = 3;
+  parameter int CONTEXTS = 4;
   parameter int STEPS    = 48;
   parameter int PERIOD   = CONTEXTS * STEPS;
 

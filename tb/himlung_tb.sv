@@ -12,16 +12,17 @@ module himlung_tb;
   // Settings
   // ==========================================================================
 
-  localparam real RING_PERIOD_NS  = 50.0;
-  localparam real RING_START_NS   = 13.37;
-  localparam real DRIVE_DELAY_NS  = 1.0;
-  localparam real RESET_DELAY_NS  = 2.0;
-  localparam real RING_DRIVE_NS   = 5.0;
-  localparam real RING_RESET_NS   = 2.0 * RING_PERIOD_NS;
-  localparam int  ERROR_LIMIT     = 8;
-  localparam int  QUIET_CYCLES    = 100;
-  localparam int  STALL_CYCLES    = 30000;
-  localparam int  WORKLOAD_PASSES = 3;
+  localparam real RING_PERIOD_NS    = 50.0;
+  localparam real RING_START_NS     = 13.37;
+  localparam real DRIVE_DELAY_NS    = 1.0;
+  localparam real RESET_DELAY_NS    = 2.0;
+  localparam real RING_DRIVE_NS     = 5.0;
+  localparam real RING_RESET_NS     = 2.0 * RING_PERIOD_NS;
+  localparam int  ERROR_LIMIT       = 8;
+  localparam int  QUIET_CYCLES      = 100;
+  localparam int  STALL_CYCLES      = 30000;
+  localparam int  WORKLOAD_PASSES   = 3;
+  localparam int  ABORT_RING_CYCLES = 50;
 
   real core_period_ns = 7.27;
 
@@ -1049,6 +1050,41 @@ module himlung_tb;
     run_completed = 1'b1;
   endtask
 
+  // The second event goes in without its end of event, so its counts stay
+  // in the fill bank of every partition until the reset. Sent again after
+  // the reset, it fills the same bank and slots, so a count that the clear
+  // missed shows in its results.
+  task automatic counts_held_at_reset();
+    int held   = 1;
+    int pairs  = 0;
+    int waited = 0;
+
+    if (event_count <= held || seed_end[held] - seed_begin[held] < 3 * PARTITIONS)
+      fail("core_reset case needs a second event with a track in every partition");
+    push_expected(0, held - 1);
+    push_seeds(0, held);
+    push_hits(0, held - 1);
+    for (int i = hit_begin[held]; i < hit_end[held] - 1; i++) begin
+      hit_queue.push_back(hit_file[i]);
+      pairs += int'(pairs_file[i]);
+    end
+    wait_for_results(stream_limit(0, held), "events before the held one");
+    while ((hit_queue.size() != 0 || hit_valid) && waited < stream_limit(held, held)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (hit_queue.size() != 0 || pairs == 0)
+      fail($sformatf("held event: %0d hit words not taken, %0d pairs", hit_queue.size(), pairs));
+
+    // one pair per 48 / M cycles in a partition, plus the pipeline
+    wait_cycles(pairs * 48 / SOLVER_MULTIPLIERS + 1000);
+    note($sformatf("core reset with %0d pairs of event %0d counted and its end of event held", pairs, held));
+    core_reset_pulse(1'b0, "reset with counts held");
+    event_number = 0;
+    push_events(0, event_count - 1);
+    drain(stream_limit(0, event_count - 1), "after the reset with counts held");
+  endtask
+
   task automatic run_core_reset();
     logic [71:0] status;
     int          mark;
@@ -1056,10 +1092,11 @@ module himlung_tb;
     start_up("basic");
     result_stall_percent = 10;
     result_stall_max     = 4;
+    counts_held_at_reset();
 
     // mid-event: half the hits of the second event taken
     push_events(0, event_count - 1);
-    mark = hit_begin[1] - 1 + (hit_end[1] - hit_begin[1]) / 2;
+    mark = hits_accepted + hit_begin[1] - 1 + (hit_end[1] - hit_begin[1]) / 2;
     while (hits_accepted < mark)
       @(posedge core_clk);
     wait_cycles($urandom_range(7));
@@ -1293,6 +1330,43 @@ module himlung_tb;
       drop_bist();
   endtask
 
+  // The request falls in the second March element, up(r0, w1), about 500
+  // core cycles into the test, when the low addresses of every bank SRAM
+  // (slot 0 and more) hold ones. The banks must be cleared again before the
+  // first pair, and the events that follow use slot 0 of every partition.
+  // The element spans core cycles 256 to 768, which leaves some 30 ring
+  // cycles of margin on either side of ABORT_RING_CYCLES.
+  task automatic bist_abort();
+    logic [71:0] status;
+    int          base = hits_accepted;
+
+    push_events(0, event_count - 1);
+    while (hits_accepted - base < hit_count / 4)
+      @(posedge core_clk);
+    note("BIST abort: request");
+    raise_bist();
+    repeat (2) @(posedge ring_clk);
+    wait_cycles(8);
+    ports_closed = 1'b1;
+    repeat (ABORT_RING_CYCLES) @(posedge ring_clk);
+    ring_poll(status);
+    if (status[2:1] != 2'b01)
+      fail($sformatf("BIST abort: test not running before the request fell (status %h)", status[13:0]));
+    align_to_core();
+    flush_traffic();
+    ports_closed = 1'b0;
+    drop_bist();
+    note("BIST abort: request dropped");
+    repeat (20) @(posedge ring_clk);
+    ring_poll(status);
+    if (status[2:1] != 2'b00)
+      fail($sformatf("BIST abort: busy or done after the request fell (status %h)", status[13:0]));
+    result_drop_allowed = 1'b0;
+    event_number = 0;
+    push_events(0, event_count - 1);
+    drain(stream_limit(0, event_count - 1) + 20000, "BIST abort: traffic after it");
+  endtask
+
   task automatic run_bist();
     start_up("basic");
     result_stall_percent = 10;
@@ -1300,6 +1374,7 @@ module himlung_tb;
     bist_in_traffic("first BIST");
     for (int phase = 0; phase < 4; phase++)
       bist_reset_phase(phase);
+    bist_abort();
     bist_in_traffic("BIST after resets");
     run_completed = 1'b1;
   endtask

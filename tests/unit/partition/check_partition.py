@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import math
 import os
 import random
@@ -31,6 +32,13 @@ KIT_FILES = [
     "RM_IHPSG13_1P_64x64_c2_bm_bist.v", "RM_IHPSG13_2P_256x16_c2_bm_bist.v",
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
 ]
+
+
+def set_multipliers(text, multipliers):
+    changed, count = re.subn(r"SOLVER_MULTIPLIERS = \d+;", "SOLVER_MULTIPLIERS = %d;" % multipliers, text)
+    if count != 1:
+        raise SystemExit("SOLVER_MULTIPLIERS not found in rtp_pkg.sv")
+    return changed
 
 
 def word16(value):
@@ -142,7 +150,7 @@ def build(build_dir, multipliers, simulator):
     with open(os.path.join(ROOT, "rtl", "rtp_pkg.sv")) as handle:
         text = handle.read()
     with open(package, "w") as handle:
-        handle.write(text.replace("SOLVER_MULTIPLIERS = 6;", "SOLVER_MULTIPLIERS = %d;" % multipliers))
+        handle.write(set_multipliers(text, multipliers))
     sources = [package] + [os.path.join(ROOT, name) for name in RTL_FILES]
     sources += [os.path.join(KIT, name) for name in KIT_FILES]
     sources += [os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.v"),

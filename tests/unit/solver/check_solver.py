@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import re
 import math
 import os
 import random
@@ -24,6 +25,13 @@ RTL_FILES = [
     "rtl/solver_lane.sv",
     "rtl/angle_solver.sv",
 ]
+
+
+def set_multipliers(text, multipliers):
+    changed, count = re.subn(r"SOLVER_MULTIPLIERS = \d+;", "SOLVER_MULTIPLIERS = %d;" % multipliers, text)
+    if count != 1:
+        raise SystemExit("SOLVER_MULTIPLIERS not found in rtp_pkg.sv")
+    return changed
 
 
 def signed16(value):
@@ -99,7 +107,7 @@ def build(build_dir, multipliers):
     package = os.path.join(build_dir, "rtp_pkg.sv")
     with open(os.path.join(ROOT, "rtl", "rtp_pkg.sv")) as handle:
         text = handle.read()
-    text = text.replace("SOLVER_MULTIPLIERS = 6;", "SOLVER_MULTIPLIERS = %d;" % multipliers)
+    text = set_multipliers(text, multipliers)
     with open(package, "w") as handle:
         handle.write(text)
     sources = [package] + [os.path.join(ROOT, name) for name in RTL_FILES]
