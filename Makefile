@@ -50,7 +50,7 @@ mutants:
 
 early: place-rtp_partition synth-himlung_rtp
 	signoff run signoff/rtp_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(SIGNOFF_J) --out build/signoff/ci_rtp_partition_early
-	signoff run signoff/himlung_rtp.toml --early $(TOP_RESULTS)/1_synth.v -j $(SIGNOFF_J) --out build/signoff/ci_himlung_rtp_early
+	signoff run signoff/himlung_rtp.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_J) --out build/signoff/ci_himlung_rtp_early
 
 signoff: route
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || exit 1; done

@@ -6,7 +6,7 @@ include = "signoff/himlung_rtp.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/1_synth.v"
+synth = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/1_2_yosys.v"
 odb   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/6_final.odb"
 gds   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/6_final.gds"
 
@@ -41,7 +41,7 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 name = "rtp_partition"
 lef  = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition.lef"
 gds  = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.gds"
-lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_slow.lib", fast = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_fast.lib" }
+lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_slow.lib", typical = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_typ.lib", fast = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

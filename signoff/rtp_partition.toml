@@ -6,7 +6,7 @@ include = "signoff/rtp_partition.limits.toml"
 design  = "designs/rtp_partition.json"
 
 [files]
-synth = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/1_synth.v"
+synth = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/1_2_yosys.v"
 odb   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.odb"
 gds   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.gds"
 

@@ -558,7 +558,7 @@ module himlung_tb;
   endfunction
 
   // ==========================================================================
-  // Flow control helpers
+  // Flow control tasks
   // ==========================================================================
 
   task automatic wait_cycles(input int count);

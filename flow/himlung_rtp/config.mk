@@ -1,0 +1,144 @@
+# ============================================================================
+# config.mk : himlung_rtp flow settings
+# ============================================================================
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export LEVEL_DIR    := $(PROJECT_ROOT)/flow/himlung_rtp
+export HOOK_DIR     := $(PROJECT_ROOT)/flow/scripts
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = himlung_rtp
+export DESIGN_NICKNAME = himlung_rtp
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/rtp_pkg.sv \
+                        $(filter-out %/rtp_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/himlung_rtp.sdc
+
+# SDC_FILE is unset in later stages, so the hooks read it under this name
+export RTP_SDC_FILE = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# The partition is hardened once and comes in as its placed views.
+PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/rtp_partition/results/ihp-sg13g2/rtp_partition/base
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+                              $(PARTITION_RESULTS)/rtp_partition.lef
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(PARTITION_RESULTS)/rtp_partition_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(PARTITION_RESULTS)/rtp_partition_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# The partition's SRAM wrappers are read with the rest of the RTL, though
+# never elaborated here, so synthesis knows their macros too.
+PARTITION_SRAMS        = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS) $(PARTITION_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# Synthesis maps at the slow corner and leaves the partition a black box,
+# so it needs none of the partition's views.
+export CORNERS          = slow fast
+export LIB_FILES        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export SYNTH_BLACKBOXES = rtp_partition
+
+# no pad ring, so the platform must not load the pad views
+export LOAD_ADDITIONAL_FILES = 0
+
+# dfrbp_1 carries an unused Q_N and maps to the larger sdfrbp_1
+export DONT_USE_CELLS += sg13g2_dfrbp_1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+
+# Register arrays behind per-entry clock gates must stay registers.  slang
+# would otherwise infer a memory with one write clock per entry, and
+# memory_map refuses to map it.
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7270
+export REMOVE_ABC_BUFFERS     = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The die is two partition rows (1315.44 um each) and a 79.38 um spine (21
+# rows) high, 2710.26 um of core plus 11.34 um above and below, and 1.5 times
+# that wide.  West of the 2 x 2 array (two 1700.16 um columns, the channel
+# and the east margin) this leaves a 648.48 um column.  The top's own area
+# is then 2,109,425 um2, for 469,967 um2 of cells with scan flip-flops
+# (552,211 um2 with 17.5% growth) and 192,532 um2 of SRAM, or 35.3%.
+export DIE_AREA  ?= 0 0 4099.20 2732.94
+export CORE_AREA ?= 10.08 11.34 4089.12 2721.60
+
+# plain channel between the partition columns, and the east margin
+export CHANNEL_UM     = 20.16
+export EAST_MARGIN_UM = 10.08
+
+export MAKE_TRACKS         = $(HOOK_DIR)/make_tracks.tcl
+export FASTROUTE_TCL       = $(HOOK_DIR)/fastroute.tcl
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(HOOK_DIR)/tapcell.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_trim.tcl
+
+export MACRO_HALO_UM    = 10.08
+export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          ?= 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL         = $(HOOK_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(HOOK_DIR)/place_repair.tcl
+
+# Repair buffers on nets that cross a partition start out on top of it, and
+# the nearest free rows may lie in the spine, hundreds of microns away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {800 1600}
+
+# improve_placement stops with 'bad optional access' after such moves, so
+# only the legalizer runs here.
+export ENABLE_DPO = 0
+
+# Eight chains on test_si[7:0] and test_so[7:0], each through one of the
+# partitions' chains first.
+export SCAN_CHAINS = 8
+export SCAN_BLOCK  = rtp_partition
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 150
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HOOK_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# ----------------------------------------------------------------------------
+# Run control
+# ----------------------------------------------------------------------------
+export NUM_CORES           ?= 4
+export OR_SEED             ?= 1
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,49 @@
+# ============================================================================
+# pdn_trim.tcl : no top TopMetal1 strap inside a partition
+# ============================================================================
+
+# pdngen cuts the core grid's TopMetal1 straps over the partitions, but keeps
+# a strap that only overlaps a partition's edge.  Such a strap would lie in
+# the partition's TopMetal1 obstruction, so it is removed with every via
+# under it.  The clearance is kept at 1.8 um, above the TopMetal1 spacing.
+
+source $::env(LEVEL_DIR)/geometry.tcl
+
+set clearance [ord::microns_to_dbu 1.8]
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rtp_partition"} continue
+  set box [$inst getBBox]
+  lappend keep_out [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    set straps {}
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+      foreach area $keep_out {
+        lassign $area x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} {
+          lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $shape]
+          break
+        }
+      }
+    }
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1 shape
+      foreach via [$swire getWires] {
+        if {![$via isVia]} continue
+        if {[$via xMin] >= $x0 && [$via xMax] <= $x1 && [$via yMin] >= $y0 && [$via yMax] <= $y1} {
+          odb::dbSBox_destroy $via
+        }
+      }
+      odb::dbSBox_destroy $shape
+      incr removed
+    }
+  }
+}
+puts "pdn_trim.tcl: $removed TopMetal1 straps removed at partition edges"
