@@ -55,6 +55,10 @@ early: place-rtp_partition synth-himlung_rtp
 signoff: route
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || exit 1; done
 
+# placed partition against the floorplan and scan rules
+check-placed: place-rtp_partition
+	openroad -python -exit flow/check_floorplan.py rtp_partition $(PARTITION_RESULTS)/3_place.odb
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

@@ -10,7 +10,8 @@ module bist_control (
   input  logic       bist_request,
 
   // March controllers of the queue SRAMs and the partitions
-  output logic       bist_start,
+  output logic       queue_start,
+  output logic [3:0] partition_start,
   input  logic [1:0] queue_done,
   input  logic [1:0] queue_fail,
   input  logic       queue_busy,
@@ -39,6 +40,10 @@ module bist_control (
   logic [1:0] state;
   logic [2:0] release_count;
   logic       all_done;
+  logic       bist_start;
+  logic       start_spine;
+  logic       start_west;
+  logic       start_east;
 
   // The synchronizer comes out of reset showing a request, so a request that
   // is still high from before the reset never looks like a fresh low.
@@ -113,5 +118,29 @@ module bist_control (
   end
 
   assign flush = state != BIST_IDLE;
+
+  // ------------------------------------------------------------------------
+  // Start distribution
+  // ------------------------------------------------------------------------
+
+  // The start crosses the die in three added register stages: one on the
+  // way to the spine and one at each partition column. Equal column stages
+  // would be merged in synthesis, so the east column is fed from the west
+  // one and starts a cycle later. The queue controllers start with the west
+  // column, and the release count covers the east column's extra cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_spine <= 1'b0;
+      start_west  <= 1'b0;
+      start_east  <= 1'b0;
+    end else begin
+      start_spine <= bist_start;
+      start_west  <= start_spine;
+      start_east  <= start_west;
+    end
+  end
+
+  assign queue_start     = start_west;
+  assign partition_start = {start_east, start_west, start_east, start_west};
 
 endmodule

@@ -77,7 +77,8 @@ module himlung_rtp (
   logic             config_sent;
 
   logic             bist_request;
-  logic             bist_start;
+  logic             queue_bist_start;
+  logic [3:0]       part_bist_start;
   logic [1:0]       queue_bist_done;
   logic [1:0]       queue_bist_fail;
   logic             queue_bist_busy;
@@ -199,7 +200,7 @@ module himlung_rtp (
     .head_y     (head_y),
     .head_mask  (head_mask),
     .head_pop   (head_pop),
-    .bist_start (bist_start),
+    .bist_start (queue_bist_start),
     .bist_done  (queue_bist_done),
     .bist_fail  (queue_bist_fail),
     .bist_busy  (queue_bist_busy)
@@ -310,19 +311,20 @@ module himlung_rtp (
   );
 
   bist_control u_bist_control (
-    .clk            (core_clk),
-    .rst_n          (core_reset_n),
-    .bist_request   (bist_request),
-    .bist_start     (bist_start),
-    .queue_done     (queue_bist_done),
-    .queue_fail     (queue_bist_fail),
-    .queue_busy     (queue_bist_busy),
-    .partition_done (part_bist_done),
-    .partition_fail (part_bist_fail),
-    .flush          (flush),
-    .bist_busy      (bist_busy),
-    .bist_done      (bist_done),
-    .bist_fail_map  (bist_fail_map)
+    .clk             (core_clk),
+    .rst_n           (core_reset_n),
+    .bist_request    (bist_request),
+    .queue_start     (queue_bist_start),
+    .partition_start (part_bist_start),
+    .queue_done      (queue_bist_done),
+    .queue_fail      (queue_bist_fail),
+    .queue_busy      (queue_bist_busy),
+    .partition_done  (part_bist_done),
+    .partition_fail  (part_bist_fail),
+    .flush           (flush),
+    .bist_busy       (bist_busy),
+    .bist_done       (bist_done),
+    .bist_fail_map   (bist_fail_map)
   );
 
   // ------------------------------------------------------------------------
@@ -347,7 +349,7 @@ module himlung_rtp (
     .result_valid (part_result_valid[0]),
     .result_data  (part_result_data[0]),
     .result_ready (part_result_ready[0]),
-    .bist_start   (bist_start),
+    .bist_start   (part_bist_start[0]),
     .bist_done    (part_bist_done[0]),
     .bist_fail    (part_bist_fail[0]),
     .test_mode    (test_mode),
@@ -374,7 +376,7 @@ module himlung_rtp (
     .result_valid (part_result_valid[1]),
     .result_data  (part_result_data[1]),
     .result_ready (part_result_ready[1]),
-    .bist_start   (bist_start),
+    .bist_start   (part_bist_start[1]),
     .bist_done    (part_bist_done[1]),
     .bist_fail    (part_bist_fail[1]),
     .test_mode    (test_mode),
@@ -401,7 +403,7 @@ module himlung_rtp (
     .result_valid (part_result_valid[2]),
     .result_data  (part_result_data[2]),
     .result_ready (part_result_ready[2]),
-    .bist_start   (bist_start),
+    .bist_start   (part_bist_start[2]),
     .bist_done    (part_bist_done[2]),
     .bist_fail    (part_bist_fail[2]),
     .test_mode    (test_mode),
@@ -428,7 +430,7 @@ module himlung_rtp (
     .result_valid (part_result_valid[3]),
     .result_data  (part_result_data[3]),
     .result_ready (part_result_ready[3]),
-    .bist_start   (bist_start),
+    .bist_start   (part_bist_start[3]),
     .bist_done    (part_bist_done[3]),
     .bist_fail    (part_bist_fail[3]),
     .test_mode    (test_mode),

@@ -23,19 +23,23 @@ module result_merger (
 
   logic [3:0]       input_valid;
   logic [3:0][27:0] input_word;
-  logic [3:0]       input_take;
+  logic [3:0]       input_last;
+  logic [3:0]       input_empty;
   logic [3:0]       input_valid_next;
-  logic [3:0]       partition_done;
-  logic             event_complete;
-  logic [1:0]       turn;
-  logic [3:0]       eligible;
-  logic [3:0]       rotated;
-  logic [1:0]       offset;
-  logic             found;
+  logic [3:0]       grant;
+  logic [3:0]       grant_next;
+  logic             granted_empty;
+  logic             take_go;
+  logic [3:0]       take;
   logic [1:0]       pick;
   logic [27:0]      picked;
-  logic             picked_last;
-  logic             picked_empty;
+  logic [3:0]       partition_done;
+  logic [3:0]       done_next;
+  logic             event_complete;
+  logic             event_close;
+  logic [1:0]       turn;
+  logic [1:0]       turn_next;
+  logic [3:0]       eligible;
   logic             held_valid;
   logic [27:0]      held_word;
   logic             hold_load;
@@ -50,9 +54,9 @@ module result_merger (
   // ------------------------------------------------------------------------
 
   // Each partition gets a one-word register with a registered ready, so no
-  // east port timing reaches the partitions. One word every other cycle per
+  // east port timing reaches the partitions. One word every third cycle per
   // partition is far above the result rate.
-  assign input_valid_next = (input_valid & ~input_take) | (part_valid & part_ready);
+  assign input_valid_next = (input_valid & ~take) | (part_valid & part_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,44 +88,80 @@ module result_merger (
     always_ff @(posedge input_clk) begin
       input_word[p] <= {part_data[p][31:27], part_data[p][24:20], part_data[p][17:0]};
     end
+
+    assign input_last[p]  = input_word[p][27];
+    assign input_empty[p] = input_word[p][26];
   end
 
   // ------------------------------------------------------------------------
-  // Round robin within the current event
+  // Grant, one cycle ahead
   // ------------------------------------------------------------------------
 
+  // The grant register names the partition served in this cycle. Only an
+  // ordinary word can stall, when the held word has nowhere to go.
+  assign granted_empty = |(grant & input_empty);
+  assign take_go       = granted_empty | ~held_valid | out_room;
+  assign take          = grant & {4{take_go}};
+  assign hold_load     = (|grant) & ~granted_empty & take_go;
+  assign pick          = {grant[3] | grant[2], grant[3] | grant[1]};
+
+  // A completed event shows all four done flags and takes no grant.
   assign event_complete = &partition_done;
-  assign eligible       = input_valid & ~partition_done & {4{~event_complete}};
-  assign rotated        = 4'((({eligible, eligible}) >> turn));
+  assign event_close    = event_complete & out_room;
+  assign done_next      = event_close ? 4'd0 : partition_done | (take & input_last);
+  assign turn_next      = (|take) ? pick + 2'd1 : turn;
+
+  // The next grant is worked out from the state after this cycle's take, so
+  // only registered flags reach it. A word loaded in this cycle waits one
+  // more cycle for its grant.
+  assign eligible = input_valid & ~take & ~done_next & {4{~&done_next}};
 
   always_comb begin
-    found  = 1'b0;
-    offset = 2'd0;
+    grant_next = 4'd0;
     for (int k = 3; k >= 0; k--) begin
-      if (rotated[k]) begin
-        found  = 1'b1;
-        offset = k[1:0];
+      if (eligible[2'(turn_next + 2'(k))]) begin
+        grant_next = 4'd1 << 2'(turn_next + 2'(k));
       end
     end
   end
 
-  assign pick         = turn + offset;
-  assign picked       = input_word[pick];
-  assign picked_last  = picked[27];
-  assign picked_empty = picked[26];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant          <= 4'd0;
+      partition_done <= 4'd0;
+      turn           <= 2'd0;
+      held_valid     <= 1'b0;
+    end else if (clear) begin
+      grant          <= 4'd0;
+      partition_done <= 4'd0;
+      turn           <= 2'd0;
+      held_valid     <= 1'b0;
+    end else begin
+      grant          <= grant_next;
+      partition_done <= done_next;
+      turn           <= turn_next;
+      if (event_close) begin
+        held_valid <= 1'b0;
+      end else if (hold_load) begin
+        held_valid <= 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Held word
+  // ------------------------------------------------------------------------
+
+  always_comb begin
+    picked = 28'd0;
+    for (int p = 0; p < 4; p++) begin
+      picked = picked | (input_word[p] & {28{grant[p]}});
+    end
+  end
 
   // A word is held back until the next word of its event or the event's
   // end shows whether it carries the last flag. Empty-partition words only
   // close their partition.
-  assign hold_load = found & ~picked_empty & (~held_valid | out_room);
-
-  always_comb begin
-    input_take = 4'd0;
-    if (found && (picked_empty || hold_load)) begin
-      input_take[pick] = 1'b1;
-    end
-  end
-
   always_comb begin
     out_push = 1'b0;
     out_word = {2'b10, 28'd0};
@@ -131,29 +171,6 @@ module result_merger (
     end else if (hold_load && held_valid) begin
       out_push = 1'b1;
       out_word = {2'b00, held_word};
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      partition_done <= 4'd0;
-      turn           <= 2'd0;
-      held_valid     <= 1'b0;
-    end else if (clear) begin
-      partition_done <= 4'd0;
-      turn           <= 2'd0;
-      held_valid     <= 1'b0;
-    end else if (event_complete) begin
-      if (out_room) begin
-        partition_done <= 4'd0;
-        held_valid     <= 1'b0;
-      end
-    end else if (|input_take) begin
-      partition_done[pick] <= picked_last;
-      turn                 <= pick + 2'd1;
-      if (hold_load) begin
-        held_valid <= 1'b1;
-      end
     end
   end
 
@@ -189,7 +206,18 @@ module result_merger (
     .out_ready (result_ready)
   );
 
-  assign result_data   = {port_word[29:18], 2'b00, port_word[17:0]};
-  assign event_retired = result_valid & result_ready & port_word[29];
+  assign result_data = {port_word[29:18], 2'b00, port_word[17:0]};
+
+  // The retire count sits in the seed loader at the far side of the die, so
+  // the port handshake is registered here and counts a cycle late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_retired <= 1'b0;
+    end else if (clear) begin
+      event_retired <= 1'b0;
+    end else begin
+      event_retired <= result_valid & result_ready & port_word[29];
+    end
+  end
 
 endmodule

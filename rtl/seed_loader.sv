@@ -70,6 +70,7 @@ module seed_loader
   logic        config_go;
   logic        emit_track;
   logic        emit_end;
+  logic        fill_track;
   logic        start_close;
   logic [6:0]  close_count;
 
@@ -278,19 +279,24 @@ module seed_loader
   assign close_count = {1'b0, track_count} + 7'd3 - {5'd0, close_index};
   assign loader_fill = emit_track | emit_end | config_go;
 
+  // The fill data are chosen without the loader's room, which depends on the
+  // partitions' ready at the far end of the spine. The room only enables the
+  // load.
+  assign fill_track = head_valid & ~closing & (record_word != 2'd0) & ~skip_record;
+
   always_comb begin
     fill_target = 4'b1111;
     fill_kind   = SEED_CONFIG;
     fill_slot   = 3'd0;
     fill_word   = 2'd0;
     fill_data   = {1'b0, config_word};
-    if (emit_track) begin
+    if (fill_track) begin
       fill_target = 4'b0001 << track_count[1:0];
       fill_kind   = SEED_TRACK;
       fill_slot   = track_count[4:2];
       fill_word   = record_word;
       fill_data   = head;
-    end else if (emit_end) begin
+    end else if (closing) begin
       fill_target = 4'b0001 << close_index;
       fill_kind   = SEED_END;
       fill_data   = {59'd0, close_count[6:2]};
@@ -327,7 +333,7 @@ module seed_loader
     loader_slot   <= fill_slot;
     loader_word   <= fill_word;
     loader_data   <= fill_data;
-    loader_closes <= load_close;
+    loader_closes <= closing & (close_index == 2'd3);
   end
 
   // ------------------------------------------------------------------------
