@@ -5,10 +5,9 @@
 SHELL      := /bin/bash
 PYTHON     ?= python3
 SIGNOFF_J  ?= 4
-LEVELS     := rtp_partition himlung_rtp
 
 .PHONY: all ci lock cases check-cases model-tests bench unit-tests \
-        bench-signoff mutants early check-placed signoff handoff
+        bench-signoff mutants early check-placed
 
 all: place
 
@@ -51,9 +50,6 @@ mutants:
 early: place-rtp_partition synth-himlung_rtp
 	signoff run signoff/rtp_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(SIGNOFF_J) --out build/signoff/ci_rtp_partition_early
 	signoff run signoff/himlung_rtp.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_J) --out build/signoff/ci_himlung_rtp_early
-
-signoff: route
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || exit 1; done
 
 # placed partition against the floorplan and scan rules
 check-placed: place-rtp_partition

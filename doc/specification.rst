@@ -577,7 +577,11 @@ request the following happens in order.
 2. Every macro's memory enables are held low for one cycle before and after
    each change of its BIST enable, as the macro datasheet requires.
 3. The top's controllers test the two queue SRAMs, and ``bist_start`` rises
-   to every partition, whose controllers test its three SRAMs.
+   to every partition, whose controllers test its three SRAMs. The start
+   reaches the partitions through a register for each partition column, so
+   the east column starts one cycle after the west column and the queue
+   SRAMs. The ports are closed at least two cycles before any controller
+   starts.
 4. Status shows busy while any controller runs, then done and fail with the
    fail map. Done stays set until the request falls.
 5. When the request is low after completion, the top and every partition

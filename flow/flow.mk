@@ -74,10 +74,19 @@ $(eval $(call flow_level,himlung_rtp,$(PARTITION_VIEWS)))
 # the slow clock-to-output and hide hold misses at the top.  Each view then
 # gets a library name of its own, because the timer keeps only the first of
 # two libraries that share a name.
-$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typ
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb
+	$(call flow_orfs,rtp_partition) do-cts
+
+.PHONY: cts-rtp_partition
+cts-rtp_partition: $(PARTITION_RESULTS)/4_cts.odb
+
+# The views come from the partition's clock tree: before it, the clock pin
+# carries the whole unbuffered clock net, and the top then sees 3.6 ns of
+# clock delay at every partition pin.
+$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/4_cts.odb
+	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
+	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=typ
+	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_fast)/' $(PARTITION_RESULTS)/rtp_partition_fast.lib
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_typ)/' $(PARTITION_RESULTS)/rtp_partition_typ.lib
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_slow)/' $(PARTITION_RESULTS)/rtp_partition_slow.lib

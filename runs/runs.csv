@@ -15,3 +15,8 @@ himlung_rtp_place_1,none,himlung_rtp,place,,,,,,,detailed placement failed after
 himlung_rtp_place_2,none,himlung_rtp,place,,,,,,,halo blockages and a wider legalizer window; improve_placement still failed with 214 overlaps
 himlung_rtp_place_3,none,himlung_rtp,place,-1.774,-149.741,-2.539,,,541602,improve_placement off; own utilization 38.1% against 52%; two TopMetal1 straps overlapped partition edges
 himlung_rtp_place_4,none,himlung_rtp,place,-1.627,-6.078,-3.315,,,543563,views of rtp_partition_place_3; setup repaired; own utilization 34.9%; hold from a pre-tree partition view
+rtp_partition_synth_7,8075d86,rtp_partition,synth,,,,,,805953,42124 cells without buffers and 8876 registers; four solver contexts per lane
+rtp_partition_place_4,8075d86,rtp_partition,place,-0.016,-0.028,-0.190,,,1117698,design area with SRAMs; 51.5% of the 1680.00 x 1292.76 um core; ideal clocks
+rtp_partition_cts_1,8075d86,rtp_partition,cts,-0.175,-0.6,0.050,,,1266704,204 balancing and 570 hold buffers; 58.3% of the core; setup repair left 5 endpoints
+himlung_rtp_synth_3,a872961,himlung_rtp,synth,,,,,,596218,18677 cells without buffers and 5535 registers (SRAMs and partitions counted in the area)
+himlung_rtp_place_5,a872961,himlung_rtp,place,0.024,0.000,-1.125,,,540352,views of rtp_partition_cts_1; own utilization 34.7% against 52%; hold not repaired
