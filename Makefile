@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 PYTHON     ?= python3
 SIGNOFF_J  ?= 4
 
-.PHONY: all ci lock cases check-cases model-tests bench unit-tests \
+.PHONY: all ci lock cases check-cases model-tests bench unit-tests xcheck \
         bench-signoff mutants early check-placed
 
 all: place
@@ -34,6 +34,10 @@ bench:
 unit-tests:
 	bash tests/unit/run.sh
 
+# control outputs known after reset, four-state (Icarus)
+xcheck:
+	bash tests/xcheck/run.sh
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -58,5 +62,5 @@ check-placed: place-rtp_partition
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: lock check-cases model-tests bench-signoff mutants early check-placed
+ci: lock check-cases model-tests xcheck bench-signoff mutants early check-placed
 	@echo "ci: every step passed"

@@ -61,6 +61,11 @@ What is closed:
   to 8 (`tests/unit/`).
 - Self-checking testbench of twelve runs, passing at both levels, with
   coverage and mutants at their bars.
+- Every testbench run that `doc/design_review.rst` names for findings R1 to
+  R9, R13 and S1 to S4 passes. For R10 the first synthesis and floorplan are
+  recorded (`runs/rtp_partition_synth.rst`), and for R12 the placed timing
+  (`runs/closure_1.rst`). R11 (the top's global route) and the hit latency
+  script of R12 have not run.
 - Constraints for `func`, `shift` and `bist` at both levels. The early
   sign-off runs pass at the partition (placed database) and at the top
   (synthesized netlist), with one open row (below).
@@ -83,7 +88,9 @@ What is open:
   `core_clk` through a buffer, which counts that cell into every arc.
 - Own scripts for hit latency, clock insertion delay and skew, current
   density, flat timing across the hierarchy and the scan shift simulation
-  are not written yet.
+  are not written yet. The four-state check after reset
+  (`tests/xcheck/`) runs on the RTL only, not yet on the final netlist; it
+  failed as it should on a copy whose skid buffer lost one reset.
 - Three mutant survivors cannot be told apart at the top ports in zero-delay
   simulation: the partition reset synchronizer's test bypass (partition 2
   releases two cycles earlier, hidden by the top waiting for all four), the
@@ -132,7 +139,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It compares the project with the locked limits, regenerates and compares the
-test cases, runs the model's unit tests, runs the testbench at both levels
+test cases, runs the model's unit tests, checks in a four-state Icarus
+simulation that no control output is unknown after reset, runs the testbench at both levels
 and the mutants and coverage under `signoff`, places the partition and builds
 its clock tree and views, synthesizes the top, runs the early sign-off of
 both levels, and holds the placed partition to its floorplan and scan rules.
