@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 PYTHON     ?= python3
 SIGNOFF_J  ?= 4
 
-.PHONY: all ci lock cases check-cases model-tests bench unit-tests xcheck \
+.PHONY: all ci lock cases check-cases model-tests bench unit-tests xcheck latency \
         bench-signoff mutants early check-placed
 
 all: place
@@ -33,6 +33,10 @@ bench:
 
 unit-tests:
 	bash tests/unit/run.sh
+
+# uncontended hit latency to every solver input
+latency:
+	bash tests/latency/run.sh
 
 # control outputs known after reset, four-state (Icarus)
 xcheck:
@@ -62,5 +66,5 @@ check-placed: place-rtp_partition
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: lock check-cases model-tests xcheck bench-signoff mutants early check-placed
+ci: lock check-cases model-tests xcheck latency bench-signoff mutants early check-placed
 	@echo "ci: every step passed"

@@ -40,7 +40,7 @@ and 5% derates. The SRAM figures rest on the kit's Liberty views.
 | Partition utilization | 54% | 51.5% placed, 58.3% after the clock tree | `rtp_partition_place_4`, `rtp_partition_cts_1` |
 | Top's own utilization | 52% | 34.7% placed | `himlung_rtp_place_5` |
 | Plain channel between partitions | at most 25 um | 20.16 um | `himlung_rtp` floorplan |
-| Hit latency, uncontended | at most 8 cycles | 8 by design (5 to the partition FIFO, 3 more to the solver input); no own script yet | open |
+| Hit latency, uncontended | at most 8 cycles | 8 cycles to every partition's solver input, on the RTL | `tests/latency` |
 | Timing in every mode, slow and fast | met | not run (only `func` placed at the slow corner) | open |
 | Clock insertion delay and skew | 5.1 ns, 0.7 ns | not run at the top | open |
 | Static IR drop | 0.96% top, 0.64% partition | not run | open |
@@ -64,8 +64,8 @@ What is closed:
 - Every testbench run that `doc/design_review.rst` names for findings R1 to
   R9, R13 and S1 to S4 passes. For R10 the first synthesis and floorplan are
   recorded (`runs/rtp_partition_synth.rst`), and for R12 the placed timing
-  (`runs/closure_1.rst`). R11 (the top's global route) and the hit latency
-  script of R12 have not run.
+  (`runs/closure_1.rst`). R11 (the top's global route) has not run. The hit latency of R12 is
+  8 cycles on the RTL (`tests/latency/`).
 - Constraints for `func`, `shift` and `bist` at both levels. The early
   sign-off runs pass at the partition (placed database) and at the top
   (synthesized netlist), with one open row (below).
@@ -86,8 +86,9 @@ What is open:
   hold repair added 13% of area.
 - The top is placed with partition views written from an SDC that drives
   `core_clk` through a buffer, which counts that cell into every arc.
-- Own scripts for hit latency, clock insertion delay and skew, current
-  density, flat timing across the hierarchy and the scan shift simulation
+- The hit latency check (`tests/latency/`) runs on the RTL only; it
+  failed as it should on a copy that delays the partition's FIFO push by a
+  cycle. Own scripts for clock insertion delay and skew, current density, flat timing across the hierarchy and the scan shift simulation
   are not written yet. The four-state check after reset
   (`tests/xcheck/`) runs on the RTL only, not yet on the final netlist; it
   failed as it should on a copy whose skid buffer lost one reset.
@@ -140,7 +141,8 @@ The test command, which CI runs through `.ci/run`:
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
-simulation that no control output is unknown after reset, runs the testbench at both levels
+simulation that no control output is unknown after reset, measures the hit
+latency to every solver input, runs the testbench at both levels
 and the mutants and coverage under `signoff`, places the partition and builds
 its clock tree and views, synthesizes the top, runs the early sign-off of
 both levels, and holds the placed partition to its floorplan and scan rules.
