@@ -66,5 +66,8 @@ check-placed: place-rtp_partition
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# CI has the machine to itself
+ci: NUM_CORES = 8
+ci: SIGNOFF_J = 8
 ci: lock check-cases model-tests xcheck latency bench-signoff mutants early check-placed
 	@echo "ci: every step passed"
