@@ -30,8 +30,8 @@ and 5% derates. The SRAM figures rest on the kit's Liberty views.
 | Testbench on the RTL, both levels | every run passes | 12 of 12 pass | `signoff --only bench`, CI |
 | Pair rate against plan | at least 0.98 | 0.983 (327.6 pairs per 1000 cycles at M = 4) | bench run `workload` |
 | Multipliers per solver (M) | 4 to 8 | 4 | `rtl/rtp_pkg.sv` |
-| Coverage of lines and branches | 90% | passes | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants` |
+| Coverage of lines and branches | 90% | 96.1% of lines, 92.4% of branches | `signoff --only coverage`, CI on `320a6dd` |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, CI on `320a6dd` |
 | Partition setup, slow, placed | WNS no worse than -0.36 ns (trial) | -0.016 ns, TNS -0.028 ns | `rtp_partition_place_4` |
 | Partition setup, slow, after clock tree | 0 at sign-off | -0.175 ns (5 endpoints), hold +0.050 ns after repair | `rtp_partition_cts_1` |
 | Top setup, slow, placed | WNS no worse than -0.36 ns (trial) | +0.024 ns, TNS 0 | `himlung_rtp_place_5` |
@@ -92,11 +92,15 @@ What is open:
   are not written yet. The four-state check after reset
   (`tests/xcheck/`) runs on the RTL only, not yet on the final netlist; it
   failed as it should on a copy whose skid buffer lost one reset.
-- Three mutant survivors cannot be told apart at the top ports in zero-delay
-  simulation: the partition reset synchronizer's test bypass (partition 2
-  releases two cycles earlier, hidden by the top waiting for all four), the
-  peak finder's `initializing` hold in one partition (all four clear in step),
-  and one inverted clock on a solver context's clock gate.
+- The mutant survivors could not be told apart at the top ports in
+  zero-delay simulation, and each was compared cycle by cycle at the ports:
+  the partition reset synchronizer's test bypass (partition 2 releases two
+  cycles earlier, hidden by the top waiting for all four), the peak finder's
+  `initializing` hold in one partition (all four clear in step), its window
+  enable stuck on (the window then also loads in cycles where nothing reads
+  it), and, in an earlier draw, one inverted clock on a solver context's
+  clock gate (the context written is never the one read in that cycle). A
+  partition-level testbench could reach the first two.
 - The workload case was chosen among three track-count sets after their
   queue-model rates were seen (0.978, 0.947, 0.984 at 32 FIFO entries). Over
   eight other seeds the queue model gives 0.984 on average and 0.956 at
