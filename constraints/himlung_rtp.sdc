@@ -3,14 +3,17 @@
 # ============================================================================
 
 # The mode comes from the sign-off run or the flow, and is func by default.
+# The flow's own mode (flow) is func with the test ports left free.
 if {[info exists ::SIGNOFF_MODE]} {
   set sdc_mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(FLOW_SDC_MODE)]} {
+  set sdc_mode $::env(FLOW_SDC_MODE)
 } else {
   set sdc_mode func
 }
-if {$sdc_mode ni {func shift bist}} {
+if {$sdc_mode ni {func shift bist flow}} {
   error "himlung_rtp.sdc: unknown mode $sdc_mode"
 }
 
@@ -39,14 +42,16 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Case analysis
 # ----------------------------------------------------------------------------
-# func and bist hold scan off, shift holds it on
+# func and bist hold scan off, shift holds it on.  The flow leaves both
+# free, so that test_se is buffered like any net and the shift paths into
+# the scan inputs get hold repair.
 if {$sdc_mode eq "shift"} {
-  set test_level 1
-} else {
-  set test_level 0
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_se]
+} elseif {$sdc_mode ne "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_se]
 }
-set_case_analysis $test_level [get_ports test_mode]
-set_case_analysis $test_level [get_ports test_se]
 
 # ----------------------------------------------------------------------------
 # Electrical
@@ -134,4 +139,10 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 if {$sdc_mode ne "shift"} {
   set_false_path -setup -from [get_ports test_si]
   set_false_path -setup -to   [get_ports test_so]
+}
+
+# test_mode and test_se are static in every mode that sign-off times, so
+# the flow leaves their 25 ns budgets out of its setup repair.
+if {$sdc_mode eq "flow"} {
+  set_false_path -setup -from [get_ports {test_mode test_se}]
 }

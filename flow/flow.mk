@@ -28,11 +28,44 @@ PARTITION_VIEWS := $(PARTITION_RESULTS)/rtp_partition.lef \
                    $(PARTITION_RESULTS)/rtp_partition_fast.lib
 
 # ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates:
+# a fresh checkout over a kept build folder reruns nothing that is still
+# current.  Each stamp holds the checksums of one stage's source files and
+# is rewritten only when they differ, so its date moves only then.
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
+endef
+
+flow_stamp = build/$(1)/stamps/$(FLOW_VARIANT)/$(2).sha256
+
+# source files of each stage of a level
+flow_inputs_synth      = $(FLOW_RTL) constraints/$(1).sdc flow/$(1)/config.mk
+flow_inputs_floorplan  = $(wildcard flow/$(1)/*.tcl) flow/scripts/make_tracks.tcl \
+                         flow/scripts/fastroute.tcl flow/scripts/scan_replace.tcl \
+                         flow/scripts/tapcell.tcl flow/scripts/pin_util.tcl
+flow_inputs_place      = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+flow_inputs_cts        = flow/scripts/post_cts.tcl $(wildcard flow/$(1)/cts/*.tcl)
+flow_inputs_grt        = flow/scripts/fastroute.tcl $(wildcard flow/$(1)/grt/*.tcl)
+flow_inputs_route      = flow/scripts/pre_drt.tcl
+flow_inputs_final      = $(wildcard flow/$(1)/final/*.tcl)
+
+# ----------------------------------------------------------------------------
 # Stages of one level: $(1) level, $(2) views of hardened blocks
 # ----------------------------------------------------------------------------
 define flow_level
 
-$(call flow_results,$(1))/1_2_yosys.v: $(FLOW_RTL) constraints/$(1).sdc flow/$(1)/config.mk
+$(foreach stage,synth floorplan place cts grt route final,
+$(call content_stamp,$(call flow_stamp,$(1),$(stage)),$(call flow_inputs_$(stage),$(1))))
+
+$(call flow_results,$(1))/1_2_yosys.v: $(call flow_stamp,$(1),synth)
 	$(call flow_orfs,$(1)) clean_synth
 	$(call flow_orfs,$(1)) $(abspath $(call flow_results,$(1))/1_2_yosys.v)
 
@@ -40,27 +73,54 @@ $(call flow_results,$(1))/1_synth.odb: $(call flow_results,$(1))/1_2_yosys.v $(2
 	$(call flow_orfs,$(1)) do-1_synth
 
 $(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/1_synth.odb \
-    $(wildcard flow/$(1)/*.tcl) $(FLOW_HOOKS)
+    $(call flow_stamp,$(1),floorplan)
 	$(call flow_orfs,$(1)) do-floorplan
 
-$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb
+$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb \
+    $(call flow_stamp,$(1),place)
 	$(call flow_orfs,$(1)) do-place
+
+$(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb \
+    $(call flow_stamp,$(1),cts)
+	$(call flow_orfs,$(1)) do-cts
+
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb \
+    $(call flow_stamp,$(1),grt)
+	$(call flow_orfs,$(1)) do-5_1_grt
+
+$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb \
+    $(call flow_stamp,$(1),route)
+	$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb \
+    $(call flow_stamp,$(1),final)
+	$(call flow_orfs,$(1)) do-finish
+
+$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb
+	$(call flow_orfs,$(1)) do-gds
 
 # placed slack by path class, into the level's reports
 report-$(1): $(call flow_results,$(1))/3_place.odb
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/report_placed.tcl)
 
-.PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) report-$(1) clean-$(1)
+.PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) \
+        route-$(1) final-$(1) gds-$(1) report-$(1) clean-$(1)
 netlist-$(1): $(call flow_results,$(1))/1_2_yosys.v
 synth-$(1): $(call flow_results,$(1))/1_synth.odb
 floorplan-$(1): $(call flow_results,$(1))/2_floorplan.odb
 place-$(1): $(call flow_results,$(1))/3_place.odb
+cts-$(1): $(call flow_results,$(1))/4_cts.odb
+grt-$(1): $(call flow_results,$(1))/5_1_grt.odb
+route-$(1): $(call flow_results,$(1))/5_route.odb
+final-$(1): $(call flow_results,$(1))/6_final.odb
+gds-$(1): $(call flow_results,$(1))/6_final.gds
 
 clean-$(1):
 	rm -rf build/$(1)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT) \
 	       build/$(1)/logs/ihp-sg13g2/$(1)/$(FLOW_VARIANT) \
 	       build/$(1)/reports/ihp-sg13g2/$(1)/$(FLOW_VARIANT) \
-	       build/$(1)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
+	       build/$(1)/objects/ihp-sg13g2/$(1)/$(FLOW_VARIANT) \
+	       build/$(1)/stamps/$(FLOW_VARIANT)
 
 endef
 
@@ -73,20 +133,15 @@ $(eval $(call flow_level,himlung_rtp,$(PARTITION_VIEWS)))
 # One session for each corner: with both loaded, the fast view would get
 # the slow clock-to-output and hide hold misses at the top.  Each view then
 # gets a library name of its own, because the timer keeps only the first of
-# two libraries that share a name.
-$(PARTITION_RESULTS)/4_cts.odb: $(PARTITION_RESULTS)/3_place.odb
-	$(call flow_orfs,rtp_partition) do-cts
+# two libraries that share a name.  The views come from the routed
+# partition (PARTITION_VIEW_SOURCE = 4_cts gives early views from its clock
+# tree, for a top that starts before the partition is routed).
+PARTITION_VIEW_SOURCE ?= 6_final
 
-.PHONY: cts-rtp_partition
-cts-rtp_partition: $(PARTITION_RESULTS)/4_cts.odb
-
-# The views come from the partition's clock tree: before it, the clock pin
-# carries the whole unbuffered clock net, and the top then sees 3.6 ns of
-# clock delay at every partition pin.
-$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/4_cts.odb
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=typ
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
+$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb
+	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_VIEW_SOURCE) CORNERS=fast
+	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_VIEW_SOURCE) CORNERS=typ
+	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_VIEW_SOURCE) CORNERS=slow
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_fast)/' $(PARTITION_RESULTS)/rtp_partition_fast.lib
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_typ)/' $(PARTITION_RESULTS)/rtp_partition_typ.lib
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_slow)/' $(PARTITION_RESULTS)/rtp_partition_slow.lib

@@ -31,7 +31,7 @@ module hit_fifo
   localparam int DEPTH = HIT_FIFO_DEPTH;
   localparam int INDEX = $clog2(DEPTH);
 
-  logic [INDEX-1:0] write_index;
+  logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [INDEX:0]   count;
   logic [INDEX:0]   count_next;
@@ -53,27 +53,29 @@ module hit_fifo
 
   // Ready is registered and high only if one more hit fits after this cycle.
   // It leaves out this cycle's pop, which comes late from the pair sequencer,
-  // so a full queue reopens one cycle after the pop.
+  // so a full queue reopens one cycle after the pop.  The write pointer is
+  // one-hot as well, because in_valid arrives late from the partition pin
+  // and must reach every entry's clock gate enable through a single gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_select <= DEPTH'(1);
-      count       <= '0;
-      in_ready    <= 1'b0;
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      count        <= '0;
+      in_ready     <= 1'b0;
     end else if (clear) begin
-      write_index <= '0;
-      read_select <= DEPTH'(1);
-      count       <= '0;
-      in_ready    <= 1'b0;
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      count        <= '0;
+      in_ready     <= 1'b0;
     end else begin
       if (push) begin
-        write_index <= (write_index == INDEX'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (take) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      count       <= count_next;
-      in_ready    <= !block && count_pushed < (INDEX + 1)'(DEPTH);
+      count        <= count_next;
+      in_ready     <= !block && count_pushed < (INDEX + 1)'(DEPTH);
     end
   end
 
@@ -88,7 +90,7 @@ module hit_fifo
     logic        entry_clk;
     logic [38:0] value;
 
-    assign entry_enable = push && write_index == INDEX'(i);
+    assign entry_enable = push && write_select[i];
 
     clock_gate u_gate (
       .clk         (clk),

@@ -20,6 +20,9 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/himlung_rtp.sdc
 # SDC_FILE is unset in later stages, so the hooks read it under this name
 export RTP_SDC_FILE = $(SDC_FILE)
 
+# the constraints' flow mode: func with the test ports left free
+export FLOW_SDC_MODE = flow
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -72,14 +75,14 @@ export REMOVE_ABC_BUFFERS     = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The die is two partition rows (1315.44 um each) and a 79.38 um spine (21
-# rows) high, 2710.26 um of core plus 11.34 um above and below, and 1.5 times
-# that wide.  West of the 2 x 2 array (two 1700.16 um columns, the channel
-# and the east margin) this leaves a 648.48 um column.  The top's own area
-# is then 2,109,425 um2, for 469,967 um2 of cells with scan flip-flops
-# (552,211 um2 with 17.5% growth) and 192,532 um2 of SRAM, or 35.3%.
-export DIE_AREA  ?= 0 0 4099.20 2732.94
-export CORE_AREA ?= 10.08 11.34 4089.12 2721.60
+# The die is two partition rows (1375.92 um each) and a 79.38 um spine (21
+# rows) high, 2831.22 um of core plus 11.34 um above and below, and 1.5 times
+# that wide.  West of the 2 x 2 array (two 1779.36 um columns, the channel
+# and the east margin) this leaves a 672.00 um column.  The top's own area
+# is then 2,270,592 um2, for 469,967 um2 of cells with scan flip-flops
+# (552,211 um2 with 17.5% growth) and 192,532 um2 of SRAM, or 32.8%.
+export DIE_AREA  ?= 0 0 4281.12 2853.90
+export CORE_AREA ?= 10.08 11.34 4271.04 2842.56
 
 # plain channel between the partition columns, and the east margin
 export CHANNEL_UM     = 20.16

@@ -20,6 +20,9 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/rtp_partition.sdc
 # SDC_FILE is unset in later stages, so the hooks read it under this name
 export RTP_SDC_FILE = $(SDC_FILE)
 
+# the constraints' flow mode: func with the test ports left free
+export FLOW_SDC_MODE = flow
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -60,16 +63,16 @@ export REMOVE_ABC_BUFFERS     = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Synthesis gives 42,441 cells without buffers, 8,773 registers and 731,229
-# um2.  With every register a scan flip-flop (63.5 um2) the cells take
-# 858,571 um2, and 17.5% growth from the tree and repair makes 1,008,821 um2.
-# With the SRAMs (165,530 um2) at 54% the core needs 2,174,724 um2, here
-# 1680.00 x 1292.76 um (3500 sites by 342 rows, 2,171,837 um2).  The
-# partition takes the widest shape allowed (1.3:1), which leaves the top the
-# least own area around a 1.5:1 die.  The die adds 10.08 um at the sides and
-# 11.34 um (three rows) at top and bottom.
-export DIE_AREA  ?= 0 0 1700.16 1315.44
-export CORE_AREA ?= 10.08 11.34 1690.08 1304.10
+# Synthesis gives 42,124 cells without buffers, 8,876 registers and 805,953
+# um2.  The first placement (1680.00 x 1292.76 um core) came to 51.5%, and
+# the clock tree with its repair to 58.3% of the core.  With about one more
+# point from routing repair and scan enable buffers, 54% needs a core of
+# 2.38 mm2: 1759.20 x 1353.24 um (3665 sites by 358 rows, 2,380,619 um2),
+# at the widest shape allowed (1.3:1), which leaves the top the least own
+# area around a 1.5:1 die.  The die adds 10.08 um at the sides and 11.34 um
+# (three rows) at top and bottom.
+export DIE_AREA  ?= 0 0 1779.36 1375.92
+export CORE_AREA ?= 10.08 11.34 1769.28 1364.58
 
 export MAKE_TRACKS         = $(HOOK_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(HOOK_DIR)/fastroute.tcl
@@ -110,6 +113,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# plain fillers only, placed before detailed routing
+export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/pre_drt.tcl
 
 # ----------------------------------------------------------------------------
 # Run control
