@@ -1,0 +1,25 @@
+# ============================================================================
+# write_netlist.tcl : netlist of a flow database without physical cells
+# ============================================================================
+
+read_db $::env(ODB)
+
+# Fill, decap, tap and antenna cells carry no timing and have no Liberty.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set signal 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        set signal 1
+      }
+    }
+    set type [$master getType]
+    if {!$signal || [string match ENDCAP* $type]
+        || $type in {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $physical $::env(VERILOG)
