@@ -7,7 +7,8 @@ PYTHON     ?= python3
 SIGNOFF_J  ?= 4
 
 .PHONY: all ci lock cases check-cases model-tests bench unit-tests xcheck latency \
-        bench-signoff mutants early check-placed
+        bench-signoff mutants early check-placed handoff scan-flush gate-xcheck \
+        flat-timing clock-tree current-density utilization signoff-runs signoff
 
 all: place
 
@@ -62,6 +63,76 @@ early: place-rtp_partition synth-himlung_rtp
 # placed partition against the floorplan and scan rules
 check-placed: place-rtp_partition
 	openroad -python -exit flow/check_floorplan.py rtp_partition $(PARTITION_RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty (one file a corner), netlist, SPEF and SDC of each level,
+# with their checksums
+HANDOFF := build/handoff
+
+handoff: gds-rtp_partition abstract-rtp_partition gds-himlung_rtp abstract-himlung_rtp
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtp_partition $(HANDOFF)/himlung_rtp
+	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/rtp_partition/rtp_partition.gds
+	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/rtp_partition/rtp_partition.v
+	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/rtp_partition/rtp_partition.spef
+	cp $(PARTITION_RESULTS)/6_final.sdc $(HANDOFF)/rtp_partition/rtp_partition.sdc
+	cp $(PARTITION_VIEWS) $(HANDOFF)/rtp_partition/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/himlung_rtp/himlung_rtp.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/himlung_rtp/himlung_rtp.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/himlung_rtp/himlung_rtp.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/himlung_rtp/himlung_rtp.sdc
+	cp $(TOP_VIEWS) $(HANDOFF)/himlung_rtp/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layouts
+# ----------------------------------------------------------------------------
+# scan shift through every chain of both final netlists
+scan-flush: handoff
+	bash tests/scan/run.sh
+
+# control outputs known after reset on the final netlists (Icarus)
+gate-xcheck: handoff
+	bash tests/gate_xcheck/run.sh
+
+# setup and hold of the flat design, partitions inside the top
+flat-timing: handoff
+	bash tests/sta/flat_timing.sh
+
+# insertion delay and skew over every register of the flat design
+clock-tree: handoff
+	bash tests/sta/clock_tree.sh
+
+# supply current density against the LEF's DC limits, from sign-off's reports
+current-density: signoff-runs
+	$(PYTHON) tests/power/current_density.py build/signoff/rtp_partition
+	$(PYTHON) tests/power/current_density.py build/signoff/himlung_rtp
+
+# utilization of the partition and of the top's own area
+utilization: handoff
+	openroad -python -exit flow/check_floorplan.py rtp_partition $(PARTITION_RESULTS)/6_final.odb final
+	openroad -python -exit flow/check_floorplan.py himlung_rtp $(TOP_RESULTS)/6_final.odb final
+
+OWN_CHECKS := scan-flush gate-xcheck flat-timing clock-tree current-density utilization latency
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Whole runs of the command at each level, then every own check.  A level
+# passes only with SIGNOFF PASS; SIGNOFF OPEN lists its misses in
+# signoff/pending.
+signoff-runs: handoff
+	signoff run signoff/rtp_partition.toml -j $(SIGNOFF_J) --out build/signoff/rtp_partition
+	signoff run signoff/himlung_rtp.toml -j $(SIGNOFF_J) --out build/signoff/himlung_rtp
+
+signoff: signoff-runs
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check passed"
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -109,11 +109,16 @@ set_input_delay  {*}$core_edge -min 0.0 [get_ports core_rst_n]
 set_input_delay  {*}$ring_edge -max 0.0 [get_ports ring_rst_n]
 set_input_delay  {*}$ring_edge -min 0.0 [get_ports ring_rst_n]
 
-# scan ports, south edge
+# scan ports, south edge.  The last chain ends on the ring's registers, so
+# its output is timed on ring_clk.
+set core_scan_outputs [get_ports {test_so[0] test_so[1] test_so[2] test_so[3] test_so[4] test_so[5] test_so[6]}]
+set ring_scan_output  [get_ports {test_so[7]}]
 set_input_delay  {*}$core_edge -max 25.0 [get_ports {test_mode test_se test_si}]
 set_input_delay  {*}$core_edge -min 0.0  [get_ports {test_mode test_se test_si}]
-set_output_delay {*}$core_edge -max 25.0 [get_ports test_so]
-set_output_delay {*}$core_edge -min 0.0  [get_ports test_so]
+set_output_delay {*}$core_edge -max 25.0 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0.0  $core_scan_outputs
+set_output_delay {*}$ring_edge -max 25.0 $ring_scan_output
+set_output_delay {*}$ring_edge -min 0.0  $ring_scan_output
 
 # ----------------------------------------------------------------------------
 # Exceptions

@@ -71,21 +71,24 @@ set test_inputs  [get_ports {test_mode test_se test_si}]
 set test_outputs [get_ports test_so]
 
 # Every hit_, seed_, result_ and bist_ port is driven or captured by a top
-# register at the spine, up to about 0.8 mm of wire away.  Half of the
-# 7.27 ns cycle (3.635 ns) is left outside for that register's clock to
-# output, the wire with its repeaters, setup and uncertainty, and the other
-# half is the partition's own for its pin buffer and the logic up to its
-# port registers.  In shift the ports carry nothing but are held to half the
-# 50 ns period, like every scan port.
+# register at the spine, up to about 2 mm of wire away.  An input leaves the
+# top half of the 7.27 ns cycle (3.635 ns) for that register's clock to
+# output and the wire with its repeaters.  An output comes from a register
+# at the pin and leaves the top 5.77 ns, because the top's ready and merge
+# logic after these ports runs across the spine in the same cycle.  In shift
+# the ports carry nothing but are held to half the 50 ns period, like every
+# scan port.
 if {$sdc_mode eq "shift"} {
-  set data_budget 25.0
+  set input_budget  25.0
+  set output_budget 25.0
 } else {
-  set data_budget 3.635
+  set input_budget  3.635
+  set output_budget 5.77
 }
-set_input_delay  {*}$core_edge -max $data_budget $data_inputs
-set_input_delay  {*}$core_edge -min 0.0          $data_inputs
-set_output_delay {*}$core_edge -max $data_budget $data_outputs
-set_output_delay {*}$core_edge -min 0.0          $data_outputs
+set_input_delay  {*}$core_edge -max $input_budget  $data_inputs
+set_input_delay  {*}$core_edge -min 0.0            $data_inputs
+set_output_delay {*}$core_edge -max $output_budget $data_outputs
+set_output_delay {*}$core_edge -min 0.0            $data_outputs
 
 # The reset is timed from the pin by the bound under Exceptions, so its
 # delay outside is taken as zero.

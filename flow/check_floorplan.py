@@ -2,11 +2,12 @@
 # check_floorplan.py : placed level against its floorplan and scan rules
 # ============================================================================
 #
-# openroad -python -exit flow/check_floorplan.py LEVEL DATABASE
+# openroad -python -exit flow/check_floorplan.py LEVEL DATABASE [final]
 #
-# Utilization is held to the target within 5 points either way, because the
-# placed database still lacks the tree and the hold repair that land it on
-# the target.  The rules are those of the floorplan and test sections of the
+# Utilization is held to the target within 5 points either way on a placed
+# database, which still lacks the tree and the hold repair that land it on
+# the target, and within 2 points on the final one.  Filler cells are not
+# counted.  The rules are those of the floorplan and test sections of the
 # implementation plan.
 
 import os
@@ -15,7 +16,8 @@ import sys
 
 import odb
 
-UTILIZATION_TOLERANCE = 5.0
+PLACED_TOLERANCE = 5.0
+FINAL_TOLERANCE = 2.0
 TARGETS = {
     "rtp_partition": {"utilization": 54.0, "max_layer": "TopMetal1", "supply_layer": "TopMetal1"},
     "himlung_rtp": {"utilization": 52.0, "max_layer": "TopMetal2", "supply_layer": "TopMetal2"},
@@ -66,9 +68,10 @@ def side_of(box, die):
     return min(distances, key=distances.get)
 
 
-if len(sys.argv) != 3 or sys.argv[1] not in TARGETS:
-    sys.exit("usage: check_floorplan.py rtp_partition|himlung_rtp DATABASE")
+if len(sys.argv) not in (3, 4) or sys.argv[1] not in TARGETS or sys.argv[3:] not in ([], ["final"]):
+    sys.exit("usage: check_floorplan.py rtp_partition|himlung_rtp DATABASE [final]")
 level, path = sys.argv[1], sys.argv[2]
+tolerance = FINAL_TOLERANCE if sys.argv[3:] == ["final"] else PLACED_TOLERANCE
 target = TARGETS[level]
 if not os.path.isfile(path):
     sys.exit(f"check_floorplan.py: no database {path}")
@@ -85,7 +88,8 @@ halo = float(config_value(level, "MACRO_HALO_UM"))
 
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
-cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+cells = [inst for inst in insts
+         if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
 print(f"{level}: {len(cells)} cells, {len(macros)} macros, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
 
 # ----------------------------------------------------------------------------
@@ -107,9 +111,9 @@ cell_area = sum(area(inst) for inst in cells)
 sram_area = sum(area(inst) for inst in macros if inst not in partitions)
 own_area = core_area - sum(area(inst) for inst in partitions)
 utilization = 100.0 * (cell_area + sram_area) / own_area
-check(abs(utilization - target["utilization"]) <= UTILIZATION_TOLERANCE,
+check(abs(utilization - target["utilization"]) <= tolerance,
       f"utilization {utilization:.1f}% of {own_area:.0f} um2 (target {target['utilization']}% "
-      f"+-{UTILIZATION_TOLERANCE} points; cells {cell_area:.0f}, SRAMs {sram_area:.0f} um2)")
+      f"+-{tolerance} points; cells {cell_area:.0f}, SRAMs {sram_area:.0f} um2)")
 
 # ----------------------------------------------------------------------------
 # Shape

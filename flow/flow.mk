@@ -53,7 +53,7 @@ flow_inputs_floorplan  = $(wildcard flow/$(1)/*.tcl) flow/scripts/make_tracks.tc
                          flow/scripts/tapcell.tcl flow/scripts/pin_util.tcl
 flow_inputs_place      = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 flow_inputs_cts        = flow/scripts/post_cts.tcl $(wildcard flow/$(1)/cts/*.tcl)
-flow_inputs_grt        = flow/scripts/fastroute.tcl $(wildcard flow/$(1)/grt/*.tcl)
+flow_inputs_grt        = flow/$(1)/route.mk $(wildcard flow/$(1)/grt/*.tcl)
 flow_inputs_route      = flow/scripts/pre_drt.tcl
 flow_inputs_final      = $(wildcard flow/$(1)/final/*.tcl)
 
@@ -148,6 +148,23 @@ $(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb
 
 .PHONY: abstract-rtp_partition
 abstract-rtp_partition: $(PARTITION_VIEWS)
+
+# the top's own views for hand-off, written the same way
+TOP_VIEWS := $(TOP_RESULTS)/himlung_rtp.lef \
+             $(TOP_RESULTS)/himlung_rtp_slow.lib \
+             $(TOP_RESULTS)/himlung_rtp_typ.lib \
+             $(TOP_RESULTS)/himlung_rtp_fast.lib
+
+$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb
+	$(call flow_orfs,himlung_rtp) do-generate_abstract CORNERS=fast
+	$(call flow_orfs,himlung_rtp) do-generate_abstract CORNERS=typ
+	$(call flow_orfs,himlung_rtp) do-generate_abstract CORNERS=slow
+	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_fast)/' $(TOP_RESULTS)/himlung_rtp_fast.lib
+	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_typ)/' $(TOP_RESULTS)/himlung_rtp_typ.lib
+	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_slow)/' $(TOP_RESULTS)/himlung_rtp_slow.lib
+
+.PHONY: abstract-himlung_rtp
+abstract-himlung_rtp: $(TOP_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Both levels

@@ -44,6 +44,17 @@ gds  = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.gds"
 lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_slow.lib", typical = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_typ.lib", fast = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Five taps on each rail at the north and at the south edge are the only
+# feed points: the middle of five equal spans of the outermost TopMetal2
+# strap of each rail.  Written by flow/scripts/power_taps.tcl from the
+# top's floorplan.
+[power]
+sources.VDD = [["TopMetal2", 428.11, 47.34], ["TopMetal2", 1284.34, 47.34], ["TopMetal2", 2140.56, 47.34], ["TopMetal2", 2996.78, 47.34], ["TopMetal2", 3853.01, 47.34], ["TopMetal2", 428.11, 2831.34], ["TopMetal2", 1284.34, 2831.34], ["TopMetal2", 2140.56, 2831.34], ["TopMetal2", 2996.78, 2831.34], ["TopMetal2", 3853.01, 2831.34]]
+sources.VSS = [["TopMetal2", 428.11, 23.34], ["TopMetal2", 1284.34, 23.34], ["TopMetal2", 2140.56, 23.34], ["TopMetal2", 2996.78, 23.34], ["TopMetal2", 3853.01, 23.34], ["TopMetal2", 428.11, 2807.34], ["TopMetal2", 1284.34, 2807.34], ["TopMetal2", 2140.56, 2807.34], ["TopMetal2", 2996.78, 2807.34], ["TopMetal2", 3853.01, 2807.34]]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

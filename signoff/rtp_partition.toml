@@ -29,31 +29,33 @@ sdc  = ["constraints/rtp_partition.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 # The spine registers of the top drive and capture every hit_, seed_, result_
-# and bist_ pin; half of the 7.27 ns cycle is left to the top for its clock to
-# output, up to 0.8 mm of repeated wire and setup.
+# and bist_ pin.  An input leaves the top half of the 7.27 ns cycle for its
+# clock to output and up to 2 mm of repeated wire.  An output leaves the top
+# 5.77 ns, since its ready and merge logic runs across the spine in the same
+# cycle.
 [[timing.port]]
 name      = "hit_*"
 modes     = ["func", "bist"]
 input_ns  = [0.0, 3.635]
-output_ns = [0.0, 3.635]
+output_ns = [0.0, 5.77]
 
 [[timing.port]]
 name      = "seed_*"
 modes     = ["func", "bist"]
 input_ns  = [0.0, 3.635]
-output_ns = [0.0, 3.635]
+output_ns = [0.0, 5.77]
 
 [[timing.port]]
 name      = "result_*"
 modes     = ["func", "bist"]
 input_ns  = [0.0, 3.635]
-output_ns = [0.0, 3.635]
+output_ns = [0.0, 5.77]
 
 [[timing.port]]
 name      = "bist_*"
 modes     = ["func", "bist"]
 input_ns  = [0.0, 3.635]
-output_ns = [0.0, 3.635]
+output_ns = [0.0, 5.77]
 
 [[timing.port]]
 name      = "*"

@@ -75,21 +75,24 @@ export REMOVE_ABC_BUFFERS     = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The die is two partition rows (1375.92 um each) and a 79.38 um spine (21
-# rows) high, 2831.22 um of core plus 11.34 um above and below, and 1.5 times
-# that wide.  West of the 2 x 2 array (two 1779.36 um columns, the channel
-# and the east margin) this leaves a 672.00 um column.  The top's own area
-# is then 2,270,592 um2, for 469,967 um2 of cells with scan flip-flops
-# (552,211 um2 with 17.5% growth) and 192,532 um2 of SRAM, or 32.8%.
-export DIE_AREA  ?= 0 0 4281.12 2853.90
-export CORE_AREA ?= 10.08 11.34 4271.04 2842.56
+# The die is two partition rows (1375.92 um each) and a 151.20 um spine (40
+# rows) high, 2903.04 um of core plus 11.34 um above and below, and 1.5 times
+# that wide.  The spine carries about 400 wires at its west end (76 shared
+# by all partitions and 82 for each), and the first global route with a
+# 79.38 um spine overflowed along it.  West of the 2 x 2 array (two 1779.36
+# um columns, the channel and the east margin) this leaves a 779.52 um
+# column.  The top's own area is then 2,888,604 um2, for 469,967 um2 of
+# cells with scan flip-flops (552,211 um2 with 17.5% growth) and 192,532 um2
+# of SRAM, or 25.8%.
+export DIE_AREA  ?= 0 0 4388.64 2925.72
+export CORE_AREA ?= 10.08 11.34 4378.56 2914.38
 
 # plain channel between the partition columns, and the east margin
 export CHANNEL_UM     = 20.16
 export EAST_MARGIN_UM = 10.08
 
 export MAKE_TRACKS         = $(HOOK_DIR)/make_tracks.tcl
-export FASTROUTE_TCL       = $(HOOK_DIR)/fastroute.tcl
+export FASTROUTE_TCL       = $(LEVEL_DIR)/fastroute.tcl
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
@@ -125,19 +128,27 @@ export SCAN_BLOCK  = rtp_partition
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds the tree as well.
+# The kit's fanout limit of 8 binds the tree as well.  The trunk to the
+# partitions is built by hand ahead of the tree builder, which then buffers
+# only the top's own register nets, and the top's registers are delayed to
+# the partitions' flip-flops after it.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 150
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(HOOK_DIR)/post_cts.tcl
+export PRE_CTS_TCL            = $(LEVEL_DIR)/cts/trunk.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts/balance.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# The layers are set at the floorplan.  The rest is kept apart, so that a
+# change there reruns the flow from global routing.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
+
+include $(LEVEL_DIR)/route.mk
 
 # ----------------------------------------------------------------------------
 # Run control

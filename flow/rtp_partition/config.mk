@@ -111,12 +111,12 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+# The layers are set at the floorplan.  The rest is kept apart, so that a
+# change there reruns the flow from global routing.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
-# plain fillers only, placed before detailed routing
-export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/pre_drt.tcl
+include $(LEVEL_DIR)/route.mk
 
 # ----------------------------------------------------------------------------
 # Run control

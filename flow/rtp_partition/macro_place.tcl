@@ -2,11 +2,12 @@
 # macro_place.tcl : partition SRAMs against the far edge
 # ============================================================================
 
-# The two histogram banks lie side by side against the north edge of the
-# core and the track store sits below them across a channel.  All three keep
-# R0, so their pins (bottom edge, Metal2) face the logic to the south.  The
-# channel holds the banks' read data registers and carries their nets to the
-# side passages around the track store.
+# The three SRAMs stand in one row against the north edge of the core: the
+# histogram banks flush with the west and east edges and the track store
+# between them.  All keep R0, so their pins (bottom edge, Metal2) face the
+# logic to the south.  With the track store below the banks, their nets
+# crossed it in the gaps of its Metal4 supply pins, and detailed routing
+# did not converge there.
 
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
@@ -17,8 +18,6 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 
 set site_width 0.48
 set row_height 3.78
-set bank_gap   20.0
-set channel    60.0
 
 set banks {}
 set stores {}
@@ -48,17 +47,14 @@ proc place_fixed {inst x y} {
 set ::macro_core_x0 $core_x0
 set ::macro_core_y0 $core_y0
 
-# histogram banks, bank 0 to the west
-set bank_width  [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
-set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
-set bank_y [expr {$core_y1 - $bank_height}]
-set bank_x [expr {($core_x0 + $core_x1 - 2 * $bank_width - $bank_gap) / 2.0}]
-place_fixed [lindex $banks 0] $bank_x $bank_y
-place_fixed [lindex $banks 1] [expr {$bank_x + $bank_width + $bank_gap}] $bank_y
-
-# track store, centred below the channel
+# histogram banks at the corners, track store in the middle
+set bank_width   [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
+set bank_height  [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
 set store_width  [ord::dbu_to_microns [[$store getMaster] getWidth]]
 set store_height [ord::dbu_to_microns [[$store getMaster] getHeight]]
-set store_x [expr {($core_x0 + $core_x1 - $store_width) / 2.0}]
-set store_y [expr {$bank_y - $channel - $store_height}]
-place_fixed $store $store_x $store_y
+if {2 * $bank_width + $store_width + 80.0 > $core_x1 - $core_x0} {
+  error "macro_place.tcl: the core is too narrow for the SRAM row"
+}
+place_fixed [lindex $banks 0] $core_x0 [expr {$core_y1 - $bank_height}]
+place_fixed [lindex $banks 1] [expr {$core_x1 - $bank_width}] [expr {$core_y1 - $bank_height}]
+place_fixed $store [expr {($core_x0 + $core_x1 - $store_width) / 2.0}] [expr {$core_y1 - $store_height}]

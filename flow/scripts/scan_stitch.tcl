@@ -186,7 +186,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [ord::microns_to_dbu 12.0]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [port_net $block "test_si\[$chain\]"]
-    set previous [odb::dbNet_create $block scan_input_$chain]
+    set previous [odb::dbNet_create $block scan_input_net_$chain]
     [$buffer findITerm X] connect $previous
   }
 
