@@ -106,14 +106,35 @@ module hit_fifo
     assign entry[i] = value;
   end
 
-  // The read pointer is one-hot, so the head is an AND-OR of the entries
-  // without a wide select tree in front.
-  logic [38:0] head;
+  // ---------------------------------------------------------------------------
+  // Head register
+  // ---------------------------------------------------------------------------
+
+  // The head is held in its own register, so the pair sequencer's pop
+  // decision starts at a flip-flop and not behind the entry multiplexer.  On
+  // a take it loads the entry after the head (an AND-OR over the one-hot
+  // pointer rotated by one) or, with a single hit queued, the hit pushed in
+  // the same cycle.  Into an empty queue the pushed hit goes straight to the
+  // head, so the latency is that of the entries.  The head register takes no
+  // clock gate, because take arrives late in the cycle.
+  logic [DEPTH-1:0] next_select;
+  logic [38:0]      next_entry;
+  logic [38:0]      head;
+
+  assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
 
   always_comb begin
-    head = '0;
+    next_entry = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head = head | (read_select[i] ? entry[i] : 39'd0);
+      next_entry = next_entry | (next_select[i] ? entry[i] : 39'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      head <= (count > (INDEX + 1)'(1)) ? next_entry : {in_eoe, in_mask, in_y, in_x};
+    end else if (!head_valid) begin
+      head <= {in_eoe, in_mask, in_y, in_x};
     end
   end
 
