@@ -53,7 +53,10 @@ of that specification.
 The ports of ``rtp_partition`` are listed in the following table. All of
 them are on ``core_clk``, and every output is driven from a register. The
 partition's port budgets follow from the top's timing and are held in the
-partition's sign-off configuration.
+partition's sign-off configuration. An input leaves the top half of the
+7.27 ns cycle (3.635 ns) for its register's clock to output and up to 2 mm
+of repeated wire. An output leaves the top 5.77 ns, because the top's ready
+and merge logic after these ports runs across the spine in the same cycle.
 
 ==================  ===  =====  =============================================
 Port                Dir  Width  Notes

@@ -302,6 +302,11 @@ the write half holds an event that has not been read, while no configuration
 is held, during BIST and during reset. Solver reads take priority over seed
 writes. A seed word that meets a read waits in a one-entry holding register.
 
+The hit FIFO's write and read pointers are one-hot. Its head is held in a
+register of its own, loaded on a pop with the next entry or, into an empty
+queue, with the pushed hit, so the pair sequencer's pop decision starts at a
+flip-flop. The latency is the same as with a head read from the entries.
+
 For the head hit the pair sequencer issues one pair for every set mask bit
 whose slot is below the read half's loaded count, in ascending slot order.
 Each pair reads track words 1 and 2 of its slot. A hit with no such bit gives
@@ -704,8 +709,11 @@ BIST control and reset synchronizers near the south edge. The spine carries
 the hit and seed buses east, holds their middle register stage, and ends at
 the result merger beside the result pins.
 
-Inside a partition, the two histogram SRAMs lie side by side against the far
-edge with the track store below them, all with their pins toward the logic.
+Inside a partition, the three SRAMs stand in one row against the far edge,
+the histogram banks in the corners and the track store between them, all
+with their pins toward the logic. With the track store below the banks, the
+banks' nets crossed it between its Metal4 supply pins and detailed routing
+did not converge there.
 The solver is in the middle, and the hit, seed and result pins are centred on
 the spine edge. Partitions route on Metal1 to Metal5 and TopMetal1, and the
 top routes up to TopMetal2.
@@ -751,12 +759,33 @@ The die core holds the top's own area and the four partitions, so
 W x H = T + 4 P with W = 1.5 H. The estimate takes the channel and the east
 margin as 25 um each and gives partitions with an aspect of 1.22:1. It
 rounds to partitions of about 980 x 800 um and a die core of about
-2,510 x 1,680 um. The column is narrower than a queue SRAM
-(702.83 um), so the two queue SRAMs stand upright (R90 and R270) with their
-pins toward the queue logic between them, and TopMetal1 straps cross their
-Metal4 supply pins. If the measured areas give a column of 760 um or more,
-they lie flat (R0 and MX) instead. Utilization counts standard cells and
-macros over the core, and a project script measures the top's own area.
+2,510 x 1,680 um. The queue SRAMs stand upright (R90 and R270) in a column
+narrower than 760 um, with their pins toward the queue logic between them
+and TopMetal1 straps across their Metal4 supply pins, and lie flat (R0 and
+MX) in a wider one. Utilization counts standard cells and macros over the
+core, filler cells aside, and a project script measures the top's own area.
+
+The implemented sizes follow from the measured areas and are given in the
+following table. The partition came out at 42,124 cells without buffers
+(805,953 um2), and its clock tree and repair took it from 48% placed to 54%
+of the core. The spine carries about 400 wires at its west end, 76 shared by
+all partitions and 82 for each, because every partition has its own spine
+register stage. The first top global route overflowed along an 80 um spine,
+so the spine was set to 151.20 um, near the 2.7 wires per micron of the
+first estimate. With partitions of this size, a 1.5:1 die leaves the top
+about three times the area that its cells need, and the top's own
+utilization cannot reach 52% with near-square partitions.
+
+=========================  ======================================  ===============
+Quantity                   Value                                   Source
+=========================  ======================================  ===============
+Partition core             1759.20 x 1353.24 um (1.3:1)            flow settings
+Partition die              1779.36 x 1375.92 um                    flow settings
+Spine height               151.20 um (40 rows)                     flow settings
+Top die                    4388.64 x 2925.72 um (1.5:1)            flow settings
+Plain channel              20.16 um                                flow settings
+West column width          779.52 um                               flow settings
+=========================  ======================================  ===============
 
 10.3 Clocking
 -------------
@@ -767,6 +796,18 @@ default width and spacing, to each partition's clock pin and to the column's
 tree. Insertion delay must stay within 5.1 ns and skew within 0.7 ns over all
 registers of the flat design. ``ring_clk`` feeds only the ring node near the
 south edge.
+
+The trunk is built by hand. A buffer in the spine above the channel drives
+one buffer for each partition column, in the spine at the partitions' clock
+pins, and the root of the top's own tree. The tree builder makes the top's
+tree alone, with the partitions' clock pins taken off the clock net, because
+it would otherwise put the partitions with their internal insertion delay of
+about 2.7 ns (slow corner) on one macro tree with the SRAMs and clock gates
+and delay the register tree by 6 ns. The partitions' flip-flops then see
+their pin's arrival plus the middle of the view's internal insertion delay,
+and the top's registers are brought to the same mean arrival by buffers
+ahead of the later of the two. Every clock net of the top is routed on
+Metal5 and TopMetal1.
 
 ========
 11 Power

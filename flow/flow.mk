@@ -40,7 +40,7 @@ FORCE:
 define content_stamp
 $(1): FORCE
 	@mkdir -p $$(dir $$@)
-	@sha256sum $(2) > $$@.new
+	@sha256sum /dev/null $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
 endef
 
@@ -54,7 +54,7 @@ flow_inputs_floorplan  = $(wildcard flow/$(1)/*.tcl) flow/scripts/make_tracks.tc
 flow_inputs_place      = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
 flow_inputs_cts        = flow/scripts/post_cts.tcl $(wildcard flow/$(1)/cts/*.tcl)
 flow_inputs_grt        = flow/$(1)/route.mk $(wildcard flow/$(1)/grt/*.tcl)
-flow_inputs_route      = flow/scripts/pre_drt.tcl
+flow_inputs_route      = $(wildcard flow/$(1)/route/*.tcl)
 flow_inputs_final      = $(wildcard flow/$(1)/final/*.tcl)
 
 # ----------------------------------------------------------------------------

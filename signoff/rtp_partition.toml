@@ -87,6 +87,14 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[18]", "result_data[19]", "result_data[25]", "result_data[26]"]
+reason = "bits 19:18 of a result word are reserved and always 0, and bits 26:25 carry the partition number, which the top's merger fills in; the partition sends 0 there"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]

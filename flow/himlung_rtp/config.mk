@@ -106,7 +106,10 @@ export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY          ?= 0.60
+# At a density of 0.60 the window filter packed into the middle of the
+# column, and global routing overflowed there in both directions.  The
+# top's own area is three quarters empty, so its cells spread out.
+export PLACE_DENSITY          ?= 0.35
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL         = $(HOOK_DIR)/scan_stitch.tcl
@@ -125,16 +128,22 @@ export ENABLE_DPO = 0
 export SCAN_CHAINS = 8
 export SCAN_BLOCK  = rtp_partition
 
+# Sign-off's extraction found a register output 11% over its capacitance
+# limit, so electrical repair overfixes by 20%.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds the tree as well.  The trunk to the
-# partitions is built by hand ahead of the tree builder, which then buffers
-# only the top's own register nets, and the top's registers are delayed to
-# the partitions' flip-flops after it.
+# The kit's fanout limit of 8 binds the tree as well.  The partitions join
+# through a trunk built by hand after the tree builder has made the top's
+# own tree, which is then delayed to the partitions' flip-flops.  With a
+# buffer every 150 um that tree was 5 ns deep across the column and the
+# spine, so its buffers stand 500 um apart.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 150
+export CTS_BUF_DISTANCE       = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/cts/trunk.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts/balance.tcl

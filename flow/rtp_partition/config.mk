@@ -97,6 +97,11 @@ export POST_DETAIL_PLACE_TCL  = $(HOOK_DIR)/place_repair.tcl
 # two chains on test_si[1:0] and test_so[1:0]
 export SCAN_CHAINS = 2
 
+# Sign-off's extraction found a register output 11% over its capacitance
+# limit, so electrical repair overfixes by 20%.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -106,7 +111,9 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(HOOK_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+# Sign-off read hold 0.1 ns worse than the flow at the fast corner on SRAM
+# data inputs, so hold repair keeps 0.15 ns.
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -95,11 +95,21 @@ proc drive_port {block name net} {
     $input connect $net
     remove_unloaded $block $tie
   } else {
+    # a port buffer of its own, since the chain's last register also feeds
+    # logic and a port must not meet logic unbuffered
     $bterm disconnect
-    $bterm connect $net
     if {$old ne "NULL"} {
       remove_unloaded $block $old
     }
+    set tag [string map {[ _ ] {}} $name]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_output_$tag]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [ord::microns_to_dbu 12.0]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block scan_output_net_$tag]
+    [$buffer findITerm X] connect $port_net
+    $bterm connect $port_net
   }
 }
 
