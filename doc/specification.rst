@@ -760,7 +760,7 @@ W x H = T + 4 P with W = 1.5 H. The estimate takes the channel and the east
 margin as 25 um each and gives partitions with an aspect of 1.22:1. It
 rounds to partitions of about 980 x 800 um and a die core of about
 2,510 x 1,680 um. The queue SRAMs stand upright (R90 and R270) in a column
-narrower than 760 um, with their pins toward the queue logic between them
+narrower than 800 um, with their pins toward the queue logic between them
 and TopMetal1 straps across their Metal4 supply pins, and lie flat (R0 and
 MX) in a wider one. Utilization counts standard cells and macros over the
 core, filler cells aside, and a project script measures the top's own area.

@@ -140,10 +140,17 @@ export SLEW_MARGIN = 20
 # through a trunk built by hand after the tree builder has made the top's
 # own tree, which is then delayed to the partitions' flip-flops.  With a
 # buffer every 150 um that tree was 5 ns deep across the column and the
-# spine, so its buffers stand 500 um apart.
+# spine, so its buffers stand 500 um apart.  The builder also delayed the
+# register tree by over 4 ns to match the clock gates and SRAMs, so it
+# builds without insertion delays.  CTS_ARGS replaces the stock flags, so
+# all are given.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 500
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/cts/trunk.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts/balance.tcl

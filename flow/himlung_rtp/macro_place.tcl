@@ -7,7 +7,8 @@
 # edge.  The two queue SRAMs stand in the column at the west end of the
 # spine, where the dispatcher reads them, pins toward the queue logic
 # between them: upright (R90 west, R270 east) in a column narrower than
-# 760 um, else flat (R0 north, MX south).
+# 800 um, else flat (R0 north, MX south).  Flat in a 780 um column, they
+# cut the window filter in two and global routing overflowed around them.
 
 source $::env(LEVEL_DIR)/geometry.tcl
 
@@ -61,7 +62,7 @@ set queue_long   [ord::dbu_to_microns [$queue_master getWidth]]
 set queue_short  [ord::dbu_to_microns [$queue_master getHeight]]
 set column_width [expr {$column_x1 - $core_x0}]
 
-if {$column_width < 760.0} {
+if {$column_width < 800.0} {
   # upright pair against the spine, east side of the column
   set east_x [expr {$column_x1 - 2 * $halo - $queue_short}]
   set west_x [expr {$east_x - $queue_gap - $queue_short}]

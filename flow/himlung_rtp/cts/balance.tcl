@@ -170,3 +170,22 @@ puts [format "balance.tcl: %d partition delay buffers, partition flip-flops at %
 detailed_placement -max_displacement {800 1600}
 
 source $::env(HOOK_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Rebuffer chains
+# ----------------------------------------------------------------------------
+# Setup repair strung dozens of rebuffer cells in a row on side paths
+# (4.5 ns on one hit queue path) and then failed on them.  They are taken
+# out, and setup is repaired again without new buffers, then hold.
+set chains [lmap cell [get_cells -quiet rebuffer*] {get_full_name $cell}]
+puts "balance.tcl: [llength $chains] rebuffer cells removed"
+if {[llength $chains]} {
+  remove_buffers {*}$chains
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering -setup_margin 0 -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+  detailed_placement -max_displacement {800 1600}
+  check_placement -verbose
+}
+report_worst_slack -max
+report_worst_slack -min
