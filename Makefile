@@ -71,12 +71,12 @@ check-placed: place-rtp_partition
 # with their checksums
 HANDOFF := build/handoff
 
-handoff: gds-rtp_partition abstract-rtp_partition gds-himlung_rtp abstract-himlung_rtp
+handoff: eco-rtp_partition abstract-rtp_partition gds-himlung_rtp abstract-himlung_rtp
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtp_partition $(HANDOFF)/himlung_rtp
-	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/rtp_partition/rtp_partition.gds
-	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/rtp_partition/rtp_partition.v
-	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/rtp_partition/rtp_partition.spef
-	cp $(PARTITION_RESULTS)/6_final.sdc $(HANDOFF)/rtp_partition/rtp_partition.sdc
+	cp $(PARTITION_HANDOFF)/6_final.gds $(HANDOFF)/rtp_partition/rtp_partition.gds
+	cp $(PARTITION_HANDOFF)/6_final.v $(HANDOFF)/rtp_partition/rtp_partition.v
+	cp $(PARTITION_HANDOFF)/6_final.spef $(HANDOFF)/rtp_partition/rtp_partition.spef
+	cp $(PARTITION_HANDOFF)/6_final.sdc $(HANDOFF)/rtp_partition/rtp_partition.sdc
 	cp $(PARTITION_VIEWS) $(HANDOFF)/rtp_partition/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/himlung_rtp/himlung_rtp.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/himlung_rtp/himlung_rtp.v
@@ -90,19 +90,19 @@ handoff: gds-rtp_partition abstract-rtp_partition gds-himlung_rtp abstract-himlu
 # ----------------------------------------------------------------------------
 # scan shift through every chain of both final netlists
 scan-flush: handoff
-	bash tests/scan/run.sh
+	bash tests/scan/run.sh $(TOP_RESULTS)/6_final.v $(PARTITION_HANDOFF)/6_final.v
 
 # control outputs known after reset on the final netlists (Icarus)
 gate-xcheck: handoff
-	bash tests/gate_xcheck/run.sh
+	bash tests/gate_xcheck/run.sh $(TOP_RESULTS)/6_final.v $(PARTITION_HANDOFF)/6_final.v
 
 # setup and hold of the flat design, partitions inside the top
 flat-timing: handoff
-	bash tests/sta/flat_timing.sh
+	bash tests/sta/flat_timing.sh --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef
 
 # insertion delay and skew over every register of the flat design
 clock-tree: handoff
-	bash tests/sta/clock_tree.sh
+	bash tests/sta/clock_tree.sh --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef
 
 # supply current density against the LEF's DC limits, from sign-off's reports
 current-density: signoff-runs
@@ -111,7 +111,7 @@ current-density: signoff-runs
 
 # utilization of the partition and of the top's own area
 utilization: handoff
-	openroad -python -exit flow/check_floorplan.py rtp_partition $(PARTITION_RESULTS)/6_final.odb final
+	openroad -python -exit flow/check_floorplan.py rtp_partition $(PARTITION_HANDOFF)/6_final.odb final
 	openroad -python -exit flow/check_floorplan.py himlung_rtp $(TOP_RESULTS)/6_final.odb final
 
 OWN_CHECKS := scan-flush gate-xcheck flat-timing clock-tree current-density utilization latency

@@ -892,6 +892,9 @@ S4    An event without tracks is sent as one empty-event marker (kind 1) on
 14 RTL freeze
 =============
 
-The RTL is not frozen yet. Ports, word formats and ordering rules in this
-specification may still change, and any change that alters the architecture
-is reviewed as in the Himlung-RTP design review before it is made.
+The RTL is frozen at commit ``1ea6112``, the last change that the first
+pass to GDS called for (the hit FIFO's head register, Himlung-RTP run
+record "First pass to GDS", section 1).  Ports, word formats and ordering
+rules in this specification are frozen with it.  From then on an RTL change
+needs a reason from a report, a review finding or a failing test, and
+names it in its commit.

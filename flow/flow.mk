@@ -16,16 +16,18 @@ flow_orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
                WORK_HOME=$(abspath build/$(1)) \
                FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
-               PARTITION_RESULTS=$(abspath $(PARTITION_RESULTS))
+               PARTITION_RESULTS=$(abspath $(PARTITION_HANDOFF))
 
 PARTITION_RESULTS := $(call flow_results,rtp_partition)
 TOP_RESULTS       := $(call flow_results,himlung_rtp)
 
-# partition views for the top, from the placed partition
-PARTITION_VIEWS := $(PARTITION_RESULTS)/rtp_partition.lef \
-                   $(PARTITION_RESULTS)/rtp_partition_slow.lib \
-                   $(PARTITION_RESULTS)/rtp_partition_typ.lib \
-                   $(PARTITION_RESULTS)/rtp_partition_fast.lib
+# The partition is handed to the top after its timing ECO, from the eco
+# variant's results: layout, views and final netlist.
+PARTITION_HANDOFF := build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco
+PARTITION_VIEWS   := $(PARTITION_HANDOFF)/rtp_partition.lef \
+                     $(PARTITION_HANDOFF)/rtp_partition_slow.lib \
+                     $(PARTITION_HANDOFF)/rtp_partition_typ.lib \
+                     $(PARTITION_HANDOFF)/rtp_partition_fast.lib
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -128,23 +130,43 @@ $(eval $(call flow_level,rtp_partition,))
 $(eval $(call flow_level,himlung_rtp,$(PARTITION_VIEWS)))
 
 # ----------------------------------------------------------------------------
+# Partition timing ECO
+# ----------------------------------------------------------------------------
+# Repair on the routed database (flow/rtp_partition/eco), written as the
+# fill stage of the eco variant, whose final report and GDS the flow then
+# writes as for any variant.
+eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
+
+$(PARTITION_HANDOFF)/6_1_fill.odb: $(PARTITION_RESULTS)/6_final.odb \
+    $(wildcard flow/rtp_partition/eco/*.tcl)
+	$(call flow_orfs,rtp_partition) run RUN_SCRIPT=$(abspath flow/rtp_partition/eco/eco_timing.tcl) \
+	  ECO_RESULTS=$(abspath $(PARTITION_HANDOFF)) RUN_LOG_NAME_STEM=eco_timing
+
+$(PARTITION_HANDOFF)/6_final.odb: $(PARTITION_HANDOFF)/6_1_fill.odb
+	cp $(PARTITION_HANDOFF)/6_1_fill.sdc $(PARTITION_HANDOFF)/6_final.sdc
+	$(eco_orfs) do-6_report
+
+$(PARTITION_HANDOFF)/6_final.gds: $(PARTITION_HANDOFF)/6_final.odb
+	$(eco_orfs) do-gds
+
+.PHONY: eco-rtp_partition
+eco-rtp_partition: $(PARTITION_HANDOFF)/6_final.gds
+
+# ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
 # One session for each corner: with both loaded, the fast view would get
 # the slow clock-to-output and hide hold misses at the top.  Each view then
 # gets a library name of its own, because the timer keeps only the first of
-# two libraries that share a name.  The views come from the routed
-# partition (PARTITION_VIEW_SOURCE = 4_cts gives early views from its clock
-# tree, for a top that starts before the partition is routed).
-PARTITION_VIEW_SOURCE ?= 6_final
-
-$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_VIEW_SOURCE) CORNERS=fast
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_VIEW_SOURCE) CORNERS=typ
-	$(call flow_orfs,rtp_partition) do-generate_abstract ABSTRACT_SOURCE=$(PARTITION_VIEW_SOURCE) CORNERS=slow
-	sed -i '1s/^library (rtp_partition)/library (rtp_partition_fast)/' $(PARTITION_RESULTS)/rtp_partition_fast.lib
-	sed -i '1s/^library (rtp_partition)/library (rtp_partition_typ)/' $(PARTITION_RESULTS)/rtp_partition_typ.lib
-	sed -i '1s/^library (rtp_partition)/library (rtp_partition_slow)/' $(PARTITION_RESULTS)/rtp_partition_slow.lib
+# two libraries that share a name.  The views come from the partition after
+# its ECO.
+$(PARTITION_VIEWS) &: $(PARTITION_HANDOFF)/6_final.odb
+	$(eco_orfs) do-generate_abstract CORNERS=fast
+	$(eco_orfs) do-generate_abstract CORNERS=typ
+	$(eco_orfs) do-generate_abstract CORNERS=slow
+	sed -i '1s/^library (rtp_partition)/library (rtp_partition_fast)/' $(PARTITION_HANDOFF)/rtp_partition_fast.lib
+	sed -i '1s/^library (rtp_partition)/library (rtp_partition_typ)/' $(PARTITION_HANDOFF)/rtp_partition_typ.lib
+	sed -i '1s/^library (rtp_partition)/library (rtp_partition_slow)/' $(PARTITION_HANDOFF)/rtp_partition_slow.lib
 
 .PHONY: abstract-rtp_partition
 abstract-rtp_partition: $(PARTITION_VIEWS)

@@ -20,3 +20,17 @@ rtp_partition_place_4,8075d86,rtp_partition,place,-0.016,-0.028,-0.190,,,1117698
 rtp_partition_cts_1,8075d86,rtp_partition,cts,-0.175,-0.6,0.050,,,1266704,204 balancing and 570 hold buffers; 58.3% of the core; setup repair left 5 endpoints
 himlung_rtp_synth_3,a872961,himlung_rtp,synth,,,,,,596218,18677 cells without buffers and 5535 registers (SRAMs and partitions counted in the area)
 himlung_rtp_place_5,a872961,himlung_rtp,place,0.024,0.000,-1.125,,,540352,views of rtp_partition_cts_1; own utilization 34.7% against 52%; hold not repaired
+rtp_partition_cts_2,8888da1,rtp_partition,cts,0.002,0.000,0.050,,,1276399,1759.20 x 1353.24 um core; 54% after the tree; one-hot write pointer; test ports free in the flow
+rtp_partition_grt_1,8888da1,rtp_partition,grt,,,,,,,global routing stopped in repair with GRT-0183 (heap underflow) on a clock net with the tree's wide-spacing rule
+rtp_partition_route_1,none,rtp_partition,route,,,,0,60,,track store below the histogram banks; detailed routing rose from 25 to 60 violations over the track store by iteration 22 and was stopped
+rtp_partition_route_2,16cd728,rtp_partition,route,,,,0,0,,SRAMs in one row; 0 violations, then the antenna repair's 48 diodes found no free site among the fillers (DPL-0036)
+rtp_partition_route_3,1bc800f,rtp_partition,final,-0.69,-9.62,,0,0,1295584,fillers after routing; 0 violations and 0 antenna misses; flow extraction WNS -0.69 ns on the hit FIFO pop path; 54%
+rtp_partition_pass1,1bc800f,rtp_partition,signoff,-1.160,-33.12,-0.046,,0,,signoff on route_3: setup -1.16 ns (80 endpoints) and hold -0.046 ns (4); cap 332.8 fF over 300; test_so unbuffered; 25 checks pass incl. drc lvs ir gatesim mutants; 76.5 mW
+himlung_rtp_cts_1,16cd728,himlung_rtp,cts,-3.240,-493.0,-2.725,,,,stock tree: partitions SRAMs and clock gates on one macro tree and the register tree delayed 6 ns; views of rtp_partition_cts_2
+himlung_rtp_grt_1,16cd728,himlung_rtp,grt,,,,12320,,,79.38 um spine: 12320 congested gcells at the fifth iteration; stopped
+himlung_rtp_cts_2,none,himlung_rtp,cts,-1.699,-376.6,-0.994,,,,hand trunk and the tree builder on the register nets only; window filter flip-flops 3.2 to 6.35 ns
+himlung_rtp_cts_3,none,himlung_rtp,cts,,,,,,,partitions held back and the stock tree at 150 um: top registers at 5.97 ns mean against 4.18 for the partitions' flip-flops
+himlung_rtp_grt_2,none,himlung_rtp,grt,,,,12509,,,151.20 um spine at density 0.60: 12509 congested gcells at the fifth iteration, in the middle of the column
+himlung_rtp_grt_3,none,himlung_rtp,grt,,,,6666,,,density 0.35 with flat queue SRAMs: 6666 congested gcells at the fifth iteration; overflow left at iteration 28 of 30; stopped
+himlung_rtp_grt_4,none,himlung_rtp,grt,,,,267,,,queue SRAMs upright: 267 congested gcells at the fifth iteration; stopped at iteration 23 to change the tree
+himlung_rtp_cts_4,fc5b511,himlung_rtp,cts,-3.619,-416.4,0.050,,,,tree without insertion delays: top registers 3.18 to 4.74 ns; 6 delay buffers to the partitions' 4.15 ns; setup left on a rebuffer chain

@@ -39,9 +39,9 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "rtp_partition"
-lef  = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition.lef"
-gds  = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.gds"
-lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_slow.lib", typical = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_typ.lib", fast = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/rtp_partition_fast.lib" }
+lef  = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_partition.lef"
+gds  = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/6_final.gds"
+lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_partition_slow.lib", typical = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_partition_typ.lib", fast = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Power

@@ -7,8 +7,8 @@ design  = "designs/rtp_partition.json"
 
 [files]
 synth = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/1_2_yosys.v"
-odb   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.odb"
-gds   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/6_final.gds"
+odb   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/6_final.odb"
+gds   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

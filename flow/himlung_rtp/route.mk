@@ -8,3 +8,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt/pre_grt.tcl
 # Plain fillers only, placed after routing: placed before it, they left no
 # room for the diodes of the antenna repair after detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Setup repair after global routing crashed in the router's pin access
+# update (FlexPA::updateDirtyInsts, segmentation fault) on this level, so
+# the top keeps the repair of its clock tree stage.
+export SKIP_INCREMENTAL_REPAIR = 1

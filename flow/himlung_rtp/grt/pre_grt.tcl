@@ -10,9 +10,10 @@ set offset [ord::microns_to_dbu 12.0]
 # Clock trunk
 # ----------------------------------------------------------------------------
 # The trunk runs from core_clk to each partition's clock pin, up the plain
-# channel on TopMetal1 and along the spine on Metal5, at twice the default
-# width and spacing.  The router keeps every clock net on those two layers,
-# so the column's tree uses them too.
+# channel and along the spine, at twice the default width and spacing.
+# Every clock net stays on Metal4 to TopMetal1.  With Metal5 and TopMetal1
+# alone, the column's leaf nets had only TopMetal1 for their vertical runs,
+# and global routing overflowed there by 3,272 on that layer.
 # The tree builder's own wide-spacing rule on its upper nets made global
 # routing stop in repair at the partition (GRT-0183), so it is taken off
 # and only the trunk keeps a rule.
@@ -23,7 +24,48 @@ foreach net [$block getNets] {
 }
 create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk_rule [$block findNonDefaultRule clock_trunk]
-set_routing_layers -clock Metal5-TopMetal1
+set_routing_layers -clock Metal4-TopMetal1
+
+# The plain channel holds no cells, and its TopMetal1 strap pair left the
+# trunk too few tracks there: global routing overflowed along the channel
+# on core_clk alone.  The pair is removed with every via and via stack
+# piece under it, and with its stubs at the die edge.
+source $::env(LEVEL_DIR)/geometry.tcl
+set channel_lo [ord::microns_to_dbu $channel_x0]
+set channel_hi [ord::microns_to_dbu $channel_x1]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set straps {}
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$shape xMin] >= $channel_lo && [$shape xMax] <= $channel_hi} {
+        lappend straps [list [$shape xMin] [$shape xMax]]
+      }
+    }
+    foreach strap $straps {
+      lassign $strap x0 x1
+      foreach shape [$swire getWires] {
+        set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        if {[$shape isVia] ? ($centre >= $x0 && $centre <= $x1) : ([$shape xMin] >= $x0 && [$shape xMax] <= $x1)} {
+          odb::dbSBox_destroy $shape
+        }
+      }
+      incr removed
+    }
+  }
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box xMin] >= $channel_lo && [$box xMax] <= $channel_hi} {
+          odb::dbBPin_destroy $bpin
+          break
+        }
+      }
+    }
+  }
+}
+puts "pre_grt.tcl: $removed TopMetal1 straps removed from the plain channel"
 
 set trunk {}
 foreach inst [$block getInsts] {
