@@ -51,8 +51,8 @@ lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_pa
 # strap of each rail.  Written by flow/scripts/power_taps.tcl from the
 # top's floorplan.
 [power]
-sources.VDD = [["TopMetal2", 428.11, 47.34], ["TopMetal2", 1284.34, 47.34], ["TopMetal2", 2140.56, 47.34], ["TopMetal2", 2996.78, 47.34], ["TopMetal2", 3853.01, 47.34], ["TopMetal2", 428.11, 2831.34], ["TopMetal2", 1284.34, 2831.34], ["TopMetal2", 2140.56, 2831.34], ["TopMetal2", 2996.78, 2831.34], ["TopMetal2", 3853.01, 2831.34]]
-sources.VSS = [["TopMetal2", 428.11, 23.34], ["TopMetal2", 1284.34, 23.34], ["TopMetal2", 2140.56, 23.34], ["TopMetal2", 2996.78, 23.34], ["TopMetal2", 3853.01, 23.34], ["TopMetal2", 428.11, 2807.34], ["TopMetal2", 1284.34, 2807.34], ["TopMetal2", 2140.56, 2807.34], ["TopMetal2", 2996.78, 2807.34], ["TopMetal2", 3853.01, 2807.34]]
+sources.VDD = [["TopMetal2", 438.86, 47.34], ["TopMetal2", 1316.59, 47.34], ["TopMetal2", 2194.32, 47.34], ["TopMetal2", 3072.05, 47.34], ["TopMetal2", 3949.78, 47.34], ["TopMetal2", 438.86, 2879.34], ["TopMetal2", 1316.59, 2879.34], ["TopMetal2", 2194.32, 2879.34], ["TopMetal2", 3072.05, 2879.34], ["TopMetal2", 3949.78, 2879.34]]
+sources.VSS = [["TopMetal2", 438.86, 23.34], ["TopMetal2", 1316.59, 23.34], ["TopMetal2", 2194.32, 23.34], ["TopMetal2", 3072.05, 23.34], ["TopMetal2", 3949.78, 23.34], ["TopMetal2", 438.86, 2903.34], ["TopMetal2", 1316.59, 2903.34], ["TopMetal2", 2194.32, 2903.34], ["TopMetal2", 3072.05, 2903.34], ["TopMetal2", 3949.78, 2903.34]]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -34,7 +34,8 @@ PARTITION_RESULTS ?= $(PROJECT_ROOT)/build/rtp_partition/results/ihp-sg13g2/rtp_
 
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
                               $(PARTITION_RESULTS)/rtp_partition.lef
-export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) \
+                              $(PARTITION_RESULTS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(PARTITION_RESULTS)/rtp_partition_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \

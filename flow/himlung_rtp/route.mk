@@ -13,3 +13,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # update (FlexPA::updateDirtyInsts, segmentation fault) on this level, so
 # the top keeps the repair of its clock tree stage.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Antenna repair on the global routes inserted jumpers and then stopped
+# (ANT-0008, no routing found) on this level, so the top repairs antennas
+# after detailed routing only.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =

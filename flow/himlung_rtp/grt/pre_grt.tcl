@@ -54,14 +54,27 @@ foreach net_name {VDD VSS} {
       incr removed
     }
   }
+  # The net's pin shapes share one pin, which is written anew without the
+  # pair's two stubs.
   foreach bterm [[$block findNet $net_name] getBTerms] {
     foreach bpin [$bterm getBPins] {
+      set kept {}
+      set dropped 0
       foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box xMin] >= $channel_lo && [$box xMax] <= $channel_hi} {
-          odb::dbBPin_destroy $bpin
-          break
+        set layer [$box getTechLayer]
+        if {[$layer getName] eq "TopMetal1" && [$box xMin] >= $channel_lo && [$box xMax] <= $channel_hi} {
+          incr dropped
+        } else {
+          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
+      if {!$dropped} continue
+      odb::dbBPin_destroy $bpin
+      set pin [odb::dbBPin_create $bterm]
+      foreach shape $kept {
+        odb::dbBox_create $pin {*}$shape
+      }
+      $pin setPlacementStatus FIRM
     }
   }
 }
