@@ -56,7 +56,7 @@ bench-signoff:
 mutants:
 	signoff run signoff/himlung_rtp.toml --only mutants,coverage -j $(SIGNOFF_J) --out build/signoff/ci_himlung_rtp_mutants
 
-early: place-rtp_partition synth-himlung_rtp
+early: place-rtp_partition netlist-himlung_rtp
 	signoff run signoff/rtp_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(SIGNOFF_J) --out build/signoff/ci_rtp_partition_early
 	signoff run signoff/himlung_rtp.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_J) --out build/signoff/ci_himlung_rtp_early
 

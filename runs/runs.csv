@@ -34,3 +34,10 @@ himlung_rtp_grt_2,none,himlung_rtp,grt,,,,12509,,,151.20 um spine at density 0.6
 himlung_rtp_grt_3,none,himlung_rtp,grt,,,,6666,,,density 0.35 with flat queue SRAMs: 6666 congested gcells at the fifth iteration; overflow left at iteration 28 of 30; stopped
 himlung_rtp_grt_4,none,himlung_rtp,grt,,,,267,,,queue SRAMs upright: 267 congested gcells at the fifth iteration; stopped at iteration 23 to change the tree
 himlung_rtp_cts_4,fc5b511,himlung_rtp,cts,-3.619,-416.4,0.050,,,,tree without insertion delays: top registers 3.18 to 4.74 ns; 6 delay buffers to the partitions' 4.15 ns; setup left on a rebuffer chain
+rtp_partition_route_4,1bc800f,rtp_partition,final,-0.73,-9.03,,0,0,1369379,head register RTL (1ea6112); setup margin 0.3 at global route; 0 violations and 0 antenna misses after five antenna rounds; 58%
+rtp_partition_pass2,1ea6112,rtp_partition,signoff,-1.167,-27.55,,,,,setup on the head register's next-entry multiplexer (108 endpoints); 22 slew and 9 capacitance misses; recovery -0.267 ns in shift
+rtp_partition_eco_1,2bebdc7,rtp_partition,eco,-0.12,-0.12,,0,0,,timing ECO on route_4: repair_design and repair_timing with the flow's extraction and reroute of touched nets; flow WNS -0.727 to -0.12 ns
+rtp_partition_signoff,2bebdc7,rtp_partition,signoff,-0.671,-1.824,0.080,,0,1206516,whole run on eco_1: 27 checks pass; slack fails on 28 endpoints; 78.56 mW; recorded in runs/signoff.csv
+himlung_rtp_grt_5,2bebdc7,himlung_rtp,grt,,,,0,,,clock nets on Metal4 to TopMetal1 and the channel's strap pair removed: no overflow
+himlung_rtp_final,e66d0fc,himlung_rtp,final,,,,0,0,,0 violations after detailed routing and antenna rounds; supply pins restored after routing; views of rtp_partition_route_4
+himlung_rtp_signoff,e66d0fc,himlung_rtp,signoff,-11.033,-40.46,-0.016,,,,whole run on himlung_rtp_final: setup hold electrical clocks structure crossings lvs fail; mutants coverage gatesim bench equiv routing antenna ir power pass

@@ -51,6 +51,8 @@ lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_pa
 # strap of each rail.  Written by flow/scripts/power_taps.tcl from the
 # top's floorplan.
 [power]
+# each partition draws what its own sign-off run measured (78.56 mW)
+macro_mw.rtp_partition = 78.56
 sources.VDD = [["TopMetal2", 438.86, 47.34], ["TopMetal2", 1316.59, 47.34], ["TopMetal2", 2194.32, 47.34], ["TopMetal2", 3072.05, 47.34], ["TopMetal2", 3949.78, 47.34], ["TopMetal2", 438.86, 2879.34], ["TopMetal2", 1316.59, 2879.34], ["TopMetal2", 2194.32, 2879.34], ["TopMetal2", 3072.05, 2879.34], ["TopMetal2", 3949.78, 2879.34]]
 sources.VSS = [["TopMetal2", 438.86, 23.34], ["TopMetal2", 1316.59, 23.34], ["TopMetal2", 2194.32, 23.34], ["TopMetal2", 3072.05, 23.34], ["TopMetal2", 3949.78, 23.34], ["TopMetal2", 438.86, 2903.34], ["TopMetal2", 1316.59, 2903.34], ["TopMetal2", 2194.32, 2903.34], ["TopMetal2", 3072.05, 2903.34], ["TopMetal2", 3949.78, 2903.34]]
 
@@ -64,8 +66,43 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch"]
+reason = "the lockup latch that the flow puts between the last chain's core_clk registers and the ring's registers"
+
+[[allow]]
+what   = "constant_output"
+names  = ["result_data[18]", "result_data[19]"]
+reason = "bits 19:18 of a result word are reserved and always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hit_data[15]", "hit_data[31]", "hit_data[32]", "hit_data[33]", "hit_data[34]", "hit_data[35]", "hit_data[36]", "hit_data[37]", "hit_data[38]", "hit_data[39]", "hit_data[40]", "hit_data[41]", "hit_data[42]", "hit_data[43]", "hit_data[44]", "hit_data[45]", "hit_data[46]", "hit_data[47]", "hit_data[48]", "hit_data[49]", "hit_data[50]", "hit_data[51]", "hit_data[52]", "hit_data[53]", "hit_data[54]", "hit_data[55]", "hit_data[56]", "hit_data[57]", "hit_data[58]", "hit_data[59]", "hit_data[60]", "hit_data[61]", "hit_data[62]"]
+reason = "bits 15 and 62:31 of a hit word are ignored by the specification's hit word format"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_control.bist_busy", "u_bist_control.bist_done", "u_bist_control.bist_fail_map", "u_config_ring.bist_request", "u_config_ring.config_request", "u_config_sync.config_ack", "u_config_sync.held"]
+reason = "request, acknowledge and status levels of the four-phase handshakes between ring_clk and core_clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_ring.config_offer"]
+to     = ["u_config_sync.config_word"]
+reason = "the ring holds the offered configuration word while its request is high, and the core captures it only once the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_si"]
+to     = ["u_partition_*.test_si"]
+reason = "scan input, a static level outside shift, where test_se deselects every scan input it reaches"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]

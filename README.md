@@ -11,42 +11,45 @@ quartic, bins the emission angle cosine into 32 bins per track, and returns
 one peak result per track through the top's merger on a 32-bit result port.
 The specification is `doc/specification.rst`.
 
-![Placed top level, 4099 x 2733 um: four partitions (grey), west column and spine](runs/himlung_rtp_placed.png)
+![Routed top level, 4389 x 2926 um: four partitions (grey), west column with the upright queue SRAMs, and spine (himlung_rtp_final)](runs/himlung_rtp_routed.png)
 
-**The design is not signed off.** Both levels are synthesized, floorplanned
-and placed. The partition also has its clock tree. Neither level is routed,
-so no whole `signoff` run exists yet, and the RTL is not frozen.
+**The design is not signed off.** Both levels are routed to GDS and each has
+a whole `signoff` run: the partition ends in SIGNOFF FAIL on setup alone
+(-0.671 ns on 28 endpoints), the top in SIGNOFF FAIL on setup, hold,
+electrical limits, clocks, structure, crossings and LVS (details below and
+in `signoff/pending`).  The RTL is frozen at `1ea6112`.
 
 ## Targets and results
 
-The figures come from commit `a872961` (RTL) and the runs named in the last
-column, which are listed in `runs/runs.csv` and recorded in `runs/*.rst`.
-Placed timing uses ideal clocks and placement parasitics at the slow corner
-(1.08 V, 125 C) with scan flip-flops, clock gates, 220 ps setup uncertainty
-and 5% derates. The SRAM figures rest on the kit's Liberty views.
+The figures come from the runs named in the last column, which are listed in
+`runs/runs.csv` and described in `runs/closure_2.rst`.  The RTL is that of
+`1ea6112`; the flow and sign-off settings are those of the commit that
+lands this table.  Sign-off timing is at the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners with extracted parasitics, 5% derates and 220 ps of
+setup uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench on the RTL, both levels | every run passes | 12 of 12 pass | `signoff --only bench`, CI |
+| Testbench on the RTL, both levels | every run passes | 12 of 12 at both levels | `rtp_partition_signoff`, `himlung_rtp_signoff` (bench) |
+| Testbench on the synthesized and final netlists | every run passes | passes at both levels, from three random starts and all ones | sign-off (gatesim) |
 | Pair rate against plan | at least 0.98 | 0.983 (327.6 pairs per 1000 cycles at M = 4) | bench run `workload` |
-| Multipliers per solver (M) | 4 to 8 | 4 | `rtl/rtp_pkg.sv` |
-| Coverage of lines and branches | 90% | 96.1% of lines, 92.4% of branches | `signoff --only coverage`, CI on `320a6dd` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, CI on `320a6dd` |
-| Partition setup, slow, placed | WNS no worse than -0.36 ns (trial) | -0.016 ns, TNS -0.028 ns | `rtp_partition_place_4` |
-| Partition setup, slow, after clock tree | 0 at sign-off | -0.175 ns (5 endpoints), hold +0.050 ns after repair | `rtp_partition_cts_1` |
-| Top setup, slow, placed | WNS no worse than -0.36 ns (trial) | +0.024 ns, TNS 0 | `himlung_rtp_place_5` |
-| Partition cells (plan 17,000; limit file 34,000) | 51,000 synthesized (1.5 x 34,000) | 42,124 without buffers | `rtp_partition_synth_7` |
-| Top's own cells (plan 15,000; limit file 30,000) | 45,000 synthesized | 18,677 without buffers | `himlung_rtp_synth_3` |
-| Partition utilization | 54% | 51.5% placed, 58.3% after the clock tree | `rtp_partition_place_4`, `rtp_partition_cts_1` |
-| Top's own utilization | 52% | 34.7% placed | `himlung_rtp_place_5` |
-| Plain channel between partitions | at most 25 um | 20.16 um | `himlung_rtp` floorplan |
-| Hit latency, uncontended | at most 8 cycles | 8 cycles to every partition's solver input, on the RTL | `tests/latency` |
-| Timing in every mode, slow and fast | met | not run (only `func` placed at the slow corner) | open |
-| Clock insertion delay and skew | 5.1 ns, 0.7 ns | not run at the top | open |
-| Static IR drop | 0.96% top, 0.64% partition | not run | open |
-| Supply current density | 60% of the LEF DC limit | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
-| BIST on the final netlist | passes | passes on the RTL only | open |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels | sign-off (coverage, mutants) |
+| Partition setup and hold, every mode and corner | 0 | setup -0.671 ns (28 endpoints, func and bist, slow); hold +0.080 ns | `rtp_partition_signoff` |
+| Top setup and hold, every mode and corner | 0 | setup -11.03 ns (64 endpoints, slow); hold -0.016 ns; output hold -0.042 ns on `ring_out` | `himlung_rtp_signoff` |
+| Flat timing across the hierarchy | 0 | setup -11.00 ns (func, slow), -1.91 ns (shift); hold -0.054 ns | `tests/sta/flat_timing.sh` |
+| Clock insertion delay, flat | at most 5.1 ns | 4.13 ns (slow), 1.78 ns (fast) | `tests/sta/clock_tree.sh` |
+| Clock skew, flat | within 0.7 ns | 1.68 ns (slow), 0.72 ns (fast); ring_clk 0.99 ns | `tests/sta/clock_tree.sh` |
+| Partition utilization | 54% | 57.6% final (47.8% placed) | `flow/check_floorplan.py`, `rtp_partition_eco_1` |
+| Top's own utilization | 52% | 30.2% final | `flow/check_floorplan.py`, `himlung_rtp_final` |
+| Plain channel between partitions | at most 25 um | 20.16 um | floorplan check |
+| Static IR drop | 0.96% top, 0.64% partition | pass at the partition; top see `himlung_rtp_config` | sign-off (ir) |
+| Supply current density | 60% of the LEF DC limit at 1.25 x workload | 71.0% at the partition (Via4 in the rail via stacks, cut-area reading) | `tests/power/current_density.py` |
+| DRC, LVS, antennas | clean | partition clean; top antennas clean, LVS stops on the partition not being signed off, DRC see below | sign-off |
+| Scan shift through every chain | every chain | 2 partition chains (4,478 and 4,479), 8 top chains (5,140 to 5,380), 41,363 flip-flops | `tests/scan/run.sh` |
+| Four-state control outputs after reset, final netlists | known | known after 600 cycles | `tests/gate_xcheck/run.sh` |
+| Hit latency, uncontended | at most 8 cycles | 8 cycles to every partition, on the RTL | `tests/latency` |
+| Partition cells (limit file 34,000) | 51,000 synthesized | 51,766 with buffers and ties, 42,124 without | `rtp_partition_signoff` (size) |
+| Power at the workload | none set | 78.6 mW a partition | `rtp_partition_signoff` (power) |
 
 ## Closed and open
 
@@ -54,66 +57,74 @@ What is closed:
 
 - Specification, interface and design review documents (`doc/`), with the
   thirteen review findings and four further cases, each with the run that
-  covers it.
-- Reference model, solver arithmetic (48 multiplications per pair) and
-  generated cases (`model/`, `tests/cases/`).
-- Full RTL of both levels. The solver matches the model bit for bit at M = 4
-  to 8 (`tests/unit/`).
-- Self-checking testbench of twelve runs, passing at both levels, with
-  coverage and mutants at their bars.
-- Every testbench run that `doc/design_review.rst` names for findings R1 to
-  R9, R13 and S1 to S4 passes. For R10 the first synthesis and floorplan are
-  recorded (`runs/rtp_partition_synth.rst`), and for R12 the placed timing
-  (`runs/closure_1.rst`). R11 (the top's global route) has not run. The hit latency of R12 is
-  8 cycles on the RTL (`tests/latency/`).
-- Constraints for `func`, `shift` and `bist` at both levels. The early
-  sign-off runs pass at the partition (placed database) and at the top
-  (synthesized netlist), with one open row (below).
-- Floorplan, macro and pin placement, power grid, scan replacement and
-  stitching scripts for both levels, and the floorplan check
-  (`flow/check_floorplan.py`).
+  covers it.  R10 (sizing) has its synthesis and floorplan records, R11
+  (spine height) the top global routes of `runs/closure_2.rst`, which
+  overflowed at 79.38 um and converged at 151.20 um, and R12 the placed
+  timing records and the latency check.
+- Reference model, solver arithmetic and generated cases; full RTL of both
+  levels, frozen at `1ea6112`; a self-checking testbench of twelve runs
+  that passes at both levels on the RTL, the synthesized and the final
+  netlists, with coverage and mutants at their bars.
+- Both levels placed, clock trees built, routed and written to GDS by
+  `make` (`gds-rtp_partition`, `eco-rtp_partition`, `gds-himlung_rtp`),
+  with the partition's timing ECO as a scripted stage on its routed
+  database.  `make handoff` collects GDS, LEF, Liberty (one file a corner),
+  netlist, SPEF and SDC of both levels; `make signoff` runs both levels
+  whole and then every own check.
+- Own checks, each seen to fail on a bad input: scan flush through every
+  chain, four-state check of the final netlists, flat timing and clock tree
+  over the flat design, current density, utilization and floorplan rules,
+  hit latency.
+- The partition passes 27 of 28 sign-off checks, DRC, LVS, antennas, IR
+  drop, equivalence, crossings and gate-level simulation among them.
 
-What is open:
+What is open (every sign-off miss stands in `signoff/pending`):
 
-- Routing, GDS and every sign-off check after placement, at both levels.
-- The top's own utilization misses 52%. At the measured partition size
-  (3.4 times the plan's area) a 1.5:1 die with 1.3:1 partitions leaves the
-  top too much area. A partition of about 1.39:1 would meet both top targets,
-  which is wider than the plan's 1:1 to 1.3:1.
-- The partition is 2.5 times the plan's 17,000 cells. The solver lanes hold
-  most of the registers (four contexts of about 250 bits per lane).
-- The partition misses 54% after its clock tree (58.3%), because the tree and
-  hold repair added 13% of area.
-- The top is placed with partition views written from an SDC that drives
-  `core_clk` through a buffer, which counts that cell into every arc.
-- The hit latency check (`tests/latency/`) runs on the RTL only; it
-  failed as it should on a copy that delays the partition's FIFO push by a
-  cycle. Own scripts for clock insertion delay and skew, current density, flat timing across the hierarchy and the scan shift simulation
-  are not written yet. The four-state check after reset
-  (`tests/xcheck/`) runs on the RTL only, not yet on the final netlist; it
-  failed as it should on a copy whose skid buffer lost one reset.
-- The mutant survivors could not be told apart at the top ports in
-  zero-delay simulation, and each was compared cycle by cycle at the ports:
-  the partition reset synchronizer's test bypass (partition 2 releases two
-  cycles earlier, hidden by the top waiting for all four), the peak finder's
-  `initializing` hold in one partition (all four clear in step), its window
-  enable stuck on (the window then also loads in cycles where nothing reads
-  it), and, in an earlier draw, one inverted clock on a solver context's
-  clock gate (the context written is never the one read in that cycle). A
-  partition-level testbench could reach the first two.
+- Partition setup: -0.671 ns on 28 endpoints, from the hit FIFO's one-hot
+  read pointer through the head register's 48-way next-entry multiplexer.
+  The ECO stage repaired the electrical misses and most setup paths but
+  not these.
+- Top timing: a partition's `hit_ready` runs through the hit queue's ready
+  logic to a clock gate enable, where one `sg13g2_o21ai_1` drives about
+  1 mm of wire (940 fF, 14 ns transition).  Setup repair after global
+  routing crashed in the router at this level and was switched off, so the
+  top has no repair after its clock tree stage and no ECO yet; that leaves
+  70 slew, 28 capacitance and 18 fanout misses (the ring clock's root
+  buffer drives 32 sinks at a 500 um buffer distance), setup -11.03 ns,
+  output hold on `ring_out`, port register skew (0.74 ns against 0.5) and
+  clock pin slew at the queue SRAM capture registers.
+- Flat clock skew is 1.68 ns against 0.7 ns: the partitions' flip-flops lie
+  within 0.55 ns of each other and their mean matches the top's, but the
+  top's own tree spreads from 2.45 to 4.13 ns across its gated branches.
+- Top LVS stops on the partition, which is not signed off.  Top structure
+  and crossings failed in the whole run on entries that were missing from
+  the configuration (the lockup latch, reserved result bits, ignored hit
+  bits, the handshake synchronizers, the configuration word and the scan
+  input); they are listed now and rerun in `himlung_rtp_config`.
+- Utilization: the partition lands at 57.6% against 54% after setup repair
+  with margin and the ECO; the top's own area is 30.2% against 52%.  With
+  partitions 3.4 times the planned area, a 1.5:1 die leaves the top about
+  three times the area its cells need, so 52% cannot be met with
+  near-square partitions.
+- Current density: the rail via stacks (eight cuts from Metal1 to
+  TopMetal1) reach 71% of the LEF limit when the cut layer's value is read
+  per square micron of cut, as the LEF reference defines it; read per cut,
+  as the kit's values may be meant, they reach 2.6%.  Not yet checked at
+  the top.
+- The top was placed and routed with the partition views written before
+  the partition's ECO; the ECO changed no pin or outline (the LEFs are
+  equal), and sign-off reads the views written after it.  A clean `make`
+  builds the top on the later views.  The top's supply pins were restored
+  after routing from its clock tree database by a one-off script, because
+  the pre-route hook of that run removed the whole pin along with two
+  channel stubs; the committed hook keeps them.
 - The workload case was chosen among three track-count sets after their
-  queue-model rates were seen (0.978, 0.947, 0.984 at 32 FIFO entries). Over
-  eight other seeds the queue model gives 0.984 on average and 0.956 at
-  worst with the 48-entry FIFO, so other workloads can miss the 0.98 goal.
+  queue-model rates were seen; over eight other seeds the queue model gives
+  0.984 on average and 0.956 at worst, so other workloads can miss 0.98.
 - A ring frame that reads the status also carries the configuration-valid
-  bit, so every status poll starts a configuration handshake and drains the
-  datapath before the same configuration is applied again.
-- SRAM contents at power-up are not tested at RTL (the memory models start
-  at zero). The gate-level simulation from random and all-ones starts has
-  not run.
+  bit, so every status poll starts a configuration handshake.
 - The early top run on the synthesized netlist lists the false path to
-  `test_so` as open (`signoff/pending`), because the chains are stitched only
-  at placement.
+  `test_so` as open, because the chains are stitched only at placement.
 
 ## Layout of the repository
 
@@ -124,6 +135,10 @@ What is open:
 | `model/` | Python reference model, solver arithmetic, case generator, schedule and queue model |
 | `tests/cases/` | Test vectors written by `model/generate_cases.py` |
 | `tests/unit/` | Unit checks of the solver, histogram and partition against the model |
+| `tests/scan/`, `tests/gate_xcheck/` | Scan flush through every chain and four-state check, on the final netlists |
+| `tests/sta/` | Flat timing and clock insertion delay and skew over both final netlists |
+| `tests/power/` | Supply current density from sign-off's current reports |
+| `tests/xcheck/`, `tests/latency/` | Four-state check and hit latency on the RTL |
 | `constraints/` | SDC for both levels, modes `func`, `shift` and `bist` |
 | `flow/` | OpenROAD-flow-scripts settings and hooks for both levels, `flow.mk` |
 | `signoff/` | Sign-off configurations, the locked limits and the open rows |
@@ -152,10 +167,14 @@ its clock tree and views, synthesizes the top, runs the early sign-off of
 both levels, and holds the placed partition to its floorplan and scan rules.
 It takes about 30 minutes.
 
-Other targets: `make bench` (the twelve runs under Verilator), `make
+Other targets: `make gds-rtp_partition`, `make eco-rtp_partition` and
+`make gds-himlung_rtp` (each level to GDS), `make handoff`, `make signoff`
+(both levels whole, then the own checks `scan-flush`, `gate-xcheck`,
+`flat-timing`, `clock-tree`, `current-density`, `utilization` and
+`latency`), `make bench` (the twelve runs under Verilator), `make
 unit-tests`, `make place` (both levels through detailed placement),
 `make check-floorplan` (both placed levels), `make cases` (regenerate the
-vectors).
+vectors).  A flow stage reruns when the content of its inputs changes.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
