@@ -95,3 +95,52 @@ The top's worst setup path after the tree, -3.96 ns, runs from a
 partition's ``hit_ready`` through the hit queue's ready logic to a clock
 gate enable, where one ``sg13g2_o21ai_1`` drives about 1 mm of wire with a
 3.9 ns transition.  Repair did not resize it.
+
+The channel's strap pair is removed together with its via stacks and its
+two pin stubs.  In the run that landed (``himlung_rtp_final``) the hook
+removed the supply net's whole pin, which holds every pin shape, so the
+pins were restored after routing from the clock tree database by a
+one-off script, in the form that the committed hook now leaves them; no
+wire changed.  Antenna repair on the global routes stopped with ANT-0008
+after inserting jumpers, so the top repairs antennas after detailed
+routing only, and the top's GDS merge now includes the partition's.
+
+3. Sign-off and own checks
+--------------------------
+
+The ECO stage (``rtp_partition_eco_1``) took the partition's flow timing
+from -0.727 to -0.12 ns and cleared its slew and capacitance misses.  Its
+whole sign-off run (``rtp_partition_signoff``) passes 27 checks, DRC and LVS
+among them, and misses setup by 0.671 ns on 28 endpoints, all into the
+head register through its next-entry multiplexer.
+
+The top's whole run (``himlung_rtp_signoff``) shows the cost of skipping
+repair after global routing::
+
+    slack       setup -11.03 ns (64 endpoints), hold -0.016 ns, ring_out output hold -0.042 ns
+    electrical  70 slew, 28 capacitance, 18 fanout misses (ring clock root fanout 32)
+    clocks      port register skew 0.742 ns (0.5), clock pin slew 391 ps at typical (150)
+    lvs         stops on the partition, which is not signed off
+
+Its structure and crossings misses were entries missing from the
+configuration; with them listed, and with each partition's measured
+78.56 mW as macro power, structure, crossings, power (324.4 mW) and IR drop
+(0.716% against 0.96%) pass (``himlung_rtp_config``).
+
+The own checks on the final netlists give the following figures.
+
+======================  ================================================  ========
+Check                   Result                                            Verdict
+======================  ================================================  ========
+Scan flush              10 chains, 41,363 flip-flops, traced = simulated  pass
+Four-state after reset  control outputs known after 600 cycles            pass
+Clock tree, flat        insertion 4.13 ns, skew 1.68 ns (slow)            fail
+Flat timing             setup -11.00 ns func, -1.91 ns shift (slow)       fail
+Utilization             partition 57.6%, top's own area 30.2%             fail
+Current density         71.0% partition, 75.0% top (rail via stacks)      fail
+======================  ================================================  ========
+
+The next round is a timing ECO at the top (electrical repair, then setup)
+and a tree with buffers at most 200 um apart for the ring clock, a head
+multiplexer split over two stages of the partition's FIFO read side, and
+wider rail via arrays or a denser TopMetal1 grid for current density.

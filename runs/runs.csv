@@ -41,3 +41,4 @@ rtp_partition_signoff,2bebdc7,rtp_partition,signoff,-0.671,-1.824,0.080,,0,12065
 himlung_rtp_grt_5,2bebdc7,himlung_rtp,grt,,,,0,,,clock nets on Metal4 to TopMetal1 and the channel's strap pair removed: no overflow
 himlung_rtp_final,e66d0fc,himlung_rtp,final,,,,0,0,,0 violations after detailed routing and antenna rounds; supply pins restored after routing; views of rtp_partition_route_4
 himlung_rtp_signoff,e66d0fc,himlung_rtp,signoff,-11.033,-40.46,-0.016,,,,whole run on himlung_rtp_final: setup hold electrical clocks structure crossings lvs fail; mutants coverage gatesim bench equiv routing antenna ir power pass
+himlung_rtp_config,b6d4085,himlung_rtp,signoff,,,,,,,structure crossings power and ir alone with the listed entries and each partition's 78.56 mW: all pass; 324.4 mW; IR drop 0.716%

@@ -42,14 +42,14 @@ setup uncertainty.
 | Partition utilization | 54% | 57.6% final (47.8% placed) | `flow/check_floorplan.py`, `rtp_partition_eco_1` |
 | Top's own utilization | 52% | 30.2% final | `flow/check_floorplan.py`, `himlung_rtp_final` |
 | Plain channel between partitions | at most 25 um | 20.16 um | floorplan check |
-| Static IR drop | 0.96% top, 0.64% partition | pass at the partition; top see `himlung_rtp_config` | sign-off (ir) |
-| Supply current density | 60% of the LEF DC limit at 1.25 x workload | 71.0% at the partition (Via4 in the rail via stacks, cut-area reading) | `tests/power/current_density.py` |
+| Static IR drop at the workload | 0.96% top, 0.64% partition | 0.716% (8.6 mV) at the top with each partition's 78.56 mW; 0.062% in the partition | `himlung_rtp_config`, `rtp_partition_signoff` |
+| Supply current density | 60% of the LEF DC limit at 1.25 x workload | 71.0% in the partition, 75.0% at the top (rail via stacks, cut-area reading) | `tests/power/current_density.py` |
 | DRC, LVS, antennas | clean | partition clean; top antennas clean, LVS stops on the partition not being signed off, DRC see below | sign-off |
 | Scan shift through every chain | every chain | 2 partition chains (4,478 and 4,479), 8 top chains (5,140 to 5,380), 41,363 flip-flops | `tests/scan/run.sh` |
 | Four-state control outputs after reset, final netlists | known | known after 600 cycles | `tests/gate_xcheck/run.sh` |
 | Hit latency, uncontended | at most 8 cycles | 8 cycles to every partition, on the RTL | `tests/latency` |
 | Partition cells (limit file 34,000) | 51,000 synthesized | 51,766 with buffers and ties, 42,124 without | `rtp_partition_signoff` (size) |
-| Power at the workload | none set | 78.6 mW a partition | `rtp_partition_signoff` (power) |
+| Power at the workload | none set | 78.6 mW a partition, 324.4 mW in all | `rtp_partition_signoff`, `himlung_rtp_config` (power) |
 
 ## Closed and open
 
@@ -100,7 +100,10 @@ What is open (every sign-off miss stands in `signoff/pending`):
   and crossings failed in the whole run on entries that were missing from
   the configuration (the lockup latch, reserved result bits, ignored hit
   bits, the handshake synchronizers, the configuration word and the scan
-  input); they are listed now and rerun in `himlung_rtp_config`.
+  input); they are listed now and pass in `himlung_rtp_config`, a run of
+  structure, crossings, power and IR drop alone.  The whole run counted
+  the partitions' power only from their views (9.2 mW in all);
+  `himlung_rtp_config` adds each partition's measured 78.56 mW.
 - Utilization: the partition lands at 57.6% against 54% after setup repair
   with margin and the ECO; the top's own area is 30.2% against 52%.  With
   partitions 3.4 times the planned area, a 1.5:1 die leaves the top about
@@ -109,8 +112,8 @@ What is open (every sign-off miss stands in `signoff/pending`):
 - Current density: the rail via stacks (eight cuts from Metal1 to
   TopMetal1) reach 71% of the LEF limit when the cut layer's value is read
   per square micron of cut, as the LEF reference defines it; read per cut,
-  as the kit's values may be meant, they reach 2.6%.  Not yet checked at
-  the top.
+  as the kit's values may be meant, they reach 2.6%.  At the top the same
+  stacks reach 75.0%.
 - The top was placed and routed with the partition views written before
   the partition's ECO; the ECO changed no pin or outline (the LEFs are
   equal), and sign-off reads the views written after it.  A clean `make`
@@ -123,8 +126,9 @@ What is open (every sign-off miss stands in `signoff/pending`):
   0.984 on average and 0.956 at worst, so other workloads can miss 0.98.
 - A ring frame that reads the status also carries the configuration-valid
   bit, so every status poll starts a configuration handshake.
-- The early top run on the synthesized netlist lists the false path to
-  `test_so` as open, because the chains are stitched only at placement.
+- The early top run on the synthesized netlist matches no path for the
+  false paths to `test_so` (the chains are stitched only at placement),
+  which it notes without failing now that it reads no partition Liberty.
 
 ## Layout of the repository
 
