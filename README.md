@@ -21,7 +21,8 @@ in `signoff/pending`).  The RTL is frozen at `1ea6112`.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, which are listed in
+`make ci` passed in a fresh clone with an empty HOME on `72b2114` in 21
+minutes.  The figures come from the runs named in the last column, which are listed in
 `runs/runs.csv` and described in `runs/closure_2.rst`.  The RTL is that of
 `1ea6112`; the flow and sign-off settings are those of the commit that
 lands this table.  Sign-off timing is at the slow (1.08 V, 125 C) and fast
