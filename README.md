@@ -15,9 +15,9 @@ The specification is `doc/specification.rst`.
 
 **The design is not signed off.** Both levels are routed to GDS and each has
 a whole `signoff` run: the partition ends in SIGNOFF FAIL on setup alone
-(-0.671 ns on 28 endpoints), the top in SIGNOFF FAIL on setup, hold,
-electrical limits, clocks, structure, crossings and LVS (details below and
-in `signoff/pending`).  The RTL is frozen at `1ea6112`.
+(-0.671 ns on 28 endpoints), the top's run fails setup, hold, electrical
+limits, clocks, structure, crossings and LVS, with DRC still running when
+this was written (details below and in `signoff/pending`).  The RTL is frozen at `1ea6112`.
 
 ## Targets and results
 
@@ -97,6 +97,12 @@ What is open (every sign-off miss stands in `signoff/pending`):
 - Flat clock skew is 1.68 ns against 0.7 ns: the partitions' flip-flops lie
   within 0.55 ns of each other and their mean matches the top's, but the
   top's own tree spreads from 2.45 to 4.13 ns across its gated branches.
+- Top DRC was still running 1.5 hours into the whole run when this was
+  written.  Its finished parts report 12 TM2.bR markers (signal wires on
+  TopMetal2 2.66 um from a 6 um supply strap, where the deck wants 5 um
+  over a 50 um parallel run, a rule the router's LEF does not carry) and
+  4,096 Metal1 pin shapes off the 5 nm grid.  Routing signals no higher
+  than TopMetal1 at the top would avoid the first.
 - Top LVS stops on the partition, which is not signed off.  Top structure
   and crossings failed in the whole run on entries that were missing from
   the configuration (the lockup latch, reserved result bits, ignored hit
