@@ -73,3 +73,8 @@ max = 8
 [[goal]]
 figure = "chip_pairs_per_us"
 value = "bench_pairs_per_kcycle * 0.1375"
+
+[[goal]]
+figure = "die_area_um2"             # outline from 52% of the top's own area and four partitions at 54%: 12.35 mm2, 2% either way
+min = 12.1e6
+max = 12.6e6

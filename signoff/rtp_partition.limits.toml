@@ -1,7 +1,7 @@
 # Himlung-RTP partition: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000                      # ceiling: twice the partition's estimate of 17,000
+cells = 84000                      # ceiling: twice the partition's corrected estimate of 42,000 (17,000 first planned)
 
 [limits]
 ir_drop_pct = 0.64                 # 0.8% share of the 2% budget, at 1.25 times the workload's power
@@ -28,3 +28,8 @@ uncertainty_ns = [0.05, 0.22]
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"             # outline from 54% utilization: 2.61 mm2, 2% either way
+min = 2.55e6
+max = 2.66e6
