@@ -20,7 +20,7 @@ PLACED_BELOW = 10.0
 FINAL_TOLERANCE = 2.0
 TARGETS = {
     "rtp_partition": {"utilization": 54.0, "max_layer": "TopMetal1", "supply_layer": "TopMetal1"},
-    "himlung_rtp": {"utilization": 52.0, "max_layer": "TopMetal2", "supply_layer": "TopMetal2"},
+    "himlung_rtp": {"utilization": 52.0, "max_layer": "TopMetal1", "supply_layer": "TopMetal2"},
 }
 TOP_PIN_SIDES = [
     ("hit_", "west"),
@@ -30,6 +30,11 @@ TOP_PIN_SIDES = [
     ("test_", "south"),
     ("core_", "south"),
 ]
+
+# outline goals of the limits, 2% either way of the nominal die area
+DIE_AREA_UM2 = {"rtp_partition": (2.55e6, 2.66e6), "himlung_rtp": (12.1e6, 12.6e6)}
+# partition shape that the outline leaves (specification, section 10.2)
+PARTITION_ASPECT = (1.35, 1.50)
 
 failures = []
 
@@ -123,8 +128,13 @@ check(low <= utilization <= high,
 # Shape
 # ----------------------------------------------------------------------------
 width, height = die[2] - die[0], die[3] - die[1]
+low_area, high_area = DIE_AREA_UM2[level]
+check(low_area <= width * height <= high_area,
+      f"die area {width * height / 1e6:.4f} mm2 ({low_area / 1e6:.2f} to {high_area / 1e6:.2f})")
 if level == "rtp_partition":
-    check(1.0 <= width / height <= 1.3, f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (1.0 to 1.3)")
+    low_aspect, high_aspect = PARTITION_ASPECT
+    check(low_aspect <= width / height <= high_aspect,
+          f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f} ({low_aspect} to {high_aspect})")
 else:
     check(abs(width / height - 1.5) <= 0.03, f"die {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (1.5 +-0.03)")
 
@@ -195,8 +205,27 @@ else:
     flat = {"R0", "MX"}
     wanted = upright if column < 800.0 else flat
     found = {inst.getOrient() for inst in queues}
-    check(len(queues) == 2 and found == wanted,
+    check(len(queues) == 2 and found <= wanted,
           f"queue SRAMs {sorted(found)} in a {column:.1f} um column (want {sorted(wanted)})")
+    for inst in queues:
+        check(boxes[inst.getName()][2] <= core[0] + column + 1e-3, f"{inst.getName()} inside the column")
+
+    # The column's own density: its cells and SRAMs over its area.  The
+    # spine and the channel hold little logic, so the own-area average can
+    # read the target while the column runs much denser.
+    column_box = [core[0], core[1], core[0] + column, core[3]]
+
+    def inside_column(box):
+        centre_x = (box[0] + box[2]) / 2
+        return column_box[0] <= centre_x < column_box[2]
+
+    column_cells = sum(area(inst) for inst in cells if inside_column(box_um(inst.getBBox(), dbu)))
+    column_srams = sum(area(inst) for inst in queues if inside_column(boxes[inst.getName()]))
+    column_area = (column_box[2] - column_box[0]) * (column_box[3] - column_box[1])
+    column_density = 100.0 * (column_cells + column_srams) / column_area if column_area > 0 else float("nan")
+    print(f"note  column {column:.2f} x {column_box[3] - column_box[1]:.2f} um: density {column_density:.1f}% "
+          f"(cells {column_cells:.0f}, SRAMs {column_srams:.0f} um2); outside it {cell_area - column_cells:.0f} um2 of cells")
+    check(column_area > 0 and column_density == column_density, "column density measured")
 
 # ----------------------------------------------------------------------------
 # Pins and layers

@@ -130,27 +130,36 @@ $(eval $(call flow_level,rtp_partition,))
 $(eval $(call flow_level,himlung_rtp,$(PARTITION_VIEWS)))
 
 # ----------------------------------------------------------------------------
-# Partition timing ECO
+# Timing ECO of each level
 # ----------------------------------------------------------------------------
-# Repair on the routed database (flow/rtp_partition/eco), written as the
-# fill stage of the eco variant, whose final report and GDS the flow then
-# writes as for any variant.
+# Repair on the routed database (flow/LEVEL/eco), written as the fill stage
+# of the eco variant, whose final report and GDS the flow then writes as
+# for any variant.  $(1) level, $(2) its eco results.
+define eco_level
+
+$(2)/6_1_fill.odb: $(call flow_results,$(1))/6_final.odb \
+    $(wildcard flow/$(1)/eco/*.tcl) flow/scripts/eco_timing.tcl
+	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(abspath flow/$(1)/eco/eco_timing.tcl) \
+	  ECO_RESULTS=$(abspath $(2)) RUN_LOG_NAME_STEM=eco_timing
+
+$(2)/6_final.odb: $(2)/6_1_fill.odb
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+	$(call flow_orfs,$(1)) FLOW_VARIANT=eco do-6_report
+
+$(2)/6_final.gds: $(2)/6_final.odb
+	$(call flow_orfs,$(1)) FLOW_VARIANT=eco do-gds
+
+.PHONY: eco-$(1)
+eco-$(1): $(2)/6_final.gds
+
+endef
+
+TOP_HANDOFF := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
+
+$(eval $(call eco_level,rtp_partition,$(PARTITION_HANDOFF)))
+$(eval $(call eco_level,himlung_rtp,$(TOP_HANDOFF)))
+
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
-
-$(PARTITION_HANDOFF)/6_1_fill.odb: $(PARTITION_RESULTS)/6_final.odb \
-    $(wildcard flow/rtp_partition/eco/*.tcl)
-	$(call flow_orfs,rtp_partition) run RUN_SCRIPT=$(abspath flow/rtp_partition/eco/eco_timing.tcl) \
-	  ECO_RESULTS=$(abspath $(PARTITION_HANDOFF)) RUN_LOG_NAME_STEM=eco_timing
-
-$(PARTITION_HANDOFF)/6_final.odb: $(PARTITION_HANDOFF)/6_1_fill.odb
-	cp $(PARTITION_HANDOFF)/6_1_fill.sdc $(PARTITION_HANDOFF)/6_final.sdc
-	$(eco_orfs) do-6_report
-
-$(PARTITION_HANDOFF)/6_final.gds: $(PARTITION_HANDOFF)/6_final.odb
-	$(eco_orfs) do-gds
-
-.PHONY: eco-rtp_partition
-eco-rtp_partition: $(PARTITION_HANDOFF)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -172,18 +181,20 @@ $(PARTITION_VIEWS) &: $(PARTITION_HANDOFF)/6_final.odb
 abstract-rtp_partition: $(PARTITION_VIEWS)
 
 # the top's own views for hand-off, written the same way
-TOP_VIEWS := $(TOP_RESULTS)/himlung_rtp.lef \
-             $(TOP_RESULTS)/himlung_rtp_slow.lib \
-             $(TOP_RESULTS)/himlung_rtp_typ.lib \
-             $(TOP_RESULTS)/himlung_rtp_fast.lib
+TOP_VIEWS := $(TOP_HANDOFF)/himlung_rtp.lef \
+             $(TOP_HANDOFF)/himlung_rtp_slow.lib \
+             $(TOP_HANDOFF)/himlung_rtp_typ.lib \
+             $(TOP_HANDOFF)/himlung_rtp_fast.lib
 
-$(TOP_VIEWS) &: $(TOP_RESULTS)/6_final.odb
-	$(call flow_orfs,himlung_rtp) do-generate_abstract CORNERS=fast
-	$(call flow_orfs,himlung_rtp) do-generate_abstract CORNERS=typ
-	$(call flow_orfs,himlung_rtp) do-generate_abstract CORNERS=slow
-	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_fast)/' $(TOP_RESULTS)/himlung_rtp_fast.lib
-	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_typ)/' $(TOP_RESULTS)/himlung_rtp_typ.lib
-	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_slow)/' $(TOP_RESULTS)/himlung_rtp_slow.lib
+top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco
+
+$(TOP_VIEWS) &: $(TOP_HANDOFF)/6_final.odb
+	$(top_eco_orfs) do-generate_abstract CORNERS=fast
+	$(top_eco_orfs) do-generate_abstract CORNERS=typ
+	$(top_eco_orfs) do-generate_abstract CORNERS=slow
+	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_fast)/' $(TOP_HANDOFF)/himlung_rtp_fast.lib
+	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_typ)/' $(TOP_HANDOFF)/himlung_rtp_typ.lib
+	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_slow)/' $(TOP_HANDOFF)/himlung_rtp_slow.lib
 
 .PHONY: abstract-himlung_rtp
 abstract-himlung_rtp: $(TOP_VIEWS)

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/1_2_yosys.v"
-odb   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/6_final.odb"
-gds   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/6_final.gds"
+odb   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco/6_final.odb"
+gds   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -53,8 +53,8 @@ lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_pa
 [power]
 # each partition draws what its own sign-off run measured (78.56 mW)
 macro_mw.rtp_partition = 78.56
-sources.VDD = [["TopMetal2", 438.86, 47.34], ["TopMetal2", 1316.59, 47.34], ["TopMetal2", 2194.32, 47.34], ["TopMetal2", 3072.05, 47.34], ["TopMetal2", 3949.78, 47.34], ["TopMetal2", 438.86, 2879.34], ["TopMetal2", 1316.59, 2879.34], ["TopMetal2", 2194.32, 2879.34], ["TopMetal2", 3072.05, 2879.34], ["TopMetal2", 3949.78, 2879.34]]
-sources.VSS = [["TopMetal2", 438.86, 23.34], ["TopMetal2", 1316.59, 23.34], ["TopMetal2", 2194.32, 23.34], ["TopMetal2", 3072.05, 23.34], ["TopMetal2", 3949.78, 23.34], ["TopMetal2", 438.86, 2903.34], ["TopMetal2", 1316.59, 2903.34], ["TopMetal2", 2194.32, 2903.34], ["TopMetal2", 3072.05, 2903.34], ["TopMetal2", 3949.78, 2903.34]]
+sources.VDD = [["TopMetal2", 429.79, 47.34], ["TopMetal2", 1289.38, 47.34], ["TopMetal2", 2148.96, 47.34], ["TopMetal2", 3008.54, 47.34], ["TopMetal2", 3868.13, 47.34], ["TopMetal2", 429.79, 2831.34], ["TopMetal2", 1289.38, 2831.34], ["TopMetal2", 2148.96, 2831.34], ["TopMetal2", 3008.54, 2831.34], ["TopMetal2", 3868.13, 2831.34]]
+sources.VSS = [["TopMetal2", 429.79, 23.34], ["TopMetal2", 1289.38, 23.34], ["TopMetal2", 2148.96, 23.34], ["TopMetal2", 3008.54, 23.34], ["TopMetal2", 3868.13, 23.34], ["TopMetal2", 429.79, 2807.34], ["TopMetal2", 1289.38, 2807.34], ["TopMetal2", 2148.96, 2807.34], ["TopMetal2", 3008.54, 2807.34], ["TopMetal2", 3868.13, 2807.34]]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -76,17 +76,17 @@ export REMOVE_ABC_BUFFERS     = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The die is two partition rows (1375.92 um each) and a 151.20 um spine (40
-# rows) high, 2903.04 um of core plus 11.34 um above and below, and 1.5 times
-# that wide.  The spine carries about 400 wires at its west end (76 shared
-# by all partitions and 82 for each), and the first global route with a
-# 79.38 um spine overflowed along it.  West of the 2 x 2 array (two 1779.36
-# um columns, the channel and the east margin) this leaves a 779.52 um
-# column.  The top's own area is then 2,888,604 um2, for 469,967 um2 of
-# cells with scan flip-flops (552,211 um2 with 17.5% growth) and 192,532 um2
-# of SRAM, or 25.8%.
-export DIE_AREA  ?= 0 0 4388.64 2925.72
-export CORE_AREA ?= 10.08 11.34 4378.56 2914.38
+# The die is two partition rows (1345.68 um each) and a 151.20 um spine (40
+# rows) high, 2842.56 um of core plus 11.34 um above and below, and 1.5
+# times that wide: 4297.92 x 2865.24 um, 12.31 mm2.  The spine carries
+# about 400 wires at its west end (76 shared by all partitions and 82 for
+# each), and the first global route with a 79.38 um spine overflowed along
+# it.  West of the 2 x 2 array (two 1939.20 um columns, the channel and the
+# east margin) this leaves a 369.12 um column.  The top's own area is then
+# 1,721,500 um2, for about 0.90 mm2 of cells and queue SRAMs after repair,
+# or 52% (specification, section 10.2).
+export DIE_AREA  ?= 0 0 4297.92 2865.24
+export CORE_AREA ?= 10.08 11.34 4287.84 2853.90
 
 # plain channel between the partition columns, and the east margin
 export CHANNEL_UM     = 20.16
@@ -107,10 +107,10 @@ export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# At a density of 0.60 the window filter packed into the middle of the
-# column, and global routing overflowed there in both directions.  The
-# top's own area is three quarters empty, so its cells spread out.
-export PLACE_DENSITY          ?= 0.35
+# The column holds most of the top's cells at about 75% of its area, so
+# the placer's target density must allow that; the spine and the channel
+# stay nearly empty.
+export PLACE_DENSITY          ?= 0.70
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL         = $(HOOK_DIR)/scan_stitch.tcl
@@ -162,8 +162,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ----------------------------------------------------------------------------
 # The layers are set at the floorplan.  The rest is kept apart, so that a
 # change there reruns the flow from global routing.
+# Signals stay at or below TopMetal1.  On TopMetal2 they ran beside the 6 um
+# supply straps, and the deck wants 5 um of space there over a parallel run
+# of 50 um (TM2.bR), which the router's LEF does not carry.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal2
+export MAX_ROUTING_LAYER = TopMetal1
 
 include $(LEVEL_DIR)/route.mk
 

@@ -4,16 +4,16 @@
 
 # The north row keeps R0 and the south row is mirrored (MX), so both rows
 # face the spine with their pin edges and keep their SRAMs against the die
-# edge.  The two queue SRAMs stand in the column at the west end of the
-# spine, where the dispatcher reads them, pins toward the queue logic
-# between them: upright (R90 west, R270 east) in a column narrower than
-# 800 um, else flat (R0 north, MX south).  Flat in a 780 um column, they
-# cut the window filter in two and global routing overflowed around them.
+# edge.  The two queue SRAMs stand upright (R270, pins to the west) against
+# the east side of the column, one below and one above the spine, so that
+# the dispatcher between them at the spine's west end reads both and the
+# column's logic keeps one unbroken strip along the west edge.  Side by
+# side they would need 395 um with their halos and the gap between their
+# pin edges, more than the column's width.
 
 source $::env(LEVEL_DIR)/geometry.tcl
 
 set halo      $::env(MACRO_HALO_UM)
-set queue_gap 100.80
 
 # lower-left corner on the site and row grid of the core
 proc place_fixed {inst orient x y} {
@@ -60,18 +60,10 @@ place_fixed [lindex $partitions 3] MX $east_x0 $south_y0
 set queue_master [[lindex $queues 0] getMaster]
 set queue_long   [ord::dbu_to_microns [$queue_master getWidth]]
 set queue_short  [ord::dbu_to_microns [$queue_master getHeight]]
-set column_width [expr {$column_x1 - $core_x0}]
 
-if {$column_width < 800.0} {
-  # upright pair against the spine, east side of the column
-  set east_x [expr {$column_x1 - 2 * $halo - $queue_short}]
-  set west_x [expr {$east_x - $queue_gap - $queue_short}]
-  set top_y  [expr {$spine_y0 - $queue_long}]
-  place_fixed [lindex $queues 0] R90  $west_x $top_y
-  place_fixed [lindex $queues 1] R270 $east_x $top_y
-} else {
-  # flat pair across the spine, east side of the column
-  set x [expr {$column_x1 - 2 * $halo - $queue_long}]
-  place_fixed [lindex $queues 0] R0 $x [expr {$spine_mid + $queue_gap / 2.0}]
-  place_fixed [lindex $queues 1] MX $x [expr {$spine_mid - $queue_gap / 2.0 - $queue_short}]
+set queue_x [expr {$column_x1 - 2 * $halo - $queue_short}]
+if {$queue_x - $core_x0 < 150.0} {
+  error "macro_place.tcl: the column leaves [format %.2f [expr {$queue_x - $core_x0}]] um for logic beside the queue SRAMs"
 }
+place_fixed [lindex $queues 0] R270 $queue_x [expr {$spine_y0 - $queue_long}]
+place_fixed [lindex $queues 1] R270 $queue_x $spine_y1

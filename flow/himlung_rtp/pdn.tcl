@@ -22,13 +22,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the middle of the plain channel.  pdngen cuts them over the partitions,
 # whose own TopMetal1 straps are their supply pins, and pdn_trim.tcl removes
 # any that still reaches into a partition.  The 10.08 um east margin is too
-# narrow for a pair and is fed from the spine.
+# narrow for a pair and is fed from the spine.  The straps are 6 um wide,
+# because a rail's via stack takes one cut for every 0.41 um of strap, and
+# at 3.2 um its eight cuts carried 75% of the LEF's DC limit at 1.25 times
+# the workload.
 source $::env(LEVEL_DIR)/geometry.tcl
-set pair_offset [expr {fmod($channel_x0 - $core_x0 + ($channel_x1 - $channel_x0 - 8.40) / 2.0, 45.60)}]
+set pair_offset [expr {fmod($channel_x0 - $core_x0 + ($channel_x1 - $channel_x0 - 14.00) / 2.0, 45.60)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.20 -pitch 45.60 -offset $pair_offset \
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 45.60 -offset $pair_offset \
   -spacing 2.00 -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 48.00 -offset 12.00 \
   -spacing 18.00 -extend_to_boundary

@@ -63,16 +63,14 @@ export REMOVE_ABC_BUFFERS     = 1
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Synthesis gives 42,124 cells without buffers, 8,876 registers and 805,953
-# um2.  The first placement (1680.00 x 1292.76 um core) came to 51.5%, and
-# the clock tree with its repair to 58.3% of the core.  With about one more
-# point from routing repair and scan enable buffers, 54% needs a core of
-# 2.38 mm2: 1759.20 x 1353.24 um (3665 sites by 358 rows, 2,380,619 um2),
-# at the widest shape allowed (1.3:1), which leaves the top the least own
-# area around a 1.5:1 die.  The die adds 10.08 um at the sides and 11.34 um
-# (three rows) at top and bottom.
-export DIE_AREA  ?= 0 0 1779.36 1375.92
-export CORE_AREA ?= 10.08 11.34 1769.28 1364.58
+# The first routed partition (1759.20 x 1353.24 um core) held 1,371,000
+# um2 of cells and SRAMs after its clock tree, repair and ECO, or 57.6%.
+# 54% needs a core of 2.539 mm2.  The outline leaves the partition about
+# 1.44:1 (specification, section 10.2): 3998 sites by 350 rows, 1919.04 x
+# 1323.00 um.  The die adds 10.08 um at the sides and 11.34 um (three rows)
+# at top and bottom, 1939.20 x 1345.68 um or 2.610 mm2.
+export DIE_AREA  ?= 0 0 1939.20 1345.68
+export CORE_AREA ?= 10.08 11.34 1929.12 1334.34
 
 export MAKE_TRACKS         = $(HOOK_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(HOOK_DIR)/fastroute.tcl

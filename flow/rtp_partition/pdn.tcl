@@ -18,11 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # The TopMetal1 straps are the partition's supply pins, joined from
-# TopMetal2 at the top.
+# TopMetal2 at the top.  They are 6 um wide, because the via stack from a
+# Metal1 rail takes one cut for every 0.41 um of strap, and at 3.2 um its
+# eight cuts carried 71% of the LEF's DC limit at 1.25 times the workload.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.20 -pitch 45.60 -offset 11.40 \
-  -spacing 19.60 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 45.60 -offset 11.40 \
+  -spacing 16.80 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ----------------------------------------------------------------------------

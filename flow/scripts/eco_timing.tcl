@@ -1,0 +1,77 @@
+# ============================================================================
+# eco_timing.tcl : timing and electrical repair on a routed level
+# ============================================================================
+
+# The level's own eco/eco_timing.tcl sets ::eco_setup_margin and sources
+# this.  The repair sees the flow's extracted parasitics and routes only
+# the nets it touched.  The result is the fill stage of the eco variant.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+puts "eco_timing.tcl: before, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set placement_args {}
+if {[info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
+  set placement_args $::env(DETAIL_PLACEMENT_ARGS)
+}
+detailed_placement {*}$placement_args
+check_placement -verbose
+
+# nets of every new, resized or moved cell lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_timing.tcl: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed 1 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco_timing.tcl: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+file mkdir $::env(ECO_RESULTS)
+orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_1_fill.sdc
