@@ -121,7 +121,9 @@ Bits      Field                  Meaning
 63:0      Configuration word     Layout as in the specification, 2.3
 64        Configuration valid    The configuration word may be loaded
 65        BIST request           Level, a rising edge starts a test
-71:66     Ignored
+66        Status read            The frame only reads the status, and U
+                                 keeps its value
+71:67     Ignored
 ========  =====================  ============================================
 
 The node returns a 72-bit status in every frame. Its fields are given in the
@@ -142,10 +144,14 @@ Bits      Field                  Meaning
 71:14     Zero
 ========  =====================  ============================================
 
+Every frame with bit 66 clear updates U. A frame with bit 66 set returns
+the status like any other, but U, the configuration handshake and
+configuration loaded are left as they are.
+
 Configuration loaded is set when a configuration handshake completes while
 the core holds a configuration. It is cleared by a ring reset, by every
 update of U and whenever the core reports that it holds no configuration.
-Every frame that leaves the valid bit set starts a new load, even if the
+Every update that leaves the valid bit set starts a new load, even if the
 configuration word is unchanged, and the seed port then pauses at the next
 event boundary while the configuration is applied. Busy and done read 0
 after a core reset, and done clears when the request falls.
@@ -183,16 +189,23 @@ synchronizer has released.
 2.3 Sequences
 -------------
 
-A configuration is loaded by a frame with the valid bit set. The load is
-complete when configuration loaded reads 1, and it applies from the next
-seeded event. After a core reset the ring loads the configuration in U again
-without a new frame.
+A configuration is loaded by a frame with the valid bit set and bit 66
+clear. The load is complete when configuration loaded reads 1, and it
+applies from the next seeded event. After a core reset the ring loads the
+configuration in U again without a new frame.
+
+The host polls the status with frames that set bit 66. A poll changes
+nothing in the node or the core, so polls may follow each other as closely
+as the frame timing of 2.2 allows, during traffic, a load or a test alike.
+Each poll returns the status captured just before it. A frame with bit 66
+clear is an update instead, and with the valid bit set it restarts the load
+of the word it carries.
 
 A test is started by a frame that sets the BIST request and ended by a frame
-that clears it. The core arms only after it has seen the request low since
-its own reset, so a request that is already high after a core reset must be
-cleared once before it starts a test. Results are read when done is 1. A
-request cleared before done aborts the test.
+that clears it, both with bit 66 clear. The core arms only after it has seen
+the request low since its own reset, so a request that is already high after
+a core reset must be cleared once before it starts a test. Results are read
+when done is 1. A request cleared before done aborts the test.
 
 ====================
 3 Requests that meet

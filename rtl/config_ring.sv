@@ -87,8 +87,10 @@ module config_ring (
   // Shift register and update register
   // ------------------------------------------------------------------------
 
+  // A frame with bit 66 set only reads the status.  It gives no update, so
+  // U keeps its word and no configuration handshake is started.
   assign capture = {status_sync[7:2], 4'd0, |status_sync[7:2], status_sync[1], status_sync[0], loaded};
-  assign update  = ~ring_in_frame & ring_out_frame;
+  assign update  = ~ring_in_frame & ring_out_frame & ~shift[66];
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin

@@ -30,15 +30,26 @@ module hit_fifo
 
   localparam int DEPTH = HIT_FIFO_DEPTH;
   localparam int INDEX = $clog2(DEPTH);
+  localparam int BANKS = 4;
+  localparam int ROWS  = DEPTH / BANKS;
+
+  // A bank head is refilled in the cycle after its pop, and the head register
+  // reads that bank again BANKS - 1 takes later, so three banks are the least.
+  if (BANKS < 3 || DEPTH % BANKS != 0) begin : g_bank_check
+    $error("hit_fifo: HIT_FIFO_DEPTH must split into three or more equal banks");
+  end
 
   logic [DEPTH-1:0] write_select;
-  logic [DEPTH-1:0] read_select;
+  logic [BANKS-1:0] read_bank;
+  logic [BANKS-1:0] next_bank;
+  logic [BANKS-1:0] bank_empty;
   logic [INDEX:0]   count;
   logic [INDEX:0]   count_next;
   logic [INDEX:0]   count_pushed;
   logic [INDEX:0]   count_popped;
   logic             push;
   logic             take;
+  logic [38:0]      in_word;
 
   assign push         = in_valid & in_ready;
   assign take         = pop & head_valid;
@@ -46,6 +57,21 @@ module hit_fifo
   assign count_popped = count_pushed - 1'b1;
   assign count_next   = take ? count_popped : count_pushed;
   assign head_valid   = count != '0;
+  assign in_word      = {in_eoe, in_mask, in_y, in_x};
+  assign next_bank    = {read_bank[BANKS-2:0], read_bank[BANKS-1]};
+
+  // bank b lies j banks after the head bank and holds no hit if count <= j
+  function automatic logic [BANKS-1:0] empty_banks(input logic [BANKS-1:0] head_bank,
+                                                  input logic [INDEX:0]   queued);
+    empty_banks = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        if (head_bank[(b - j + BANKS) % BANKS] && queued <= (INDEX + 1)'(j)) begin
+          empty_banks[b] = 1'b1;
+        end
+      end
+    end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Pointers and ready
@@ -56,15 +82,19 @@ module hit_fifo
   // so a full queue reopens one cycle after the pop.  The write pointer is
   // one-hot as well, because in_valid arrives late from the partition pin
   // and must reach every entry's clock gate enable through a single gate.
+  // The empty flags of the banks are registered, because each one selects
+  // the input of a whole bank head register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
-      read_select  <= DEPTH'(1);
+      read_bank    <= BANKS'(1);
+      bank_empty   <= '1;
       count        <= '0;
       in_ready     <= 1'b0;
     end else if (clear) begin
       write_select <= DEPTH'(1);
-      read_select  <= DEPTH'(1);
+      read_bank    <= BANKS'(1);
+      bank_empty   <= '1;
       count        <= '0;
       in_ready     <= 1'b0;
     end else begin
@@ -72,8 +102,10 @@ module hit_fifo
         write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (take) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_bank <= next_bank;
       end
+      bank_empty   <= take ? empty_banks(next_bank, count_popped)
+                           : empty_banks(read_bank, count_pushed);
       count        <= count_next;
       in_ready     <= !block && count_pushed < (INDEX + 1)'(DEPTH);
     end
@@ -100,41 +132,98 @@ module hit_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= {in_eoe, in_mask, in_y, in_x};
+      value <= in_word;
     end
 
     assign entry[i] = value;
   end
 
   // ---------------------------------------------------------------------------
+  // Bank heads
+  // ---------------------------------------------------------------------------
+
+  // Entry i belongs to bank i mod BANKS, so consecutive hits lie in
+  // consecutive banks and the head hit is always in read_bank.  Every bank
+  // keeps a copy of its oldest hit in a register of its own.  The copy is
+  // refilled through the bank's row multiplexer in the cycle after the bank
+  // was popped, from registered state only, so the late take never reaches
+  // that multiplexer.  An empty bank loads the incoming hit in every cycle.
+  logic [38:0] bank_head [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [ROWS-1:0] row_select;
+    logic [ROWS-1:0] row_next;
+    logic [38:0]     next_row;
+    logic            refill;
+    logic            bank_enable;
+    logic            bank_clk;
+    logic [38:0]     value;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_select <= ROWS'(1);
+        refill     <= 1'b0;
+      end else if (clear) begin
+        row_select <= ROWS'(1);
+        refill     <= 1'b0;
+      end else begin
+        if (refill) begin
+          row_select <= row_next;
+        end
+        refill <= take && read_bank[b];
+      end
+    end
+
+    assign row_next = {row_select[ROWS-2:0], row_select[ROWS-1]};
+
+    always_comb begin
+      next_row = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        next_row = next_row | (row_next[r] ? entry[b + BANKS * r] : 39'd0);
+      end
+    end
+
+    assign bank_enable = bank_empty[b] | refill;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (test_se),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      value <= bank_empty[b] ? in_word : next_row;
+    end
+
+    assign bank_head[b] = value;
+  end
+
+  // ---------------------------------------------------------------------------
   // Head register
   // ---------------------------------------------------------------------------
 
-  // The head is held in its own register, so the pair sequencer's pop
-  // decision starts at a flip-flop and not behind the entry multiplexer.  On
-  // a take it loads the entry after the head (an AND-OR over the one-hot
-  // pointer rotated by one) or, with a single hit queued, the hit pushed in
-  // the same cycle.  Into an empty queue the pushed hit goes straight to the
-  // head, so the latency is that of the entries.  The head register takes no
-  // clock gate, because take arrives late in the cycle.
-  logic [DEPTH-1:0] next_select;
-  logic [38:0]      next_entry;
-  logic [38:0]      head;
-
-  assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+  // The head is a copy of the head bank's register, so the pair sequencer's
+  // pop decision starts at a flip-flop.  On a take it loads the next bank's
+  // register, selected by the one-hot bank pointer, or with a single hit
+  // queued the hit pushed in the same cycle.  Into an empty queue the pushed hit goes
+  // straight to the head, so the latency is that of the entries.  The head
+  // register takes no clock gate, because take arrives late in the cycle.
+  logic [38:0] next_head;
+  logic [38:0] head;
 
   always_comb begin
-    next_entry = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      next_entry = next_entry | (next_select[i] ? entry[i] : 39'd0);
+    next_head = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      next_head = next_head | (next_bank[b] ? bank_head[b] : 39'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      head <= (count > (INDEX + 1)'(1)) ? next_entry : {in_eoe, in_mask, in_y, in_x};
+      head <= (count > (INDEX + 1)'(1)) ? next_head : in_word;
     end else if (!head_valid) begin
-      head <= {in_eoe, in_mask, in_y, in_x};
+      head <= in_word;
     end
   end
 
