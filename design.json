@@ -69,7 +69,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=status_poll",
       "+test=bist",
       "+test=stale_boxes",
       "+test=seed_race",

@@ -67,12 +67,19 @@ def case_basic(rng):
     return [(0, NOMINAL)], events
 
 
+# sustained workload and the seeds of its spread
+WORKLOAD_EVENTS = 2
+WORKLOAD_TRACKS = 32
+WORKLOAD_SEED = 2
+SPREAD_SEEDS = range(WORKLOAD_SEED + 1, WORKLOAD_SEED + 9)
+
+
 def case_workload(rng, run_shuffle=None):
     events = []
-    for track_count in (20, 16, 24, 16):
-        events.append(stimulus.physics_event(rng, track_count, run_length=(8, 24),
-                                             cherenkov=(0.02, 0.12), balance=True,
-                                             run_shuffle=run_shuffle))
+    for _ in range(WORKLOAD_EVENTS):
+        events.append(stimulus.physics_event(rng, WORKLOAD_TRACKS, run_length=(8, 24),
+                                             background=0.1, cherenkov=(0.02, 0.12),
+                                             angle=(-0.4, 0.4), run_shuffle=run_shuffle))
     return [(0, NOMINAL)], events
 
 
@@ -251,7 +258,7 @@ def case_saturation(rng):
 
 CASES = {
     "basic": (case_basic, 1),
-    "workload": (case_workload, 2),
+    "workload": (case_workload, WORKLOAD_SEED),
     "stale_boxes": (case_stale_boxes, 3),
     "seed_race": (case_seed_race, 4),
     "short_events": (case_short_events, 5),
@@ -265,9 +272,9 @@ CASES = {
 # Main
 # ----------------------------------------------------------------------------
 
-def generate(folder, verbose):
+def generate(folder, verbose, cases=CASES):
     folder.mkdir(parents=True, exist_ok=True)
-    for name, (builder, seed) in CASES.items():
+    for name, (builder, seed) in cases.items():
         configs, events = builder(random.Random(seed))
         counts = write_case(folder, name, configs, events)
         if verbose:
@@ -297,9 +304,19 @@ def main():
                         help="regenerate into a temporary folder and compare")
     parser.add_argument("--cases", type=pathlib.Path, default=CASES_FOLDER,
                         help="case folder (default tests/cases)")
+    parser.add_argument("--workload-seed", type=int,
+                        help="write only the workload case, built from this seed")
     arguments = parser.parse_args()
     if arguments.check:
         return check(arguments.cases)
+    if arguments.workload_seed is not None:
+        # other seeds must never land among the committed vectors
+        if (arguments.cases.resolve() == CASES_FOLDER.resolve()
+                and arguments.workload_seed != WORKLOAD_SEED):
+            parser.error("a workload of another seed needs its own --cases folder")
+        generate(arguments.cases, verbose=True,
+                 cases={"workload": (case_workload, arguments.workload_seed)})
+        return 0
     generate(arguments.cases, verbose=True)
     return 0
 

@@ -83,8 +83,9 @@ def simulate(stream, multipliers, fifo_depth, queue_depth=256, solver_latency=16
     cycle of every accepted pair.
 
     Register stages between the units, the late FIFO ready seen through the
-    spine, track store write conflicts and result back-pressure are left out,
-    so the figures are an upper bound for the RTL.
+    spine, track store write conflicts and result back-pressure are left out.
+    The figures are not a bound on the RTL's, which came out above them for
+    some workloads.
     """
     starts = set(frame_starts(multipliers))
     queue = []
@@ -167,8 +168,8 @@ def pairs_per_kcycle(pair_cycles, trim=0.1):
 
 
 def workload_stream(seed, run_shuffle=None):
-    """A workload built like the committed one, from another seed or with each
-    event's ring runs in random order."""
+    """The workload of the specification from a given seed, optionally with
+    each event's ring runs in random order."""
     _, events = generate_cases.case_workload(random.Random(seed), run_shuffle=run_shuffle)
     return queue_entries(*generate_cases.stream_words(events))
 
@@ -178,31 +179,60 @@ def ratio(stream, multipliers, depth):
     return rate * FRAME / (1000.0 * PARTITIONS * multipliers)
 
 
-def print_queue_model(depths, alternatives):
-    workload_seed = generate_cases.CASES["workload"][1]
+def print_queue_model(depths, seeds):
     committed = queue_entries(read_hex(CASES_FOLDER / "workload_seed.hex"),
                               read_hex(CASES_FOLDER / "workload_hit.hex"))
-    shuffled = workload_stream(workload_seed, run_shuffle=random.Random(1))
-    others = [workload_stream(seed) for seed in range(100, 100 + alternatives)]
+    shuffled = workload_stream(generate_cases.WORKLOAD_SEED, run_shuffle=random.Random(1))
+    others = [workload_stream(seed) for seed in seeds]
 
     print(f"Dispatcher queue model (pair rate relative to {PARTITIONS} x M / {FRAME} a cycle)")
-    print(f"  M  FIFO  workload  shuffled runs  {alternatives} other seeds: mean  min")
+    print(f"  M  FIFO  workload  shuffled runs  {len(seeds)} other seeds: mean  min")
     for multipliers in (4, PLAN_MULTIPLIERS, 8):
         for depth in depths:
             spread = [ratio(stream, multipliers, depth) for stream in others]
             print("  %d  %4d  %8.3f  %13.3f  %24.3f  %5.3f" % (
                 multipliers, depth, ratio(committed, multipliers, depth),
                 ratio(shuffled, multipliers, depth), sum(spread) / len(spread), min(spread)))
+    print()
+
+
+def partition_pairs(stream):
+    totals = [0] * PARTITIONS
+    for _, entries in stream:
+        for entry in entries:
+            if entry is not None:
+                totals = [total + pairs for total, pairs in zip(totals, entry)]
+    return totals
+
+
+def print_seed_table(seeds, multipliers, depth):
+    """The load bound is the ratio at which the partition with the most pairs
+    of a pass uses every start, the others waiting for it."""
+    print(f"Queue model for each workload seed (M = {multipliers}, FIFO {depth})")
+    print("  seed  pairs  pairs of partitions 0..3   load bound  queue model")
+    for seed in [generate_cases.WORKLOAD_SEED] + list(seeds):
+        stream = workload_stream(seed)
+        totals = partition_pairs(stream)
+        bound = sum(totals) / (PARTITIONS * max(totals))
+        print("  %4d  %5d  %-25s  %10.3f  %11.3f" % (
+            seed, sum(totals), " ".join("%5d" % total for total in totals), bound,
+            ratio(stream, multipliers, depth)))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Solver schedule and dispatcher queue model.")
     parser.add_argument("--depths", default="16,32,40,48,64")
-    parser.add_argument("--alternatives", type=int, default=8,
-                        help="number of other workload seeds for the spread")
+    parser.add_argument("--seeds", default=",".join(str(seed) for seed in generate_cases.SPREAD_SEEDS),
+                        help="other workload seeds for the spread")
+    parser.add_argument("--multipliers", type=int, default=4,
+                        help="M of the table for each seed")
+    parser.add_argument("--depth", type=int, default=48,
+                        help="hit FIFO depth of the table for each seed")
     arguments = parser.parse_args()
+    seeds = [int(seed) for seed in arguments.seeds.split(",")]
     print_schedule()
-    print_queue_model([int(depth) for depth in arguments.depths.split(",")], arguments.alternatives)
+    print_queue_model([int(depth) for depth in arguments.depths.split(",")], seeds)
+    print_seed_table(seeds, arguments.multipliers, arguments.depth)
     return 0
 
 

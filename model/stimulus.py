@@ -125,33 +125,9 @@ def scatter(rng, hits, noise):
 # Events
 # ----------------------------------------------------------------------------
 
-def inside(box, hit):
-    return box[0] <= hit[0] <= box[1] and box[2] <= hit[1] <= box[3]
-
-
-def balanced_order(boxes, hits, partitions=4):
-    """Track order that spreads the pair load evenly over the partitions.
-
-    Track i of an event goes to partition i mod 4, so the order decides the
-    load. Tracks are taken by falling pair count and each goes to the least
-    loaded partition that still has a free slot.
-    """
-    count = len(boxes)
-    loads = [sum(inside(box, hit) for hit in hits) for box in boxes]
-    capacity = [(count - p + partitions - 1) // partitions for p in range(partitions)]
-    members = [[] for _ in range(partitions)]
-    totals = [0] * partitions
-    for track in sorted(range(count), key=lambda i: -loads[i]):
-        open_partitions = [p for p in range(partitions) if len(members[p]) < capacity[p]]
-        target = min(open_partitions, key=lambda p: (totals[p], p))
-        members[target].append(track)
-        totals[target] += loads[track]
-    return [members[i % partitions][i // partitions] for i in range(count)]
-
-
 def physics_event(rng, track_count, run_length=(8, 24), background=0.1,
-                  cherenkov=(0.02, 0.25), angle=(-0.4, 0.4), balance=False,
-                  run_shuffle=None, mirror_scale=MIRROR_SCALE):
+                  cherenkov=(0.02, 0.25), angle=(-0.4, 0.4), run_shuffle=None,
+                  mirror_scale=MIRROR_SCALE):
     """Tracks and hits of one event. Each ring's hits arrive as one run, runs in
     seed order unless run_shuffle (a separate generator) reorders them, and
     noise hits are scattered over the stream, half of them on the focal line
@@ -168,13 +144,8 @@ def physics_event(rng, track_count, run_length=(8, 24), background=0.1,
     for _ in range(round(len(all_ring_hits) * background)):
         noise.append(background_hit(rng, band if rng.random() < 0.5 else None, mirror_scale))
 
-    boxes = [ring_box(ring) for _, ring in rings]
-    order = range(track_count)
-    if balance:
-        order = balanced_order(boxes, all_ring_hits + noise)
-
-    tracks = [seed_track(rings[i][0], boxes[i]) for i in order]
-    run_order = list(order)
+    tracks = [seed_track(track, ring_box(ring)) for track, ring in rings]
+    run_order = list(range(track_count))
     if run_shuffle is not None:
         run_shuffle.shuffle(run_order)
     hits = [hit for i in run_order for hit in rings[i][1]]

@@ -23,6 +23,7 @@ module himlung_tb;
   localparam int  STALL_CYCLES      = 30000;
   localparam int  WORKLOAD_PASSES   = 3;
   localparam int  ABORT_RING_CYCLES = 50;
+  localparam real POLL_TOLERANCE    = 0.005;
 
   real core_period_ns = 7.27;
 
@@ -694,16 +695,17 @@ module himlung_tb;
     end
   end
 
-  function automatic logic [71:0] ring_word();
+  function automatic logic [71:0] ring_word(input bit status_read = 1'b0);
     logic [5:0] spare = $urandom;
 
-    return {spare, bist_request, ring_valid, ring_config};
+    return {spare[4:0], status_read, bist_request, ring_valid, ring_config};
   endfunction
 
   // Sends U[71:64] first, so the last byte sent lands in U[7:0]. The node
   // returns the status captured just before the frame, byte 8 first.
-  task automatic ring_frame(output logic [71:0] status, input bit right_away = 1'b0);
-    logic [71:0] frame = ring_word();
+  task automatic ring_frame(output logic [71:0] status, input bit right_away = 1'b0,
+                            input bit status_read = 1'b0);
+    logic [71:0] frame = ring_word(status_read);
     int          seen  = ring_frames_seen;
     int          waited = 0;
 
@@ -741,14 +743,14 @@ module himlung_tb;
   endtask
 
   // The status is captured before a frame, so a read returns what the
-  // previous frame's handshake left behind. Every read also restarts the
-  // configuration handshake with the same word.
+  // previous frame's handshake left behind. A read sets the status read bit
+  // and leaves U as it is.
   task automatic ring_poll(output logic [71:0] status);
-    ring_frame(status);
+    ring_frame(status, 1'b0, 1'b1);
   endtask
 
-  // A load can wait for the events in flight to drain, and a frame sent
-  // before it completes starts it over, so the polls back off.
+  // A load can wait for the events in flight to drain, so the polls back
+  // off.
   task automatic load_config(input logic [63:0] word, input string what);
     logic [71:0] status;
     int          tries    = 0;
@@ -765,6 +767,63 @@ module himlung_tb;
     end while (!status[0] && tries < 9);
     if (!status[0])
       fail($sformatf("%s: configuration %h not reported loaded (status %h)", what, word, status[13:0]));
+  endtask
+
+  bit     status_polling   = 1'b0;
+  bit     poll_status_read = 1'b1;
+  int     polls_sent       = 0;
+  int     polls_checked    = 0;
+  int     polls_unloaded   = 0;
+  int     polls_wrong      = 0;
+  int     poll_frames_seen = 0;
+  bit     polls_finished   = 1'b0;
+
+  // Every returned frame carries the status captured just before it, so
+  // each one must show the configuration loaded and BIST idle.
+  function automatic void check_poll_status();
+    if (ring_frames_seen == poll_frames_seen)
+      return;
+    if (ring_frames_seen != poll_frames_seen + 1 || ring_status_bytes != 9)
+      polls_wrong++;
+    poll_frames_seen = ring_frames_seen;
+    polls_checked++;
+    if (ring_status != 72'd1) begin
+      if (ring_status[0])
+        polls_wrong++;
+      else
+        polls_unloaded++;
+      if (polls_unloaded + polls_wrong == 1)
+        note($sformatf("poll %0d returned status %h", polls_checked, ring_status));
+    end
+  endfunction
+
+  // Back-to-back frames with one idle ring edge between them, each holding
+  // the configuration word in U. Only the status read bit keeps them from
+  // being loads, and +poll_status_read=0 clears it.
+  task automatic poll_continuously();
+    logic [71:0] frame;
+
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    poll_frames_seen = ring_frames_seen;
+    while (status_polling) begin
+      frame = ring_word(poll_status_read);
+      for (int i = 8; i >= 0; i--) begin
+        ring_in_frame = 1'b1;
+        ring_in = frame[8*i +: 8];
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+        check_poll_status();
+      end
+      ring_in_frame = 1'b0;
+      ring_in = '0;
+      polls_sent++;
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end
+    repeat (3) @(negedge ring_clk);
+    check_poll_status();
+    polls_finished = 1'b1;
   endtask
 
   // ==========================================================================
@@ -895,56 +954,116 @@ module himlung_tb;
   // The first pass absorbs the start-up, whose queue filling would
   // otherwise be counted. The bench offers a hit in every cycle, so the hit
   // port is blocked whenever the design is the bottleneck.
-  task automatic run_workload();
+  task automatic measure_workload(input string label, output real rate);
     longint start_cycle;
+    int     hit_base   = hits_accepted;
+    int     event_base = events_completed;
     int     open_event = -1;
     int     open_index;
     int     close_index;
     longint window_pairs = 0;
     longint window_cycles;
     longint window_blocked;
-    real    rate;
 
-    start_up("workload");
-    if (config_count != 1)
-      fail("workload case must use one configuration");
+    rate = 0.0;
     result_stall_percent = 5;
     result_stall_max     = 3;
     start_cycle = cycle;
     repeat (WORKLOAD_PASSES)
       push_events(0, event_count - 1);
     drain(WORKLOAD_PASSES * stream_limit(0, event_count - 1), "workload");
-    $display("FIGURE solver_multipliers %0d", SOLVER_MULTIPLIERS);
-    $display("FIGURE cycles %0d", last_result_cycle - start_cycle);
+    if (label == "")
+      $display("FIGURE solver_multipliers %0d", SOLVER_MULTIPLIERS);
+    $display("FIGURE %0scycles %0d", label, last_result_cycle - start_cycle);
 
     for (int e = event_count - 1; e >= 0; e--)
       if (hit_end[e] - 1 >= hit_count / 4)
         open_event = e;
-    if (hits_accepted != WORKLOAD_PASSES * hit_count || WORKLOAD_PASSES * hit_count > HIT_CAPACITY) begin
-      fail($sformatf("%0d hit words accepted, %0d sent", hits_accepted, WORKLOAD_PASSES * hit_count));
-    end else begin
-      // hit word i of the file is accepted as number i - 1 of a pass
-      open_index  = (WORKLOAD_PASSES - 2) * hit_count + hit_end[open_event] - 2;
-      close_index = open_index + hit_count;
-      for (int i = 1; i <= hit_count; i++)
-        window_pairs += pairs_file[i];
-      window_cycles  = hit_accept_cycle[close_index] - hit_accept_cycle[open_index];
-      window_blocked = hit_accept_blocked[close_index] - hit_accept_blocked[open_index];
-      rate = 1000.0 * window_pairs / window_cycles;
-      note($sformatf("pair window: end of event %0d in passes 2 and 3, %0d pairs in %0d cycles, hit port blocked %0d cycles",
-                     open_event, window_pairs, window_cycles, window_blocked));
-      if (window_blocked == 0)
-        note("hit port never blocked in the window: the figure is a lower bound");
-      $display("FIGURE pairs_per_kcycle %0.1f", rate);
-
-      // cross-check over the same period at the result port
-      open_event += (WORKLOAD_PASSES - 2) * event_count;
-      if (events_completed == WORKLOAD_PASSES * event_count)
-        note($sformatf("result port: one pass took %0d cycles, %0.1f pairs per 1000 cycles",
-                       event_done_cycle[open_event + event_count] - event_done_cycle[open_event],
-                       1000.0 * window_pairs / (event_done_cycle[open_event + event_count] - event_done_cycle[open_event])));
-      note($sformatf("rate against plan %0.3f", rate * 48.0 / (4000.0 * SOLVER_MULTIPLIERS)));
+    if (hits_accepted - hit_base != WORKLOAD_PASSES * hit_count
+        || hits_accepted > HIT_CAPACITY) begin
+      fail($sformatf("%0d hit words accepted, %0d sent", hits_accepted - hit_base,
+                     WORKLOAD_PASSES * hit_count));
+      return;
     end
+
+    // hit word i of the file is accepted as number i - 1 of a pass
+    open_index  = hit_base + (WORKLOAD_PASSES - 2) * hit_count + hit_end[open_event] - 2;
+    close_index = open_index + hit_count;
+    for (int i = 1; i <= hit_count; i++)
+      window_pairs += pairs_file[i];
+    window_cycles  = hit_accept_cycle[close_index] - hit_accept_cycle[open_index];
+    window_blocked = hit_accept_blocked[close_index] - hit_accept_blocked[open_index];
+    rate = 1000.0 * window_pairs / window_cycles;
+    note($sformatf("pair window: end of event %0d in passes 2 and 3, %0d pairs in %0d cycles, hit port blocked %0d cycles",
+                   open_event, window_pairs, window_cycles, window_blocked));
+    if (window_blocked == 0)
+      note("hit port never blocked in the window: the figure is a lower bound");
+    $display("FIGURE %0spairs_per_kcycle %0.1f", label, rate);
+
+    // cross-check over the same period at the result port
+    open_event += event_base + (WORKLOAD_PASSES - 2) * event_count;
+    if (events_completed - event_base == WORKLOAD_PASSES * event_count)
+      note($sformatf("result port: one pass took %0d cycles, %0.1f pairs per 1000 cycles",
+                     event_done_cycle[open_event + event_count] - event_done_cycle[open_event],
+                     1000.0 * window_pairs / (event_done_cycle[open_event + event_count] - event_done_cycle[open_event])));
+    note($sformatf("rate against plan %0.3f", rate * 48.0 / (4000.0 * SOLVER_MULTIPLIERS)));
+  endtask
+
+  task automatic run_workload();
+    real rate;
+
+    start_up("workload");
+    if (config_count != 1)
+      fail("workload case must use one configuration");
+    measure_workload("", rate);
+    run_completed = 1'b1;
+  endtask
+
+  // The workload as the workload test runs it, then once more with status
+  // polls on the ring for the whole run. Results are checked in both, and
+  // the polled rate must stay within POLL_TOLERANCE of the first.
+  task automatic run_status_poll();
+    real     reference;
+    real     polled;
+    real     deviation;
+    longint  ring_cycles;
+    realtime poll_start;
+
+    void'($value$plusargs("poll_status_read=%d", poll_status_read));
+    start_up("workload");
+    if (config_count != 1)
+      fail("workload case must use one configuration");
+    measure_workload("", reference);
+
+    note($sformatf("status polls start, status read bit %0d", poll_status_read));
+    status_polling = 1'b1;
+    poll_start = $realtime;
+    fork
+      poll_continuously();
+    join_none
+    repeat (20) @(posedge ring_clk);
+    measure_workload("polled_", polled);
+    status_polling = 1'b0;
+    while (!polls_finished)
+      @(posedge ring_clk);
+    ring_cycles = longint'(($realtime - poll_start) / RING_PERIOD_NS);
+
+    note($sformatf("%0d polls sent in %0d ring cycles, %0d returned, %0d with configuration loaded 0, %0d otherwise wrong",
+                   polls_sent, ring_cycles, polls_checked, polls_unloaded, polls_wrong));
+    if (polls_sent < ring_cycles / 10 - 2 || polls_checked != polls_sent)
+      fail($sformatf("polls not back to back: %0d sent and %0d returned in %0d ring cycles",
+                     polls_sent, polls_checked, ring_cycles));
+    if (polls_unloaded != 0)
+      fail($sformatf("%0d of %0d polls read configuration loaded 0", polls_unloaded, polls_checked));
+    if (polls_wrong != 0)
+      fail($sformatf("%0d of %0d polls returned a wrong status or frame", polls_wrong, polls_checked));
+
+    deviation = (reference > 0.0) ? (polled - reference) / reference : 1.0;
+    note($sformatf("pairs per 1000 cycles: %0.1f without polls, %0.1f with polls, deviation %0.2f%%",
+                   reference, polled, 100.0 * deviation));
+    if (deviation > POLL_TOLERANCE || deviation < -POLL_TOLERANCE)
+      fail($sformatf("pair rate with polls %0.1f differs from %0.1f by more than %0.1f%%",
+                     polled, reference, 100.0 * POLL_TOLERANCE));
     run_completed = 1'b1;
   endtask
 
@@ -1409,6 +1528,7 @@ module himlung_tb;
     note($sformatf("test %s, SOLVER_MULTIPLIERS %0d", test_name, SOLVER_MULTIPLIERS));
     case (test_name)
       "workload":     run_workload();
+      "status_poll":  run_status_poll();
       "bist":         run_bist();
       "stale_boxes":  run_plain("stale_boxes");
       "seed_race":    run_seed_race();

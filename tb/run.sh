@@ -7,9 +7,23 @@ set -u
 
 cd "$(dirname "$0")/.."
 
+usage="usage: tb/run.sh [--build FOLDER] [--cases FOLDER] [--plusarg +NAME=VALUE]... [TEST]..."
+
+# options
 build=build/tb
+plusargs=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --build)   build=${2:?$usage}; shift 2 ;;
+    --cases)   plusargs+=("+case_dir=${2:?$usage}"); shift 2 ;;
+    --plusarg) plusargs+=("${2:?$usage}"); shift 2 ;;
+    -*)        echo "$usage"; exit 2 ;;
+    *)         break ;;
+  esac
+done
+
 period_ns=7.27
-tests=${*:-workload bist stale_boxes seed_race short_events merger_order
+tests=${*:-workload status_poll bist stale_boxes seed_race short_events merger_order
          core_reset ring_reset both_resets config_change hits_first saturation}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -42,7 +56,7 @@ failed=0
 for test in $tests; do
   log=$build/logs/$test.log
   start=$(date +%s%N)
-  timeout 120 $build/obj/himlung_tb +test=$test +period_ns=$period_ns > $log 2>&1
+  timeout 120 $build/obj/himlung_tb +test=$test "${plusargs[@]}" +period_ns=$period_ns > $log 2>&1
   tenths=$(( ($(date +%s%N) - start) / 100000000 ))
   seconds=$((tenths / 10)).$((tenths % 10))
   last=$(grep -v '^- ' $log | tail -n 1)

@@ -1,0 +1,158 @@
+Sustained workload and status polling
+=====================================
+
+1. Workload
+-----------
+
+The sustained workload is now defined in the specification, section 12.1,
+from the design's own description: two events of 32 tracks, ring runs of 8
+to 24 hits in seed order, Cherenkov angles of 0.02 to 0.12 rad, 10%
+background and tracks in the order generated. The generator seed is 2. The
+definition, the seed and the eight spread seeds (3 to 10) were written down
+before any rate of this workload had been measured. The earlier case (four
+events of 20, 16, 24 and 16 tracks, reordered to balance the pair load over
+the partitions) had been chosen among three track-count sets after their
+queue-model rates were seen, and is replaced.
+
+All figures below come from the RTL testbench at M = 4 and 137.5 MHz, on the
+RTL that has the ring node's status read bit and the banked hit FIFO head.
+
+2. Fixed case
+-------------
+
+The workload of seed 2 misses the goal. The bench prints::
+
+    pair window: end of event 0 in passes 2 and 3, 6357 pairs in 20446 cycles, hit port blocked 19393 cycles
+    FIGURE pairs_per_kcycle 310.9
+    rate against plan 0.933
+
+The old and the new workload are compared in the following table. The
+earlier figure is the one recorded for the frozen RTL.
+
+==============================================  ===============  =========
+Workload                                        Pairs / kcycle   Ratio
+==============================================  ===============  =========
+4 events, 76 tracks, balanced order (before)    327.6            0.983
+2 events of 32 tracks, seed 2 (now)             310.9            0.933
+==============================================  ===============  =========
+
+The cause is the spread of pairs over the partitions. Track i goes to
+partition i mod 4, and the pairs of a pass fall 1,517, 1,572, 1,566 and
+1,702 on partitions 0 to 3. A partition starts 4 pairs in 48 cycles, so
+partition 3 alone needs 20,424 cycles for the pass, and the pass cannot
+finish sooner. That bound gives 6,357 / (4 x 1,702) = 0.934, and the bench
+reaches 0.933.
+
+A one-off probe, bound into the partitions and the dispatcher and not kept,
+showed this over the same window. It counted the solver starts of each
+partition and why a start went unused, as given in the following table. The
+used starts include the pass's two end-of-event markers.
+
+==========  ======  =====  ====================  =========================
+Partition   Starts  Used   Unused, FIFO empty    FIFO not ready (cycles)
+==========  ======  =====  ====================  =========================
+0           1,704   1,519  185                   0
+1           1,704   1,574  130                   98
+2           1,704   1,568  136                   0
+3           1,704   1,704  0                     19,531
+==========  ======  =====  ====================  =========================
+
+The dispatcher held its head for partition 3 in 19,449 of the 20,446
+cycles. No start was lost to an end of event waiting for the peak finder.
+A deeper hit FIFO or another dispatch order cannot raise this case above
+0.934, because partition 3 already uses every start. Only a more even
+split of the pairs over the partitions would.
+
+3. Eight other seeds
+--------------------
+
+The same definition with seeds 3 to 10 gives the figures in the following
+table. The load bound is the ratio at which the busiest partition of a pass
+uses every start. The queue model is that of the schedule script at M = 4
+and a 48-entry FIFO.
+
+=====  ======  ==============  ===========  ===========  ============
+Seed   Pairs   Bench pairs /   Bench ratio  Load bound   Queue model
+               kcycle
+=====  ======  ==============  ===========  ===========  ============
+2      6,357   310.9           0.933        0.934        0.947
+3      7,584   289.1           0.867        0.868        0.868
+4      6,644   292.6           0.878        0.879        0.878
+5      7,362   304.8           0.914        0.915        0.915
+6      6,700   296.0           0.888        0.945        0.868
+7      6,184   300.5           0.901        0.903        0.899
+8      6,046   315.7           0.947        0.962        0.931
+9      6,435   284.0           0.852        0.853        0.848
+10     7,574   315.0           0.945        0.962        0.924
+=====  ======  ==============  ===========  ===========  ============
+
+Over seeds 3 to 10 the bench gives 299.7 pairs per kcycle on average, a
+ratio of 0.899, and 0.852 at worst (seed 9). No seed reaches 0.98. In five
+of the eight the bench is within 0.002 of the load bound. Seeds 6, 8 and 10
+fall 0.015 to 0.057 below it. In seed 6, the one of them that was probed,
+partition 2 leads event 0 with 1,152 pairs and partition 0 leads event 1.
+The dispatcher waited for partition 2 in 11,121 cycles and for partition 0
+in 8,207, and partition 2 still lost 111 starts to an empty FIFO, so the
+48-entry FIFOs did not carry the backlog of one event into the next.
+
+The queue model is not an upper bound on the bench. It is 0.016 to 0.021
+below the bench for seeds 6, 8 and 10. For seed 2 it is above the load
+bound (0.947 against 0.934). It measures a single pass with 10% of the
+pairs trimmed at each end, which can leave out the busiest partition's
+tail.
+
+4. Status polling
+-----------------
+
+The run ``status_poll`` sends the workload as the run ``workload`` does, then
+sends it again with status read frames on ``ring_in`` throughout, one idle
+edge between frames. Each frame carries the held configuration word with the
+valid bit and bit 66 set. The results of both passes are checked, every poll
+must return configuration loaded and nothing else, and the polled rate must
+stay within 0.5% of the first. The run passed::
+
+    908 polls sent in 9083 ring cycles, 908 returned, 0 with configuration loaded 0, 0 otherwise wrong
+    pairs per 1000 cycles: 310.9 without polls, 310.9 with polls, deviation -0.02%
+
+With ``+seed=1``, ``2`` and ``3`` the deviation was also -0.02%. With bit 66
+cleared in the poll frames (``+poll_status_read=0``) every frame is a
+configuration load, and the run failed on both checks::
+
+    968 polls sent in 9683 ring cycles, 968 returned, 962 with configuration loaded 0, 0 otherwise wrong
+    ERROR 962 of 968 polls read configuration loaded 0
+    pairs per 1000 cycles: 310.9 without polls, 288.4 with polls, deviation -7.25%
+    ERROR pair rate with polls 288.4 differs from 310.9 by more than 0.5%
+    BENCH FAIL
+
+The results still matched, because the reloaded word is the one in use.
+The check that the polls run back to back and the check of the returned
+frames were each seen to fail once, with a scratch copy of the bench that
+left two idle edges between polls and one that sent 8-byte frames.
+
+The first part of ``status_poll`` is the ``workload`` run and prints the
+same figures, so ``status_poll`` takes the place of ``workload`` in the
+sign-off list, which allows twelve runs. ``tb/run.sh`` runs both.
+
+5. Commands
+-----------
+
+The figures were taken with the following commands::
+
+    make cases
+    bash tb/run.sh --build build/tb_work/bench
+    bash tb/run.sh --build build/tb_work/bench --plusarg +poll_status_read=0 status_poll
+    for seed in 3 4 5 6 7 8 9 10; do
+      python3 model/generate_cases.py --workload-seed $seed --cases build/tb_work/seed_$seed
+      bash tb/run.sh --build build/tb_work/bench --cases build/tb_work/seed_$seed workload
+    done
+    python3 model/schedule.py
+
+6. Not checked
+--------------
+
+The probe figures come from a build that is not in the repository. The
+sign-off bench and gate-level runs were not repeated with the new workload
+and the new run, and the power and IR figures measured on the old workload
+were not redone. The ``status_poll`` run takes 11.7 to 15.6 s, about twice
+the ``workload`` run, which brings the twelve sign-off runs to about 33 s of
+their 40 s budget on this machine.
