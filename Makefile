@@ -71,17 +71,17 @@ check-placed: place-rtp_partition
 # with their checksums
 HANDOFF := build/handoff
 
-handoff: eco-rtp_partition abstract-rtp_partition gds-himlung_rtp abstract-himlung_rtp
+handoff: eco-rtp_partition abstract-rtp_partition eco-himlung_rtp abstract-himlung_rtp
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtp_partition $(HANDOFF)/himlung_rtp
 	cp $(PARTITION_HANDOFF)/6_final.gds $(HANDOFF)/rtp_partition/rtp_partition.gds
 	cp $(PARTITION_HANDOFF)/6_final.v $(HANDOFF)/rtp_partition/rtp_partition.v
 	cp $(PARTITION_HANDOFF)/6_final.spef $(HANDOFF)/rtp_partition/rtp_partition.spef
 	cp $(PARTITION_HANDOFF)/6_final.sdc $(HANDOFF)/rtp_partition/rtp_partition.sdc
 	cp $(PARTITION_VIEWS) $(HANDOFF)/rtp_partition/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/himlung_rtp/himlung_rtp.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/himlung_rtp/himlung_rtp.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/himlung_rtp/himlung_rtp.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/himlung_rtp/himlung_rtp.sdc
+	cp $(TOP_HANDOFF)/6_final.gds $(HANDOFF)/himlung_rtp/himlung_rtp.gds
+	cp $(TOP_HANDOFF)/6_final.v $(HANDOFF)/himlung_rtp/himlung_rtp.v
+	cp $(TOP_HANDOFF)/6_final.spef $(HANDOFF)/himlung_rtp/himlung_rtp.spef
+	cp $(TOP_HANDOFF)/6_final.sdc $(HANDOFF)/himlung_rtp/himlung_rtp.sdc
 	cp $(TOP_VIEWS) $(HANDOFF)/himlung_rtp/
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
@@ -90,11 +90,11 @@ handoff: eco-rtp_partition abstract-rtp_partition gds-himlung_rtp abstract-himlu
 # ----------------------------------------------------------------------------
 # scan shift through every chain of both final netlists
 scan-flush: handoff
-	bash tests/scan/run.sh $(TOP_RESULTS)/6_final.v $(PARTITION_HANDOFF)/6_final.v
+	bash tests/scan/run.sh $(TOP_HANDOFF)/6_final.v $(PARTITION_HANDOFF)/6_final.v
 
 # control outputs known after reset on the final netlists (Icarus)
 gate-xcheck: handoff
-	bash tests/gate_xcheck/run.sh $(TOP_RESULTS)/6_final.v $(PARTITION_HANDOFF)/6_final.v
+	bash tests/gate_xcheck/run.sh $(TOP_HANDOFF)/6_final.v $(PARTITION_HANDOFF)/6_final.v
 
 # setup and hold of the flat design, partitions inside the top
 flat-timing: handoff
@@ -112,9 +112,23 @@ current-density: signoff-runs
 # utilization of the partition and of the top's own area
 utilization: handoff
 	openroad -python -exit flow/check_floorplan.py rtp_partition $(PARTITION_HANDOFF)/6_final.odb final
-	openroad -python -exit flow/check_floorplan.py himlung_rtp $(TOP_RESULTS)/6_final.odb final
+	openroad -python -exit flow/check_floorplan.py himlung_rtp $(TOP_HANDOFF)/6_final.odb final
 
-OWN_CHECKS := scan-flush gate-xcheck flat-timing clock-tree current-density utilization latency
+# IR drop and current density of both levels at the workload's gate-level activity
+.PHONY: ir-em
+ir-em: handoff
+	bash tests/power/workload_ir.sh \
+	  --top-odb $(TOP_HANDOFF)/6_final.odb --top-v $(TOP_HANDOFF)/6_final.v --top-spef $(TOP_HANDOFF)/6_final.spef \
+	  --partition-odb $(PARTITION_HANDOFF)/6_final.odb --partition-v $(PARTITION_HANDOFF)/6_final.v \
+	  --partition-spef $(PARTITION_HANDOFF)/6_final.spef
+
+# March BIST of all fourteen SRAMs through the ring, clean and with planted
+# faults, on the final netlists (Icarus)
+.PHONY: bist-gate
+bist-gate: handoff
+	bash tests/bist_gate/run.sh $(TOP_HANDOFF)/6_final.v $(PARTITION_HANDOFF)/6_final.v
+
+OWN_CHECKS := scan-flush gate-xcheck bist-gate flat-timing clock-tree current-density utilization latency ir-em
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
