@@ -106,3 +106,47 @@ S4    high      An event without tracks has no track      A one-word empty-event
                 be framed, and its hit end of event is
                 taken against the next event's seeds.
 ====  ========  ========================================  ====================================  ======================
+
+==================
+2 Floorplan change
+==================
+
+After the first routed runs the partitions were widened to the outline of
+the specification, section 10.2. The change was reviewed in the same way as
+the specification, from the customer requirements and the implementation
+plan alone, looking for failures against the budgets. Four findings (F1 to
+F4) came out of it. Each is fixed in the specification or the flow, and none
+eases a requirement. The findings are listed in the following table, with
+the run or check that covers each.
+
+====  ========  ========================================  ====================================  ======================
+Id    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ======================
+F1    high      The top's own area of 1.79 mm2 is a       The floorplan script reports the      floorplan script
+                column of 1.14 mm2, a spine of 0.58 and   column's own density besides the      (column density), top
+                a channel of 0.07. The spine and channel  own-area utilization. The column's    global route record
+                hold about 0.05 mm2 of logic, so the      routability is judged at global
+                column carries 0.66 to 0.71 mm2 of cells  route, movable logic goes into the
+                and 0.19 mm2 of queue SRAM, 75 to 79%     spine, and a column that cannot
+                locally, while the own-area average       route at that density is a listed
+                reads 52% and passes.                     miss with its congestion map.
+F2    high      The outline was sized from the M = 4      The specification states M = 4 (12    size check (sign-off
+                synthesis. At M = 6 the solver contexts   cycles a pair, 45.8 million pairs a   size), workload run
+                grow by half and the partition outline    second) as built, and the goal is     (FIGURE
+                to about 3.0 to 3.3 mm2, outside the      taken at that M.                      solver_multipliers)
+                band.
+F3    medium    Die bands of 2.50 to 2.72 mm2 for the     The bands are 2% either way of the    die area goals of both
+                partition and 11.9 to 12.8 mm2 for the    nominal outline (partition 2.55 to    levels, floorplan
+                top admit corners that miss the targets.  2.66 mm2, top 12.1 to 12.6 mm2), and  script (utilization)
+                A 2.72 mm2 partition in an 11.9 mm2 top   the floorplan script still measures
+                leaves 0.84 mm2 of own area for 0.90 to   both utilizations.
+                0.95 mm2 of content. A 2.50 mm2
+                partition in a 12.8 mm2 top gives 34 to
+                36% own utilization.
+F4    medium    A spine sized from its wire count (70 to  The spine keeps the 151.20 um that    top global route
+                80 um) asks for about 50 um of tracks     routed. A thinner spine is tried      records
+                and repeats the 79.38 um spine that       only with a global route that shows
+                overflowed. At 75 um the column shrinks   it.
+                to 290 um, against 274 um of upright
+                queue SRAMs before their halos.
+====  ========  ========================================  ====================================  ======================

@@ -302,10 +302,18 @@ the write half holds an event that has not been read, while no configuration
 is held, during BIST and during reset. Solver reads take priority over seed
 writes. A seed word that meets a read waits in a one-entry holding register.
 
-The hit FIFO's write and read pointers are one-hot. Its head is held in a
-register of its own, loaded on a pop with the next entry or, into an empty
-queue, with the pushed hit, so the pair sequencer's pop decision starts at a
-flip-flop. The latency is the same as with a head read from the entries.
+The hit FIFO writes its 48 entries through a one-hot pointer, with a clock
+gate for each entry. Entry i belongs to bank i mod 4, so consecutive hits
+lie in consecutive banks of 12 entries. Each bank keeps a copy of its oldest
+hit in a bank register, and the head register holds a copy of the head
+bank's one. A pop loads the head from the next bank's register, so the pair
+sequencer's pop decision starts at a flip-flop and selects only between
+registers. The popped bank reloads its register through its 12-way row
+multiplexer in the next cycle, from registered state alone. This is in time,
+because the head reads that bank again three pops later at the earliest. A
+hit pushed into an empty queue goes straight to the head, and one pushed into
+an empty bank straight to that bank's register, so the latency is the same
+as with a head read from the entries.
 
 For the head hit the pair sequencer issues one pair for every set mask bit
 whose slot is below the read half's loaded count, in ascending slot order.
@@ -539,7 +547,11 @@ starts one cycle after the incoming one and has the same length. It carries
 the node's nine status bytes first and then the incoming frame less its last
 nine bytes, which lets nodes be chained. U holds the configuration word, the
 configuration-valid bit and the BIST request.
-Bit positions and frame timing are given in the Himlung-RTP interface,
+
+A frame whose bit 66 is set is a status read. It returns the status like any
+other frame but is not an update. U keeps its value, valid bit and BIST
+request included, and no configuration handshake is started (7.2). Bit
+positions and frame timing are given in the Himlung-RTP interface,
 section 2.
 
 7.2 Configuration handshake
@@ -716,7 +728,10 @@ banks' nets crossed it between its Metal4 supply pins and detailed routing
 did not converge there.
 The solver is in the middle, and the hit, seed and result pins are centred on
 the spine edge. Partitions route on Metal1 to Metal5 and TopMetal1, and the
-top routes up to TopMetal2.
+top routes up to TopMetal2. The top's TopMetal2 supply straps are 4.8 um
+wide, because beside a line wider than 5 um the deck wants 5 um of space
+over a parallel run of 50 um (TM2.bR), a rule that the router does not
+know.
 
 10.2 Sizes
 ----------
@@ -765,26 +780,61 @@ and TopMetal1 straps across their Metal4 supply pins, and lie flat (R0 and
 MX) in a wider one. Utilization counts standard cells and macros over the
 core, filler cells aside, and a project script measures the top's own area.
 
-The implemented sizes follow from the measured areas and are given in the
-following table. The partition came out at 42,124 cells without buffers
-(805,953 um2), and its clock tree and repair took it from 48% placed to 54%
-of the core. The spine carries about 400 wires at its west end, 76 shared by
+The implemented sizes follow from the measured areas. The partition came
+out at 42,124 cells without buffers (805,953 um2) and 8,876 registers, 2.5
+times the first estimate, because the solver holds four contexts per lane
+at M = 4. The spine carries about 400 wires at its west end, 76 shared by
 all partitions and 82 for each, because every partition has its own spine
-register stage. The first top global route overflowed along an 80 um spine,
-so the spine was set to 151.20 um, near the 2.7 wires per micron of the
-first estimate. With partitions of this size, a 1.5:1 die leaves the top
-about three times the area that its cells need, and the top's own
-utilization cannot reach 52% with near-square partitions.
+register stage. The first top global route overflowed along an 80 um spine
+and one with a 151.20 um spine routed, so the spine keeps 151.20 um. A
+thinner spine would widen the column by 1.5 um for every micron and is
+tried only with a global route that shows it.
+
+The first routed partition (1759.20 x 1353.24 um core, 1.3:1) held
+1,371,000 um2 of cells and SRAMs after its clock tree, repair and ECO, 57.6%
+of its core, and a 1.5:1 die around four such partitions left the top's
+own area at 30% against 52%. With partitions of this size, the 1.5:1 die,
+54% in the partitions and 52% in the top's own area hold together only if
+the partitions are wider than 1.3:1, because a square array leaves a west
+column as wide as a partition. The partitions therefore widen to about
+1.44:1. The outline is derived as follows.
+
+1. Partition core P = 1,371,000 um2 / 0.54 = 2.539 mm2. With 350 rows
+   (1323.00 um) the core is 3998 sites (1919.04 um) wide, and the die adds
+   10.08 um at the sides and 11.34 um at top and bottom: 1939.20 x 1345.68
+   um, 2.610 mm2.
+2. Die core height H = 2 x 1345.68 um + 151.20 um = 2842.56 um, and the die
+   2865.24 um with its 11.34 um edges. At 1.5:1 the die is 4297.92 um wide
+   (12.31 mm2).
+3. West column = die core width less two partition dies, the 20.16 um
+   channel and the 10.08 um east margin: 369.12 um.
+4. Top's own area T = die core less the four partition dies = 1.72 mm2. The
+   top holds about 0.90 to 0.95 mm2 of cells and queue SRAMs once repaired,
+   which is 52 to 55% of T.
+
+The limits carry this outline as a goal on the die area of each level, 2%
+either way of the nominal (partition 2.55 to 2.66 mm2, top 12.1 to 12.6
+mm2). The bands alone admit combinations that miss the utilization targets,
+so the floorplan script measures both utilizations as well. The spine and
+the channel make up about a third of T and hold little logic, so at 52%
+over T the column itself runs near 75%. The floorplan script therefore also
+reports the column's own density (its cells and SRAMs over its area), and
+the column's routability is judged at global route. The queue SRAMs stand
+upright against the east side of the column, one below and one above the
+spine, with their pins to the west; side by side they would need 395 um
+with their halos and the gap between their pin edges.
+
+The implemented sizes are given in the following table.
 
 =========================  ======================================  ===============
 Quantity                   Value                                   Source
 =========================  ======================================  ===============
-Partition core             1759.20 x 1353.24 um (1.3:1)            flow settings
-Partition die              1779.36 x 1375.92 um                    flow settings
+Partition core             1919.04 x 1323.00 um (1.45:1)           flow settings
+Partition die              1939.20 x 1345.68 um (2.610 mm2)        flow settings
 Spine height               151.20 um (40 rows)                     flow settings
-Top die                    4388.64 x 2925.72 um (1.5:1)            flow settings
+Top die                    4297.92 x 2865.24 um (12.31 mm2)        flow settings
 Plain channel              20.16 um                                flow settings
-West column width          779.52 um                               flow settings
+West column width          369.12 um                               flow settings
 =========================  ======================================  ===============
 
 10.3 Clocking
@@ -859,13 +909,55 @@ When 48 / M is not an integer the starts are spaced unevenly within the frame
 (10, 10, 10, 9 and 9 cycles at M = 5). Every end-of-event marker uses one
 start in each partition.
 
-The testbench's sustained workload run prints ``FIGURE pairs_per_kcycle N``
-and ``FIGURE solver_multipliers M``. N counts the pairs accepted by all
-partitions per 1,000 cycles over the steady part of a stream of several
-thousand cycles, whose hits are spread over all partitions and arrive in runs
-for each ring. The goal is
+12.1 Sustained workload
+-----------------------
+
+The sustained workload keeps every solver busy. Every event carries 32
+tracks, the design's maximum, so each partition holds eight. The hits of each
+ring arrive as one run and the runs follow the seed order. Because track i
+belongs to partition i mod 4 (rule S2), consecutive runs go to different
+partitions. The tracks keep the order in which they are generated, because
+the source of the seeds does not know how many pairs a track will make. The
+workload is the case ``workload`` of the case generator, built with the
+parameters in the following table.
+
+========================  ====================================================
+Parameter                 Value
+========================  ====================================================
+Events                    2
+Tracks per event          32
+Hits per ring             8 to 24, uniform, one run for each ring
+Cherenkov angle           0.02 to 0.12 rad, uniform
+Track direction           -0.4 to 0.4 rad, uniform
+Background                10% of the ring hits, half on the focal line within
+                          the rings' y range and half anywhere, scattered over
+                          the event
+Track and run order       As generated
+Configuration             One, mirror centre (16384, 16384), mirror scale
+                          16384, peak threshold 8, sideband distance 1
+Generator seed            2
+Passes in the testbench   3
+========================  ====================================================
+
+12.2 Measurement
+----------------
+
+The testbench sends the workload three times in a row and offers a hit in
+every cycle, so the hit port is blocked whenever the design is the
+bottleneck. The result port is stalled in 5% of the cycles for 1 to 3 cycles.
+The pair window spans exactly one pass. It opens when the first end of event
+past a quarter of the second pass is accepted at the hit port and closes when
+the same word of the third pass is accepted, so the queues hold the same hits
+at both ends.
+
+The run prints ``FIGURE pairs_per_kcycle N`` and ``FIGURE
+solver_multipliers M``. N is the number of pairs in the window per 1,000
+cycles. The goal is met when the workload of seed 2 gives
 
     N x 48 / (4000 x M) >= 0.98
+
+Seeds 3 to 10 of the same definition show the spread over other workloads.
+They are measured in the same testbench but are not part of the goal.
 
 ==================================
 13 Rules from the second review
@@ -898,3 +990,22 @@ record "First pass to GDS", section 1).  Ports, word formats and ordering
 rules in this specification are frozen with it.  From then on an RTL change
 needs a reason from a report, a review finding or a failing test, and
 names it in its commit.
+
+Two changes were made after the freeze, in one batch, each for the reason
+given in the following table.
+
+==================  ==========================================  ==========================================
+Unit                Change                                      Reason
+==================  ==========================================  ==========================================
+``hit_fifo``        The entries form four banks, each with its  The partition's sign-off run missed setup
+                    oldest hit in a register of its own, and    by 0.671 ns on 28 endpoints, from the
+                    the head register chooses among the four    one-hot read pointer through the 48-way
+                    bank registers. Depth (48) and the 8-cycle  next-entry multiplexer into the head
+                    hit latency are unchanged.                  register.
+``config_ring``     U bit 66 marks a status-read frame, which   Every status poll carried the
+                    changes nothing in U and starts no          configuration-valid bit and so started a
+                    configuration handshake.                    configuration handshake that drained the
+                                                                datapath.
+==================  ==========================================  ==========================================
+
+The RTL is frozen again at the commit that makes these two changes.
