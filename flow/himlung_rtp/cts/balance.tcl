@@ -169,6 +169,14 @@ while {$mean > $target + 0.05 && $delayed < 20} {
 puts [format "balance.tcl: %d partition delay buffers, partition flip-flops at %.3f ns" $delayed $target]
 detailed_placement -max_displacement {800 1600}
 
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+# Every branch of the top's own tree is delayed to the same target, and the
+# clock nets are held to the fanout and slew limits.  The tree is repaired
+# for timing only after that.
+source $::env(LEVEL_DIR)/cts/leaves.tcl
+
 source $::env(HOOK_DIR)/post_cts.tcl
 
 # ----------------------------------------------------------------------------

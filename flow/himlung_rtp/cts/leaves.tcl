@@ -2,20 +2,25 @@
 # leaves.tcl : clock branch delays, fanout and slew of the top
 # ============================================================================
 
-# The tree builder does not balance gated branches against ungated ones, so
-# the top's registers spread over about 1.7 ns around the partitions'
-# flip-flops.  Here every early branch of core_clk gets a delay chain of its
-# own, as high in the tree as its sinks still agree.  Before that, clock
-# nets are split to the fanout limit and long clock wires are repeated.
+# The tree builder does not balance gated branches against ungated ones,
+# so each early branch of the top's own tree gets a delay chain, placed as
+# high in the tree as its sinks still agree.
 
 namespace eval leaves {
   variable block     [ord::get_db_block]
+  variable added     0
+
+  # Fanout, slew and skew limits.  The slews are read at the slow corner
+  # with placement parasitics, which lie well above the extracted ones.
   variable max_loads 8
   variable max_slew  0.15
+  variable tree_slew 0.25
   variable band      0.25
+
+  # Chains aim inside the band, because a chain's delay is only known once
+  # it is placed.  Shorter steps than min_step are not worth a cell.
   variable inner     0.18
   variable min_step  0.08
-  variable added     0
 
   # Delay of each chain cell at the slow corner under a light load, from the
   # library.  The figures are replaced by the delays measured on the cells
@@ -24,9 +29,10 @@ namespace eval leaves {
     sg13g2_dlygate4sd3_1 0.59 \
     sg13g2_dlygate4sd2_1 0.30 \
     sg13g2_dlygate4sd1_1 0.22 \
-    sg13g2_buf_4         0.15 \
+    sg13g2_buf_8         0.12 \
     sg13g2_buf_2         0.12]
   variable inserted {}
+  variable settled [dict create]
 }
 
 # ----------------------------------------------------------------------------
@@ -81,7 +87,6 @@ proc leaves::location {iterm} {
 # cell inputs, or dummy loads that drive nothing.
 proc leaves::walk {port} {
   variable block
-  variable nets
   variable loads
   variable below
   variable arrival
@@ -90,7 +95,6 @@ proc leaves::walk {port} {
   while {[llength $stack]} {
     set net [lindex $stack end]
     set stack [lrange $stack 0 end-1]
-    lappend nets $net
     set list {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -114,12 +118,10 @@ proc leaves::walk {port} {
 # Rebuilds the view of both trees and measures every sink: the late
 # arrival at the slow corner, as balance.tcl measures it.
 proc leaves::survey {} {
-  variable nets  {}
   variable loads [dict create]
   variable below [dict create]
   variable held  [dict create]
   variable arrival [dict create]
-  variable sink_pins {}
   estimate_parasitics -placement
   set pins [all_registers -clock_pins]
   foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
@@ -133,7 +135,6 @@ proc leaves::survey {} {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] getName] eq "rtp_partition"} continue
     dict set arrival $iterm [get_property $pin arrival_max_rise]
-    lappend sink_pins $iterm
   }
   walk core_clk
   walk ring_clk
@@ -180,7 +181,8 @@ proc leaves::spread {port} {
   set sum 0.0
   set first 1e9
   set last -1e9
-  foreach load [dict get $leaves::loads [[$block findBTerm $port] getNet]] {
+  variable loads
+  foreach load [dict get $loads [[$block findBTerm $port] getNet]] {
     lassign [gather $load] n s f l
     incr count $n
     set sum [expr {$sum + $s}]
@@ -190,20 +192,27 @@ proc leaves::spread {port} {
   return [list $count [expr {$count ? $sum / $count : 0.0}] $first $last]
 }
 
-# worst slew at any load of the top's own clock nets, and the largest fanout
+# Worst slew at register, SRAM and clock gate pins, at the inputs of the
+# tree's own buffers, and on the trunk, and the largest fanout of any net.
 proc leaves::electrical {} {
   variable loads
-  variable block
-  set worst_slew 0.0
-  set worst_fanout 0
+  set worst [dict create pin 0.0 tree 0.0 trunk 0.0]
+  set fanout 0
   dict for {net list} $loads {
-    set fanout [expr {[llength $list] + [llength [$net getBTerms]]}]
-    set worst_fanout [expr {max($worst_fanout, $fanout)}]
+    set fanout [expr {max($fanout, [llength $list] + [llength [$net getBTerms]])}]
+    set trunk [trunk_net $net]
     foreach iterm $list {
-      set worst_slew [expr {max($worst_slew, [get_property [sta_pin $iterm] slew_max])}]
+      if {$trunk} {
+        set kind trunk
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        set kind tree
+      } else {
+        set kind pin
+      }
+      dict set worst $kind [expr {max([dict get $worst $kind], [get_property [sta_pin $iterm] slew_max])}]
     }
   }
-  return [list $worst_slew $worst_fanout]
+  return [list {*}[dict values $worst] $fanout]
 }
 
 # ----------------------------------------------------------------------------
@@ -214,6 +223,7 @@ proc leaves::electrical {} {
 proc leaves::insert {master net pins x y name} {
   variable added
   variable inserted
+  lassign [clear $x $y] x y
   insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
     -load_pins [lmap iterm $pins {sta_pin $iterm}] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -222,7 +232,7 @@ proc leaves::insert {master net pins x y name} {
   $below setSigType CLOCK
   set cell [[driver $below] getInst]
   incr added
-  lappend inserted $cell
+  lappend inserted [$cell getName]
   return [clock_input $cell]
 }
 
@@ -243,6 +253,55 @@ proc leaves::groups {pins size span} {
                  [groups [lrange $sorted $half end] $size $span]]
 }
 
+# Moves a location in DBU off the macros, partitions and placement
+# blockages to the nearest free point beside them, so that the legaliser
+# need not carry the cell far.
+proc leaves::clear {x y} {
+  variable block
+  variable blocked
+  if {![info exists blocked]} {
+    set blocked {}
+    set margin [ord::microns_to_dbu 5]
+    set boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend boxes [$inst getBBox]
+      }
+    }
+    foreach box $boxes {
+      lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set best {}
+  set points [list [list $x $y]]
+  for {set depth 0} {$depth < 3 && ![llength $best]} {incr depth} {
+    set next {}
+    foreach point $points {
+      lassign $point px py
+      set inside 0
+      foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if {$px <= $x0 || $px >= $x1 || $py <= $y0 || $py >= $y1} continue
+        set inside 1
+        lappend next [list $x0 $py] [list $x1 $py] [list $px $y0] [list $px $y1]
+      }
+      set outside [expr {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]}]
+      if {$inside || $outside} continue
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py]
+      }
+    }
+    set points $next
+  }
+  if {![llength $best]} {
+    return [list $x $y]
+  }
+  return [lrange $best 1 2]
+}
+
 proc leaves::centre {pins} {
   set x 0
   set y 0
@@ -257,7 +316,8 @@ proc leaves::centre {pins} {
 # nets that lead to a partition clock pin, which belong to the trunk
 proc leaves::trunk_net {net} {
   variable stats
-  foreach iterm [dict get $leaves::loads $net] {
+  variable loads
+  foreach iterm [dict get $loads $net] {
     if {[dict exists $stats $iterm] && [lindex [dict get $stats $iterm] 4]} {
       return 1
     }
@@ -289,13 +349,16 @@ proc leaves::split_fanout {} {
   return $split
 }
 
-# Loads over the slew limit.  A weak driver (a clock gate or a small cell)
-# gets a buffer beside it.  Otherwise the far loads are grouped, and each
-# group gets a buffer halfway along the wire, or at its centre when it lies
-# close to the driver.
+# Loads over the slew limit.  The limit holds at register, SRAM and clock
+# gate pins; the inputs of buffers inside the tree may see a slower edge.
+# A weak driver (a clock gate or a small cell) gets a buffer beside it.
+# Otherwise the far loads are grouped, and each group gets a buffer halfway
+# along the wire, or at its own centre when it lies close to the driver or
+# when the free spot nearest the halfway point brings it no closer.
 proc leaves::repair_slew {} {
   variable loads
   variable max_slew
+  variable tree_slew
   variable max_loads
   variable block
   set reach [ord::microns_to_dbu 150]
@@ -305,7 +368,8 @@ proc leaves::repair_slew {} {
     if {[trunk_net $net]} continue
     set slow {}
     foreach iterm $list {
-      if {[get_property [sta_pin $iterm] slew_max] > $max_slew} {
+      set limit [expr {[regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]] ? $tree_slew : $max_slew}]
+      if {[get_property [sta_pin $iterm] slew_max] > $limit} {
         lappend slow $iterm
       }
     }
@@ -327,9 +391,12 @@ proc leaves::repair_slew {} {
     }
     foreach group [groups $slow $max_loads $span] {
       lassign [centre $group] gx gy
-      if {abs($gx - $sx) + abs($gy - $sy) > $reach} {
-        set gx [expr {($gx + $sx) / 2}]
-        set gy [expr {($gy + $sy) / 2}]
+      set length [expr {abs($gx - $sx) + abs($gy - $sy)}]
+      if {$length > $reach} {
+        lassign [clear [expr {($gx + $sx) / 2}] [expr {($gy + $sy) / 2}]] mx my
+        if {abs($gx - $mx) + abs($gy - $my) < 0.75 * $length} {
+          lassign [list $mx $my] gx gy
+        }
       }
       set master [expr {[llength $group] > 2 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
       insert $master $net $group $gx $gy clk_slew
@@ -342,10 +409,11 @@ proc leaves::repair_slew {} {
 # Branch delays
 # ----------------------------------------------------------------------------
 # Plans delays for the loads of a net.  A load is delayed as a whole when
-# one delay can bring all its sinks within the inner band around the
-# target, and is otherwise searched further down.  Loads that can share a
-# delay share one chain.  Loads with a partition under them are never
-# delayed.
+# one delay, at least the smallest step, can bring all its sinks within
+# the inner band around the target, and is otherwise searched further
+# down.  Loads that can share a delay share one chain, unless the buffer
+# that would feed them is already too slow.  Loads with a partition under
+# them are never delayed.
 proc leaves::visit {net target} {
   variable stats
   variable below
@@ -354,14 +422,17 @@ proc leaves::visit {net target} {
   variable min_step
   variable max_loads
   variable plan
+  variable settled
+  variable step_delay
   set candidates {}
   foreach iterm [dict get $loads $net] {
     lassign [dict get $stats $iterm] count sum first last frozen
     if {$count == 0 || $first >= $target - $inner} continue
     set low  [expr {$target - $inner - $first}]
     set high [expr {$target + $inner - $last}]
-    if {!$frozen && $low <= $high} {
-      set ideal [expr {min(max($target - $sum / $count, $low), $high)}]
+    if {!$frozen && ![dict exists $settled $iterm] && $low <= $high &&
+        $high >= [dict get $step_delay sg13g2_buf_2]} {
+      set ideal [expr {min(max($target - $sum / $count, $low, $min_step), $high)}]
       if {$ideal >= $min_step} {
         lappend candidates [list $iterm $low $high $ideal]
       }
@@ -379,8 +450,14 @@ proc leaves::visit {net target} {
       foreach member $group {
         set sum [expr {$sum + [lindex $member 3]}]
       }
-      set delay [expr {min(max($sum / [llength $group], $group_low), $group_high)}]
-      dict set plan [lmap member $group {lindex $member 0}] $delay
+      if {[llength $group] == 1 || $group_high < [dict get $step_delay sg13g2_buf_8]} {
+        foreach member $group {
+          dict set plan [list [lindex $member 0]] [list [lindex $member 3] [lindex $member 2]]
+        }
+      } else {
+        set delay [expr {min(max($sum / [llength $group], $group_low), $group_high)}]
+        dict set plan [lmap member $group {lindex $member 0}] [list $delay $group_high]
+      }
       set group {}
     }
     if {$iterm eq ""} break
@@ -395,137 +472,248 @@ proc leaves::visit {net target} {
 }
 
 # Builds a chain of delay cells ahead of some loads of one net, each new
-# cell ahead of the last, all at the loads.  Delay cells have a weak
-# output, so several loads, a buffer or a macro are fed through a buffer.
-proc leaves::delay_chain {pins delay} {
+# cell ahead of the last, all at the loads, for a delay near the given one
+# and never over the limit.  Delay cells have a weak output, so several
+# loads or a macro are fed through a buf_8, and a large buffer through a
+# buf_2.
+proc leaves::delay_chain {pins delay limit} {
   variable step_delay
-  variable min_step
   lassign [centre $pins] x y
   set master [[[lindex $pins 0] getInst] getMaster]
   set head [lindex $pins 0]
-  if {[llength $pins] > 1 || [$master isBlock] || [regexp {^sg13g2_(buf|inv)_(4|8|16)$} [$master getName]]} {
-    set step [dict get $step_delay sg13g2_buf_4]
-    if {$delay < $step - $min_step / 2} {
+  set total 0.0
+  if {[llength $pins] > 1 || [$master isBlock]} {
+    set buffer sg13g2_buf_8
+  } elseif {[regexp {^sg13g2_(buf|inv)_(8|16)$} [$master getName]]} {
+    set buffer sg13g2_buf_2
+  } else {
+    set buffer ""
+  }
+  if {$buffer ne ""} {
+    set total [dict get $step_delay $buffer]
+    if {$total > $limit} {
       return
     }
-    set buffer [expr {[llength $pins] > 2 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     set head [insert $buffer [$head getNet] $pins $x $y clk_leaf]
-    set delay [expr {$delay - $step}]
   }
-  while {$delay >= $min_step} {
+  while {1} {
     set choice ""
+    set miss [expr {abs($delay - $total)}]
     dict for {cell step} $step_delay {
-      if {[string match sg13g2_buf_* $cell] && $cell ne "sg13g2_buf_2" || $step > $delay + $min_step / 2} continue
-      if {$choice eq "" || $step > [dict get $step_delay $choice]} {
+      if {$cell eq "sg13g2_buf_8" || $total + $step > $limit} continue
+      if {abs($delay - $total - $step) < $miss} {
         set choice $cell
+        set miss [expr {abs($delay - $total - $step)}]
       }
     }
     if {$choice eq ""} break
     set head [insert $choice [$head getNet] [list $head] $x $y clk_leaf]
-    set delay [expr {$delay - [dict get $step_delay $choice]}]
+    set total [expr {$total + [dict get $step_delay $choice]}]
   }
+}
+
+# delay of a placed cell
+proc leaves::step {cell} {
+  expr {[get_property [sta_pin [output $cell]] arrival_max_rise] -
+        [get_property [sta_pin [clock_input $cell]] arrival_max_rise]}
 }
 
 # delays of the chain cells placed so far, by master
 proc leaves::measure_steps {} {
   variable inserted
   variable step_delay
+  variable block
   set sums [dict create]
-  foreach cell $inserted {
-    set master [[$cell getMaster] getName]
-    if {![dict exists $step_delay $master]} continue
-    set in  [sta_pin [clock_input $cell]]
-    set out [sta_pin [output $cell]]
-    dict lappend sums $master [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+  foreach name $inserted {
+    set cell [$block findInst $name]
+    if {$cell eq "NULL" || ![string match clk_leaf* $name]} continue
+    dict lappend sums [[$cell getMaster] getName] [step $cell]
   }
   dict for {master values} $sums {
     dict set step_delay $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
 }
 
+# Delays the early branches under a port in rounds.  The first round builds
+# only part of each chain, because the buffer that feeds a group of loads
+# is slower than the library figure suggests and a chain that is too long
+# cannot simply be shortened later.  Later rounds complete the chains from
+# the delays measured on the cells already placed.
+proc leaves::balance {port target_command} {
+  variable block
+  variable inserted
+  variable added
+  variable stats
+  variable inner
+  variable plan
+  variable settled
+  set root [[$block findBTerm $port] getNet]
+  for {set round 0} {$round < 6} {incr round} {
+    measure_steps
+    set target [eval $target_command]
+    set plan [dict create]
+    visit $root $target
+    set count $added
+    set share [expr {$round ? 1.0 : 0.6}]
+    set chains [dict create]
+    dict for {pins bounds} $plan {
+      lassign $bounds delay limit
+      set first [llength $inserted]
+      delay_chain $pins [expr {$share * $delay}] [expr {$share * $limit}]
+      dict set chains $pins [lrange $inserted $first end]
+    }
+    if {$added == $count} break
+    survey
+
+    # A chain that pushed its latest sink past the inner band loses its
+    # outer cells, and its loads are left as they are from then on.
+    set undone {}
+    dict for {pins cells} $chains {
+      set last [tcl::mathfunc::max {*}[lmap iterm $pins {lindex [dict get $stats $iterm] 3}]]
+      set excess [expr {$last - $target - $inner}]
+      if {$excess <= 0} continue
+      foreach name [lreverse $cells] {
+        if {$excess <= 0} break
+        set excess [expr {$excess - [step [$block findInst $name]]}]
+        lappend undone $name
+      }
+      foreach iterm $pins {
+        dict set settled $iterm 1
+      }
+    }
+    if {[llength $undone]} {
+      remove_buffers {*}$undone
+      set inserted [lmap name $inserted {expr {$name in $undone ? [continue] : $name}}]
+      incr added -[llength $undone]
+      survey
+    }
+    for {set repair 0} {$repair < 4 && [repair_slew]} {incr repair} {
+      survey
+    }
+    set spread [expr {$port eq "core_clk" ? $leaves::core : $leaves::ring}]
+    puts [format "leaves.tcl: %s round %d, %d chains, %d cells, %d taken back, %.3f to %.3f ns" \
+      $port $round [dict size $chains] [expr {$added - $count + [llength $undone]}] [llength $undone] \
+      {*}[lrange $spread 2 3]]
+  }
+}
+
+# balance.tcl's target: the partitions' clock pins plus the middle of the
+# view's insertion delay
+set leaves::inner_view [expr {($inner_min + $inner_max) / 2.0}]
+proc leaves::target {} {
+  expr {[mean_arrival [get_pins u_partition_*/core_clk]] + $leaves::inner_view}
+}
+
 # ----------------------------------------------------------------------------
 # Before
 # ----------------------------------------------------------------------------
-proc leaves::target {} {
-  expr {[mean_arrival [get_pins u_partition_*/core_clk]] + ($::inner_min + $::inner_max) / 2.0}
-}
-
 leaves::survey
-set leaves_before [concat $leaves::core [leaves::electrical]]
-puts [format "leaves.tcl: top registers %.3f to %.3f ns, mean %.3f, target %.3f" \
-  {*}[lrange $leaves::core 2 3] [lindex $leaves::core 1] [leaves::target]]
+set leaves_before [list {*}$leaves::core [leaves::target] {*}$leaves::ring {*}[leaves::electrical]]
 
 # ----------------------------------------------------------------------------
 # Fanout and slew
 # ----------------------------------------------------------------------------
 set leaves_split 0
-while {[set count [leaves::split_fanout]]} {
-  incr leaves_split $count
+while {[set leaves_count [leaves::split_fanout]]} {
+  incr leaves_split $leaves_count
   leaves::survey
 }
 set leaves_fanout $leaves::added
 
-for {set round 0} {$round < 8} {incr round} {
-  if {![leaves::repair_slew]} break
+for {set leaves_round 0} {$leaves_round < 8 && [leaves::repair_slew]} {incr leaves_round} {
   leaves::survey
 }
 set leaves_slew [expr {$leaves::added - $leaves_fanout}]
-puts "leaves.tcl: $leaves_split nets split by $leaves_fanout buffers, $leaves_slew slew buffers in $round rounds"
+puts "leaves.tcl: $leaves_split nets split by $leaves_fanout buffers, $leaves_slew slew buffers"
 
 # ----------------------------------------------------------------------------
 # Root chain
 # ----------------------------------------------------------------------------
 # The latest branch cannot be made earlier here, so when it lies past the
-# band the whole tree starts earlier: cells of balance.tcl's delay chain are
-# taken out, or failing that the partitions' branches are delayed.
+# inner band the whole tree starts earlier: cells of balance.tcl's delay
+# chain are taken out, or failing that the partitions' branches are delayed.
 set leaves_excess [expr {[lindex $leaves::core 3] - [leaves::target] - $leaves::inner}]
 set leaves_trimmed {}
-foreach cell [lsort -dictionary [get_cells -quiet clk_delay*]] {
+foreach leaves_name [lsort -dictionary [lmap leaves_cell [get_cells -quiet clk_delay*] {get_full_name $leaves_cell}]] {
   if {$leaves_excess <= 0} break
-  set step [expr {[get_property [get_pins [get_full_name $cell]/X] arrival_max_rise] - \
-                  [get_property [get_pins [get_full_name $cell]/A] arrival_max_rise]}]
-  lappend leaves_trimmed [get_full_name $cell]
-  set leaves_excess [expr {$leaves_excess - $step}]
+  lappend leaves_trimmed $leaves_name
+  set leaves_excess [expr {$leaves_excess - [leaves::step [$leaves::block findInst $leaves_name]]}]
 }
 if {[llength $leaves_trimmed]} {
   remove_buffers {*}$leaves_trimmed
   leaves::survey
 }
+
 set leaves_late 0
 while {[lindex $leaves::core 3] > [leaves::target] + $leaves::band && $leaves_late < 10} {
   incr leaves_late
-  foreach pin {clk_west/A clk_east/A} {
-    set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    leaves::insert sg13g2_buf_8 [$iterm getNet] [list $iterm] {*}[leaves::location $iterm] clk_partition_late
+  foreach leaves_pin {clk_west/A clk_east/A} {
+    set leaves_iterm [sta::sta_to_db_pin [get_pins $leaves_pin]]
+    leaves::insert sg13g2_buf_8 [$leaves_iterm getNet] [list $leaves_iterm] \
+      {*}[leaves::location $leaves_iterm] clk_partition_late
   }
   leaves::survey
 }
-puts [format "leaves.tcl: %d chain cells taken out, %d partition delay buffers, registers %.3f to %.3f ns, target %.3f" \
-  [llength $leaves_trimmed] $leaves_late {*}[lrange $leaves::core 2 3] [leaves::target]]
+puts [format "leaves.tcl: %d delay chain cells taken out, %d partition delay buffers, target %.3f ns" \
+  [llength $leaves_trimmed] $leaves_late [leaves::target]]
 
 # ----------------------------------------------------------------------------
 # Branch delays
 # ----------------------------------------------------------------------------
-set leaves_root [[$leaves::block findBTerm core_clk] getNet]
-for {set round 0} {$round < 4} {incr round} {
-  leaves::measure_steps
-  set leaves::plan [dict create]
-  leaves::visit $leaves_root [leaves::target]
-  puts [format "leaves.tcl: round %d, %d branches, registers %.3f to %.3f ns" \
-    $round [dict size $leaves::plan] {*}[lrange $leaves::core 2 3]]
-  if {[info exists ::env(LEAVES_DEBUG)]} {
-    dict for {pins delay} $leaves::plan {
-      set iterm [lindex $pins 0]
-      puts [format "PLAN %-60s %-22s %d n %4d delay %.3f" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [[[$iterm getInst] getMaster] getName] [llength $pins] [lindex [dict get $leaves::stats $iterm] 0] $delay]
-    }
-  }
-  set count $leaves::added
-  dict for {pins delay} $leaves::plan {
-    leaves::delay_chain $pins $delay
-  }
-  if {$leaves::added == $count} break
-  leaves::survey
-  for {set repair 0} {$repair < 4 && [leaves::repair_slew]} {incr repair} {
-    leaves::survey
-  }
+set leaves_fixed $leaves::added
+leaves::balance core_clk leaves::target
+
+# The ring clock has no partition to meet, so its branches are brought up
+# to its latest one.
+set leaves_ring_target [expr {[lindex $leaves::ring 3] - $leaves::inner}]
+leaves::balance ring_clk [list expr $leaves_ring_target]
+set leaves_delay [expr {$leaves::added - $leaves_fixed}]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+detailed_placement -max_displacement {800 1600}
+check_placement -verbose
+leaves::survey
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+set leaves_after [list {*}$leaves::core [leaves::target] {*}$leaves::ring {*}[leaves::electrical]]
+puts "leaves.tcl: clock tree before and after (ns, slow corner, placement parasitics)"
+set leaves_rows {
+  {core_clk registers       0}
+  {core_clk first           2}
+  {core_clk mean            1}
+  {core_clk last            3}
+  {core_clk target          4}
+  {ring_clk registers       5}
+  {ring_clk first           7}
+  {ring_clk mean            6}
+  {ring_clk last            8}
+  {slew     {clock pins}    9}
+  {slew     {tree inputs}  10}
+  {slew     trunk          11}
+  {fanout   {largest net}  12}
 }
+foreach leaves_row $leaves_rows {
+  lassign $leaves_row leaves_clock leaves_what leaves_index
+  set leaves_format [expr {$leaves_index in {0 5 12} ? "%d" : "%.3f"}]
+  puts [format "  %-9s %-12s %8s %8s" $leaves_clock $leaves_what \
+    [format $leaves_format [lindex $leaves_before $leaves_index]] \
+    [format $leaves_format [lindex $leaves_after $leaves_index]]]
+}
+puts "leaves.tcl: $leaves::added cells added ($leaves_fanout fanout, $leaves_slew slew,\
+  [expr {$leaves_fixed - $leaves_fanout - $leaves_slew}] partition delay, $leaves_delay branch delay),\
+  [llength $leaves_trimmed] delay chain cells taken out"
+
+# goals, reported rather than enforced
+lassign [lrange $leaves_after 2 4] leaves_first leaves_last leaves_target
+set leaves_spread [expr {max($leaves_target - $leaves_first, $leaves_last - $leaves_target)}]
+puts [format "leaves.tcl: core_clk registers within %.3f ns of the target: %s" $leaves_spread \
+  [expr {$leaves_spread <= $leaves::band ? "met" : "MISSED (band $leaves::band)"}]]
+puts [format "leaves.tcl: ring_clk spread %.3f ns" [expr {[lindex $leaves_after 8] - [lindex $leaves_after 7]}]]
+puts [format "leaves.tcl: clock pin slew %.3f ns: %s" [lindex $leaves_after 9] \
+  [expr {[lindex $leaves_after 9] <= $leaves::max_slew ? "met" : "MISSED (limit $leaves::max_slew)"}]]
+puts [format "leaves.tcl: clock net fanout %d: %s" [lindex $leaves_after 12] \
+  [expr {[lindex $leaves_after 12] <= $leaves::max_loads ? "met" : "MISSED (limit $leaves::max_loads)"}]]
