@@ -20,7 +20,7 @@ PLACED_BELOW = 10.0
 FINAL_TOLERANCE = 2.0
 TARGETS = {
     "rtp_partition": {"utilization": 54.0, "max_layer": "TopMetal1", "supply_layer": "TopMetal1"},
-    "himlung_rtp": {"utilization": 52.0, "max_layer": "TopMetal1", "supply_layer": "TopMetal2"},
+    "himlung_rtp": {"utilization": 52.0, "max_layer": "TopMetal2", "supply_layer": "TopMetal2"},
 }
 TOP_PIN_SIDES = [
     ("hit_", "west"),

@@ -53,7 +53,8 @@ flow_inputs_synth      = $(FLOW_RTL) constraints/$(1).sdc flow/$(1)/config.mk
 flow_inputs_floorplan  = $(wildcard flow/$(1)/*.tcl) flow/scripts/make_tracks.tcl \
                          flow/scripts/fastroute.tcl flow/scripts/scan_replace.tcl \
                          flow/scripts/tapcell.tcl flow/scripts/pin_util.tcl
-flow_inputs_place      = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl
+flow_inputs_place      = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl \
+                         $(wildcard flow/$(1)/place/*.tcl)
 flow_inputs_cts        = flow/scripts/post_cts.tcl $(wildcard flow/$(1)/cts/*.tcl)
 flow_inputs_grt        = flow/$(1)/route.mk $(wildcard flow/$(1)/grt/*.tcl)
 flow_inputs_route      = $(wildcard flow/$(1)/route/*.tcl)
@@ -126,8 +127,16 @@ clean-$(1):
 
 endef
 
+# The top's layout follows the partition's outline and pins, so it is
+# rebuilt when the content of the partition's LEF changes.  The timing
+# views are read again by the top's ECO and by sign-off, and a new timing
+# ECO of the partition (same LEF) leaves the top's layout standing.
+PARTITION_LEF_STAMP := build/himlung_rtp/stamps/$(FLOW_VARIANT)/partition_lef.sha256
+$(eval $(call content_stamp,$(PARTITION_LEF_STAMP),$(PARTITION_HANDOFF)/rtp_partition.lef))
+$(PARTITION_LEF_STAMP): $(PARTITION_VIEWS)
+
 $(eval $(call flow_level,rtp_partition,))
-$(eval $(call flow_level,himlung_rtp,$(PARTITION_VIEWS)))
+$(eval $(call flow_level,himlung_rtp,$(PARTITION_LEF_STAMP)))
 
 # ----------------------------------------------------------------------------
 # Timing ECO of each level

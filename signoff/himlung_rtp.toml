@@ -53,8 +53,8 @@ lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_pa
 [power]
 # each partition draws what its own sign-off run measured (78.56 mW)
 macro_mw.rtp_partition = 78.56
-sources.VDD = [["TopMetal2", 429.79, 47.34], ["TopMetal2", 1289.38, 47.34], ["TopMetal2", 2148.96, 47.34], ["TopMetal2", 3008.54, 47.34], ["TopMetal2", 3868.13, 47.34], ["TopMetal2", 429.79, 2831.34], ["TopMetal2", 1289.38, 2831.34], ["TopMetal2", 2148.96, 2831.34], ["TopMetal2", 3008.54, 2831.34], ["TopMetal2", 3868.13, 2831.34]]
-sources.VSS = [["TopMetal2", 429.79, 23.34], ["TopMetal2", 1289.38, 23.34], ["TopMetal2", 2148.96, 23.34], ["TopMetal2", 3008.54, 23.34], ["TopMetal2", 3868.13, 23.34], ["TopMetal2", 429.79, 2807.34], ["TopMetal2", 1289.38, 2807.34], ["TopMetal2", 2148.96, 2807.34], ["TopMetal2", 3008.54, 2807.34], ["TopMetal2", 3868.13, 2807.34]]
+sources.VDD = [["TopMetal2", 438.10, 47.34], ["TopMetal2", 1314.29, 47.34], ["TopMetal2", 2190.48, 47.34], ["TopMetal2", 3066.67, 47.34], ["TopMetal2", 3942.86, 47.34], ["TopMetal2", 438.10, 2831.34], ["TopMetal2", 1314.29, 2831.34], ["TopMetal2", 2190.48, 2831.34], ["TopMetal2", 3066.67, 2831.34], ["TopMetal2", 3942.86, 2831.34]]
+sources.VSS = [["TopMetal2", 438.10, 23.34], ["TopMetal2", 1314.29, 23.34], ["TopMetal2", 2190.48, 23.34], ["TopMetal2", 3066.67, 23.34], ["TopMetal2", 3942.86, 23.34], ["TopMetal2", 438.10, 2807.34], ["TopMetal2", 1314.29, 2807.34], ["TopMetal2", 2190.48, 2807.34], ["TopMetal2", 3066.67, 2807.34], ["TopMetal2", 3942.86, 2807.34]]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -77,16 +77,16 @@ export REMOVE_ABC_BUFFERS     = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 # The die is two partition rows (1345.68 um each) and a 151.20 um spine (40
-# rows) high, 2842.56 um of core plus 11.34 um above and below, and 1.5
-# times that wide: 4297.92 x 2865.24 um, 12.31 mm2.  The spine carries
-# about 400 wires at its west end (76 shared by all partitions and 82 for
-# each), and the first global route with a 79.38 um spine overflowed along
-# it.  West of the 2 x 2 array (two 1939.20 um columns, the channel and the
-# east margin) this leaves a 369.12 um column.  The top's own area is then
-# 1,721,500 um2, for about 0.90 mm2 of cells and queue SRAMs after repair,
-# or 52% (specification, section 10.2).
-export DIE_AREA  ?= 0 0 4297.92 2865.24
-export CORE_AREA ?= 10.08 11.34 4287.84 2853.90
+# rows) high, 2842.56 um of core plus 11.34 um above and below.  At 1.5:1
+# (4297.92 um wide) the column was 369 um: the window filter spilled into
+# the spine's west half, where the partitions' pins are, and global routing
+# overflowed there by about 17,000 with a 151.20 or 170.10 um spine.  The
+# die is therefore as wide as the outline's area goal allows, 4380.96 um
+# (1.529:1, 12.55 mm2 against at most 12.6), which leaves a 452.16 um
+# column, and global placement keeps the spine's west half free of cells.
+# The top's own area is then 1,957,000 um2.
+export DIE_AREA  ?= 0 0 4380.96 2865.24
+export CORE_AREA ?= 10.08 11.34 4370.88 2853.90
 
 # plain channel between the partition columns, and the east margin
 export CHANNEL_UM     = 20.16
@@ -101,18 +101,23 @@ export TAPCELL_TCL         = $(HOOK_DIR)/tapcell.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_trim.tcl
 
+# Spine length east of the column that global placement leaves free: all
+# of it up to the plain channel.  With only its first 400 um free, global
+# routing still overflowed by about 460 over the west partitions' pins.
+export SPINE_KEEPOUT_UM ?= 2000
+
 export MACRO_HALO_UM    = 10.08
 export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# The column holds most of the top's cells at about 75% of its area, so
-# the placer's target density must allow that; the spine and the channel
-# stay nearly empty.
-export PLACE_DENSITY          ?= 0.70
+# At 52% of the own area the column would run near 75%.  A target density
+# of 0.60 lets the placer move what does not fit into the spine's west end.
+export PLACE_DENSITY          ?= 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/place/unblock.tcl
 export PRE_RESIZE_TCL         = $(HOOK_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(HOOK_DIR)/place_repair.tcl
 
@@ -162,11 +167,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ----------------------------------------------------------------------------
 # The layers are set at the floorplan.  The rest is kept apart, so that a
 # change there reruns the flow from global routing.
-# Signals stay at or below TopMetal1.  On TopMetal2 they ran beside the 6 um
-# supply straps, and the deck wants 5 um of space there over a parallel run
-# of 50 um (TM2.bR), which the router's LEF does not carry.
+# TopMetal2 carries the horizontal routes over the partitions, whose own
+# routing ends on TopMetal1.  Without it the spine alone carried them and
+# global routing overflowed there.
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
+export MAX_ROUTING_LAYER = TopMetal2
 
 include $(LEVEL_DIR)/route.mk
 

@@ -4,12 +4,13 @@
 
 # The north row keeps R0 and the south row is mirrored (MX), so both rows
 # face the spine with their pin edges and keep their SRAMs against the die
-# edge.  The two queue SRAMs stand upright (R270, pins to the west) against
-# the east side of the column, one below and one above the spine, so that
-# the dispatcher between them at the spine's west end reads both and the
-# column's logic keeps one unbroken strip along the west edge.  Side by
-# side they would need 395 um with their halos and the gap between their
-# pin edges, more than the column's width.
+# edge.  The two queue SRAMs stand upright (R90, pins to the east) against
+# the west edge of the core at its south and north ends, so that the
+# column has its full width for logic where the spine meets it.  Stacked
+# at the spine instead (on either side of the column), they left 222 um
+# for the logic there, the window filter spilled along the spine, and
+# global routing overflowed over the spine's west end and the partitions
+# beside it.
 
 source $::env(LEVEL_DIR)/geometry.tcl
 
@@ -61,9 +62,20 @@ set queue_master [[lindex $queues 0] getMaster]
 set queue_long   [ord::dbu_to_microns [$queue_master getWidth]]
 set queue_short  [ord::dbu_to_microns [$queue_master getHeight]]
 
-set queue_x [expr {$column_x1 - 2 * $halo - $queue_short}]
-if {$queue_x - $core_x0 < 150.0} {
-  error "macro_place.tcl: the column leaves [format %.2f [expr {$queue_x - $core_x0}]] um for logic beside the queue SRAMs"
+if {$column_x1 - $core_x0 - $queue_short - $halo < 150.0} {
+  error "macro_place.tcl: the column leaves too little room for logic beside the queue SRAMs"
 }
-place_fixed [lindex $queues 0] R270 $queue_x [expr {$spine_y0 - $queue_long}]
-place_fixed [lindex $queues 1] R270 $queue_x $spine_y1
+place_fixed [lindex $queues 0] R90 $core_x0 $core_y0
+place_fixed [lindex $queues 1] R90 $core_x0 [expr {$core_y1 - $queue_long}]
+
+# ----------------------------------------------------------------------------
+# Spine entry
+# ----------------------------------------------------------------------------
+# The spine's west half carries every wire between the column and the
+# partitions, and the west partitions' pins open onto it.  Cells that the
+# placer spilled there from the window filter took its tracks, so global
+# placement keeps it free (place/unblock.tcl opens it again).
+set keep_out [expr {min($column_x1 + $::env(SPINE_KEEPOUT_UM), $channel_x0)}]
+set entry [odb::dbBlockage_create $block [ord::microns_to_dbu $column_x1] [ord::microns_to_dbu $spine_y0] \
+  [ord::microns_to_dbu $keep_out] [ord::microns_to_dbu $spine_y1]]
+puts [format "macro_place.tcl: spine kept free of the placer's cells from %.2f to %.2f um" $column_x1 $keep_out]

@@ -25,7 +25,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # narrow for a pair and is fed from the spine.  The straps are 6 um wide,
 # because a rail's via stack takes one cut for every 0.41 um of strap, and
 # at 3.2 um its eight cuts carried 75% of the LEF's DC limit at 1.25 times
-# the workload.
+# the workload.  The TopMetal2 straps stay under 5 um: beside a wider line
+# the deck wants 5 um of space over a parallel run of 50 um (TM2.bR), which
+# the router does not know, and 6 um straps broke it with signal wires.
 source $::env(LEVEL_DIR)/geometry.tcl
 set pair_offset [expr {fmod($channel_x0 - $core_x0 + ($channel_x1 - $channel_x0 - 14.00) / 2.0, 45.60)}]
 
@@ -33,8 +35,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 45.60 -offset $pair_offset \
   -spacing 2.00 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.00 -pitch 48.00 -offset 12.00 \
-  -spacing 18.00 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.80 -pitch 48.00 -offset 12.00 \
+  -spacing 19.20 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -11,7 +11,11 @@
 source $::env(HOOK_DIR)/pin_util.tcl
 source $::env(LEVEL_DIR)/geometry.tcl
 
-set column_mid [expr {($core_x0 + $column_x1) / 2.0}]
+# North and south pins lie over the column's logic, east of the queue SRAMs
+# that stand at its ends.
+set queue_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+set queue_short  [ord::dbu_to_microns [$queue_master getHeight]]
+set column_mid   [expr {($core_x0 + $queue_short + $::env(MACRO_HALO_UM) + $column_x1) / 2.0}]
 set die_mid    [expr {($die_y0 + $die_y1) / 2.0}]
 
 # Metal3 tracks are 0.42 um apart and Metal4 tracks 0.48 um

@@ -2,9 +2,10 @@
 # eco_timing.tcl : timing and electrical repair on a routed level
 # ============================================================================
 
-# The level's own eco/eco_timing.tcl sets ::eco_setup_margin and sources
-# this.  The repair sees the flow's extracted parasitics and routes only
-# the nets it touched.  The result is the fill stage of the eco variant.
+# The level's own eco/eco_timing.tcl sets ::eco_setup_margin,
+# ::eco_hold_margin and ::eco_incremental and sources this.  The repair
+# routes only the nets it touched.  The result is the fill stage of the eco
+# variant.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -20,11 +21,23 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# With incremental global routing the repair sees global-route parasitics
+# on the nets it changes.  Without it (the top, where the router crashed
+# while repair_timing undid a move) the whole design is estimated from the
+# placement.
 remove_fillers
-global_route -start_incremental
+if {$::eco_incremental} {
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold repair keeps the setup margin too: with the hold margin of the tree
+# stage it put 1.3 ns of delay cells on a BIST clear path of the partition,
+# which then missed setup by 0.95 ns at sign-off.
+repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
 set placement_args {}
 if {[info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
   set placement_args $::env(DETAIL_PLACEMENT_ARGS)
@@ -52,6 +65,9 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco_timing.tcl: [dict size $touched] nets rerouted"
+if {!$::eco_incremental} {
+  global_route -start_incremental
+}
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------

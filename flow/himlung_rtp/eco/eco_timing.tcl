@@ -7,4 +7,11 @@
 # extraction read setup about 0.45 ns better than sign-off's on the
 # partition, so setup repair keeps 0.5 ns here too.
 set ::eco_setup_margin 0.5
+set ::eco_hold_margin  0.05
+
+# repair_timing crashed the router's pin access update here when it undid
+# a move under incremental global routing (a use of freed memory, seen in
+# some runs and not others; run record "Global route repair crash").  The repair therefore runs on placement estimates, and
+# incremental routing only reroutes the touched nets afterwards.
+set ::eco_incremental  0
 source $::env(HOOK_DIR)/eco_timing.tcl

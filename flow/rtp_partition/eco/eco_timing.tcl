@@ -8,4 +8,9 @@
 # seen none.  The flow's extraction reads setup about 0.45 ns better than
 # sign-off's, so setup repair keeps 0.5 ns.
 set ::eco_setup_margin 0.5
+set ::eco_incremental  1
+
+# Sign-off read hold +0.11 ns after the first round, whose 0.15 ns margin
+# only added delay cells.
+set ::eco_hold_margin  0.05
 source $::env(HOOK_DIR)/eco_timing.tcl
