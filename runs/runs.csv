@@ -44,10 +44,10 @@ himlung_rtp_signoff,e66d0fc,himlung_rtp,signoff,-11.033,-40.46,-0.016,,,,whole r
 himlung_rtp_config,b6d4085,himlung_rtp,signoff,,,,,,,structure crossings power and ir alone with the listed entries and each partition's 78.56 mW: all pass; 324.4 mW; IR drop 0.716%
 rtp_partition_place_5,5a6a08e,rtp_partition,place,-0.02,-0.02,,,,1139344,1919.04 x 1323.00 um core (outline); 44.9% placed; RTL of 1ea6112
 rtp_partition_grt_2,5a6a08e,rtp_partition,grt,-0.086,,,0,,,global route of place_5: no overflow
-himlung_rtp_grt_6,5a6a08e,himlung_rtp,grt,,,,35722,,,369 um column; queue SRAMs stacked on the column's east side; signals up to TopMetal1; density 0.70; stopped
-himlung_rtp_grt_7,5a6a08e,himlung_rtp,grt,,,,51431,,,signals up to TopMetal2 with 4.8 um TopMetal2 straps; density 0.60; stopped
-himlung_rtp_grt_8,eefd931,himlung_rtp,grt,,,,27637,,,queue SRAMs at the west edge on either side of the spine; stopped
-himlung_rtp_grt_9,eefd931,himlung_rtp,grt,,,,17342,,,queue SRAMs at the column's north and south ends; stopped
-himlung_rtp_grt_10,f2f9108,himlung_rtp,grt,,,,17398,,,170.10 um spine and its first 400 um kept free during global placement; stopped
-himlung_rtp_grt_11,f2f9108,himlung_rtp,grt,,,,457,,,die 4380.96 um wide (452 um column) with 151.20 um spine and 400 um kept free; GRT-0116 at the end
-himlung_rtp_grt_12,f2f9108,himlung_rtp,grt,-2.24,,0.05,0,,,452 um column and the spine kept free up to the channel: no overflow; slack of its clock tree stage
+himlung_rtp_grt_6,none,himlung_rtp,grt,,,,35722,,,369 um column; queue SRAMs stacked on the column's east side; signals up to TopMetal1; density 0.70; stopped
+himlung_rtp_grt_7,none,himlung_rtp,grt,,,,51431,,,signals up to TopMetal2 with 4.8 um TopMetal2 straps; density 0.60; stopped
+himlung_rtp_grt_8,none,himlung_rtp,grt,,,,27637,,,queue SRAMs at the west edge on either side of the spine; stopped
+himlung_rtp_grt_9,none,himlung_rtp,grt,,,,17342,,,queue SRAMs at the column's north and south ends; stopped
+himlung_rtp_grt_10,none,himlung_rtp,grt,,,,17398,,,170.10 um spine and its first 400 um kept free during global placement; stopped
+himlung_rtp_grt_11,none,himlung_rtp,grt,,,,457,,,die 4380.96 um wide (452 um column) with 151.20 um spine and 400 um kept free; GRT-0116 at the end
+himlung_rtp_grt_12,none,himlung_rtp,grt,-2.24,,0.05,0,,,452 um column and the spine kept free up to the channel: no overflow; slack of its clock tree stage
