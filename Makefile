@@ -85,6 +85,12 @@ handoff: eco-rtp_partition abstract-rtp_partition eco-himlung_rtp abstract-himlu
 	cp $(TOP_VIEWS) $(HANDOFF)/himlung_rtp/
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
+# The top's flow and sign-off must have read the partition views that are
+# handed off.  This reads the hand-off folder as it stands and builds nothing.
+.PHONY: handoff-check
+handoff-check:
+	bash tests/handoff/check_views.sh $(HANDOFF)
+
 # ----------------------------------------------------------------------------
 # Own checks on the final layouts
 # ----------------------------------------------------------------------------
@@ -128,7 +134,7 @@ ir-em: handoff
 bist-gate: handoff
 	bash tests/bist_gate/run.sh $(TOP_HANDOFF)/6_final.v $(PARTITION_HANDOFF)/6_final.v
 
-OWN_CHECKS := scan-flush gate-xcheck bist-gate flat-timing clock-tree current-density utilization latency ir-em
+OWN_CHECKS := handoff-check scan-flush gate-xcheck bist-gate flat-timing clock-tree current-density utilization latency ir-em
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels

@@ -804,13 +804,11 @@ column as wide as a partition. The partitions therefore widen to about
    10.08 um at the sides and 11.34 um at top and bottom: 1939.20 x 1345.68
    um, 2.610 mm2.
 2. Die core height H = 2 x 1345.68 um + 151.20 um = 2842.56 um, and the die
-   2865.24 um with its 11.34 um edges. At 1.5:1 the die is 4297.92 um wide
-   (12.31 mm2).
-3. West column = die core width less two partition dies, the 20.16 um
-   channel and the 10.08 um east margin: 369.12 um.
-4. Top's own area T = die core less the four partition dies = 1.72 mm2. The
-   top holds about 0.90 to 0.95 mm2 of cells and queue SRAMs once repaired,
-   which is 52 to 55% of T.
+   2865.24 um with its 11.34 um edges. At 1.5:1 the die would be 4297.92 um
+   wide (12.31 mm2), with a 369.12 um column.
+3. Top's own area T = die core less the four partition dies. The top holds
+   about 0.90 to 0.95 mm2 of cells and queue SRAMs once repaired, which is
+   52 to 55% of the 1.72 mm2 that the 1.5:1 die leaves.
 
 The limits carry this outline as a goal on the die area of each level, 2%
 either way of the nominal (partition 2.55 to 2.66 mm2, top 12.1 to 12.6
@@ -819,10 +817,18 @@ so the floorplan script measures both utilizations as well. The spine and
 the channel make up about a third of T and hold little logic, so at 52%
 over T the column itself runs near 75%. The floorplan script therefore also
 reports the column's own density (its cells and SRAMs over its area), and
-the column's routability is judged at global route. The queue SRAMs stand
-upright against the east side of the column, one below and one above the
-spine, with their pins to the west; side by side they would need 395 um
-with their halos and the gap between their pin edges.
+the column's routability is judged at global route.
+
+The 369.12 um column did not route (Himlung-RTP run record "Outline
+floorplan"). The window filter spread along the spine's west half, where
+the west partitions' pins open onto it, and nets between the column and the
+partitions detoured across the partitions. The die therefore takes the
+largest width that the area goal allows, 4380.96 um (1.529:1, 12.55 mm2),
+which leaves a 452.16 um column and a top's own area of 1.96 mm2, and
+global placement keeps the spine free of cells from the column to the
+plain channel. The queue SRAMs stand upright at the north and south ends
+of the column, against the west edge with their pins to the east, so that
+the column has its full width where the spine meets it.
 
 The implemented sizes are given in the following table.
 
@@ -832,9 +838,9 @@ Quantity                   Value                                   Source
 Partition core             1919.04 x 1323.00 um (1.45:1)           flow settings
 Partition die              1939.20 x 1345.68 um (2.610 mm2)        flow settings
 Spine height               151.20 um (40 rows)                     flow settings
-Top die                    4297.92 x 2865.24 um (12.31 mm2)        flow settings
+Top die                    4380.96 x 2865.24 um (12.55 mm2)        flow settings
 Plain channel              20.16 um                                flow settings
-West column width          369.12 um                               flow settings
+West column width          452.16 um                               flow settings
 =========================  ======================================  ===============
 
 10.3 Clocking
