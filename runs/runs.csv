@@ -51,3 +51,7 @@ himlung_rtp_grt_9,none,himlung_rtp,grt,,,,17342,,,queue SRAMs at the column's no
 himlung_rtp_grt_10,none,himlung_rtp,grt,,,,17398,,,170.10 um spine and its first 400 um kept free during global placement; stopped
 himlung_rtp_grt_11,none,himlung_rtp,grt,,,,457,,,die 4380.96 um wide (452 um column) with 151.20 um spine and 400 um kept free; GRT-0116 at the end
 himlung_rtp_grt_12,none,himlung_rtp,grt,-2.24,,0.05,0,,,452 um column and the spine kept free up to the channel: no overflow; slack of its clock tree stage
+rtp_partition_route_5,ab14d1a,rtp_partition,final,0.01,0.00,,0,0,,banked hit FIFO RTL (eefd931) on the outline core; global route without overflow; 0 violations; flow extraction setup +0.01 ns
+rtp_partition_eco_2,43ec4b7,rtp_partition,eco,-0.54,-15.07,,0,0,,timing ECO on route_5 with hold repair held to the setup margin: 7 buffers; the flow's final report still reads -0.54 ns on a BIST clear path through hold delay cells of the tree stage
+himlung_rtp_cts_5,43ec4b7,himlung_rtp,cts,-1.46,,0.05,,,,outline top (452 um column): 6 delay buffers to the partitions' 4.05 ns and 423 cells from leaves.tcl; top registers within 0.173 ns of the target; 44.0% own utilization, column 61.2%
+himlung_rtp_grt_13,43ec4b7,himlung_rtp,grt,,,,0,,,make eco-himlung_rtp on the outline: global route without overflow; no repair at this stage (router crash)

@@ -11,6 +11,7 @@ out=build/sta/clock_tree
 # Himlung-RTP specification, section 10.3
 max_insertion=5.1
 max_skew=0.7
+routed_odb=build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco/6_final.odb
 source tests/sta/inputs.sh
 
 while (( $# )); do
@@ -20,6 +21,7 @@ while (( $# )); do
     case "$1" in
       --max-insertion) max_insertion=$2; used=2 ;;
       --max-skew)      max_skew=$2; used=2 ;;
+      --routed-odb)    routed_odb=$2; used=2 ;;
       *)               fail "unknown option $1" ;;
     esac
   fi
@@ -85,6 +87,59 @@ for corner in $corners; do
       printf "    %8.3f  %-14s %s\n", $3, $4, $5
     }' $session/results.tsv
 done
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+# Trunk runs longer than 20 um must lie on Metal4 or above at twice the
+# layer's default width, and every trunk net must carry a non-default rule.
+echo
+echo "clock trunk in $routed_odb"
+trunk=$out/trunk
+rm -rf $trunk
+mkdir -p $trunk
+if ! command -v openroad > /dev/null; then
+  echo "  openroad not found"
+  status=1
+elif [[ ! -f "$routed_odb" ]]; then
+  echo "  missing $routed_odb"
+  status=1
+else
+  TRUNK_ODB=$routed_odb TRUNK_RESULTS=$(realpath $trunk)/results.tsv \
+    openroad -no_init -no_splash -threads 1 -exit tests/sta/trunk_routes.tcl > $trunk/session.log 2>&1 || true
+  if ! session_ended $trunk; then
+    printf '  did not finish: %s\n' \
+      "$(grep -m 1 -i 'error' $trunk/session.log || tail -n 1 $trunk/session.log)"
+    status=1
+  else
+    awk -F '\t' '
+      function widen(name) { if (length(name) > column) column = length(name) }
+      $1 == "partitions" { partitions = $2 }
+      $1 == "rule"       { net[++nets] = $2; named[$2] = $3; widen($2) }
+      $1 == "rule_layer" { layers[$2] = layers[$2] sprintf("    %-10s %8s %8s %14s %16s\n", $3, $4, $5, $6, $7) }
+      $1 == "route"      { route[++routes] = $0; widen($2) }
+      $1 == "miss"       { misses = misses "  " $2 ": " $3 "\n"; bad++ }
+      END {
+        printf "  %d partitions, %d trunk nets\n\n", partitions, nets
+        printf "  %-*s %s\n", column, "net", "rule"
+        for (i = 1; i <= nets; i++) printf "  %-*s %s\n", column, net[i], named[net[i]]
+        for (name in layers) {
+          printf "\n  rule %s (um)\n", name
+          printf "    %-10s %8s %8s %14s %16s\n", "layer", "width", "spacing", "default width", "default spacing"
+          printf "%s", layers[name]
+        }
+        printf "\n  %-*s %-10s %10s  %s\n", column, "net", "layer", "length_um", "width_um:length_um"
+        for (i = 1; i <= routes; i++) {
+          split(route[i], field, "\t")
+          printf "  %-*s %-10s %10s  %s\n", column, field[2], field[3], field[4], field[5]
+        }
+        if (bad) printf "\n  trunk misses\n%s", misses
+        else if (!nets) printf "\n  no trunk net found\n"
+        else printf "\n  trunk met\n"
+        exit (bad > 0 || nets == 0)
+      }' $trunk/results.tsv || status=1
+  fi
+fi
 echo
 
 if (( status )); then
