@@ -37,7 +37,9 @@ foreach net_name {VDD VSS} {
       lassign $strap x0 y0 x1 y1 shape
       foreach via [$swire getWires] {
         if {![$via isVia]} continue
-        if {[$via xMin] >= $x0 && [$via xMax] <= $x1 && [$via yMin] >= $y0 && [$via yMax] <= $y1} {
+        set centre_x [expr {([$via xMin] + [$via xMax]) / 2}]
+        set centre_y [expr {([$via yMin] + [$via yMax]) / 2}]
+        if {$centre_x >= $x0 && $centre_x <= $x1 && $centre_y >= $y0 && $centre_y <= $y1} {
           odb::dbSBox_destroy $via
         }
       }
