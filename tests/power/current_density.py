@@ -215,6 +215,22 @@ def wire_width(grid, points, dbu):
     return best[0] / dbu, best[1]
 
 
+# A via stack's metal between its cut layers has no wire of its own: the
+# via's pad on that layer carries the current, measured by its narrow side.
+def pad_width(vias, layer, points, dbu):
+    best = None
+    for (lower, upper), grid in vias.items():
+        if layer not in (lower, upper):
+            continue
+        first = grid.at(*points[0])
+        for shape in grid.at(*points[1]):
+            if shape in first and (best is None or narrow_side(shape) > best[0]):
+                best = (narrow_side(shape), "via pad")
+    if best is None:
+        return None
+    return best[0] / dbu, best[1]
+
+
 def via_array(grid, lower, upper):
     if grid is None:
         return None, "no array"
@@ -298,6 +314,8 @@ def check_net(net, csv_path, shapes_path, tsv_path, layers, limits, scale, probl
 
             if layer0 == layer1:
                 found = wire_width(wires.get(layer0), points, dbu)
+                if found is None or found[0] <= 0:
+                    found = pad_width(vias, layer0, points, dbu)
                 if found is None or found[0] <= 0:
                     skip(out, number, fields, layer0, "segment on no shape", where)
                     continue
