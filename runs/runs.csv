@@ -55,3 +55,4 @@ rtp_partition_route_5,ab14d1a,rtp_partition,final,0.01,0.00,,0,0,,banked hit FIF
 rtp_partition_eco_2,43ec4b7,rtp_partition,eco,-0.54,-15.07,,0,0,,timing ECO on route_5 with hold repair held to the setup margin: 7 buffers; the flow's final report still reads -0.54 ns on a BIST clear path through hold delay cells of the tree stage
 himlung_rtp_cts_5,43ec4b7,himlung_rtp,cts,-1.46,,0.05,,,,outline top (452 um column): 6 delay buffers to the partitions' 4.05 ns and 423 cells from leaves.tcl; top registers within 0.173 ns of the target; 44.0% own utilization, column 61.2%
 himlung_rtp_grt_13,43ec4b7,himlung_rtp,grt,,,,0,,,make eco-himlung_rtp on the outline: global route without overflow; no repair at this stage (router crash)
+rtp_partition_signoff_3,43ec4b7,rtp_partition,signoff,-0.927,-40.52,0.052,,0,1200552,whole run on eco_2: 28 checks pass incl. drc lvs ir electrical gatesim mutants coverage; slack open on 70 endpoints (BIST clear path); 77.45 mW; recorded in runs/signoff.csv

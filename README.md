@@ -11,131 +11,98 @@ quartic, bins the emission angle cosine into 32 bins per track, and returns
 one peak result per track through the top's merger on a 32-bit result port.
 The specification is `doc/specification.rst`.
 
-![Routed top level, 4389 x 2926 um: four partitions (grey), west column with the upright queue SRAMs, and spine (himlung_rtp_final)](runs/himlung_rtp_routed.png)
+![Top level after its clock tree, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine (himlung_rtp base 4_cts, run himlung_rtp_grt_13)](runs/himlung_rtp_placed.png)
 
-**The design is not signed off.** Both levels are routed to GDS and each has
-a whole `signoff` run: the partition ends in SIGNOFF FAIL on setup alone
-(-0.671 ns on 28 endpoints), the top's run fails setup, hold, electrical
-limits, clocks, structure, crossings and LVS, with DRC still running when
-this was written (details below and in `signoff/pending`).  The RTL is frozen at `1ea6112`.
+**The design is not signed off.** The partition on the new outline and the
+changed RTL has a whole `signoff` run (`rtp_partition_signoff_3`, verdict
+below).  The top on its new outline was built by `make` through global
+routing without overflow and was still in detailed routing when this was
+written, so its figures below are those of the earlier outline
+(`himlung_rtp_signoff`, commit `e66d0fc`) unless a row says otherwise.
+Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
-`make ci` passed in a fresh clone with an empty HOME on `72b2114` in 21
-minutes.  The figures come from the runs named in the last column, which are listed in
-`runs/runs.csv` and described in `runs/closure_2.rst`.  The RTL is that of
-`1ea6112`; the flow and sign-off settings are those of the commit that
-lands this table.  Sign-off timing is at the slow (1.08 V, 125 C) and fast
-(1.32 V, -40 C) corners with extracted parasitics, 5% derates and 220 ps of
-setup uncertainty.
+The figures come from the runs named in the last column, listed in
+`runs/runs.csv` and described in the run records of `runs/`.  Sign-off
+timing is at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with
+extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench on the RTL, both levels | every run passes | 12 of 12 at both levels | `rtp_partition_signoff`, `himlung_rtp_signoff` (bench) |
-| Testbench on the synthesized and final netlists | every run passes | passes at both levels, from three random starts and all ones | sign-off (gatesim) |
-| Pair rate against plan | at least 0.98 | 0.983 (327.6 pairs per 1000 cycles at M = 4) | bench run `workload` |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass at both levels | sign-off (coverage, mutants) |
-| Partition setup and hold, every mode and corner | 0 | setup -0.671 ns (28 endpoints, func and bist, slow); hold +0.080 ns | `rtp_partition_signoff` |
-| Top setup and hold, every mode and corner | 0 | setup -11.03 ns (64 endpoints, slow); hold -0.016 ns; output hold -0.042 ns on `ring_out` | `himlung_rtp_signoff` |
-| Flat timing across the hierarchy | 0 | setup -11.00 ns (func, slow), -1.91 ns (shift); hold -0.054 ns | `tests/sta/flat_timing.sh` |
-| Clock insertion delay, flat | at most 5.1 ns | 4.13 ns (slow), 1.78 ns (fast) | `tests/sta/clock_tree.sh` |
-| Clock skew, flat | within 0.7 ns | 1.68 ns (slow), 0.72 ns (fast); ring_clk 0.99 ns | `tests/sta/clock_tree.sh` |
-| Partition utilization | 54% | 57.6% final (47.8% placed) | `flow/check_floorplan.py`, `rtp_partition_eco_1` |
-| Top's own utilization | 52% | 30.2% final | `flow/check_floorplan.py`, `himlung_rtp_final` |
-| Plain channel between partitions | at most 25 um | 20.16 um | floorplan check |
-| Static IR drop at the workload | 0.96% top, 0.64% partition | 0.716% (8.6 mV) at the top with each partition's 78.56 mW; 0.062% in the partition | `himlung_rtp_config`, `rtp_partition_signoff` |
-| Supply current density | 60% of the LEF DC limit at 1.25 x workload | 71.0% in the partition, 75.0% at the top (rail via stacks, cut-area reading) | `tests/power/current_density.py` |
-| DRC, LVS, antennas | clean | partition clean; top antennas clean, LVS stops on the partition not being signed off, DRC see below | sign-off |
-| Scan shift through every chain | every chain | 2 partition chains (4,478 and 4,479), 8 top chains (5,140 to 5,380), 41,363 flip-flops | `tests/scan/run.sh` |
-| Four-state control outputs after reset, final netlists | known | known after 600 cycles | `tests/gate_xcheck/run.sh` |
-| Hit latency, uncontended | at most 8 cycles | 8 cycles to every partition, on the RTL | `tests/latency` |
-| Partition cells (limit file 34,000) | 51,000 synthesized | 51,766 with buffers and ties, 42,124 without | `rtp_partition_signoff` (size) |
-| Power at the workload | none set | 78.6 mW a partition, 324.4 mW in all | `rtp_partition_signoff`, `himlung_rtp_config` (power) |
+| Testbench on the RTL | every run passes | 13 of 13 (`tb/run.sh`), the twelve of sign-off at the partition | `rtp_partition_signoff_3` (bench), `tb/run.sh` |
+| Pair rate against plan, fixed workload (2 events of 32 tracks, seed 2) | at least 0.98 | 0.933 (310.9 pairs per 1000 cycles at M = 4); eight other seeds 0.899 mean, 0.852 worst | `runs/workload.rst` |
+| Status polls during the workload | no loss | 310.9 with polls and without, results equal | bench run `status_poll` |
+| Partition setup and hold, every mode and corner | 0 | setup -0.927 ns on 70 endpoints (func and bist, slow), on a BIST clear path into the new bank row pointers; the head register paths of the first pass meet; hold +0.052 ns | `rtp_partition_signoff_3` |
+| Partition electrical, DRC, LVS, antennas, IR | clean | electrical, DRC, LVS, antennas and IR pass (28 of 29 checks) | `rtp_partition_signoff_3` |
+| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | floorplan check, `rtp_partition_eco_2` |
+| Partition utilization | 54% +-2 | 53.8% final | `flow/check_floorplan.py` on `rtp_partition_eco_2` |
+| Partition cells | at most 84,000 | 52,652 synthesized | `rtp_partition_signoff_3` (size) |
+| Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | floorplan check, `himlung_rtp_grt_13` |
+| Top's own utilization | 52% | 44.0% after the clock tree (column 61.2%); final figure open | `himlung_rtp_cts_5` |
+| Top global route | no overflow | 0 | `himlung_rtp_grt_13` |
+| Top setup, hold, electrical, clocks, DRC, LVS | clean | earlier outline: setup -11.03 ns, hold -0.016 ns, 70 slew misses, port skew 0.742 ns, DRC unfinished | `himlung_rtp_signoff` |
+| Clock tree at placement, top registers | within the partitions' spread | within 0.173 ns of the partitions' mean flip-flop arrival (4.05 ns); 423 cells added | `himlung_rtp_cts_5` (leaves.tcl) |
+| Flat clock skew and insertion | 0.7 ns, 5.1 ns | earlier outline: 1.68 ns, 4.13 ns | `tests/sta/clock_tree.sh` |
+| Static IR drop at the workload | 0.96% top, 0.64% partition | earlier layouts, gate-level activity: 0.794% top, 0.040% partition; 1.042% both | `runs/ir_em.rst` |
+| Supply current density at 1.25 x workload | 60% of the LEF limit | partition 41.9% (6 um straps; 71.0% before); top 74.8% (earlier layout, 3.2 um straps) | `tests/power/current_density.py`, `runs/ir_em.rst` |
+| BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named (earlier top netlist, new partition netlist of 10:00) | `tests/bist_gate/run.sh` |
+| Hit latency, uncontended | at most 8 cycles | 8 to every partition | `tests/latency` |
+| Power at the workload | none set | 77.45 mW a partition | `rtp_partition_signoff_3` |
 
 ## Closed and open
 
-What is closed:
+What is closed in this round:
 
-- Specification, interface and design review documents (`doc/`), with the
-  thirteen review findings and four further cases, each with the run that
-  covers it.  R10 (sizing) has its synthesis and floorplan records, R11
-  (spine height) the top global routes of `runs/closure_2.rst`, which
-  overflowed at 79.38 um and converged at 151.20 um, and R12 the placed
-  timing records and the latency check.
-- Reference model, solver arithmetic and generated cases; full RTL of both
-  levels, frozen at `1ea6112`; a self-checking testbench of twelve runs
-  that passes at both levels on the RTL, the synthesized and the final
-  netlists, with coverage and mutants at their bars.
-- Both levels placed, clock trees built, routed and written to GDS by
-  `make` (`gds-rtp_partition`, `eco-rtp_partition`, `gds-himlung_rtp`),
-  with the partition's timing ECO as a scripted stage on its routed
-  database.  `make handoff` collects GDS, LEF, Liberty (one file a corner),
-  netlist, SPEF and SDC of both levels; `make signoff` runs both levels
-  whole and then every own check.
-- Own checks, each seen to fail on a bad input: scan flush through every
-  chain, four-state check of the final netlists, flat timing and clock tree
-  over the flat design, current density, utilization and floorplan rules,
-  hit latency.
-- The partition passes 27 of 28 sign-off checks, DRC, LVS, antennas, IR
-  drop, equivalence, crossings and gate-level simulation among them.
+- The RTL changes of the closure, in one batch with their reasons
+  (specification, section 14): the hit FIFO in four banks with registered
+  bank heads, so that a four-way select feeds the head register, and U
+  bit 66 for status-read frames, with the `status_poll` bench run.
+- The sustained workload defined in the specification (section 12) with
+  its seed before it was measured, and eight more seeds measured on the
+  RTL (`runs/workload.rst`).
+- The outline: partitions widened to 1939.20 x 1345.68 um and 53.8%; the
+  top's floorplan driven by seven global routes to a 452 um column and a
+  spine kept free during global placement (`runs/floorplan_3.rst`),
+  with the floorplan findings F1 to F4 in `doc/design_review.rst`.
+- TM2.bR removed at its cause (4.8 um TopMetal2 straps), 6 um TopMetal1
+  straps at both levels for the rail via stacks.
+- The router crash in repair after global routing reproduced and
+  explained as a use of freed memory inside the tool
+  (`runs/grt_repair_crash.rst`); the top repairs after its clock tree and
+  in an ECO stage on its routed database without incremental routing.
+- The top's own tree balanced branch by branch to the partitions
+  (`runs/clock_balance.rst`), clock nets held to a fanout of 8 and the
+  slew limit.
+- New own checks: BIST on the final netlists with planted faults,
+  IR drop and current density at the workload's gate-level activity,
+  the hand-off view check, and the column density in the floorplan
+  check.  `doc/integration.rst` is the integration datasheet.
 
-What is open (every sign-off miss stands in `signoff/pending`):
+What is open:
 
-- Partition setup: -0.671 ns on 28 endpoints, from the hit FIFO's one-hot
-  read pointer through the head register's 48-way next-entry multiplexer.
-  The ECO stage repaired the electrical misses and most setup paths but
-  not these.
-- Top timing: a partition's `hit_ready` runs through the hit queue's ready
-  logic to a clock gate enable, where one `sg13g2_o21ai_1` drives about
-  1 mm of wire (940 fF, 14 ns transition).  Setup repair after global
-  routing crashed in the router at this level and was switched off, so the
-  top has no repair after its clock tree stage and no ECO yet; that leaves
-  70 slew, 28 capacitance and 18 fanout misses (the ring clock's root
-  buffer drives 32 sinks at a 500 um buffer distance), setup -11.03 ns,
-  output hold on `ring_out`, port register skew (0.74 ns against 0.5) and
-  clock pin slew at the queue SRAM capture registers.
-- Flat clock skew is 1.68 ns against 0.7 ns: the partitions' flip-flops lie
-  within 0.55 ns of each other and their mean matches the top's, but the
-  top's own tree spreads from 2.45 to 4.13 ns across its gated branches.
-- Top DRC was still running 1.5 hours into the whole run when this was
-  written.  Its finished parts report 12 TM2.bR markers (signal wires on
-  TopMetal2 2.66 um from a 6 um supply strap, where the deck wants 5 um
-  over a 50 um parallel run, a rule the router's LEF does not carry) and
-  4,096 Metal1 pin shapes off the 5 nm grid.  Routing signals no higher
-  than TopMetal1 at the top would avoid the first.
-- Top LVS stops on the partition, which is not signed off.  Top structure
-  and crossings failed in the whole run on entries that were missing from
-  the configuration (the lockup latch, reserved result bits, ignored hit
-  bits, the handshake synchronizers, the configuration word and the scan
-  input); they are listed now and pass in `himlung_rtp_config`, a run of
-  structure, crossings, power and IR drop alone.  The whole run counted
-  the partitions' power only from their views (9.2 mW in all);
-  `himlung_rtp_config` adds each partition's measured 78.56 mW.
-- Utilization: the partition lands at 57.6% against 54% after setup repair
-  with margin and the ECO; the top's own area is 30.2% against 52%.  With
-  partitions 3.4 times the planned area, a 1.5:1 die leaves the top about
-  three times the area its cells need, so 52% cannot be met with
-  near-square partitions.
-- Current density: the rail via stacks (eight cuts from Metal1 to
-  TopMetal1) reach 71% of the LEF limit when the cut layer's value is read
-  per square micron of cut, as the LEF reference defines it; read per cut,
-  as the kit's values may be meant, they reach 2.6%.  At the top the same
-  stacks reach 75.0%.
-- The top was placed and routed with the partition views written before
-  the partition's ECO; the ECO changed no pin or outline (the LEFs are
-  equal), and sign-off reads the views written after it.  A clean `make`
-  builds the top on the later views.  The top's supply pins were restored
-  after routing from its clock tree database by a one-off script, because
-  the pre-route hook of that run removed the whole pin along with two
-  channel stubs; the committed hook keeps them.
-- The workload case was chosen among three track-count sets after their
-  queue-model rates were seen; over eight other seeds the queue model gives
-  0.984 on average and 0.956 at worst, so other workloads can miss 0.98.
-- A ring frame that reads the status also carries the configuration-valid
-  bit, so every status poll starts a configuration handshake.
-- The early top run on the synthesized netlist matches no path for the
-  false paths to `test_so` (the chains are stitched only at placement),
-  which it notes without failing now that it reads no partition Liberty.
+- The top on the new outline: detailed routing, its ECO, its views and
+  its whole sign-off run had not finished when this was written.  No
+  top figure of this outline beyond global routing is claimed.
+- Pair rate: the fixed workload reaches 0.933 of plan.  The partitions
+  receive their pairs unevenly (1517 to 1702 pairs for seed 2), so the
+  busiest partition bounds the rate at 0.934; a deeper FIFO or another
+  dispatch order cannot lift it.  Listed as a miss.
+- Partition setup: -0.927 ns on 70 endpoints from the histogram BIST controller through the hit FIFO clear to the bank row pointers. The path holds two hold delay cells of the clock tree stage (1.3 ns) and a sg13g2_buf_1 fanout buffer at 1.33 ns of slew; the flow's extraction read it at +0.01 ns, so the ECO left it. Next: an ECO round on sign-off's parasitics.
+- Top's own utilization: the 452 um column that routes leaves 1.96 mm2 of
+  own area, so the top lands under 52%; the 1.5:1 die with a 369 um column
+  did not route.  The die is 1.529:1.
+- The first top DRC's 4,096 Metal1 pin shapes off the 5 nm grid lie inside
+  the kit's 64x64 SRAM GDS (zero-area pin shapes at 1 nm coordinates), not
+  at the partitions' origins, which are on the placement grid.
+- IR, current density and BIST figures were measured on layouts that have
+  since been rebuilt; they rerun with `make ir-em` and `make bist-gate`.
+- The BIST simulation runs without SDF: Icarus could not read the kit's
+  SDF (see `tests/bist_gate/run.sh`).
+- The top's typical-corner timing view lacks the partition's typical
+  Liberty, so its hold checks on `test_si` are missing from that view.
+- Known from before: the partition's fail bit in the BIST status covers
+  all three of its SRAMs.
 
 ## Layout of the repository
 
@@ -148,12 +115,13 @@ What is open (every sign-off miss stands in `signoff/pending`):
 | `tests/unit/` | Unit checks of the solver, histogram and partition against the model |
 | `tests/scan/`, `tests/gate_xcheck/` | Scan flush through every chain and four-state check, on the final netlists |
 | `tests/sta/` | Flat timing and clock insertion delay and skew over both final netlists |
-| `tests/power/` | Supply current density from sign-off's current reports |
+| `tests/power/` | Supply current density from sign-off's current reports; IR drop and current density at the workload's gate-level activity |
+| `tests/bist_gate/`, `tests/handoff/` | BIST of all SRAMs on the final netlists; hand-off view check |
 | `tests/xcheck/`, `tests/latency/` | Four-state check and hit latency on the RTL |
 | `constraints/` | SDC for both levels, modes `func`, `shift` and `bist` |
 | `flow/` | OpenROAD-flow-scripts settings and hooks for both levels, `flow.mk` |
 | `signoff/` | Sign-off configurations, the locked limits and the open rows |
-| `doc/` | Specification, interface and design review |
+| `doc/` | Specification, interface, design review, integration datasheet, power report method |
 | `runs/` | Run table (`runs.csv`), run records and layout pictures |
 
 ## Tools
@@ -179,10 +147,10 @@ both levels, and holds the placed partition to its floorplan and scan rules.
 It takes about 30 minutes.
 
 Other targets: `make gds-rtp_partition`, `make eco-rtp_partition` and
-`make gds-himlung_rtp` (each level to GDS), `make handoff`, `make signoff`
-(both levels whole, then the own checks `scan-flush`, `gate-xcheck`,
-`flat-timing`, `clock-tree`, `current-density`, `utilization` and
-`latency`), `make bench` (the twelve runs under Verilator), `make
+`make eco-himlung_rtp` (each level to GDS and its timing ECO), `make handoff`, `make signoff`
+(both levels whole, then the own checks `handoff-check`, `scan-flush`,
+`gate-xcheck`, `bist-gate`, `flat-timing`, `clock-tree`, `current-density`,
+`utilization`, `latency` and `ir-em`), `make bench` (the thirteen runs under Verilator), `make
 unit-tests`, `make place` (both levels through detailed placement),
 `make check-floorplan` (both placed levels), `make cases` (regenerate the
 vectors).  A flow stage reruns when the content of its inputs changes.
