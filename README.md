@@ -109,7 +109,7 @@ What is open:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`himlung_rtp`, `rtp_partition`, their units and wrappers) |
-| `tb/` | Self-checking top-level testbench (`himlung_tb`, twelve runs) and `run.sh` |
+| `tb/` | Self-checking top-level testbench (`himlung_tb`, thirteen runs) and `run.sh` |
 | `model/` | Python reference model, solver arithmetic, case generator, schedule and queue model |
 | `tests/cases/` | Test vectors written by `model/generate_cases.py` |
 | `tests/unit/` | Unit checks of the solver, histogram and partition against the model |
