@@ -33,18 +33,42 @@ foreach net_name {VDD VSS} {
         }
       }
     }
+    # The via stacks under a strap leave Metal2 to Metal5 pads, some of
+    # them as plain wires, and the strap's pin stubs at the die edge; all
+    # go with it.  The Metal1 rails stay.
     foreach strap $straps {
       lassign $strap x0 y0 x1 y1 shape
-      foreach via [$swire getWires] {
-        if {![$via isVia]} continue
-        set centre_x [expr {([$via xMin] + [$via xMax]) / 2}]
-        set centre_y [expr {([$via yMin] + [$via yMax]) / 2}]
+      foreach piece [$swire getWires] {
+        if {$piece eq $shape} continue
+        if {![$piece isVia] && [[$piece getTechLayer] getName] eq "Metal1"} continue
+        set centre_x [expr {([$piece xMin] + [$piece xMax]) / 2}]
+        set centre_y [expr {([$piece yMin] + [$piece yMax]) / 2}]
         if {$centre_x >= $x0 && $centre_x <= $x1 && $centre_y >= $y0 && $centre_y <= $y1} {
-          odb::dbSBox_destroy $via
+          odb::dbSBox_destroy $piece
         }
       }
       odb::dbSBox_destroy $shape
       incr removed
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          set kept {}
+          set dropped 0
+          foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+              incr dropped
+            } else {
+              lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+          if {!$dropped} continue
+          odb::dbBPin_destroy $bpin
+          set pin [odb::dbBPin_create $bterm]
+          foreach box $kept {
+            odb::dbBox_create $pin {*}$box
+          }
+          $pin setPlacementStatus FIRM
+        }
+      }
     }
   }
 }
