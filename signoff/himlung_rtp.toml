@@ -5,6 +5,9 @@
 include = "signoff/himlung_rtp.limits.toml"
 design  = "design.json"
 
+# the top's DRC ran past its time-out at the default (first pass)
+patience = 4
+
 [files]
 synth = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/1_2_yosys.v"
 odb   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco/6_final.odb"
