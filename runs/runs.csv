@@ -56,3 +56,6 @@ rtp_partition_eco_2,43ec4b7,rtp_partition,eco,-0.54,-15.07,,0,0,,timing ECO on r
 himlung_rtp_cts_5,43ec4b7,himlung_rtp,cts,-1.46,,0.05,,,,outline top (452 um column): 6 delay buffers to the partitions' 4.05 ns and 423 cells from leaves.tcl; top registers within 0.173 ns of the target; 44.0% own utilization, column 61.2%
 himlung_rtp_grt_13,43ec4b7,himlung_rtp,grt,,,,0,,,make eco-himlung_rtp on the outline: global route without overflow; no repair at this stage (router crash)
 rtp_partition_signoff_3,43ec4b7,rtp_partition,signoff,-0.927,-40.52,0.052,,0,1200552,whole run on eco_2: 28 checks pass incl. drc lvs ir electrical gatesim mutants coverage; slack open on 70 endpoints (BIST clear path); 77.45 mW; recorded in runs/signoff.csv
+himlung_rtp_final_2,930b220,himlung_rtp,final,-0.13,-0.32,-0.009,0,0,,make on the outline: 0 violations after detailed routing, 0 antenna misses; flow extraction setup -0.13 ns
+himlung_rtp_eco_1,930b220,himlung_rtp,eco,,,,,,,ECO without incremental routing: 39 buffers in 30 nets, 38 hold buffers; detailed routing stopped with DRT-0206 (checkConnectivity) on net _10962_
+himlung_rtp_base_1,930b220,himlung_rtp,signoff,-0.665,-7.335,-0.035,,,670775,signoff --only (no drc bench gatesim mutants coverage) -D variant=base on final_2: setup -0.665 ns (29), hold -0.035 ns (7), 22 capacitance misses; clocks lvs ir routing antenna crossings structure pass; IR 0.759%; 324.6 mW

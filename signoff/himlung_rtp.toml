@@ -8,10 +8,15 @@ design  = "design.json"
 # the top's DRC ran past its time-out at the default (first pass)
 patience = 4
 
+# the routed layout judged: the timing ECO's (eco) or, while that stage
+# does not finish, the routed base (-D variant=base)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/1_2_yosys.v"
-odb   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco/6_final.odb"
-gds   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco/6_final.gds"
+odb   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/$variant/6_final.odb"
+gds   = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -54,8 +59,8 @@ lib  = { slow = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/rtp_pa
 # strap of each rail.  Written by flow/scripts/power_taps.tcl from the
 # top's floorplan.
 [power]
-# each partition draws what its own sign-off run measured (78.56 mW)
-macro_mw.rtp_partition = 78.56
+# each partition draws what its own sign-off run measured (77.45 mW, rtp_partition_signoff_3)
+macro_mw.rtp_partition = 77.45
 sources.VDD = [["TopMetal2", 438.10, 47.34], ["TopMetal2", 1314.29, 47.34], ["TopMetal2", 2190.48, 47.34], ["TopMetal2", 3066.67, 47.34], ["TopMetal2", 3942.86, 47.34], ["TopMetal2", 438.10, 2831.34], ["TopMetal2", 1314.29, 2831.34], ["TopMetal2", 2190.48, 2831.34], ["TopMetal2", 3066.67, 2831.34], ["TopMetal2", 3942.86, 2831.34]]
 sources.VSS = [["TopMetal2", 438.10, 23.34], ["TopMetal2", 1314.29, 23.34], ["TopMetal2", 2190.48, 23.34], ["TopMetal2", 3066.67, 23.34], ["TopMetal2", 3942.86, 23.34], ["TopMetal2", 438.10, 2807.34], ["TopMetal2", 1314.29, 2807.34], ["TopMetal2", 2190.48, 2807.34], ["TopMetal2", 3066.67, 2807.34], ["TopMetal2", 3942.86, 2807.34]]
 

@@ -11,15 +11,20 @@ quartic, bins the emission angle cosine into 32 bins per track, and returns
 one peak result per track through the top's merger on a 32-bit result port.
 The specification is `doc/specification.rst`.
 
-![Top level after its clock tree, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine (himlung_rtp base 4_cts, run himlung_rtp_grt_13)](runs/himlung_rtp_placed.png)
+![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine (himlung_rtp_final_2)](runs/himlung_rtp_routed.png)
 
 **The design is not signed off.** The partition on the new outline and the
-changed RTL has a whole `signoff` run (`rtp_partition_signoff_3`, verdict
-below).  The top on its new outline was built by `make` through global
-routing without overflow and was still in detailed routing when this was
-written, so its figures below are those of the earlier outline
-(`himlung_rtp_signoff`, commit `e66d0fc`) unless a row says otherwise.
-Every miss stands in `signoff/pending`.
+changed RTL has a whole `signoff` run (`rtp_partition_signoff_3`): SIGNOFF
+OPEN, 28 of 29 checks pass and setup misses by 0.927 ns.  The top on its
+new outline was built by `make` through detailed routing without
+violations (`himlung_rtp_final_2`), but its timing ECO stage stopped in the
+router, so `make handoff` and the own checks that read the ECO's layout do
+not complete.  The top's figures below come from a sign-off run of most
+checks on the routed base layout (`signoff run signoff/himlung_rtp.toml -D
+variant=base --only ...`, run `himlung_rtp_base_1`), which left out DRC,
+the bench, gate-level simulation, mutants and coverage.  The figures are
+those of commit `930b220` and the runs named; every miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -38,15 +43,17 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | floorplan check, `rtp_partition_eco_2` |
 | Partition utilization | 54% +-2 | 53.8% final | `flow/check_floorplan.py` on `rtp_partition_eco_2` |
 | Partition cells | at most 84,000 | 52,652 synthesized | `rtp_partition_signoff_3` (size) |
-| Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | floorplan check, `himlung_rtp_grt_13` |
-| Top's own utilization | 52% | 44.0% after the clock tree (column 61.2%); final figure open | `himlung_rtp_cts_5` |
-| Top global route | no overflow | 0 | `himlung_rtp_grt_13` |
-| Top setup, hold, electrical, clocks, DRC, LVS | clean | earlier outline: setup -11.03 ns, hold -0.016 ns, 70 slew misses, port skew 0.742 ns, DRC unfinished | `himlung_rtp_signoff` |
-| Clock tree at placement, top registers | within the partitions' spread | within 0.173 ns of the partitions' mean flip-flop arrival (4.05 ns); 423 cells added | `himlung_rtp_cts_5` (leaves.tcl) |
-| Flat clock skew and insertion | 0.7 ns, 5.1 ns | earlier outline: 1.68 ns, 4.13 ns | `tests/sta/clock_tree.sh` |
-| Static IR drop at the workload | 0.96% top, 0.64% partition | earlier layouts, gate-level activity: 0.794% top, 0.040% partition; 1.042% both | `runs/ir_em.rst` |
-| Supply current density at 1.25 x workload | 60% of the LEF limit | partition 41.9% (6 um straps; 71.0% before); top 74.8% (earlier layout, 3.2 um straps) | `tests/power/current_density.py`, `runs/ir_em.rst` |
-| BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named (earlier top netlist, new partition netlist of 10:00) | `tests/bist_gate/run.sh` |
+| Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | floorplan check, `himlung_rtp_final_2` |
+| Top's own utilization | 52% | 44.1% final (column 61.4%) | `flow/check_floorplan.py` on `himlung_rtp_final_2` |
+| Top routing | no overflow, clean | global route without overflow; 0 violations and 0 antenna misses after detailed routing | `himlung_rtp_grt_13`, `himlung_rtp_final_2` |
+| Top setup, hold, electrical, clocks, LVS, IR | clean | setup -0.665 ns (29 endpoints, result merger), hold -0.035 ns (7); 22 capacitance misses (682 fF on a repair buffer); clocks, LVS, routing, antennas, crossings pass; IR 0.759%; DRC not run | `himlung_rtp_base_1` |
+| Clock tree at placement, top registers | within the partitions' spread | within 0.173 ns of the partitions' mean flip-flop arrival | `himlung_rtp_cts_5` (leaves.tcl) |
+| Flat clock skew and insertion | 0.7 ns, 5.1 ns | 0.483 ns and 3.845 ns (slow), 0.200 and 1.688 ns (fast); ring_clk 0.110 ns; trunk: 102 um of clk_west_pin on Metal2 | `tests/sta/clock_tree.sh` on `himlung_rtp_final_2` |
+| Static IR drop at the workload | 0.96% top, 0.64% partition | 0.759% top with each partition's 78.56 mW (sign-off); partition passes; gate-level activity on the earlier layouts 0.794% and 0.040% | `himlung_rtp_base_1`, `rtp_partition_signoff_3`, `runs/ir_em.rst` |
+| Supply current density at 1.25 x workload | 60% of the LEF limit | 41.9% partition, 32.5% top (6 um straps; 71.0% and 75.0% before) | `tests/power/current_density.py` on `rtp_partition_signoff_3`, `himlung_rtp_base_1` |
+| BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named | `tests/bist_gate/run.sh` on `himlung_rtp_final_2` and `rtp_partition_eco_2` |
+| Flat timing across the hierarchy | 0 | setup -0.915 ns (func, slow), -2.171 ns (shift, slow); hold -0.036 ns | `tests/sta/flat_timing.sh` on `himlung_rtp_final_2` |
+| Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `tests/scan/run.sh`, `tests/gate_xcheck/run.sh` on `himlung_rtp_final_2` |
 | Hit latency, uncontended | at most 8 cycles | 8 to every partition | `tests/latency` |
 | Power at the workload | none set | 77.45 mW a partition | `rtp_partition_signoff_3` |
 
@@ -70,10 +77,14 @@ What is closed in this round:
 - The router crash in repair after global routing reproduced and
   explained as a use of freed memory inside the tool
   (`runs/grt_repair_crash.rst`); the top repairs after its clock tree and
-  in an ECO stage on its routed database without incremental routing.
+  in an ECO stage on its routed database without incremental routing
+  (which stopped, see below).
 - The top's own tree balanced branch by branch to the partitions
   (`runs/clock_balance.rst`), clock nets held to a fanout of 8 and the
-  slew limit.
+  slew limit: flat skew 0.483 ns (1.68 ns before), and sign-off's clock
+  checks (port register skew, clock pin slew) pass.
+- Top setup from -11.03 ns to -0.665 ns with repair after placement and
+  after the clock tree, and the top routed without violations by `make`.
 - New own checks: BIST on the final netlists with planted faults,
   IR drop and current density at the workload's gate-level activity,
   the hand-off view check, and the column density in the floorplan
@@ -81,22 +92,30 @@ What is closed in this round:
 
 What is open:
 
-- The top on the new outline: detailed routing, its ECO, its views and
-  its whole sign-off run had not finished when this was written.  No
-  top figure of this outline beyond global routing is claimed.
+- Top: the timing ECO stage stopped in detailed routing with DRT-0206
+  (a broken net) after repairing 30 nets and 38 hold endpoints.  In its
+  mode without incremental routing the incremental global route starts
+  after the touched wires are destroyed, which likely left those nets
+  without guides.  `make handoff` stops there, and the top's views were
+  not written.  The routed base misses setup by 0.665 ns, hold by 0.035 ns
+  and capacitance on 22 pins; flat timing misses by 0.915 ns (func) and
+  2.171 ns (shift).  The top's DRC was not run on this outline.
+- Clock trunk: two Metal2 legs (49 and 53 um) from the west spine buffer
+  to the west partitions' clock pins, below Metal4.
 - Pair rate: the fixed workload reaches 0.933 of plan.  The partitions
   receive their pairs unevenly (1517 to 1702 pairs for seed 2), so the
   busiest partition bounds the rate at 0.934; a deeper FIFO or another
   dispatch order cannot lift it.  Listed as a miss.
 - Partition setup: -0.927 ns on 70 endpoints from the histogram BIST controller through the hit FIFO clear to the bank row pointers. The path holds two hold delay cells of the clock tree stage (1.3 ns) and a sg13g2_buf_1 fanout buffer at 1.33 ns of slew; the flow's extraction read it at +0.01 ns, so the ECO left it. Next: an ECO round on sign-off's parasitics.
 - Top's own utilization: the 452 um column that routes leaves 1.96 mm2 of
-  own area, so the top lands under 52%; the 1.5:1 die with a 369 um column
-  did not route.  The die is 1.529:1.
+  own area, so the top lands at 44.1% against 52%; the 1.5:1 die with a
+  369 um column did not route.  The die is 1.529:1.
 - The first top DRC's 4,096 Metal1 pin shapes off the 5 nm grid lie inside
   the kit's 64x64 SRAM GDS (zero-area pin shapes at 1 nm coordinates), not
   at the partitions' origins, which are on the placement grid.
-- IR, current density and BIST figures were measured on layouts that have
-  since been rebuilt; they rerun with `make ir-em` and `make bist-gate`.
+- `make ir-em` (gate-level workload activity) ran on the first-pass
+  layouts only; sign-off's IR and current density on the outline layouts
+  pass.
 - The BIST simulation runs without SDF: Icarus could not read the kit's
   SDF (see `tests/bist_gate/run.sh`).
 - The top's typical-corner timing view lacks the partition's typical
