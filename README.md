@@ -156,6 +156,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
+`make ci` passed in a fresh clone with an empty HOME on `b6f8f22` in about 20
+minutes.  Sign-off of the top's routed layout before its ECO stage is
+`signoff run signoff/himlung_rtp.toml -D variant=base`.
+
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
 simulation that no control output is unknown after reset, measures the hit
