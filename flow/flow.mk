@@ -143,13 +143,21 @@ $(eval $(call flow_level,himlung_rtp,$(PARTITION_LEF_STAMP)))
 # ----------------------------------------------------------------------------
 # Repair on the routed database (flow/LEVEL/eco), written as the fill stage
 # of the eco variant, whose final report and GDS the flow then writes as
-# for any variant.  $(1) level, $(2) its eco results.
+# for any variant.  The repair reads sign-off's extraction of the routed
+# base at the slow and fast corners (build/signoff/LEVEL_base_rc).
+# $(1) level, $(2) its eco results.
 define eco_level
 
+build/signoff/$(1)_base_rc/parasitics/slow_1p08V_125C.spef: $(call flow_results,$(1))/6_final.odb
+	signoff run signoff/$(1).toml -D variant=base --only parasitics -j $$(SIGNOFF_J) \
+	  --out build/signoff/$(1)_base_rc
+
 $(2)/6_1_fill.odb: $(call flow_results,$(1))/6_final.odb \
+    build/signoff/$(1)_base_rc/parasitics/slow_1p08V_125C.spef \
     $(wildcard flow/$(1)/eco/*.tcl) flow/scripts/eco_timing.tcl
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(abspath flow/$(1)/eco/eco_timing.tcl) \
-	  ECO_RESULTS=$(abspath $(2)) RUN_LOG_NAME_STEM=eco_timing
+	  ECO_RESULTS=$(abspath $(2)) RUN_LOG_NAME_STEM=eco_timing \
+	  ECO_SPEF_DIR=$(abspath build/signoff/$(1)_base_rc/parasitics)
 
 $(2)/6_final.odb: $(2)/6_1_fill.odb
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc

@@ -5,10 +5,15 @@
 include = "signoff/rtp_partition.limits.toml"
 design  = "designs/rtp_partition.json"
 
+# the routed layout judged: the timing ECO's (eco), or the routed base
+# (-D variant=base), whose extraction the ECO stage reads
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/base/1_2_yosys.v"
-odb   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/6_final.odb"
-gds   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/eco/6_final.gds"
+odb   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/$variant/6_final.odb"
+gds   = "build/rtp_partition/results/ihp-sg13g2/rtp_partition/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

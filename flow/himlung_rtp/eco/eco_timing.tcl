@@ -4,8 +4,8 @@
 
 # The top's global route stage runs no repair, so the slew, capacitance and
 # setup misses that extraction finds are repaired here.  The flow's
-# extraction read setup about 0.45 ns better than sign-off's on the
-# partition, so setup repair keeps 0.5 ns here too.
+# repair reads sign-off's extraction of the routed base; setup repair keeps
+# 0.5 ns, since the nets that it changes are only estimated.
 set ::eco_setup_margin 0.5
 set ::eco_hold_margin  0.05
 
@@ -14,4 +14,8 @@ set ::eco_hold_margin  0.05
 # some runs and not others; run record "Global route repair crash").  The repair therefore runs on placement estimates, and
 # incremental routing only reroutes the touched nets afterwards.
 set ::eco_incremental  0
+
+# the clock nets' layers of the global route stage (grt/pre_grt.tcl), for
+# the whole global route that this mode ends with
+set ::eco_clock_layers Metal4-TopMetal1
 source $::env(HOOK_DIR)/eco_timing.tcl

@@ -5,8 +5,9 @@
 # Sign-off of the routed partition (rtp_partition_pass2) found setup
 # misses on the hit FIFO's head multiplexer, slew and capacitance misses on
 # long nets, all after extraction, where the routing stage's estimates had
-# seen none.  The flow's extraction reads setup about 0.45 ns better than
-# sign-off's, so setup repair keeps 0.5 ns.
+# seen none.  The repair reads sign-off's extraction of the routed base;
+# setup repair keeps 0.5 ns, since the nets that it changes are only
+# estimated.
 set ::eco_setup_margin 0.5
 set ::eco_incremental  1
 
