@@ -205,9 +205,17 @@ TOP_VIEWS := $(TOP_HANDOFF)/himlung_rtp.lef \
 
 top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco
 
+# The top's flow lists no typical view of the partition (its stages time
+# the slow and fast corners only), so the typical view's session is given
+# the partition's typical Liberty here; the top's own configuration, whose
+# change would rebuild every stage, stays as it is.
+TOP_TYP_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                $(abspath $(PARTITION_HANDOFF))/rtp_partition_typ.lib
+
 $(TOP_VIEWS) &: $(TOP_HANDOFF)/6_final.odb
 	$(top_eco_orfs) do-generate_abstract CORNERS=fast
-	$(top_eco_orfs) do-generate_abstract CORNERS=typ
+	$(top_eco_orfs) do-generate_abstract CORNERS=typ TYP_LIB_FILES="$(TOP_TYP_LIBS)"
 	$(top_eco_orfs) do-generate_abstract CORNERS=slow
 	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_fast)/' $(TOP_HANDOFF)/himlung_rtp_fast.lib
 	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_typ)/' $(TOP_HANDOFF)/himlung_rtp_typ.lib

@@ -9,7 +9,12 @@
 # setup repair keeps 0.5 ns, since the nets that it changes are only
 # estimated.
 set ::eco_setup_margin 0.5
-set ::eco_incremental  1
+# Every signal net is routed again from a whole global route, as at the
+# top.  Incremental global routing started after the repair left the
+# repair's new nets without guides: it takes up only the nets that exist
+# when it starts with guides, and 14 new buffer nets stayed unrouted after
+# detailed routing (ODB-0232, ECO round of 2026-12-23).
+set ::eco_incremental  0
 
 # Sign-off read hold +0.11 ns after the first round, whose 0.15 ns margin
 # only added delay cells.
