@@ -59,3 +59,9 @@ rtp_partition_signoff_3,43ec4b7,rtp_partition,signoff,-0.927,-40.52,0.052,,0,120
 himlung_rtp_final_2,930b220,himlung_rtp,final,-0.13,-0.32,-0.009,0,0,,make on the outline: 0 violations after detailed routing, 0 antenna misses; flow extraction setup -0.13 ns
 himlung_rtp_eco_1,930b220,himlung_rtp,eco,,,,,,,ECO without incremental routing: 39 buffers in 30 nets, 38 hold buffers; detailed routing stopped with DRT-0206 (checkConnectivity) on net _10962_
 himlung_rtp_base_1,930b220,himlung_rtp,signoff,-0.665,-7.335,-0.035,,,670775,signoff --only (no drc bench gatesim mutants coverage) -D variant=base on final_2: setup -0.665 ns (29), hold -0.035 ns (7), 22 capacitance misses; clocks lvs ir routing antenna crossings structure pass; IR 0.759%; 324.6 mW
+rtp_partition_eco_3_timing,cb2190e,rtp_partition,signoff,-0.900,-24.26,0.052,,,,signoff --only parasitics slack electrical clocks on an ECO round that read sign-off's extraction of route_5 but left new nets without parasitics: a new fanout buffer sg13g2_buf_1 on 235 fF (1.48 ns slew) gives -0.900 ns; SRAM A_DOUT[8] 73 fF against 64
+himlung_rtp_eco_2,cb2190e,himlung_rtp,eco,,,,0,,,ECO with sign-off's extraction (before -0.665 ns read as sign-off's) and a whole global route without overflow; stopped before detailed routing once new nets were seen to lack parasitics
+rtp_partition_route_6,cb2190e,rtp_partition,final,0.01,0.00,,0,0,,make on an empty build folder: route_5 repeated (flow extraction setup +0.01 ns; sign-off's extraction of it reads -0.309 ns in the ECO)
+rtp_partition_eco_4,a12bb4b,rtp_partition,eco,0.24,0.00,,0,0,,ECO on sign-off's extraction of route_6 (before -0.309 ns): 6 buffers in 12 nets by repair_design, one SRAM output buffer (A_DOUT[8]), 33 setup buffers, 7 removed, 78 resized, 6 hold buffers; after repair +0.245 ns; 65513 cells locked, max move 31 um; whole global route and detailed route to 0 violations; flow's final report +0.24 ns
+rtp_partition_eco_4_timing,a12bb4b,rtp_partition,signoff,0.073,0.00,0.039,,,,signoff --only parasitics slack electrical clocks on eco_4: setup +0.073 ns (func and bist slow), hold +0.039 ns (fast); electrical 28 of 28 and clocks pass; slack fails only on the two pending rows that nothing fails under any more
+rtp_partition_eco_4_fig,a12bb4b,rtp_partition,signoff,,,,,,1202100,signoff --only size placement routing power exceptions constrained on eco_4: all pass; 77.475 mW; recorded in runs/signoff.csv
