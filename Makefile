@@ -104,11 +104,13 @@ gate-xcheck: handoff
 
 # setup and hold of the flat design, partitions inside the top
 flat-timing: handoff
-	bash tests/sta/flat_timing.sh --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef
+	bash tests/sta/flat_timing.sh --top $(TOP_HANDOFF)/6_final.v --top-spef $(TOP_HANDOFF)/6_final.spef \
+	  --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef
 
 # insertion delay and skew over every register of the flat design
 clock-tree: handoff
-	bash tests/sta/clock_tree.sh --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef
+	bash tests/sta/clock_tree.sh --top $(TOP_HANDOFF)/6_final.v --top-spef $(TOP_HANDOFF)/6_final.spef \
+	  --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef
 
 # supply current density against the LEF's DC limits, from sign-off's reports
 current-density: signoff-runs

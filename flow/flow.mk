@@ -171,10 +171,40 @@ eco-$(1): $(2)/6_final.gds
 
 endef
 
-TOP_HANDOFF := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
+TOP_ECO := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
 
 $(eval $(call eco_level,rtp_partition,$(PARTITION_HANDOFF)))
-$(eval $(call eco_level,himlung_rtp,$(TOP_HANDOFF)))
+$(eval $(call eco_level,himlung_rtp,$(TOP_ECO)))
+
+# A second round at the top repairs what sign-off's extraction of the
+# first round still finds, and routes again only the nets that it
+# touches (flow/himlung_rtp/eco2).  Its result, the eco2 variant, is not
+# handed off yet: its repair buffered the clock spine (wire22288 on
+# clk_spine), whose extraction sign-off then found partial.
+TOP_HANDOFF := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
+TOP_ECO2    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco2
+TOP_ECO_RC  := build/signoff/himlung_rtp_eco_rc/parasitics
+
+$(TOP_ECO_RC)/slow_1p08V_125C.spef: $(TOP_ECO)/6_final.odb
+	signoff run signoff/himlung_rtp.toml -D variant=eco --only parasitics -j $(SIGNOFF_J) \
+	  --out build/signoff/himlung_rtp_eco_rc
+
+$(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO)/6_final.odb $(TOP_ECO_RC)/slow_1p08V_125C.spef \
+    $(wildcard flow/himlung_rtp/eco2/*.tcl) flow/scripts/eco_touched.tcl
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco2/eco_timing.tcl) \
+	  ECO_RESULTS=$(abspath $(TOP_ECO2)) RUN_LOG_NAME_STEM=eco_touched \
+	  ECO_SPEF_DIR=$(abspath $(TOP_ECO_RC))
+
+$(TOP_ECO2)/6_final.odb: $(TOP_ECO2)/6_1_fill.odb
+	cp $(TOP_ECO2)/6_1_fill.sdc $(TOP_ECO2)/6_final.sdc
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 do-6_report
+
+$(TOP_ECO2)/6_final.gds: $(TOP_ECO2)/6_final.odb
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 do-gds
+
+.PHONY: eco2-himlung_rtp
+eco2-himlung_rtp: $(TOP_ECO2)/6_final.gds
 
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 

@@ -1,0 +1,174 @@
+# ============================================================================
+# eco_touched.tcl : second timing ECO round, touched nets rerouted
+# ============================================================================
+
+# The first round (eco_timing.tcl) routes every signal net again, so the
+# wires that sign-off extracted after it are new.  A second round repairs
+# what that extraction still finds and routes again only the nets of the
+# cells that it adds, resizes or moves: every other net keeps its wires
+# and so its extracted parasitics.  A whole global route gives guides to
+# every net, new nets included, since incremental global routing took up
+# no net that the repair had made (ODB-0232 on the partition).
+#
+# The level's eco2/eco_timing.tcl sets ::eco_setup_margin,
+# ::eco_hold_margin and ::eco_clock_layers.  The SPEFs in ECO_SPEF_DIR are
+# sign-off's extraction of the first round.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+# Fillers go first: removed after the estimate, they left the estimator
+# with deleted cells, and repair stopped (EST-0104).
+remove_fillers
+estimate_parasitics -placement
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  set spef [file join $::env(ECO_SPEF_DIR) $file]
+  if {![file exists $spef]} {
+    error "eco_touched.tcl: sign-off's extraction $spef is missing"
+  }
+  read_spef -corner $corner $spef
+}
+puts "eco_touched.tcl: before, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+
+set block [ord::get_db_block]
+# Each cell's master, place and the nets on its pins: a cell whose record
+# changes has touched nets.  The nets count too, since a removed buffer
+# leaves its loads on another net while they stay where they are.
+proc eco_inst_record {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [eco_inst_record $inst]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The repair runs on the estimate and the SPEFs alone, with no global
+# route open: under incremental global routing it stopped in the router at
+# its first move on the partition (GRT-0703), and on the top the router
+# crashed while repair_timing undid a move (run record "Global route repair
+# crash").
+repair_design -slew_margin 20 -cap_margin 20
+
+# An SRAM output that repair_design leaves over its capacitance limit gets
+# a buffer at the pin, which then drives the net: repair_design resizes or
+# buffers nets of standard cells, and left the partition's histogram bank
+# output A_DOUT[8] at 73 fF against 64 (run part_eco3_timing and the
+# following round's report).
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set macro_buffers 0
+foreach line [split $cap_report "\n"] {
+  if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL"} {
+    error "eco_touched.tcl: capacitance report names $pin_name, which is not a cell pin"
+  }
+  if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "eco_touched.tcl: $pin_name has no pin shape"
+  }
+  # without -buffer_name and -net_name, insert_buffer crashed in the
+  # name maker (odb::_dbBlock::makeNewName)
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_macro_buf_$macro_buffers -net_name eco_macro_net_$macro_buffers
+  incr macro_buffers
+}
+puts "eco_touched.tcl: $macro_buffers macro outputs buffered"
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
+
+# Hold repair keeps the setup margin too: with the hold margin of the tree
+# stage it put 1.3 ns of delay cells on a BIST clear path of the partition,
+# which then missed setup by 0.95 ns at sign-off.
+repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
+puts "eco_touched.tcl: after repair, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set placement_args {}
+if {[info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
+  set placement_args $::env(DETAIL_PLACEMENT_ARGS)
+}
+# Unchanged cells are locked while legalizing, so that only new and
+# resized cells move: unlocked, legalization moved cells of the top's
+# column up to 597 um (run himlung_rtp_eco_2), each of them a rerouted net.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists before($name)]
+      && $before($name) eq [eco_inst_record $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco_touched.tcl: [llength $locked] unchanged cells locked for legalization"
+detailed_placement {*}$placement_args
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets of every new, resized, moved or reconnected cell lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [eco_inst_record $inst]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_touched.tcl: [dict size $touched] nets rerouted"
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+}
+if {[info exists ::eco_clock_layers]} {
+  set_routing_layers -clock $::eco_clock_layers
+}
+set grt_args {}
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+  set grt_args $::env(GLOBAL_ROUTE_ARGS)
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_touched_congestion.rpt {*}$grt_args
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_touched_drc.rpt -or_seed 1 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_touched_antennas.log
+if {![design_is_routed]} {
+  # the nets are listed and the database kept for diagnosis, outside the
+  # stage's result
+  design_is_routed -verbose
+  file mkdir $::env(ECO_RESULTS)
+  orfs_write_db $::env(ECO_RESULTS)/eco_unrouted.odb
+  error "eco_touched.tcl: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+file mkdir $::env(ECO_RESULTS)
+orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_RESULTS)/6_1_fill.sdc

@@ -1,0 +1,213 @@
+Surviving mutants of rtp_partition_signoff_4
+============================================
+
+The mutant check of the partition's sign-off run (``rtp_partition_signoff_4``)
+changes one bit of the partition's RTL at a time and repeats the twelve runs
+of the top-level testbench (``himlung_tb``) with the changed partition. A
+mutant is caught when a run fails or hangs. The check passed its bars, and
+four mutants survived.
+
+======  =======  ===============================  ====================================================
+Number  Set      Place                            Change
+======  =======  ===============================  ====================================================
+23      all      rtl/solver_lane.sv, line 89      Bit 0 of the next ``ahead_round`` of lane 1 stuck at 0
+102     control  rtl/mbist_march.sv, line 108     Match of the ``ENABLE`` arm stuck at 1 for
+                                                  ``second_op`` of the track store's controller
+106     control  rtl/peak_finder.sv, line 132     ``step < 6'd32`` stuck at 1 in ``scan_read``
+110     control  rtl/mbist_march.sv, line 108     ``ENABLE`` arm never taken for ``completed`` of the
+                                                  track store's controller
+======  =======  ===============================  ====================================================
+
+1. Method
+---------
+
+The RTL of the units concerned was read (rtl/solver_lane.sv,
+rtl/angle_solver.sv, rtl/mbist_march.sv, rtl/track_store.sv,
+rtl/histogram.sv, rtl/peak_finder.sv, rtl/pair_sequencer.sv,
+rtl/rtp_partition.sv, rtl/bist_control.sv and the SRAM wrappers), together
+with tb/himlung_tb.sv and the BIST inputs of the partition bench in
+tests/unit/partition. The mutated partition netlist that the command built
+was read as well, to see how each mutant is inserted.
+
+Four simulations were made, all with scratch copies outside the repository:
+
+* the command's own logs of the surviving mutants' last runs (``test=workload``),
+* the top-level testbench with a monitor added that folds the outputs of all
+  four partitions into a signature in every cycle, built with the command's
+  mutated netlist and run for all twelve tests with no mutant and with
+  mutants 102, 106 and 110 (seed 1),
+* a partition-level bench that drives only ``bist_start`` with three
+  waveforms, on the same mutated netlist,
+* the angle solver alone, with lane 1's mutation copied into its RTL and a
+  pair offered in every cycle for 1,920 cycles.
+
+2. Survivor 23, lane 1's round counter
+--------------------------------------
+
+Lane 1 (``OFFSET`` 12) leaves reset with ``ahead_round`` at 45. The first
+update writes 46, whose bit 0 is already 0, and every later update writes
+47 as 46, so the round stays at 46. The steps of the lane's four phases are
+then fixed at 46, 10, 22 and 34. Step 0 never comes, ``start_next`` never
+rises, and the lane never loads a context. The angle solver's
+``pair_ready`` loses lane 1's slots, and the pair sequencer issues pairs in
+the slots of lanes 0, 2 and 3 only, which is 12 pairs in a 192-cycle frame
+instead of 16. Every pair still goes through a working lane, so every result
+word is correct, and no check of the bench on values can fail.
+
+The change is visible at the ports as throughput. The command's own run of
+the mutant and the angle solver bench give the following figures.
+
+=================================================  ===============  ===============
+Measure                                            Design           Mutant 23
+=================================================  ===============  ===============
+Workload run, ``FIGURE cycles``                    61,997           82,436
+Workload run, ``pairs_per_kcycle``                 310.9            233.2
+Workload run, rate against plan                    0.933            0.699
+Angle solver, starts of lanes 0 to 3 in 1,920      39, 40, 40, 40   39, 0, 40, 40
+cycles
+Angle solver, cycles with ``pair_ready``           159              119
+=================================================  ===============  ===============
+
+The run still passes because the workload run prints its rate but never
+compares it with a limit.
+
+The mutant is observable: the testbench lacks a case that fails the workload
+run when the measured pair rate falls below a floor. With the fixed workload
+of seed 2 at M = 4 and the result port stalled as today, the run should fail
+when ``pairs_per_kcycle`` is below 300 (0.90 of plan). The design gives
+310.9 and this mutant 233.2. The floor cannot be the specification's goal of
+0.98 (Himlung-RTP specification, section 12.2), since the design itself
+measures 0.933. At the partition's ports the same fault shows as a slower
+hit intake. With the hit FIFO kept full and every hit inside one box of a
+seeded event, the design takes one pair every 12 cycles (48 / M), and the
+mutant takes 12 in every 192 cycles.
+
+3. Survivor 102, ``second_op`` of the track store's March controller
+--------------------------------------------------------------------
+
+The command expands the case's parallel multiplexer into a tree with the
+``RUN`` arm outermost, so with the ``ENABLE`` match stuck at 1 the ``RUN``
+arm still wins in ``RUN``. In every other state ``second_op`` is cleared in
+each cycle instead of being held. The two differ only after a test is cut in
+``RUN`` during the second operation of an element, from the second
+``DRAIN`` cycle until the next ``ENABLE``, which clears ``second_op`` in the
+design as well. Every ``RUN`` therefore starts and proceeds alike.
+
+Outside ``RUN``, ``second_op`` reaches the SRAM's BIST write enable
+(``a_write``) and BIST data (``a_write_data``), and the read check's
+``expected`` pipeline. The read check uses ``expected`` only together with
+``check_a``, which carries reads issued in ``RUN`` alone. The BIST pins are
+selected only while ``bist_enable`` is high (``ENABLE``, ``RUN`` and
+``DRAIN``), and in ``ENABLE`` and ``DRAIN`` the BIST memory enable is low.
+The macro model then performs no access, and the wrapper's ``read_pending``
+stays low. The change is thus confined to a RAM's pins while the RAM is
+idle.
+
+In simulation the partitions' output signatures were identical to the
+design's in all twelve runs, and the partition-level traces of the three
+``bist_start`` waveforms (spaced starts, cut tests, 40 random levels of 1 to
+900 cycles) matched line for line.
+
+The mutant is therefore equivalent or unobservable at the ports. It is
+strictly equivalent, since the SRAM ignores the pins it changes.
+
+4. Survivor 106, extra scan reads in the peak finder
+----------------------------------------------------
+
+With ``step < 6'd32`` stuck at 1 the peak finder also reads its bank at
+steps 32 to 39 of every slot, at bins 0 to 7 of the same slot, which were
+cleared at steps 1 to 8. A read at step n delivers its data at step n + 2,
+and the window takes read data only at steps 2 to 33, so the data of the
+extra reads (steps 34 to 41) is never used. The reads change only the
+scanned bank's port A enable and address, and the value that its read data
+register holds afterwards. No user of that register takes it without a
+fresh read of its own two cycles before (the fill increment, the March read
+check and the scan window alike). At step 32 the clearing write on port B
+goes to bin 31 while the read is at bin 0, and from step 33 on port B is not
+written, so no read meets a write at the same address.
+
+A conflict could arise only if the scanned bank were also the fill bank
+during those cycles. The pair sequencer sends an end-of-event marker only
+while the peak finder is idle and no marker is outstanding, so a bank under
+scan becomes the fill bank only after its scan has ended. In simulation the
+partitions' output signatures were identical to the design's in all twelve
+runs.
+
+The mutant is therefore equivalent or unobservable at the ports. It is
+strictly equivalent, and costs only the access power of eight reads per slot
+whose data no output uses.
+
+5. Survivor 110, ``completed`` of the track store's March controller
+--------------------------------------------------------------------
+
+Without the clear in ``ENABLE``, ``completed`` stays set from the first
+finished test until the next core reset. ``done`` is ``completed`` in
+``FINISH``, so the track store reports done for a later test that was cut,
+once its controller stands in ``FINISH`` with ``bist_start`` high. The
+partition's ``bist_done`` is the registered AND of the track store's done
+and both bank controllers' done.
+
+At the top's ports this cannot be seen. The three controllers of a
+partition share ``bist_start``, and the BIST controller keeps it low after
+every cut test for its release count and then for at least one ring frame
+before a new request, much longer than a March controller's five cycles of
+``DRAIN`` and ``GUARD_OUT``. All three controllers therefore start every
+test together from ``IDLE``. A test cut before the track store completes is
+also cut for the bank controllers, whose done stays low and masks the stale
+``completed`` in the AND. The top's twelve runs gave identical signatures,
+as did the partition bench with starts spaced as the top spaces them.
+
+At the partition's ports ``bist_start`` is a plain level (Himlung-RTP
+interface, section 1.2), and a low of one cycle separates the controllers,
+since the track store's test (640 cycles of ``RUN``) ends long before the
+banks' (2,816 cycles). The partition-level bench applied, after core reset,
+``bist_start`` high for 700 cycles, low for 1, high for 100, low for 1 and
+high for 3,200. The first low cuts the bank tests after the track store has
+completed, the second cuts the track store's new test while the banks
+restart. The design keeps ``bist_done`` low, because its track store
+controller waits in ``FINISH`` without a completed test. The mutant raises
+it 2,824 cycles after the last rise::
+
+    design  cycle 4406 start 0 hit_ready 0 seed_ready 0 result_valid 0 done 0 fail 0
+    mutant  cycle 4030 start 1 hit_ready 0 seed_ready 0 result_valid 0 done 1 fail 0
+    mutant  cycle 4406 start 0 hit_ready 0 seed_ready 0 result_valid 0 done 1 fail 0
+
+The mutant is observable at the partition's ports only: the testbench lacks
+a case that drives ``bist_start`` as above and expects ``bist_done`` to stay
+low until ``bist_start`` falls (the mutant raises it about 2,820 cycles after
+the last rise). The case must be a partition-level one, since the top never
+produces this waveform. The partition bench in tests/unit/partition already
+drives ``bist_start`` and could hold the case, but it is not one of the
+benches of the mutant check. The design's own behaviour here, a test that
+never reports done while the request stays high, is not addressed by the
+specification's section 7.3, which describes only requests from the top.
+
+6. Summary
+----------
+
+======  =====================================  ===================================================
+Number  Conclusion                             Missing test
+======  =====================================  ===================================================
+23      Observable at both levels, as          Workload run fails below 300 pairs per kcycle
+        throughput only                        (design 310.9, mutant 233.2)
+102     Equivalent at the ports                None
+106     Equivalent at the ports                None
+110     Observable at the partition's ports,   Partition-level ``bist_start`` pulses of one cycle,
+        not at the top's                       expecting ``bist_done`` to stay low
+======  =====================================  ===================================================
+
+No test was added in this round.
+
+7. Doubts and what went unchecked
+---------------------------------
+
+The equivalence of 102 and 106 rests on reading the RTL and on the twelve
+runs with one seed. No formal proof was made. The command's own proof, with
+the SRAM macros cut out, found a difference for 23 in its fifth frame and
+stopped without a verdict for 102, 106 and 110. The partition-level case for
+23 is derived from the angle solver bench and was not simulated at the
+partition's ports. The floor of 300 pairs per kcycle was not tried with
+other seeds of the bench's random result stalls. The command's bench build
+defines the mutated netlist under the partition's module name, so all four
+partitions carried each mutant in its runs, although the configuration names
+``u_partition_0``. The conclusions above hold in either case.

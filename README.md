@@ -13,18 +13,26 @@ The specification is `doc/specification.rst`.
 
 ![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine (himlung_rtp_final_2)](runs/himlung_rtp_routed.png)
 
-**The design is not signed off.** The partition on the new outline and the
-changed RTL has a whole `signoff` run (`rtp_partition_signoff_3`): SIGNOFF
-OPEN, 28 of 29 checks pass and setup misses by 0.927 ns.  The top on its
-new outline was built by `make` through detailed routing without
-violations (`himlung_rtp_final_2`), but its timing ECO stage stopped in the
-router, so `make handoff` and the own checks that read the ECO's layout do
-not complete.  The top's figures below come from a sign-off run of most
-checks on the routed base layout (`signoff run signoff/himlung_rtp.toml -D
-variant=base --only ...`, run `himlung_rtp_base_1`), which left out DRC,
-the bench, gate-level simulation, mutants and coverage.  The figures are
-those of commit `930b220` and the runs named; every miss stands in
-`signoff/pending`.
+**The design is not signed off.** The partition is signed off: its whole
+`signoff` run on the layout after its timing ECO gives SIGNOFF PASS, 30
+checks passed and four not applicable (`rtp_partition_signoff_4`, excerpt in
+`runs/rtp_partition_signoff_4.txt`).  The top was built by `make` from an
+empty build folder through detailed routing and its timing ECO
+(`himlung_rtp_eco_3`), which is the top that `make handoff` delivers.  Its
+sign-off of timing, electrical and clock checks (`himlung_rtp_eco_3_timing`)
+leaves setup at -0.919 ns on 2 endpoints, hold at -0.045 ns on 1, and 5
+slew and 3 capacitance misses.  A second ECO round at the top
+(`himlung_rtp_eco2_1`) passes setup, hold, electrical and clock checks, but
+its repair buffered the clock spine and sign-off's extraction found that
+net partial, so it is not handed off.  The top's whole `signoff` run on
+`himlung_rtp_eco_3` (`himlung_rtp_signoff_4`, excerpt in
+`runs/himlung_rtp_signoff_4.txt`) ends in SIGNOFF FAIL: 27 checks pass, DRC,
+LVS, IR, gate-level simulation, mutants and the partition levels check
+among them; slack, electrical and the pair rate goal stand open on their
+pending rows; and the record check failed, because `runs/signoff.csv` held
+no row for the top.  The top's rows are now copied there from that run's
+report.  The figures are those of commit `a12bb4b` and the runs named; every
+miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -38,24 +46,25 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Testbench on the RTL | every run passes | 13 of 13 (`tb/run.sh`), the twelve of sign-off at the partition | `rtp_partition_signoff_3` (bench), `tb/run.sh` |
 | Pair rate against plan, fixed workload (2 events of 32 tracks, seed 2) | at least 0.98 | 0.933 (310.9 pairs per 1000 cycles at M = 4); eight other seeds 0.899 mean, 0.852 worst | `runs/workload.rst` |
 | Status polls during the workload | no loss | 310.9 with polls and without, results equal | bench run `status_poll` |
-| Partition setup and hold, every mode and corner | 0 | setup -0.927 ns on 70 endpoints (func and bist, slow), on a BIST clear path into the new bank row pointers; the head register paths of the first pass meet; hold +0.052 ns | `rtp_partition_signoff_3` |
-| Partition electrical, DRC, LVS, antennas, IR | clean | electrical, DRC, LVS, antennas and IR pass (28 of 29 checks) | `rtp_partition_signoff_3` |
-| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | floorplan check, `rtp_partition_eco_2` |
-| Partition utilization | 54% +-2 | 53.8% final | `flow/check_floorplan.py` on `rtp_partition_eco_2` |
-| Partition cells | at most 84,000 | 52,652 synthesized | `rtp_partition_signoff_3` (size) |
-| Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | floorplan check, `himlung_rtp_final_2` |
-| Top's own utilization | 52% | 44.1% final (column 61.4%) | `flow/check_floorplan.py` on `himlung_rtp_final_2` |
-| Top routing | no overflow, clean | global route without overflow; 0 violations and 0 antenna misses after detailed routing | `himlung_rtp_grt_13`, `himlung_rtp_final_2` |
-| Top setup, hold, electrical, clocks, LVS, IR | clean | setup -0.665 ns (29 endpoints, result merger), hold -0.035 ns (7); 22 capacitance misses (682 fF on a repair buffer); clocks, LVS, routing, antennas, crossings pass; IR 0.759%; DRC not run | `himlung_rtp_base_1` |
+| Partition setup and hold, every mode and corner | 0 | setup +0.073 ns (func and bist, slow), hold +0.039 ns (fast) | `rtp_partition_signoff_4` |
+| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (DRC, LVS, antennas, IR, electrical, gate-level simulation, mutants, coverage among them), 4 not applicable | `rtp_partition_signoff_4` |
+| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_4` (goals) |
+| Partition utilization | 54% +-2 | passes | `make utilization` on `rtp_partition_eco_4` |
+| Partition cells | at most 84,000 | 52,652 synthesized | `rtp_partition_signoff_4` (size) |
+| Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | floorplan check, `himlung_rtp_final_2` (same floorplan in `himlung_rtp_final_3`) |
+| Top's own utilization | 52% | 44.3% after the ECO | `make utilization` on `himlung_rtp_eco_3` |
+| Top routing | no overflow, clean | 0 violations and 0 antenna misses after detailed routing and after the ECO's whole reroute | `himlung_rtp_final_3`, `himlung_rtp_eco_3` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass incl. DRC, LVS, IR, levels, gate-level simulation, mutants, coverage; slack, electrical, goals open; record failed | `himlung_rtp_signoff_4` |
+| Top setup, hold, electrical, clocks | clean | setup -0.919 ns (2 endpoints, config_pending to window filter clock gates), hold -0.045 ns (1); 5 slew and 3 capacitance misses; clocks pass. Second round: setup +0.165 ns, hold +0.049 ns, electrical pass, clk_spine partial | `himlung_rtp_eco_3_timing`, `himlung_rtp_eco2_1_timing` |
 | Clock tree at placement, top registers | within the partitions' spread | within 0.173 ns of the partitions' mean flip-flop arrival | `himlung_rtp_cts_5` (leaves.tcl) |
-| Flat clock skew and insertion | 0.7 ns, 5.1 ns | 0.483 ns and 3.845 ns (slow), 0.200 and 1.688 ns (fast); ring_clk 0.110 ns; trunk: 102 um of clk_west_pin on Metal2 | `tests/sta/clock_tree.sh` on `himlung_rtp_final_2` |
-| Static IR drop at the workload | 0.96% top, 0.64% partition | 0.759% top with each partition's 78.56 mW (sign-off); partition passes; gate-level activity on the earlier layouts 0.794% and 0.040% | `himlung_rtp_base_1`, `rtp_partition_signoff_3`, `runs/ir_em.rst` |
-| Supply current density at 1.25 x workload | 60% of the LEF limit | 41.9% partition, 32.5% top (6 um straps; 71.0% and 75.0% before) | `tests/power/current_density.py` on `rtp_partition_signoff_3`, `himlung_rtp_base_1` |
-| BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named | `tests/bist_gate/run.sh` on `himlung_rtp_final_2` and `rtp_partition_eco_2` |
-| Flat timing across the hierarchy | 0 | setup -0.915 ns (func, slow), -2.171 ns (shift, slow); hold -0.036 ns | `tests/sta/flat_timing.sh` on `himlung_rtp_final_2` |
-| Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `tests/scan/run.sh`, `tests/gate_xcheck/run.sh` on `himlung_rtp_final_2` |
+| Flat clock skew and insertion | 0.7 ns, 5.1 ns | 0.559 ns and 3.825 ns (slow), 0.264 and 1.706 ns (fast), on the top's routed base timing; trunk: 42.12 and 23.10 um of clk_west_pin on Metal2 (ECO layout) | `make clock-tree` on `himlung_rtp_final_3` and `himlung_rtp_eco_3` |
+| Static IR drop at the workload | 0.96% top, 0.64% partition | gate-level workload activity: top 0.762% (VDD), partition 0.040%; both levels at 1.25 x 1.002% against 2%; partition sign-off IR passes | `make ir-em` on `himlung_rtp_eco_3` and `rtp_partition_eco_4`, `rtp_partition_signoff_4` |
+| Supply current density at 1.25 x workload | 60% of the LEF limit | worst via 43.4% (partition), every top wire and via under 28% | `make ir-em` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
+| BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named | `make bist-gate` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
+| Flat timing across the hierarchy | 0 | not measured on the ECO layout yet: the run of this round read the top's routed base (setup -1.535 ns func, -2.716 ns shift, hold -0.375 ns) | `make flat-timing` on `himlung_rtp_final_3` |
+| Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
 | Hit latency, uncontended | at most 8 cycles | 8 to every partition | `tests/latency` |
-| Power at the workload | none set | 77.45 mW a partition | `rtp_partition_signoff_3` |
+| Power at the workload | none set | 77.475 mW a partition | `rtp_partition_signoff_4` |
 
 ## Closed and open
 
@@ -78,7 +87,7 @@ What is closed in this round:
   explained as a use of freed memory inside the tool
   (`runs/grt_repair_crash.rst`); the top repairs after its clock tree and
   in an ECO stage on its routed database without incremental routing
-  (which stopped, see below).
+  (which now completes).
 - The top's own tree balanced branch by branch to the partitions
   (`runs/clock_balance.rst`), clock nets held to a fanout of 8 and the
   slew limit: flat skew 0.483 ns (1.68 ns before), and sign-off's clock
@@ -90,36 +99,47 @@ What is closed in this round:
   the hand-off view check, and the column density in the floorplan
   check.  `doc/integration.rst` is the integration datasheet.
 
+- The timing ECO stage reads sign-off's own extraction of the routed base
+  (slow and fast SPEF), so its first report equals sign-off's figure; the
+  partition's ECO then closed setup and electrical at sign-off, and the
+  partition is signed off (`runs/closure_3.rst`).
+- The top's timing ECO stage completes under `make` (a whole reroute
+  without violations), and `make handoff` and the own checks run on it.
+- IR drop and current density at the workload's gate-level activity on
+  the outline layouts of both levels (`make ir-em`).
+- The top's typical-corner view is written with the partition's typical
+  Liberty.
+
 What is open:
 
-- Top: the timing ECO stage stopped in detailed routing with DRT-0206
-  (a broken net) after repairing 30 nets and 38 hold endpoints.  In its
-  mode without incremental routing the incremental global route starts
-  after the touched wires are destroyed, which likely left those nets
-  without guides.  `make handoff` stops there, and the top's views were
-  not written.  The routed base misses setup by 0.665 ns, hold by 0.035 ns
-  and capacitance on 22 pins; flat timing misses by 0.915 ns (func) and
-  2.171 ns (shift).  The top's DRC was not run on this outline.
-- Clock trunk: two Metal2 legs (49 and 53 um) from the west spine buffer
-  to the west partitions' clock pins, below Metal4.
+- Top setup -0.919 ns on 2 endpoints and hold -0.045 ns on 1, with 5 slew
+  and 3 capacitance misses, after the first ECO round
+  (`himlung_rtp_eco_3_timing`).  The second round (`make eco2-himlung_rtp`)
+  closes them at sign-off but buffered the hand-built clock spine
+  (`wire22288` on `clk_spine`), whose extraction sign-off found partial;
+  it is not handed off.  Next: keep the trunk nets out of repair.
+- The top's whole run failed its record check (no row for the top in
+  `runs/signoff.csv`, since added from the run's report) and has not been
+  repeated.
+- Flat timing was measured in this round on the top's routed base only
+  (setup -1.535 ns func, -2.716 ns shift, hold -0.375 ns); the make
+  targets now pass the hand-off netlist and SPEF.
+- Clock trunk: two Metal2 legs (42.12 and 23.10 um) of clk_west_pin from
+  the west spine buffer to the west partitions' clock pins, below Metal4.
 - Pair rate: the fixed workload reaches 0.933 of plan.  The partitions
   receive their pairs unevenly (1517 to 1702 pairs for seed 2), so the
   busiest partition bounds the rate at 0.934; a deeper FIFO or another
   dispatch order cannot lift it.  Listed as a miss.
-- Partition setup: -0.927 ns on 70 endpoints from the histogram BIST controller through the hit FIFO clear to the bank row pointers. The path holds two hold delay cells of the clock tree stage (1.3 ns) and a sg13g2_buf_1 fanout buffer at 1.33 ns of slew; the flow's extraction read it at +0.01 ns, so the ECO left it. Next: an ECO round on sign-off's parasitics.
-- Top's own utilization: the 452 um column that routes leaves 1.96 mm2 of
-  own area, so the top lands at 44.1% against 52%; the 1.5:1 die with a
-  369 um column did not route.  The die is 1.529:1.
-- The first top DRC's 4,096 Metal1 pin shapes off the 5 nm grid lie inside
-  the kit's 64x64 SRAM GDS (zero-area pin shapes at 1 nm coordinates), not
-  at the partitions' origins, which are on the placement grid.
-- `make ir-em` (gate-level workload activity) ran on the first-pass
-  layouts only; sign-off's IR and current density on the outline layouts
-  pass.
+- Top's own utilization: 44.3% against 52%.  The 452 um column that
+  routes leaves 1.96 mm2 of own area; the 1.5:1 die with a 369 um column
+  did not route.  The die is 1.529:1.
+- Mutant survivors of the partition's run (`runs/mutants.rst`): 102 and
+  106 are argued unobservable at the ports; 23 (lane 1 never starts, seen
+  only as a lower pair rate) and 110 (a BIST restart seen only at the
+  partition's ports) are observable, and the testbench lacks the cases
+  that would catch them.
 - The BIST simulation runs without SDF: Icarus could not read the kit's
   SDF (see `tests/bist_gate/run.sh`).
-- The top's typical-corner timing view lacks the partition's typical
-  Liberty, so its hold checks on `test_si` are missing from that view.
 - Known from before: the partition's fail bit in the BIST status covers
   all three of its SRAMs.
 
@@ -170,7 +190,7 @@ both levels, and holds the placed partition to its floorplan and scan rules.
 It takes about 30 minutes.
 
 Other targets: `make gds-rtp_partition`, `make eco-rtp_partition` and
-`make eco-himlung_rtp` (each level to GDS and its timing ECO), `make handoff`, `make signoff`
+`make eco-himlung_rtp` (each level to GDS and its timing ECO), `make eco2-himlung_rtp` (the top's second ECO round, not handed off), `make handoff`, `make signoff`
 (both levels whole, then the own checks `handoff-check`, `scan-flush`,
 `gate-xcheck`, `bist-gate`, `flat-timing`, `clock-tree`, `current-density`,
 `utilization`, `latency` and `ir-em`), `make bench` (the thirteen runs under Verilator), `make
