@@ -11,7 +11,7 @@ quartic, bins the emission angle cosine into 32 bins per track, and returns
 one peak result per track through the top's merger on a 32-bit result port.
 The specification is `doc/specification.rst`.
 
-![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine (himlung_rtp_final_2)](runs/himlung_rtp_routed.png)
+![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine (himlung_rtp_eco_3)](runs/himlung_rtp_routed.png)
 
 **The design is not signed off.** The partition is signed off: its whole
 `signoff` run on the layout after its timing ECO gives SIGNOFF PASS, 30
