@@ -179,8 +179,8 @@ $(eval $(call eco_level,himlung_rtp,$(TOP_ECO)))
 # A second round at the top repairs what sign-off's extraction of the
 # first round still finds, and routes again only the nets that it
 # touches (flow/himlung_rtp/eco2).  Its result, the eco2 variant, is not
-# handed off yet: its repair buffered the clock spine (wire22288 on
-# clk_spine), whose extraction sign-off then found partial.
+# handed off yet: sign-off found the extraction of the clock spine
+# (clk_spine) partial there, which it was not after the first round.
 TOP_HANDOFF := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
 TOP_ECO2    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco2
 TOP_ECO_RC  := build/signoff/himlung_rtp_eco_rc/parasitics

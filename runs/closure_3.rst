@@ -135,12 +135,13 @@ and sign-off (``himlung_rtp_eco2_1_timing``) reads::
     clocks      24 of 24 items pass
     parasitics  fail: clk_spine has no or partial parasitics (unrouted or open?)
 
-repair_design put a buffer (``wire22288``, sg13g2_buf_16) on the clock
-spine, which the tree stage had built by hand and which the repair should
-leave alone, and one new cell moved 626.7 um in legalization.  The eco2
-variant is therefore not handed off.  The next round keeps clock nets out
-of repair_design (``set_dont_touch`` on the trunk nets) and checks the
-spine's connectivity before sign-off.
+The spine (``clk_spine``, four pins, among them the repeater
+``wire22288`` of the base flow) was not among the touched nets, and its
+cells did not move, yet its extraction is partial after this round and was
+complete after the first.  Detailed routing may have ripped up and
+rerouted part of it while it repaired its neighbours; this was not
+confirmed.  One new cell also moved 626.7 um in legalization.  The eco2
+variant is therefore not handed off, and the cause stays open.
 
 4. Own checks on the first round
 --------------------------------

@@ -68,7 +68,7 @@ rtp_partition_eco_4_fig,a12bb4b,rtp_partition,signoff,,,,,,1202100,signoff --onl
 himlung_rtp_final_3,a12bb4b,himlung_rtp,final,-0.98,-3.12,,0,0,,make on an empty build folder with the views of rtp_partition_eco_4: 0 violations after detailed routing; sign-off's extraction reads setup -1.536 ns and hold -0.058 ns in the ECO
 himlung_rtp_eco_3,a12bb4b,himlung_rtp,eco,-0.39,-0.39,,0,0,,ECO on sign-off's extraction of final_3: 105 buffers in 105 nets by repair_design, one queue SRAM output buffer, 30 setup buffers, 152 resized, 91 hold buffers; after repair +0.279 ns; 33469 cells locked, max move 25.9 um; whole global route and detailed route to 0 violations; flow's final report -0.39 ns
 himlung_rtp_eco_3_timing,a12bb4b,himlung_rtp,signoff,-0.919,-1.177,-0.045,,,,signoff --only parasitics slack electrical clocks on eco_3: setup -0.919 ns on 2 endpoints (config_pending to window filter clock gates), hold -0.045 ns on 1 (fast), 5 slew and 3 capacitance misses; clocks 24 of 24 pass
-himlung_rtp_eco2_1,none,himlung_rtp,eco,0.25,0.00,,0,0,,second ECO round on sign-off's extraction of eco_3 with only touched nets rerouted (894): 40 buffers by repair_design, 2 setup and 29 hold buffers; one buffer moved 626.7 um; 0 violations; repair_design put a buffer (wire22288) on the clock spine
+himlung_rtp_eco2_1,none,himlung_rtp,eco,0.25,0.00,,0,0,,second ECO round on sign-off's extraction of eco_3 with only touched nets rerouted (894): 40 buffers by repair_design, 2 setup and 29 hold buffers; one buffer moved 626.7 um; 0 violations; clk_spine was not among the rerouted nets
 himlung_rtp_eco2_1_timing,none,himlung_rtp,signoff,0.165,0.00,0.049,,,,signoff --only parasitics slack electrical clocks -D variant=eco2: setup +0.165 ns, hold +0.049 ns, electrical and clocks pass; parasitics fail: clk_spine has partial parasitics (unrouted or open); not handed off
 rtp_partition_signoff_4,a12bb4b,rtp_partition,signoff,0.073,0.00,0.039,,0,1202100,whole run on eco_4: SIGNOFF PASS, 30 checks pass, frozen rebuilt levels faults not applicable; 77.475 mW; excerpt runs/rtp_partition_signoff_4.txt
 himlung_rtp_signoff_4,a12bb4b,himlung_rtp,signoff,-0.919,-1.177,-0.045,,0,674810,whole run on eco_3: SIGNOFF FAIL; 27 pass incl. drc lvs ir levels gatesim mutants coverage; slack electrical goals open; record failed (no row for the top in runs/signoff.csv); 320.46 mW; excerpt runs/himlung_rtp_signoff_4.txt

@@ -23,8 +23,8 @@ sign-off of timing, electrical and clock checks (`himlung_rtp_eco_3_timing`)
 leaves setup at -0.919 ns on 2 endpoints, hold at -0.045 ns on 1, and 5
 slew and 3 capacitance misses.  A second ECO round at the top
 (`himlung_rtp_eco2_1`) passes setup, hold, electrical and clock checks, but
-its repair buffered the clock spine and sign-off's extraction found that
-net partial, so it is not handed off.  The top's whole `signoff` run on
+sign-off's extraction found the clock spine partial there, so it is not
+handed off.  The top's whole `signoff` run on
 `himlung_rtp_eco_3` (`himlung_rtp_signoff_4`, excerpt in
 `runs/himlung_rtp_signoff_4.txt`) ends in SIGNOFF FAIL: 27 checks pass, DRC,
 LVS, IR, gate-level simulation, mutants and the partition levels check
@@ -55,7 +55,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Top's own utilization | 52% | 44.3% after the ECO | `make utilization` on `himlung_rtp_eco_3` |
 | Top routing | no overflow, clean | 0 violations and 0 antenna misses after detailed routing and after the ECO's whole reroute | `himlung_rtp_final_3`, `himlung_rtp_eco_3` |
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass incl. DRC, LVS, IR, levels, gate-level simulation, mutants, coverage; slack, electrical, goals open; record failed | `himlung_rtp_signoff_4` |
-| Top setup, hold, electrical, clocks | clean | setup -0.919 ns (2 endpoints, config_pending to window filter clock gates), hold -0.045 ns (1); 5 slew and 3 capacitance misses; clocks pass. Second round: setup +0.165 ns, hold +0.049 ns, electrical pass, clk_spine partial | `himlung_rtp_eco_3_timing`, `himlung_rtp_eco2_1_timing` |
+| Top setup, hold, electrical, clocks | clean | setup -0.919 ns (2 endpoints, config_pending to window filter clock gates), hold -0.045 ns (1); 5 slew and 3 capacitance misses; clocks pass. Second round: setup +0.165 ns, hold +0.049 ns, electrical pass, clk_spine extraction partial | `himlung_rtp_eco_3_timing`, `himlung_rtp_eco2_1_timing` |
 | Clock tree at placement, top registers | within the partitions' spread | within 0.173 ns of the partitions' mean flip-flop arrival | `himlung_rtp_cts_5` (leaves.tcl) |
 | Flat clock skew and insertion | 0.7 ns, 5.1 ns | 0.559 ns and 3.825 ns (slow), 0.264 and 1.706 ns (fast), on the top's routed base timing; trunk: 42.12 and 23.10 um of clk_west_pin on Metal2 (ECO layout) | `make clock-tree` on `himlung_rtp_final_3` and `himlung_rtp_eco_3` |
 | Static IR drop at the workload | 0.96% top, 0.64% partition | gate-level workload activity: top 0.762% (VDD), partition 0.040%; both levels at 1.25 x 1.002% against 2%; partition sign-off IR passes | `make ir-em` on `himlung_rtp_eco_3` and `rtp_partition_eco_4`, `rtp_partition_signoff_4` |
@@ -115,9 +115,9 @@ What is open:
 - Top setup -0.919 ns on 2 endpoints and hold -0.045 ns on 1, with 5 slew
   and 3 capacitance misses, after the first ECO round
   (`himlung_rtp_eco_3_timing`).  The second round (`make eco2-himlung_rtp`)
-  closes them at sign-off but buffered the hand-built clock spine
-  (`wire22288` on `clk_spine`), whose extraction sign-off found partial;
-  it is not handed off.  Next: keep the trunk nets out of repair.
+  closes them at sign-off, but sign-off's extraction finds the clock spine
+  (`clk_spine`) partial after it, although that net was not among the
+  rerouted ones; the cause is not found, and it is not handed off.
 - The top's whole run failed its record check (no row for the top in
   `runs/signoff.csv`, since added from the run's report) and has not been
   repeated.
