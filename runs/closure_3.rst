@@ -168,4 +168,7 @@ Clock tree              skew 0.559 ns, insertion 3.825 ns (slow) on the   fail
 
 Flat timing and the clock tree's timing read the top's routed base,
 because the make targets did not name the hand-off netlist and SPEF.  The
-targets now pass them, and both were started again on the first round.
+targets now pass them.  Flat timing on the first round then reads setup
+-0.916 ns in func (the two endpoints that sign-off also finds) and -2.236 ns
+in shift on 1463 endpoints, from core_rst_n through the shift-mode reset
+bypass to the partitions' flip-flop resets, and hold -0.045 ns.

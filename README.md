@@ -61,7 +61,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Static IR drop at the workload | 0.96% top, 0.64% partition | gate-level workload activity: top 0.762% (VDD), partition 0.040%; both levels at 1.25 x 1.002% against 2%; partition sign-off IR passes | `make ir-em` on `himlung_rtp_eco_3` and `rtp_partition_eco_4`, `rtp_partition_signoff_4` |
 | Supply current density at 1.25 x workload | 60% of the LEF limit | worst via 43.4% (partition), every top wire and via under 28% | `make ir-em` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
 | BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named | `make bist-gate` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
-| Flat timing across the hierarchy | 0 | not measured on the ECO layout yet: the run of this round read the top's routed base (setup -1.535 ns func, -2.716 ns shift, hold -0.375 ns) | `make flat-timing` on `himlung_rtp_final_3` |
+| Flat timing across the hierarchy | 0 | setup -0.916 ns (func, slow, 2 endpoints), -2.236 ns (shift, slow, 1463 endpoints from core_rst_n through the shift-mode reset bypass); hold -0.045 ns (fast, 1) | `make flat-timing` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
 | Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
 | Hit latency, uncontended | at most 8 cycles | 8 to every partition | `tests/latency` |
 | Power at the workload | none set | 77.475 mW a partition | `rtp_partition_signoff_4` |
@@ -121,9 +121,10 @@ What is open:
 - The top's whole run failed its record check (no row for the top in
   `runs/signoff.csv`, since added from the run's report) and has not been
   repeated.
-- Flat timing was measured in this round on the top's routed base only
-  (setup -1.535 ns func, -2.716 ns shift, hold -0.375 ns); the make
-  targets now pass the hand-off netlist and SPEF.
+- Flat timing on the ECO layouts: setup -0.916 ns in func (the top's two
+  sign-off endpoints) and -2.236 ns in shift on 1463 endpoints, where
+  core_rst_n reaches the partitions' flip-flop resets through the
+  shift-mode reset bypass within the 7.27 ns set_max_delay; hold -0.045 ns.
 - Clock trunk: two Metal2 legs (42.12 and 23.10 um) of clk_west_pin from
   the west spine buffer to the west partitions' clock pins, below Metal4.
 - Pair rate: the fixed workload reaches 0.933 of plan.  The partitions
