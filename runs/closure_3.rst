@@ -161,9 +161,9 @@ Hit latency             8 cycles                                          pass
 IR and EM, workload     top 0.762% (VDD), partition 0.040%; both levels   pass
                         at 1.25 x 1.002%; worst via 43.4% (partition)
 Utilization             partition passes; top's own area 44.3%            fail
-Flat timing             ran on the top's routed base netlist and SPEF     not valid
-Clock tree              skew 0.559 ns, insertion 3.825 ns (slow) on the   fail
-                        base's timing; two Metal2 legs of clk_west_pin
+Flat timing             func -0.916 ns, shift -2.236 ns, hold -0.045 ns   fail
+Clock tree              skew 0.586 ns, insertion 3.866 ns (slow) on the   fail
+                        ECO layout; two Metal2 legs of clk_west_pin
 ======================  ================================================  ========
 
 Flat timing and the clock tree's timing read the top's routed base,

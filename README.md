@@ -57,7 +57,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass incl. DRC, LVS, IR, levels, gate-level simulation, mutants, coverage; slack, electrical, goals open; record failed | `himlung_rtp_signoff_4` |
 | Top setup, hold, electrical, clocks | clean | setup -0.919 ns (2 endpoints, config_pending to window filter clock gates), hold -0.045 ns (1); 5 slew and 3 capacitance misses; clocks pass. Second round: setup +0.165 ns, hold +0.049 ns, electrical pass, clk_spine extraction partial | `himlung_rtp_eco_3_timing`, `himlung_rtp_eco2_1_timing` |
 | Clock tree at placement, top registers | within the partitions' spread | within 0.173 ns of the partitions' mean flip-flop arrival | `himlung_rtp_cts_5` (leaves.tcl) |
-| Flat clock skew and insertion | 0.7 ns, 5.1 ns | 0.559 ns and 3.825 ns (slow), 0.264 and 1.706 ns (fast), on the top's routed base timing; trunk: 42.12 and 23.10 um of clk_west_pin on Metal2 (ECO layout) | `make clock-tree` on `himlung_rtp_final_3` and `himlung_rtp_eco_3` |
+| Flat clock skew and insertion | 0.7 ns, 5.1 ns | 0.586 ns and 3.866 ns (slow), 0.264 and 1.712 ns (fast); ring_clk 0.121 ns; trunk: 42.12 and 23.10 um of clk_west_pin on Metal2 | `make clock-tree` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
 | Static IR drop at the workload | 0.96% top, 0.64% partition | gate-level workload activity: top 0.762% (VDD), partition 0.040%; both levels at 1.25 x 1.002% against 2%; partition sign-off IR passes | `make ir-em` on `himlung_rtp_eco_3` and `rtp_partition_eco_4`, `rtp_partition_signoff_4` |
 | Supply current density at 1.25 x workload | 60% of the LEF limit | worst via 43.4% (partition), every top wire and via under 28% | `make ir-em` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
 | BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named | `make bist-gate` on `himlung_rtp_eco_3` and `rtp_partition_eco_4` |
