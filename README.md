@@ -177,9 +177,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` passed in a fresh clone with an empty HOME on `b6f8f22` in about 20
-minutes.  Sign-off of the top's routed layout before its ECO stage is
-`signoff run signoff/himlung_rtp.toml -D variant=base`.
+`make ci` passed in a fresh clone with an empty HOME on `f2d0a88` (through
+`.ci/run`) in 21 minutes 46 seconds.
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
