@@ -133,8 +133,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Both resets are asynchronous: each asserts its registers directly and is
 # released through its own synchronizer, so each is bounded to one core
-# period from the pin and has no hold check.
-set_max_delay 7.27 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# period from the pin and has no hold check.  In shift the reset
+# synchronizers are bypassed (test_mode), so core_rst_n reaches every
+# register's reset pin directly; it is then bounded to the 50 ns shift
+# period, since the tester holds it between shift clock edges.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Outside shift the scan data ports are never sampled: test_si only feeds
