@@ -24,6 +24,8 @@ module himlung_tb;
   localparam int  WORKLOAD_PASSES   = 3;
   localparam int  ABORT_RING_CYCLES = 50;
   localparam real POLL_TOLERANCE    = 0.005;
+  // share of the plan rate; a regression floor, not the 0.98 goal
+  localparam real RATE_FLOOR        = 0.90;
 
   real core_period_ns = 7.27;
 
@@ -964,6 +966,7 @@ module himlung_tb;
     longint window_pairs = 0;
     longint window_cycles;
     longint window_blocked;
+    real    rate_floor = RATE_FLOOR * 4000.0 * SOLVER_MULTIPLIERS / 48.0;
 
     rate = 0.0;
     result_stall_percent = 5;
@@ -999,6 +1002,9 @@ module himlung_tb;
     if (window_blocked == 0)
       note("hit port never blocked in the window: the figure is a lower bound");
     $display("FIGURE %0spairs_per_kcycle %0.1f", label, rate);
+    if (rate < rate_floor)
+      fail($sformatf("%0spairs_per_kcycle %0.1f below the floor of %0.1f (%0.2f of plan)",
+                     label, rate, rate_floor, RATE_FLOOR));
 
     // cross-check over the same period at the result port
     open_event += event_base + (WORKLOAD_PASSES - 2) * event_count;
@@ -1495,6 +1501,142 @@ module himlung_tb;
       bist_reset_phase(phase);
     bist_abort();
     bist_in_traffic("BIST after resets");
+    lone_bist_restart();
+    run_completed = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Partition at its own ports
+  // ==========================================================================
+
+  // The top keeps bist_start low for its release count and a ring frame
+  // after every cut test, so the one-cycle lows below reach a partition only
+  // at its own ports. The bench may not reach into dut, so a further copy of
+  // the partition stands beside it, clocked only while the case runs.
+  // The bank test alone takes 2,816 cycles in RUN.
+  localparam int LONE_TEST_CYCLES = 4000;
+
+  logic        lone_clock_on   = 1'b0;
+  logic        lone_reset_n    = 1'b1;
+  logic        lone_bist_start = 1'b0;
+  logic        lone_clk;
+  logic        lone_hit_ready;
+  logic        lone_seed_ready;
+  logic        lone_result_valid;
+  logic [31:0] lone_result_data;
+  logic        lone_bist_done;
+  logic        lone_bist_fail;
+  logic [1:0]  lone_test_so;
+
+  assign lone_clk = core_clk & lone_clock_on;
+
+  rtp_partition lone_partition (
+    .core_clk     (lone_clk),
+    .core_rst_n   (core_rst_n & lone_reset_n),
+    .hit_valid    (1'b0),
+    .hit_x        (15'd0),
+    .hit_y        (15'd0),
+    .hit_mask     (8'd0),
+    .hit_eoe      (1'b0),
+    .hit_ready    (lone_hit_ready),
+    .seed_valid   (1'b0),
+    .seed_kind    (2'd0),
+    .seed_slot    (3'd0),
+    .seed_word    (2'd0),
+    .seed_data    (64'd0),
+    .seed_ready   (lone_seed_ready),
+    .result_valid (lone_result_valid),
+    .result_data  (lone_result_data),
+    .result_ready (1'b1),
+    .bist_start   (lone_bist_start),
+    .bist_done    (lone_bist_done),
+    .bist_fail    (lone_bist_fail),
+    .test_mode    (1'b0),
+    .test_se      (1'b0),
+    .test_si      (2'd0),
+    .test_so      (lone_test_so)
+  );
+
+  // The banks are cleared after a reset or a test, and hit_ready opens
+  // once their 256 addresses are.
+  task automatic lone_wait_open();
+    int waited = 0;
+
+    while (!lone_hit_ready && waited < 1000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // bist_start high 700 cycles, low 1, high 100, low 1, high 3200. The first
+  // low cuts the bank tests after the track store's has completed, the
+  // second cuts the track store's new test while the banks start over. The
+  // track store then waits without a completed test, so bist_done must stay
+  // low. A full test follows, which must end in bist_done.
+  task automatic lone_bist_restart();
+    int     lengths [5] = '{700, 1, 100, 1, 3200};
+    longint last_rise   = 0;
+    longint done_at     = -1;
+    int     waited      = 0;
+
+    // clock and reset
+    @(negedge core_clk);
+    lone_clock_on = 1'b1;
+    lone_reset_n  = 1'b0;
+    wait_cycles(4);
+    #(DRIVE_DELAY_NS);
+    lone_reset_n = 1'b1;
+    lone_wait_open();
+
+    // restarts cut by one-cycle lows
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    for (int i = 0; i < 5; i++) begin
+      lone_bist_start = (i % 2 == 0);
+      if (lone_bist_start)
+        last_rise = cycle;
+      repeat (lengths[i]) begin
+        @(negedge core_clk);
+        if (lone_bist_done && done_at < 0)
+          done_at = cycle;
+        @(posedge core_clk);
+        #(DRIVE_DELAY_NS);
+      end
+    end
+    if (done_at >= 0)
+      fail($sformatf("lone partition: bist_done high %0d cycles after the last restart, with the track store's test cut",
+                     done_at - last_rise));
+    else
+      note("lone partition: bist_done stayed low through the cut restarts");
+
+    // full test
+    lone_bist_start = 1'b0;
+    lone_wait_open();
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    lone_bist_start = 1'b1;
+    while (!lone_bist_done && waited < LONE_TEST_CYCLES) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!lone_bist_done)
+      fail($sformatf("lone partition: no bist_done within %0d cycles of a full test", LONE_TEST_CYCLES));
+    else
+      note($sformatf("lone partition: full test done after %0d cycles", waited));
+
+    // back to idle, clock off
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    lone_bist_start = 1'b0;
+    lone_wait_open();
+    @(negedge core_clk);
+    lone_clock_on = 1'b0;
+  endtask
+
+  // The bist run holds the same case: the partition's bench list is full.
+  task automatic run_bist_restart();
+    start_up("basic");
+    lone_bist_restart();
     run_completed = 1'b1;
   endtask
 
@@ -1540,6 +1682,7 @@ module himlung_tb;
       "config_change": run_config_change();
       "hits_first":   run_hits_first();
       "saturation":   run_plain("saturation");
+      "bist_restart": run_bist_restart();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d hit words, %0d seed words and %0d results transferred, %0d events checked",
