@@ -216,10 +216,30 @@ eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 # gets a library name of its own, because the timer keeps only the first of
 # two libraries that share a name.  The views come from the partition after
 # its ECO.
+#
+# The views are written from the final SDC without its set_driving_cell
+# lines: write_timing_model counts the clock port's driving cell into every
+# arc (about 25 ps), so that a top read hold through the view better than
+# flat timing does.  The sessions read 6_views.odb, .spef and .sdc, a link
+# to the final database and extraction and the filtered SDC, which the
+# flow's SDC lookup takes for that stem; the three go again afterwards.
+# $(1) results folder.
+define views_source
+	ln -sfn 6_final.odb $(1)/6_views.odb
+	ln -sfn 6_final.spef $(1)/6_views.spef
+	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(1)/6_views.sdc
+	@if grep -q 'driving_cell' $(1)/6_views.sdc; then echo "views: set_driving_cell left in $(1)/6_views.sdc"; exit 1; fi
+endef
+define views_clean
+	rm -f $(1)/6_views.odb $(1)/6_views.spef $(1)/6_views.sdc
+endef
+
 $(PARTITION_VIEWS) &: $(PARTITION_HANDOFF)/6_final.odb
-	$(eco_orfs) do-generate_abstract CORNERS=fast
-	$(eco_orfs) do-generate_abstract CORNERS=typ
-	$(eco_orfs) do-generate_abstract CORNERS=slow
+	$(call views_source,$(PARTITION_HANDOFF))
+	$(eco_orfs) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+	$(eco_orfs) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=6_views
+	$(eco_orfs) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	$(call views_clean,$(PARTITION_HANDOFF))
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_fast)/' $(PARTITION_HANDOFF)/rtp_partition_fast.lib
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_typ)/' $(PARTITION_HANDOFF)/rtp_partition_typ.lib
 	sed -i '1s/^library (rtp_partition)/library (rtp_partition_slow)/' $(PARTITION_HANDOFF)/rtp_partition_slow.lib
@@ -244,9 +264,11 @@ TOP_TYP_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_2
                 $(abspath $(PARTITION_HANDOFF))/rtp_partition_typ.lib
 
 $(TOP_VIEWS) &: $(TOP_HANDOFF)/6_final.odb
-	$(top_eco_orfs) do-generate_abstract CORNERS=fast
-	$(top_eco_orfs) do-generate_abstract CORNERS=typ TYP_LIB_FILES="$(TOP_TYP_LIBS)"
-	$(top_eco_orfs) do-generate_abstract CORNERS=slow
+	$(call views_source,$(TOP_HANDOFF))
+	$(top_eco_orfs) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_views
+	$(top_eco_orfs) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=6_views TYP_LIB_FILES="$(TOP_TYP_LIBS)"
+	$(top_eco_orfs) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_views
+	$(call views_clean,$(TOP_HANDOFF))
 	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_fast)/' $(TOP_HANDOFF)/himlung_rtp_fast.lib
 	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_typ)/' $(TOP_HANDOFF)/himlung_rtp_typ.lib
 	sed -i '1s/^library (himlung_rtp)/library (himlung_rtp_slow)/' $(TOP_HANDOFF)/himlung_rtp_slow.lib

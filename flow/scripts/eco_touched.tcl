@@ -6,7 +6,8 @@
 # wires that sign-off extracted after it are new.  A second round repairs
 # what that extraction still finds and routes again only the nets of the
 # cells that it adds, resizes or moves: every other net keeps its wires
-# and so its extracted parasitics.  A whole global route gives guides to
+# and so its extracted parasitics (or, with ::eco_reroute_all, every net is
+# routed again).  A whole global route gives guides to
 # every net, new nets included, since incremental global routing took up
 # no net that the repair had made (ODB-0232 on the partition).
 #
@@ -127,13 +128,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# With ::eco_reroute_all set, every signal and clock net loses its wires,
+# as in the first round.  Routed with the touched nets alone, the top's
+# clock spine (clk_spine, on the clock_trunk rule) came out of detailed
+# routing with a partial extraction at sign-off although none of its
+# cells changed (run himlung_rtp_eco2_1): the whole global route gives
+# every net new guides, and a net that keeps old wires outside them is
+# not safe from the router.
+set rerouted [dict size $touched]
+if {[info exists ::eco_reroute_all] && $::eco_reroute_all} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+} else {
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "eco_touched.tcl: [dict size $touched] nets rerouted"
+puts "eco_touched.tcl: [dict size $touched] nets touched, $rerouted nets rerouted"
 if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
   source $::env(FASTROUTE_TCL)
 }

@@ -10,4 +10,7 @@
 set ::eco_setup_margin 0.3
 set ::eco_hold_margin  0.05
 set ::eco_clock_layers Metal4-TopMetal1
+# Every net is routed again: with the touched nets alone, the clock spine's
+# extraction came out partial (run himlung_rtp_eco2_1, see eco_touched.tcl).
+set ::eco_reroute_all 1
 source $::env(HOOK_DIR)/eco_touched.tcl
