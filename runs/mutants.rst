@@ -198,7 +198,9 @@ Number  Conclusion                             Test
         not at the top's                       partition beside ``dut``, at the end of ``bist``
 ======  =====================================  ===================================================
 
-Two checks were added to ``himlung_tb`` for 23 and 110.
+Two checks were added to ``himlung_tb`` for 23 and 110. The partition's
+whole run with them (``rtp_partition_signoff_5``) passes its mutant check
+with 102 and 106 as the only survivors.
 
 The workload measurement now fails when ``pairs_per_kcycle`` is below 0.90
 of the plan rate, which is 300.0 at M = 4. It is a regression floor under

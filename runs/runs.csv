@@ -72,3 +72,5 @@ himlung_rtp_eco2_1,none,himlung_rtp,eco,0.25,0.00,,0,0,,second ECO round on sign
 himlung_rtp_eco2_1_timing,none,himlung_rtp,signoff,0.165,0.00,0.049,,,,signoff --only parasitics slack electrical clocks -D variant=eco2: setup +0.165 ns, hold +0.049 ns, electrical and clocks pass; parasitics fail: clk_spine has partial parasitics (unrouted or open); not handed off
 rtp_partition_signoff_4,a12bb4b,rtp_partition,signoff,0.073,0.00,0.039,,0,1202100,whole run on eco_4: SIGNOFF PASS, 30 checks pass, frozen rebuilt levels faults not applicable; 77.475 mW; excerpt runs/rtp_partition_signoff_4.txt
 himlung_rtp_signoff_4,a12bb4b,himlung_rtp,signoff,-0.919,-1.177,-0.045,,0,674810,whole run on eco_3: SIGNOFF FAIL; 27 pass incl. drc lvs ir levels gatesim mutants coverage; slack electrical goals open; record failed (no row for the top in runs/signoff.csv); 320.46 mW; excerpt runs/himlung_rtp_signoff_4.txt
+rtp_partition_eco_5,d894b63,rtp_partition,eco,0.24,0.00,,0,0,,make on an empty build folder: base repeats route_6 (flow +0.011 ns) and the ECO repeats eco_4 (flow +0.24 ns); views written again without set_driving_cell (slow view's clock tree paths up to 0.26 ns shorter; LEF unchanged)
+rtp_partition_signoff_5,d894b63,rtp_partition,signoff,0.073,0.00,0.039,,0,1202100,whole run on eco_5 with the rate floor and the BIST restart case in the bench: SIGNOFF PASS, 30 checks pass, frozen rebuilt levels faults not applicable; mutant survivors 102 and 106 only; 77.475 mW; record passes; excerpt runs/rtp_partition_signoff_5.txt
