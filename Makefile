@@ -71,7 +71,7 @@ check-placed: place-rtp_partition
 # with their checksums
 HANDOFF := build/handoff
 
-handoff: eco-rtp_partition abstract-rtp_partition eco-himlung_rtp abstract-himlung_rtp
+handoff: eco-rtp_partition abstract-rtp_partition eco2-himlung_rtp abstract-himlung_rtp
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtp_partition $(HANDOFF)/himlung_rtp
 	cp $(PARTITION_HANDOFF)/6_final.gds $(HANDOFF)/rtp_partition/rtp_partition.gds
 	cp $(PARTITION_HANDOFF)/6_final.v $(HANDOFF)/rtp_partition/rtp_partition.v
@@ -110,7 +110,8 @@ flat-timing: handoff
 # insertion delay and skew over every register of the flat design
 clock-tree: handoff
 	bash tests/sta/clock_tree.sh --top $(TOP_HANDOFF)/6_final.v --top-spef $(TOP_HANDOFF)/6_final.spef \
-	  --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef
+	  --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef \
+	  --routed-odb $(TOP_HANDOFF)/6_final.odb
 
 # supply current density against the LEF's DC limits, from sign-off's reports
 current-density: signoff-runs

@@ -177,12 +177,11 @@ $(eval $(call eco_level,rtp_partition,$(PARTITION_HANDOFF)))
 $(eval $(call eco_level,himlung_rtp,$(TOP_ECO)))
 
 # A second round at the top repairs what sign-off's extraction of the
-# first round still finds, and routes again only the nets that it
-# touches (flow/himlung_rtp/eco2).  Its result, the eco2 variant, is not
-# handed off yet: sign-off found the extraction of the clock spine
-# (clk_spine) partial there, which it was not after the first round.
-TOP_HANDOFF := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
+# first round still finds, and routes every net again
+# (flow/himlung_rtp/eco2).  Its result, the eco2 variant, is the top that
+# is handed off.
 TOP_ECO2    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco2
+TOP_HANDOFF := $(TOP_ECO2)
 TOP_ECO_RC  := build/signoff/himlung_rtp_eco_rc/parasitics
 
 $(TOP_ECO_RC)/slow_1p08V_125C.spef: $(TOP_ECO)/6_final.odb
@@ -205,6 +204,32 @@ $(TOP_ECO2)/6_final.gds: $(TOP_ECO2)/6_final.odb
 
 .PHONY: eco2-himlung_rtp
 eco2-himlung_rtp: $(TOP_ECO2)/6_final.gds
+
+# A third round, the same on sign-off's extraction of the second, with a
+# larger margin on slew and capacitance (flow/himlung_rtp/eco3).
+TOP_ECO3    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco3
+TOP_ECO2_RC := build/signoff/himlung_rtp_eco2_rc/parasitics
+
+$(TOP_ECO2_RC)/slow_1p08V_125C.spef: $(TOP_ECO2)/6_final.odb
+	signoff run signoff/himlung_rtp.toml -D variant=eco2 --only parasitics -j $(SIGNOFF_J) \
+	  --out build/signoff/himlung_rtp_eco2_rc
+
+$(TOP_ECO3)/6_1_fill.odb: $(TOP_ECO2)/6_final.odb $(TOP_ECO2_RC)/slow_1p08V_125C.spef \
+    $(wildcard flow/himlung_rtp/eco3/*.tcl) flow/scripts/eco_touched.tcl
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 run \
+	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco3/eco_timing.tcl) \
+	  ECO_RESULTS=$(abspath $(TOP_ECO3)) RUN_LOG_NAME_STEM=eco_touched \
+	  ECO_SPEF_DIR=$(abspath $(TOP_ECO2_RC))
+
+$(TOP_ECO3)/6_final.odb: $(TOP_ECO3)/6_1_fill.odb
+	cp $(TOP_ECO3)/6_1_fill.sdc $(TOP_ECO3)/6_final.sdc
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3 do-6_report
+
+$(TOP_ECO3)/6_final.gds: $(TOP_ECO3)/6_final.odb
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3 do-gds
+
+.PHONY: eco3-himlung_rtp
+eco3-himlung_rtp: $(TOP_ECO3)/6_final.gds
 
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 
@@ -253,7 +278,7 @@ TOP_VIEWS := $(TOP_HANDOFF)/himlung_rtp.lef \
              $(TOP_HANDOFF)/himlung_rtp_typ.lib \
              $(TOP_HANDOFF)/himlung_rtp_fast.lib
 
-top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco
+top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2
 
 # The top's flow lists no typical view of the partition (its stages time
 # the slow and fast corners only), so the typical view's session is given

@@ -54,7 +54,10 @@ foreach inst [$block getInsts] {
 # its first move on the partition (GRT-0703), and on the top the router
 # crashed while repair_timing undid a move (run record "Global route repair
 # crash").
-repair_design -slew_margin 20 -cap_margin 20
+if {![info exists ::eco_design_margin]} {
+  set ::eco_design_margin 20
+}
+repair_design -slew_margin $::eco_design_margin -cap_margin $::eco_design_margin
 
 # An SRAM output that repair_design leaves over its capacitance limit gets
 # a buffer at the pin, which then drives the net: repair_design resizes or
