@@ -45,9 +45,12 @@ set_timing_derate -late  -net_delay  1.05
 # func and bist hold scan off, shift holds it on.  The flow leaves both
 # free, so that test_se is buffered like any net and the shift paths into
 # the scan inputs get hold repair.
+# Both resets stay high in shift, as the shift procedure requires, since
+# each reset synchronizer then passes its pin straight through.
 if {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports test_se]
+  set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
 } elseif {$sdc_mode ne "flow"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports test_se]
@@ -133,11 +136,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Both resets are asynchronous: each asserts its registers directly and is
 # released through its own synchronizer, so each is bounded to one core
-# period from the pin and has no hold check.  In shift the reset
-# synchronizers are bypassed (test_mode), so core_rst_n reaches every
-# register's reset pin directly; it is then bounded to the 50 ns shift
-# period, since the tester holds it between shift clock edges.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# period from the pin and has no hold check.
+set_max_delay 7.27 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Outside shift the scan data ports are never sampled: test_si only feeds

@@ -173,9 +173,10 @@ Ring port (``ring_clk``)                  25           25           25
 
 ``test_so[7]`` is timed on ``ring_clk``, because its chain ends on the
 ring's registers, and ``test_so[6:0]`` on ``core_clk``. Both resets are
-timed from the pin with no hold check, bounded to one ``core_clk`` period
-of the mode (7.27 ns, or 50 ns in ``shift``, where the reset synchronizers
-pass the pin straight through to every register). The remaining
+timed from the pin, bounded to 7.27 ns with no hold check. In ``shift``
+both resets are held high by case analysis, as the shift procedure below
+requires, since the reset synchronizers then pass each pin straight
+through to every register. The remaining
 conditions are common to all modes and listed in the following table.
 
 ========================  =================================================
