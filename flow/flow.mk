@@ -181,7 +181,6 @@ $(eval $(call eco_level,himlung_rtp,$(TOP_ECO)))
 # (flow/himlung_rtp/eco2).  Its result, the eco2 variant, is the top that
 # is handed off.
 TOP_ECO2    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco2
-TOP_HANDOFF := $(TOP_ECO2)
 TOP_ECO_RC  := build/signoff/himlung_rtp_eco_rc/parasitics
 
 $(TOP_ECO_RC)/slow_1p08V_125C.spef: $(TOP_ECO)/6_final.odb
@@ -231,6 +230,35 @@ $(TOP_ECO3)/6_final.gds: $(TOP_ECO3)/6_final.odb
 .PHONY: eco3-himlung_rtp
 eco3-himlung_rtp: $(TOP_ECO3)/6_final.gds
 
+# the top that is handed off
+TOP_HANDOFF := $(TOP_ECO3)
+
+# A fourth round resizes cells on sign-off's extraction of the third, and
+# routes again only their nets and the clock trunk (flow/himlung_rtp/eco4).
+TOP_ECO4    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco4
+TOP_ECO3_RC := build/signoff/himlung_rtp_eco3_rc/parasitics
+
+$(TOP_ECO3_RC)/slow_1p08V_125C.spef: $(TOP_ECO3)/6_final.odb
+	signoff run signoff/himlung_rtp.toml -D variant=eco3 --only parasitics -j $(SIGNOFF_J) \
+	  --out build/signoff/himlung_rtp_eco3_rc
+
+$(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO3)/6_final.odb $(TOP_ECO3_RC)/slow_1p08V_125C.spef \
+    $(wildcard flow/himlung_rtp/eco4/*.tcl) flow/scripts/eco_touched.tcl
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3 run \
+	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco4/eco_timing.tcl) \
+	  ECO_RESULTS=$(abspath $(TOP_ECO4)) RUN_LOG_NAME_STEM=eco_sizing \
+	  ECO_SPEF_DIR=$(abspath $(TOP_ECO3_RC))
+
+$(TOP_ECO4)/6_final.odb: $(TOP_ECO4)/6_1_fill.odb
+	cp $(TOP_ECO4)/6_1_fill.sdc $(TOP_ECO4)/6_final.sdc
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco4 do-6_report
+
+$(TOP_ECO4)/6_final.gds: $(TOP_ECO4)/6_final.odb
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco4 do-gds
+
+.PHONY: eco4-himlung_rtp
+eco4-himlung_rtp: $(TOP_ECO4)/6_final.gds
+
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 
 # ----------------------------------------------------------------------------
@@ -278,7 +306,7 @@ TOP_VIEWS := $(TOP_HANDOFF)/himlung_rtp.lef \
              $(TOP_HANDOFF)/himlung_rtp_typ.lib \
              $(TOP_HANDOFF)/himlung_rtp_fast.lib
 
-top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2
+top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3
 
 # The top's flow lists no typical view of the partition (its stages time
 # the slow and fast corners only), so the typical view's session is given

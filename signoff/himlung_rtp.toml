@@ -8,10 +8,10 @@ design  = "design.json"
 # the top's DRC ran past its time-out at the default (first pass)
 patience = 4
 
-# the routed layout judged: the second timing ECO round's (eco2), the
-# first round's (-D variant=eco) or the routed base (-D variant=base)
+# the routed layout judged: the third timing ECO round's (eco3), an
+# earlier round's (-D variant=eco2 or eco) or the routed base (base)
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/1_2_yosys.v"

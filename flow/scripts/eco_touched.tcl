@@ -54,45 +54,59 @@ foreach inst [$block getInsts] {
 # its first move on the partition (GRT-0703), and on the top the router
 # crashed while repair_timing undid a move (run record "Global route repair
 # crash").
-if {![info exists ::eco_design_margin]} {
-  set ::eco_design_margin 20
+# Options of the level's script: ::eco_repair_design 0 leaves slew and
+# capacitance alone, ::eco_sizing_only 1 repairs setup by resizing only,
+# so that no net is added, and ::eco_repair_hold 0 leaves hold alone.
+foreach {option default} {eco_design_margin 20 eco_repair_design 1 eco_sizing_only 0 eco_repair_hold 1} {
+  if {![info exists ::$option]} {
+    set ::$option $default
+  }
 }
-repair_design -slew_margin $::eco_design_margin -cap_margin $::eco_design_margin
+if {$::eco_repair_design} {
+  repair_design -slew_margin $::eco_design_margin -cap_margin $::eco_design_margin
 
-# An SRAM output that repair_design leaves over its capacitance limit gets
-# a buffer at the pin, which then drives the net: repair_design resizes or
-# buffers nets of standard cells, and left the partition's histogram bank
-# output A_DOUT[8] at 73 fF against 64 (run part_eco3_timing and the
-# following round's report).
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set cap_report [sta::redirect_string_end]
-set macro_buffers 0
-foreach line [split $cap_report "\n"] {
-  if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  if {$iterm eq "NULL"} {
-    error "eco_touched.tcl: capacitance report names $pin_name, which is not a cell pin"
+  # An SRAM output that repair_design leaves over its capacitance limit gets
+  # a buffer at the pin, which then drives the net: repair_design resizes or
+  # buffers nets of standard cells, and left the partition's histogram bank
+  # output A_DOUT[8] at 73 fF against 64 (run part_eco3_timing and the
+  # following round's report).
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set cap_report [sta::redirect_string_end]
+  set macro_buffers 0
+  foreach line [split $cap_report "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL"} {
+      error "eco_touched.tcl: capacitance report names $pin_name, which is not a cell pin"
+    }
+    if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "eco_touched.tcl: $pin_name has no pin shape"
+    }
+    # without -buffer_name and -net_name, insert_buffer crashed in the
+    # name maker (odb::_dbBlock::makeNewName)
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_macro_buf_$macro_buffers -net_name eco_macro_net_$macro_buffers
+    incr macro_buffers
   }
-  if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    error "eco_touched.tcl: $pin_name has no pin shape"
-  }
-  # without -buffer_name and -net_name, insert_buffer crashed in the
-  # name maker (odb::_dbBlock::makeNewName)
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_macro_buf_$macro_buffers -net_name eco_macro_net_$macro_buffers
-  incr macro_buffers
+  puts "eco_touched.tcl: $macro_buffers macro outputs buffered"
 }
-puts "eco_touched.tcl: $macro_buffers macro outputs buffered"
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
+
+set setup_args {}
+if {$::eco_sizing_only} {
+  set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap}
+}
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 {*}$setup_args
 
 # Hold repair keeps the setup margin too: with the hold margin of the tree
 # stage it put 1.3 ns of delay cells on a BIST clear path of the partition,
 # which then missed setup by 0.95 ns at sign-off.
-repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
+if {$::eco_repair_hold} {
+  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
+}
 puts "eco_touched.tcl: after repair, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set placement_args {}
@@ -150,10 +164,22 @@ if {[info exists ::eco_reroute_all] && $::eco_reroute_all} {
     }
   }
 } else {
+  # With ::eco_reroute_rule_nets set, the clock trunk's nets (those on a
+  # non-default rule) are routed again as well, since the spine's kept
+  # wires came out partial in the touched-only mode (himlung_rtp_eco2_1).
+  if {[info exists ::eco_reroute_rule_nets] && $::eco_reroute_rule_nets} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set rerouted 0
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
 }
