@@ -259,6 +259,32 @@ $(TOP_ECO4)/6_final.gds: $(TOP_ECO4)/6_final.odb
 .PHONY: eco4-himlung_rtp
 eco4-himlung_rtp: $(TOP_ECO4)/6_final.gds
 
+# A fifth round, the same on sign-off's extraction of the fourth, with hold
+# repair (flow/himlung_rtp/eco5).
+TOP_ECO5    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco5
+TOP_ECO4_RC := build/signoff/himlung_rtp_eco4_rc/parasitics
+
+$(TOP_ECO4_RC)/slow_1p08V_125C.spef: $(TOP_ECO4)/6_final.odb
+	signoff run signoff/himlung_rtp.toml -D variant=eco4 --only parasitics -j $(SIGNOFF_J) \
+	  --out build/signoff/himlung_rtp_eco4_rc
+
+$(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO4)/6_final.odb $(TOP_ECO4_RC)/slow_1p08V_125C.spef \
+    $(wildcard flow/himlung_rtp/eco5/*.tcl) flow/scripts/eco_touched.tcl
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco4 run \
+	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco5/eco_timing.tcl) \
+	  ECO_RESULTS=$(abspath $(TOP_ECO5)) RUN_LOG_NAME_STEM=eco_sizing \
+	  ECO_SPEF_DIR=$(abspath $(TOP_ECO4_RC))
+
+$(TOP_ECO5)/6_final.odb: $(TOP_ECO5)/6_1_fill.odb
+	cp $(TOP_ECO5)/6_1_fill.sdc $(TOP_ECO5)/6_final.sdc
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5 do-6_report
+
+$(TOP_ECO5)/6_final.gds: $(TOP_ECO5)/6_final.odb
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5 do-gds
+
+.PHONY: eco5-himlung_rtp
+eco5-himlung_rtp: $(TOP_ECO5)/6_final.gds
+
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 
 # ----------------------------------------------------------------------------
