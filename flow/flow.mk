@@ -230,8 +230,6 @@ $(TOP_ECO3)/6_final.gds: $(TOP_ECO3)/6_final.odb
 .PHONY: eco3-himlung_rtp
 eco3-himlung_rtp: $(TOP_ECO3)/6_final.gds
 
-# the top that is handed off
-TOP_HANDOFF := $(TOP_ECO3)
 
 # A fourth round resizes cells on sign-off's extraction of the third, and
 # routes again only their nets and the clock trunk (flow/himlung_rtp/eco4).
@@ -285,6 +283,9 @@ $(TOP_ECO5)/6_final.gds: $(TOP_ECO5)/6_final.odb
 .PHONY: eco5-himlung_rtp
 eco5-himlung_rtp: $(TOP_ECO5)/6_final.gds
 
+# the top that is handed off
+TOP_HANDOFF := $(TOP_ECO5)
+
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 
 # ----------------------------------------------------------------------------
@@ -332,7 +333,7 @@ TOP_VIEWS := $(TOP_HANDOFF)/himlung_rtp.lef \
              $(TOP_HANDOFF)/himlung_rtp_typ.lib \
              $(TOP_HANDOFF)/himlung_rtp_fast.lib
 
-top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3
+top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5
 
 # The top's flow lists no typical view of the partition (its stages time
 # the slow and fast corners only), so the typical view's session is given

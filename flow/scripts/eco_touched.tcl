@@ -95,16 +95,22 @@ if {$::eco_repair_design} {
   puts "eco_touched.tcl: $macro_buffers macro outputs buffered"
 }
 
+# Hold repair keeps the setup margin too: with the hold margin of the tree
+# stage it put 1.3 ns of delay cells on a BIST clear path of the partition,
+# which then missed setup by 0.95 ns at sign-off.  A sizing-only round
+# repairs hold first: a resize ahead of any inserted cell stopped in the
+# global router's callback (grt::GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, rounds eco4 and eco5), and did not once a cell had
+# been inserted.
 set setup_args {}
 if {$::eco_sizing_only} {
   set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap}
+  if {$::eco_repair_hold} {
+    repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
+  }
 }
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 {*}$setup_args
-
-# Hold repair keeps the setup margin too: with the hold margin of the tree
-# stage it put 1.3 ns of delay cells on a BIST clear path of the partition,
-# which then missed setup by 0.95 ns at sign-off.
-if {$::eco_repair_hold} {
+if {$::eco_repair_hold && !$::eco_sizing_only} {
   repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
 }
 puts "eco_touched.tcl: after repair, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
