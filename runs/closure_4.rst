@@ -87,6 +87,12 @@ Round               Repair                                      Sign-off before 
 ``eco3_1``          margin 35%: 104 buffers in 130 nets, 12     as above           setup -0.282 on 1 endpoint,
                     resized, 22 hold buffers; every net                            hold +0.005; electrical pass
                     rerouted
+``eco4_1``          17 buffers for 9 fanout misses, 3 resized;  as above           setup -0.112 on 1 endpoint,
+                    touched nets and clock trunk rerouted                          hold -0.001 on 1; electrical pass
+                    (156 nets)
+``eco5_1``          hold first (margin 0.03 ns), then sizing    as above           setup +0.360, hold +0.030;
+                    only (margin 0.4 ns); 47 nets touched, 20                      every item passes
+                    rerouted with the clock trunk
 ==================  ==========================================  =================  ==================================
 
 Parasitics and clocks passed after every round.  Each whole reroute moved
@@ -97,13 +103,22 @@ not converge by themselves: the third round's own setup repair ended at
 that its design repair had built for the hit broadcast (0.84 ns of slew
 on ``fanout24296``), and the reroute left that path at -0.282 ns.
 
-The flow's own first try of the fourth round stopped in the router's
-callback as the first cell was resized (``grt::GlobalRouter::addDirtyNet``
-from ``dbInst::swapMaster``, signal 11).  The rounds before it had run
-design repair first and did not stop there, so design repair now runs
-first with no margin in this round too; it added 17 buffers for 9 fanout
-misses, which sign-off does not count (antenna diodes), and setup repair
-then resized 3 cells to +0.159 ns.
+The first try of the fourth round stopped in the router's callback as the
+first cell was resized (``grt::GlobalRouter::addDirtyNet`` from
+``dbInst::swapMaster``, signal 11).  The rounds before it had inserted
+cells before any resize and did not stop there.  Design repair therefore
+ran first with no margin in the fourth round; it added 17 buffers for 9
+fanout misses, which sign-off does not count (antenna diodes), and setup
+repair then resized 3 cells to +0.159 ns.  In the fifth round design
+repair found nothing, the first resize stopped the same way, and the
+round now repairs hold first, which inserts cells, and resizes after it.
+The cause inside the tool was not looked for.
+
+The fourth and fifth rounds keep every wire that they do not touch, and
+reroute the eight trunk nets with the touched ones.  Sign-off extracted
+both completely, so the partial spine of ``himlung_rtp_eco2_1`` came from
+its kept trunk wires, as supposed above.  The fifth round
+(``himlung_rtp_eco5_1``) is the top that is handed off.
 
 4. Clock trunk legs on Metal2
 -----------------------------

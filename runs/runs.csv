@@ -74,3 +74,13 @@ rtp_partition_signoff_4,a12bb4b,rtp_partition,signoff,0.073,0.00,0.039,,0,120210
 himlung_rtp_signoff_4,a12bb4b,himlung_rtp,signoff,-0.919,-1.177,-0.045,,0,674810,whole run on eco_3: SIGNOFF FAIL; 27 pass incl. drc lvs ir levels gatesim mutants coverage; slack electrical goals open; record failed (no row for the top in runs/signoff.csv); 320.46 mW; excerpt runs/himlung_rtp_signoff_4.txt
 rtp_partition_eco_5,d894b63,rtp_partition,eco,0.24,0.00,,0,0,,make on an empty build folder: base repeats route_6 (flow +0.011 ns) and the ECO repeats eco_4 (flow +0.24 ns); views written again without set_driving_cell (slow view's clock tree paths up to 0.26 ns shorter; LEF unchanged)
 rtp_partition_signoff_5,d894b63,rtp_partition,signoff,0.073,0.00,0.039,,0,1202100,whole run on eco_5 with the rate floor and the BIST restart case in the bench: SIGNOFF PASS, 30 checks pass, frozen rebuilt levels faults not applicable; mutant survivors 102 and 106 only; 77.475 mW; record passes; excerpt runs/rtp_partition_signoff_5.txt
+himlung_rtp_final_4,d894b63,himlung_rtp,final,-0.41,-0.92,-0.111,0,0,,make on an empty build folder with the views of rtp_partition_eco_5 (written without set_driving_cell): 0 violations after detailed routing; sign-off's extraction reads setup -0.926 ns and hold -0.076 ns in the ECO
+himlung_rtp_eco_4,d894b63,himlung_rtp,eco,0.048,0.00,0.027,0,0,,first ECO round on sign-off's extraction of final_4: 124 buffers in 114 nets by repair_design, 26 setup buffers, 151 resized, 83 hold buffers; after repair +0.312 ns; every net rerouted to 0 violations; sign-off's extraction reads setup -0.421 ns and hold +0.002 ns
+himlung_rtp_eco2_2,d894b63,himlung_rtp,eco,0.427,0.00,0.020,0,0,,second round on sign-off's extraction of eco_4 with every net rerouted: 54 buffers in 53 nets, 11 setup buffers, 2 removed, 11 resized, 11 hold buffers; after repair +0.316 ns
+himlung_rtp_eco2_2_timing,d894b63,himlung_rtp,signoff,0.006,0.00,0.027,,0,,signoff --only parasitics slack electrical clocks on eco2_2: parasitics and clocks pass; 3 capacitance misses (u_seed_loader.part_slot[2] 638.6 fF and place20104 619.9 fF against 600)
+himlung_rtp_eco3_1,163a423,himlung_rtp,eco,0.129,0.00,0.019,0,0,,third round on sign-off's extraction of eco2_2 with a 35% slew and capacitance margin and every net rerouted: 104 buffers in 130 nets, 12 resized, 22 hold buffers; setup repair ended at +0.002 ns against its 0.3 ns margin
+himlung_rtp_eco3_1_timing,163a423,himlung_rtp,signoff,-0.282,-0.28,0.005,,0,,signoff --only parasitics slack electrical clocks on eco3_1: electrical parasitics clocks pass; setup -0.282 ns on 1 endpoint (hit broadcast through sg13g2_buf_1 repeaters to window filter out_mask[30])
+himlung_rtp_eco4_1,2174fac,himlung_rtp,eco,0.280,0.00,0.017,0,0,,fourth round on sign-off's extraction of eco3_1: 17 buffers for 9 fanout misses, 3 cells resized; only the touched nets and the 8 clock trunk nets rerouted (156 nets); a first try stopped in the router's callback on the first resize (signal 11)
+himlung_rtp_eco4_1_timing,2174fac,himlung_rtp,signoff,-0.112,-0.11,-0.001,,0,,signoff --only parasitics slack electrical clocks on eco4_1: parasitics electrical clocks pass (no partial extraction with the trunk rerouted); setup -0.112 ns and hold -0.001 ns on 1 endpoint each
+himlung_rtp_eco5_1,01ea38b,himlung_rtp,eco,0.435,0.00,0.025,0,0,,fifth round on sign-off's extraction of eco4_1: hold repair first then sizing only with 0.4 ns margin; after repair +0.369 ns and +0.032 ns; 47 nets touched, 20 rerouted with the clock trunk
+himlung_rtp_eco5_1_timing,01ea38b,himlung_rtp,signoff,0.360,0.00,0.030,,0,,signoff --only parasitics slack electrical clocks on eco5_1: every item passes (slack fails only on its now empty pending row)
