@@ -362,30 +362,31 @@ the check.
 10 Known limitations
 =====================
 
-The block is not signed off. The README (section "Closed and open") holds
-the current list of open items and the sign-off rows that are still open.
-The last whole sign-off runs, made on an earlier outline of the top, left
-the following items open.
+The block is not signed off. The partition passes its whole sign-off run,
+and the top's last whole run and the items that it leaves open are named in
+the README (sections "Targets and results" and "Closed and open"). The
+following limitations stand on the delivered layouts.
 
-* Setup at the partition, and setup, hold, electrical limits and clock
-  checks at the top. That top run had no timing repair after its clock tree
-  stage. The top's timing ECO, added since, repairs on placement estimates
-  without incremental routing, because repair under incremental global
-  routing crashed the router.
-* Flat clock skew over its 0.7 ns limit, from the spread of the top's own
-  clock tree.
-* Top DRC reported TM2.bR markers (signal wires on TopMetal2 closer than 5 um
-  to a supply strap over a 50 um run) and Metal1 pin shapes off the 5 nm
-  grid. Top LVS stopped on the partition, which is not signed off.
-* Rail via stacks above 60% of the LEF's DC current limit when the cut
-  layer's value is read per square micron of cut, and far below it when it
-  is read per cut.
-* Utilization outside its target at both levels.
-* A pair rate goal that is met on the fixed workload, while other workloads
-  of the same definition can fall below it.
+* The pair rate of the fixed workload is 0.933 of plan against a goal of
+  0.98. The partitions receive their pairs unevenly, and the busiest one
+  bounds the rate.
+* The top's own area is used to 44.5% against 52%, because the narrower
+  column of a 1.5:1 die did not route.
+* The clock trunk from the spine buffers to the partitions' clock pins runs
+  on Metal2 for up to 60 um across the spine, under a TopMetal1 supply
+  strap whose via stacks block Metal4 there.
+* Flat clock skew is 0.748 ns at the slow corner against 0.7 ns, with the
+  top's registers early.
+* Flat timing reads hold at -0.016 ns on one queue SRAM address pin at the
+  fast corner, where sign-off reads +0.030 ns.
+* The partition's fail bit in the BIST status covers all three of its
+  SRAMs.
 
-Two further limits follow from the views and constraints.
+Further limits follow from the views and constraints.
 
+* The timing models are written from the final SDC without its driving
+  cells, so each input arc starts at an ideal edge and the top adds its own
+  driver's delay.
 * The top's typical timing model has no hold check on ``test_si[7:0]``,
   because the top's flow reads no typical view of the partition.
 * No scan capture mode is timed.

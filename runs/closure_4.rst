@@ -48,8 +48,9 @@ The shift procedure of the integration datasheet holds both resets high
 while shifting, so the SDC now holds them at 1 by case analysis in shift,
 as it holds ``test_mode`` and ``test_se``, and keeps the 7.27 ns bound in
 every mode.  On the second round's layout ``--only
-sdc,constrained,exceptions,slack,crossings`` then passes, and flat timing
-in shift has no failing endpoint.
+sdc,constrained,exceptions,slack,crossings`` then passes, and on the fifth
+round's flat timing in shift has no failing endpoint (setup +4.764 ns at
+the slow corner).
 
 3. Top ECO rounds
 -----------------
@@ -134,3 +135,28 @@ on Metal2 to Metal5, so the trunk's Metal4 column at the partitions' clock
 pins is blocked there.  The fix is in the top's grid (no TopMetal1 strap
 over the clock pin columns, or no via stacks there inside the spine) and
 needs the top rebuilt from its grid; it has not been made.
+
+5. Whole runs and own checks
+----------------------------
+
+The whole run of the top on the fifth round (``himlung_rtp_signoff_5``,
+with ``--record``) ends in SIGNOFF OPEN: 29 checks pass, and only the pair
+rate goal stays open on its pending row.  The own checks on the same
+layouts are given in the following table, with those of the first round's
+layout (previous record) for comparison.
+
+=====================  ===================================  ===================================
+Check                  ``himlung_rtp_eco_3`` (before)       ``himlung_rtp_eco5_1`` (after)
+=====================  ===================================  ===================================
+Flat setup             -0.916 (func), -2.236 (shift)        +0.096 (func), +4.764 (shift)
+Flat hold              -0.045                               -0.016 (1 endpoint, a queue SRAM
+                                                            address; sign-off reads +0.030)
+Flat skew (slow)       0.586                                0.748
+Trunk legs on Metal2   42.12 and 23.10 um                   59.64 and 23.94 um
+Top's own utilization  44.3%                                44.5%
+IR drop (top)          0.762%                               0.742%
+=====================  ===================================  ===================================
+
+The flat skew rose although sign-off's clock checks (port register skew,
+clock pin slew) pass: the top's registers now arrive 0.19 ns before the
+partitions' on average.  This was not examined further.

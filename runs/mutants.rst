@@ -275,3 +275,12 @@ with ``+seed=1`` to ``+seed=8`` of the workload run, and every seed gave
 partition's module name, so all four partitions carried each mutant in its
 runs, although the configuration names ``u_partition_0``. The conclusions
 above hold in either case.
+
+8. Survivors of the top's run
+-----------------------------
+
+The top's whole run ``himlung_rtp_signoff_5`` passes its mutant check with
+three survivors of its own set: 25 (``u_reset_sync.test_mode`` held at 1 as
+the select of the reset bypass), 31 (the peak finder's ``initializing``
+held at 0) and 110 (the peak finder's ``push`` held at 1 in its window
+enable).  They have not been analysed, and no test was added for them.

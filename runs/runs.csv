@@ -84,3 +84,5 @@ himlung_rtp_eco4_1,2174fac,himlung_rtp,eco,0.280,0.00,0.017,0,0,,fourth round on
 himlung_rtp_eco4_1_timing,2174fac,himlung_rtp,signoff,-0.112,-0.11,-0.001,,0,,signoff --only parasitics slack electrical clocks on eco4_1: parasitics electrical clocks pass (no partial extraction with the trunk rerouted); setup -0.112 ns and hold -0.001 ns on 1 endpoint each
 himlung_rtp_eco5_1,01ea38b,himlung_rtp,eco,0.435,0.00,0.025,0,0,,fifth round on sign-off's extraction of eco4_1: hold repair first then sizing only with 0.4 ns margin; after repair +0.369 ns and +0.032 ns; 47 nets touched, 20 rerouted with the clock trunk
 himlung_rtp_eco5_1_timing,01ea38b,himlung_rtp,signoff,0.360,0.00,0.030,,0,,signoff --only parasitics slack electrical clocks on eco5_1: every item passes (slack fails only on its now empty pending row)
+himlung_rtp_signoff_5,363af5e,himlung_rtp,signoff,0.360,0.00,0.030,,0,678734,whole run on eco5_1 with --record: SIGNOFF OPEN, 29 checks pass incl. slack electrical clocks drc lvs ir gatesim mutants levels; goals open (pair rate 0.9327); 320.337 mW; excerpt runs/himlung_rtp_signoff_5.txt
+own_checks_eco5_1,363af5e,himlung_rtp,own,,,,,,,make -k handoff-check scan-flush gate-xcheck bist-gate flat-timing clock-tree utilization latency ir-em on eco5_1 and rtp_partition_eco_5: flat timing fails (hold -0.016 ns on 1 endpoint; setup passes), clock tree fails (skew 0.748 ns slow; Metal2 trunk legs 59.64 and 23.94 um), utilization fails (top 44.5%); the rest pass (IR top 0.742%)

@@ -1,4 +1,24 @@
 name,figure,value
+himlung_rtp,bench_cycles,61997
+himlung_rtp,bench_pairs_per_kcycle,310.9
+himlung_rtp,bench_polled_cycles,62002
+himlung_rtp,bench_polled_pairs_per_kcycle,310.9
+himlung_rtp,bench_solver_multipliers,4
+himlung_rtp,cell_area_um2,678734
+himlung_rtp,chip_pairs_per_us,42.7488
+himlung_rtp,core_area_um2,1.23958e+07
+himlung_rtp,die_area_um2,1.25525e+07
+himlung_rtp,excepted_endpoints,524
+himlung_rtp,exceptions,13
+himlung_rtp,hold_slack_ns,0.029955
+himlung_rtp,max_delays_ns,7.27
+himlung_rtp,pair_rate_vs_plan,0.9327
+himlung_rtp,period_ns,7.27
+himlung_rtp,power_mw,320.337
+himlung_rtp,setup_slack_ns,0.359844
+himlung_rtp,synth_cells,19660
+himlung_rtp,timed_endpoints,36358
+himlung_rtp,wire_length_um,3.38986e+06
 rtp_partition,bench_cycles,61997
 rtp_partition,bench_pairs_per_kcycle,310.9
 rtp_partition,bench_solver_multipliers,4
@@ -15,21 +35,3 @@ rtp_partition,setup_slack_ns,0.073184
 rtp_partition,synth_cells,52652
 rtp_partition,timed_endpoints,57663
 rtp_partition,wire_length_um,4.0879e+06
-himlung_rtp,bench_cycles,61997
-himlung_rtp,bench_pairs_per_kcycle,310.9
-himlung_rtp,bench_polled_cycles,62002
-himlung_rtp,bench_polled_pairs_per_kcycle,310.9
-himlung_rtp,bench_solver_multipliers,4
-himlung_rtp,cell_area_um2,674810
-himlung_rtp,core_area_um2,1.23958e+07
-himlung_rtp,die_area_um2,1.25525e+07
-himlung_rtp,excepted_endpoints,1294
-himlung_rtp,exceptions,12
-himlung_rtp,hold_slack_ns,-0.0446
-himlung_rtp,max_delays_ns,7.27
-himlung_rtp,period_ns,7.27
-himlung_rtp,power_mw,320.462
-himlung_rtp,setup_slack_ns,-0.918692
-himlung_rtp,synth_cells,19660
-himlung_rtp,timed_endpoints,36739
-himlung_rtp,wire_length_um,3.39358e+06
