@@ -280,7 +280,168 @@ above hold in either case.
 -----------------------------
 
 The top's whole run ``himlung_rtp_signoff_5`` passes its mutant check with
-three survivors of its own set: 25 (``u_reset_sync.test_mode`` held at 1 as
-the select of the reset bypass), 31 (the peak finder's ``initializing``
-held at 0) and 110 (the peak finder's ``push`` held at 1 in its window
-enable).  They have not been analysed, and no test was added for them.
+three survivors of its own set. For the top, the command flattens
+``himlung_rtp`` and changes one place in one instance, so each of these
+mutants sits in a single partition of ``dut``. The further partition beside
+``dut`` is built from the unchanged RTL in this run and carries none of them.
+The survivors are given in the following table.
+
+======  =======  ===============================  ====================================================
+Number  Set      Place                            Change
+======  =======  ===============================  ====================================================
+25      all      rtl/reset_sync.sv, line 26       Select of the reset bypass (``test_mode``) stuck at 1
+                                                  in ``u_partition_2.u_reset_sync``
+31      all      rtl/peak_finder.sv, line 55      ``initializing`` of ``u_partition_2.u_peak_finder``
+                                                  stuck at 0
+110     control  rtl/peak_finder.sv, line 150     ``push`` stuck at 1 in ``window_enable`` of
+                                                  ``u_partition_3.u_peak_finder``
+======  =======  ===============================  ====================================================
+
+8.1 Method
+^^^^^^^^^^
+
+The RTL of the reset synchronizer, the peak finder, the partition, the hit
+FIFO, the track store, the seed loader, the solver lane, the BIST controller
+and the top was read, together with the command's list of mutants and its
+logs of the three survivors' runs. Each of those runs ended in ``BENCH
+PASS``.
+
+Each mutant was then made by hand in a scratch copy of the RTL, in the named
+instance only, and the copy of ``himlung_tb`` was given a monitor. It prints
+every change of ``hit_ready``, ``seed_ready``, ``result_valid``,
+``result_data`` and ``test_so`` at each rising edge of ``core_clk``, and of
+``ring_out`` and ``ring_out_frame`` at each rising edge of ``ring_clk``. All
+twelve runs were made with Verilator for the design and for each mutant,
+with seed 1 and the command's plusargs, and the traces were compared line by
+line. All 36 runs of the mutants ended in ``BENCH PASS``, as in the
+command's check. The command's own mutated netlist was not used, so the
+changes made by hand match the command's only as far as its description of
+them shows.
+
+8.2 Survivor 25, partition 2's reset synchronizer bypassed
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With the select held at 1, partition 2 takes the top's synchronized core
+reset directly instead of through its own two flip-flops. Its reset still
+asserts together with the others', since both paths assert asynchronously,
+but it releases two ``core_clk`` cycles before the other three partitions.
+With ``test_mode`` high the design selects the same path, so the mutant
+differs only in the functional mode.
+
+The early release does not open the ports earlier. The top admits traffic
+only once all four partitions have raised ``hit_ready`` after clearing their
+banks, and no BIST start can reach a partition within those two cycles,
+because the request synchronizer leaves reset showing a request and must
+first see it low. The early release does move the solver's schedule,
+however. Every lane of the angle solver runs its static 48-cycle frames
+(Himlung-RTP specification, section 5.3) from its counters, which start at
+the release of the partition's reset and never stop. Partition 2's lanes are
+therefore two cycles ahead of those of the other partitions for as long as
+the core reset stays released. The start slot that a pair finds, and so the
+cycle in which its result leaves, change with them.
+
+In simulation the result words and their order at the east port were the
+same as the design's in all twelve runs, which is why the bench, which
+checks values and order, passes. The timing at the ports differed in every
+run, in ``hit_ready`` as well as in the result port. The first result words
+after a core reset gave the following counts of ``core_clk`` cycles from the
+rise of ``core_rst_n`` to the word's transfer.
+
+================================  ===============  ===============  ===============
+Run and reset                     Word             Design           Mutant 25
+================================  ===============  ===============  ===============
+``hits_first``, first reset       ``03300008``     1,160            1,158
+``hits_first``, first reset       ``8550000a``     1,161            1,159
+``core_reset``, second reset      ``03300008``     847              845
+``core_reset``, second reset      ``8550000a``     850              846
+================================  ===============  ===============  ===============
+
+The mutant is observable at the top's ports, as timing only. The testbench
+lacks a check of when results leave. A test that kills it runs the basic
+case after a core reset, as ``hits_first`` does, and compares the number of
+cycles from the rise of ``core_rst_n`` to each result word of the first
+event with the numbers that the unchanged RTL gives (1,160 and 1,161 in the design above). The
+specification gives no absolute result latency, so the reference has to be
+taken from the RTL and recorded again whenever the pipeline is changed on
+purpose. Such a check was not written into the bench. That it would fail on
+the mutant follows from the traces above, but it was not run.
+
+8.3 Survivor 31, partition 2's ``initializing`` held low
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The peak finder's own sequence reads its state directly, so the clear of
+the banks runs as in the design. Only the three users of ``initializing``
+see the change. During partition 2's clear of 256 addresses after a reset or
+a BIST, its hit FIFO may raise ``hit_ready``, its track store may raise
+``seed_ready``, and its pair sequencer is no longer held.
+
+None of this reaches the top's ports. Partition 0 leaves reset on the same
+edge as partition 2 and takes its BIST start from the same west column
+register, and the March controllers follow the start alone. Partition 0 thus
+clears its banks in exactly the same cycles as partition 2 and keeps its own
+``hit_ready`` low throughout. The top holds ``partition_up`` at zero from
+the start of a BIST until after the partitions' controllers have started,
+and then admits hits at the west port only when every bit is set, so no hit
+arrives before partition 2's clear ends. Reset or the BIST flush has emptied
+the top's hit path and the partition's FIFO, so the sequencer has nothing to
+issue. A configuration word goes to all four partitions, and the seed
+loader counts it as sent only when every partition has taken it, so
+partition 0 still sets that moment. Partition 2 merely loads its copy of the
+configuration a little earlier, and nothing uses it before the clear ends.
+
+In simulation partition 2's ``initializing`` stayed low while partition 0's
+was high after every reset and every BIST, and the traces at the ports were
+identical to the design's in all twelve runs.
+
+The mutant is unobservable at the top's ports. At the partition's own ports
+it is visible, since ``hit_ready`` would rise right after reset instead of
+after the clear. In the top's run, however, only ``dut`` carries it, and the
+bench may not reach inside ``dut``. No test at the top can kill it.
+
+8.4 Survivor 110, partition 3's window enable held high
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``window_enable`` always high, the clock gate of the sliding window
+passes every edge, and the window loads zeros in each cycle without
+``push``. The design loads zeros only on entering a scan (``IDLE`` with
+``start``, and ``EMIT``) and otherwise holds. A scan is entered only from
+those two states, so both start it with a window of zeros. In steps 0 and 1
+the design holds these zeros and the mutant loads zeros again. From step 2
+both shift in the read data. The window reaches the result only through the
+candidate registers, and ``best_update`` needs ``candidate_valid``, which
+follows ``centre_valid`` and is set only in ``SCAN`` from step 3. Every value
+that reaches ``best_sum``, ``best_background``, ``best_centre`` and the
+result word is therefore the same. The mutant changes only the window's
+contents outside a scan, which nothing reads, and the power of the gated
+clock.
+
+In simulation the mutant's enable was high where the design's would have
+been low in 2,059 to 121,432 cycles per run, and the traces at the ports
+were identical to the design's in all twelve runs.
+
+The mutant is equivalent at the ports. It is the case of a power-saving
+enable whose extra loads nothing uses. The command's proof gave no verdict
+within its time, and no proof of our own was made.
+
+8.5 Summary
+^^^^^^^^^^^
+
+The conclusions for the three survivors are given in the following table.
+
+======  =====================================  ===================================================
+Number  Conclusion                             Test needed
+======  =====================================  ===================================================
+25      Observable at the top's ports, as      Cycle counts from the rise of ``core_rst_n`` to the
+        timing only                            result words of the first event, compared with
+                                               those of the unchanged RTL
+31      Unobservable at the top's ports,       None at the top
+        visible at the partition's own ports
+110     Equivalent at the ports                None
+======  =====================================  ===================================================
+
+The traces of section 8.1 and the cycle counts of section 8.2 were
+simulated, with one seed. The arguments for 31 and 110, including the
+lockstep of partitions 0 and 2 during their clears, were reasoned from the
+RTL. The traces support them but show nothing beyond the twelve runs. That a
+check of cycle counts would kill 25 follows from the traces, but no such
+check was run. No test was added and the bench is unchanged.

@@ -45,7 +45,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Status polls during the workload | no loss | 310.9 with polls and without, results equal | bench run `status_poll` |
 | Partition setup and hold, every mode and corner | 0 | setup +0.073 ns (func and bist, slow), hold +0.039 ns (fast) | `rtp_partition_signoff_5` |
 | Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (DRC, LVS, antennas, IR, electrical, gate-level simulation, mutants, coverage among them), 4 not applicable | `rtp_partition_signoff_5` |
-| Mutants | every survivor killed or argued | partition: survivors 102 and 106 only, both argued equivalent at the ports (`runs/mutants.rst`); top: the check passes with survivors 25, 31 and 110 of its own set, not yet analysed | `rtp_partition_signoff_5`, `himlung_rtp_signoff_5` |
+| Mutants | every survivor killed or argued | partition: survivors 102 and 106 only, both argued equivalent at the ports (`runs/mutants.rst`); top: the check passes with survivors 25, 31 and 110 of its own set; 31 and 110 argued, 25 observable as result timing only, test missing | `rtp_partition_signoff_5`, `himlung_rtp_signoff_5` |
 | Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_5` (goals) |
 | Partition utilization | 54% +-2 | passes | `make utilization` on `rtp_partition_eco_5` |
 | Partition cells | at most 84,000 | 52,652 synthesized | `rtp_partition_signoff_5` (size) |
@@ -62,7 +62,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Flat timing across the hierarchy | 0 | setup passes in every mode (+0.096 ns func and bist, +4.764 ns shift); hold -0.016 ns (fast, 1 endpoint at a queue SRAM address, +0.030 ns at sign-off) | `make flat-timing` on `himlung_rtp_eco5_1` and `rtp_partition_eco_5` |
 | Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco5_1` and `rtp_partition_eco_5` |
 | Hit latency, uncontended | at most 8 cycles | 8 to every partition | `tests/latency` |
-| Power at the workload | none set | 77.475 mW a partition, 320.337 mW the top | `rtp_partition_signoff_5`, `himlung_rtp_signoff_5` |
+| Power at the workload | none set | 77.475 mW a partition, 320.337 mW the top with its four partitions | `rtp_partition_signoff_5`, `himlung_rtp_signoff_5` |
 
 ## Closed and open
 
@@ -108,10 +108,11 @@ What is open:
 - Flat hold -0.016 ns on one queue SRAM address pin (fast), which sign-off
   reads at +0.030 ns with its own extraction; the flat script reads the
   flow's extraction scaled to the corner.
-- Mutant survivors of the top's run (25, 31 and 110 of its own set: the
-  reset synchronizer's test bypass held on, and two peak finder controls)
-  have no test or written argument yet.  The partition's survivors are
-  argued in `runs/mutants.rst`.
+- Mutant survivors of the top's run (`runs/mutants.rst`, section 8): 31
+  is argued unobservable at the top's ports and 110 equivalent; 25
+  (partition 2's reset synchronizer bypassed) is observable as timing
+  only, two cycles earlier results after a core reset, and the bench
+  lacks the cycle-count check that would catch it.
 - `make signoff` has not been run as one command from a clean checkout.
   This round rebuilt both levels with `make` from an empty build folder,
   and the top's ECO rounds 2 to 5 were added while it ran.  After edits to
