@@ -53,7 +53,8 @@ Utilization         partition passes; top's own area 44.5%                 fail
 
 Both levels were built by ``make`` from an empty build folder, and the
 top's ECO rounds 2 to 5 were added during that build.  ``make signoff`` was
-not run as one command from a clean checkout.  CI (``.ci/run``) passed on
-``4634271`` in a fresh clone with an empty HOME in 20 minutes 51 seconds.
+not run as one command from a clean checkout.  CI (``.ci/run``) passed in a
+fresh clone with an empty HOME on ``dd39c38``, the commit that first
+recorded this release, in 22 minutes 49 seconds.
 The README lists every open item with its figure, and ``signoff/pending``
 holds the open rows.
