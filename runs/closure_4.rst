@@ -159,4 +159,13 @@ IR drop (top)          0.762%                               0.742%
 
 The flat skew rose although sign-off's clock checks (port register skew,
 clock pin slew) pass: the top's registers now arrive 0.19 ns before the
-partitions' on average.  This was not examined further.
+partitions' on average.  The tree stage balanced the top's registers at
+placement, with estimated parasitics and the late derate, to a target of
+3.990 ns (``leaves.tcl``, all within 0.174 ns of it), which the slow view's
+clock tree paths set.  After routing the flat check finds the top's
+registers at a mean of 3.187 ns and the partitions' at about 3.38 ns
+(midway between early and late).  The estimate thus overstated the top's
+own tree by more than the partitions' insertion, and the smaller view
+values moved the target 0.25 ns earlier than before.  This reading rests
+on the stage logs and the flat report only; a balance against routed
+arrivals was not tried.
