@@ -145,9 +145,17 @@ OWN_CHECKS := handoff-check scan-flush gate-xcheck bist-gate flat-timing clock-t
 # Whole runs of the command at each level, then every own check.  A level
 # passes only with SIGNOFF PASS; SIGNOFF OPEN lists its misses in
 # signoff/pending.
-signoff-runs: handoff
+#
+# The partition's run needs only the partition, so that with make -j2 it
+# runs beside the top's layout stages.
+.PHONY: signoff-rtp_partition signoff-himlung_rtp
+signoff-rtp_partition: eco-rtp_partition
 	signoff run signoff/rtp_partition.toml -j $(SIGNOFF_J) --out build/signoff/rtp_partition
+
+signoff-himlung_rtp: handoff
 	signoff run signoff/himlung_rtp.toml -j $(SIGNOFF_J) --out build/signoff/himlung_rtp
+
+signoff-runs: signoff-rtp_partition signoff-himlung_rtp
 
 signoff: signoff-runs
 	@failed=""; \

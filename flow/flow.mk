@@ -7,7 +7,9 @@
 # home, with its own results, logs and reports there.
 
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 4
+# Threads are pinned: the runs named in the README and runs/ were made
+# with 8, and a different count can place and route differently.
+NUM_CORES    ?= 8
 FLOW_RTL     := $(sort $(wildcard rtl/*.sv))
 FLOW_HOOKS   := $(wildcard flow/scripts/*.tcl)
 
