@@ -102,15 +102,18 @@ scan-flush: handoff
 gate-xcheck: handoff
 	bash tests/gate_xcheck/run.sh $(TOP_HANDOFF)/6_final.v $(PARTITION_HANDOFF)/6_final.v
 
-# setup and hold of the flat design, partitions inside the top
+# setup and hold of the flat design, partitions inside the top.  The
+# checks write their netlists from the databases, antenna diodes
+# included: the flow's netlist leaves them out, while its SPEF loads
+# their pins.
 flat-timing: handoff
-	bash tests/sta/flat_timing.sh --top $(TOP_HANDOFF)/6_final.v --top-spef $(TOP_HANDOFF)/6_final.spef \
-	  --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef
+	bash tests/sta/flat_timing.sh --top $(TOP_HANDOFF)/6_final.odb --top-spef $(TOP_HANDOFF)/6_final.spef \
+	  --partition $(PARTITION_HANDOFF)/6_final.odb --partition-spef $(PARTITION_HANDOFF)/6_final.spef
 
 # insertion delay and skew over every register of the flat design
 clock-tree: handoff
-	bash tests/sta/clock_tree.sh --top $(TOP_HANDOFF)/6_final.v --top-spef $(TOP_HANDOFF)/6_final.spef \
-	  --partition $(PARTITION_HANDOFF)/6_final.v --partition-spef $(PARTITION_HANDOFF)/6_final.spef \
+	bash tests/sta/clock_tree.sh --top $(TOP_HANDOFF)/6_final.odb --top-spef $(TOP_HANDOFF)/6_final.spef \
+	  --partition $(PARTITION_HANDOFF)/6_final.odb --partition-spef $(PARTITION_HANDOFF)/6_final.spef \
 	  --routed-odb $(TOP_HANDOFF)/6_final.odb
 
 # supply current density against the LEF's DC limits, from sign-off's reports

@@ -86,3 +86,5 @@ himlung_rtp_eco5_1,01ea38b,himlung_rtp,eco,0.435,0.00,0.025,0,0,,fifth round on 
 himlung_rtp_eco5_1_timing,01ea38b,himlung_rtp,signoff,0.360,0.00,0.030,,0,,signoff --only parasitics slack electrical clocks on eco5_1: every item passes (slack fails only on its now empty pending row)
 himlung_rtp_signoff_5,363af5e,himlung_rtp,signoff,0.360,0.00,0.030,,0,678734,whole run on eco5_1 with --record: SIGNOFF OPEN, 29 checks pass incl. slack electrical clocks drc lvs ir gatesim mutants levels; goals open (pair rate 0.9327); 320.337 mW; excerpt runs/himlung_rtp_signoff_5.txt
 own_checks_eco5_1,363af5e,himlung_rtp,own,,,,,,,make -k handoff-check scan-flush gate-xcheck bist-gate flat-timing clock-tree utilization latency ir-em on eco5_1 and rtp_partition_eco_5: flat timing fails (hold -0.016 ns on 1 endpoint; setup passes), clock tree fails (skew 0.748 ns slow; Metal2 trunk legs 59.64 and 23.94 um), utilization fails (top 44.5%); the rest pass (IR top 0.742%)
+flat_eco5_1_diodes,HEAD,himlung_rtp,own,0.096,0.00,0.011,,,,tests/sta/flat_timing.sh on eco5_1 and rtp_partition_eco_5 with netlists written from the databases with antenna diodes: FLAT TIMING PASS; setup +0.096 ns (func slow, inside a partition) and hold +0.011 ns (fast); no partly annotated net (200 before, whose diode pins the SPEF named and the flow's netlist lacked); the -0.016 ns hold of own_checks_eco5_1 came from the missing diode loads
+clock_eco5_1_diodes,HEAD,himlung_rtp,own,,,,,,,tests/sta/clock_tree.sh on the same with diodes: CLOCK TREE FAIL; skew 0.748 ns slow (top first 2.903 ns against partition 3 last 3.650 ns); clk_west_pin 59.64 and 23.94 um on Metal2 (clk_east_pin all on Metal4)

@@ -4,7 +4,10 @@
 
 read_db $::env(ODB)
 
-# Fill, decap, tap and antenna cells carry no timing and have no Liberty.
+# Fill, decap and tap cells carry no timing and have no Liberty.  Antenna
+# diodes stay: their Liberty gives the pin's capacitance, and the SPEF
+# names their pins, so that without them the nets they sit on lose that
+# load and read as partly annotated.
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -16,7 +19,7 @@ foreach library [[ord::get_db] getLibs] {
     }
     set type [$master getType]
     if {!$signal || [string match ENDCAP* $type]
-        || $type in {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+        || $type in {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_WELLTAP}} {
       lappend physical [$master getName]
     }
   }
