@@ -285,6 +285,33 @@ $(TOP_ECO5)/6_final.gds: $(TOP_ECO5)/6_final.odb
 .PHONY: eco5-himlung_rtp
 eco5-himlung_rtp: $(TOP_ECO5)/6_final.gds
 
+# A sixth round on sign-off's extraction of the fifth: clock pin access
+# in the spine, buffers on the top's early clock leaves, then hold and
+# sizing as in the fifth (flow/himlung_rtp/eco6).
+TOP_ECO6    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco6
+TOP_ECO5_RC := build/signoff/himlung_rtp_eco5_rc/parasitics
+
+$(TOP_ECO5_RC)/slow_1p08V_125C.spef: $(TOP_ECO5)/6_final.odb
+	signoff run signoff/himlung_rtp.toml -D variant=eco5 --only parasitics -j $(SIGNOFF_J) \
+	  --out build/signoff/himlung_rtp_eco5_rc
+
+$(TOP_ECO6)/6_1_fill.odb: $(TOP_ECO5)/6_final.odb $(TOP_ECO5_RC)/slow_1p08V_125C.spef \
+    $(wildcard flow/himlung_rtp/eco6/*.tcl) flow/scripts/eco_touched.tcl
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5 run \
+	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco6/eco_timing.tcl) \
+	  ECO_RESULTS=$(abspath $(TOP_ECO6)) RUN_LOG_NAME_STEM=eco_clock \
+	  ECO_SPEF_DIR=$(abspath $(TOP_ECO5_RC))
+
+$(TOP_ECO6)/6_final.odb: $(TOP_ECO6)/6_1_fill.odb
+	cp $(TOP_ECO6)/6_1_fill.sdc $(TOP_ECO6)/6_final.sdc
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco6 do-6_report
+
+$(TOP_ECO6)/6_final.gds: $(TOP_ECO6)/6_final.odb
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco6 do-gds
+
+.PHONY: eco6-himlung_rtp
+eco6-himlung_rtp: $(TOP_ECO6)/6_final.gds
+
 # the top that is handed off
 TOP_HANDOFF := $(TOP_ECO5)
 

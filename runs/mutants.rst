@@ -444,4 +444,61 @@ simulated, with one seed. The arguments for 31 and 110, including the
 lockstep of partitions 0 and 2 during their clears, were reasoned from the
 RTL. The traces support them but show nothing beyond the twelve runs. That a
 check of cycle counts would kill 25 follows from the traces, but no such
-check was run. No test was added and the bench is unchanged.
+check was run. The test later added for 25 is described in section 8.6.
+
+8.6 Test for survivor 25
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The testbench now checks that the four partitions keep in step after a
+reset. Track 0 of the third event of the ``basic`` case is loaded into slot 0
+of every partition, and the six hits of that event inside its box follow, so
+the dispatcher sends each hit to all four. With the result port always
+ready, the event is sent 48 times, and its first hit is taken once in each
+phase of the 48-cycle solver frame, counted from the rise of
+``core_rst_n``. Because the partitions are identical, leave reset on the
+same edge and receive each hit in the same cycle, they hand their results
+to the merger together. The following is checked for each sweep.
+
+* Every word equals the case's result for the track, with slot 0 and its
+  own partition, and bit 31 is set on the last word of each event.
+* The partitions are served in round-robin order.
+* The order and the spacing of the four words are the same in all 48 phases.
+* The cycles from the first hit to the first word are not the same in every
+  phase, which shows that the sweep moved the solver's start slot.
+
+No cycle count is taken from a simulation. The bench is limited to twelve
+runs, so the sweep runs at the end of the ``core_reset`` run, after its core
+resets, and ``+test=partition_symmetry`` runs it alone after the first reset.
+The sweep adds about 2.5 s to the run.
+
+The mutant was made by hand in a scratch copy of the RTL, with the select
+of ``u_partition_2.u_reset_sync`` held at 1 through a parameter set on that
+instance alone. Both runs passed on the design, ``core_reset`` also with
+``+seed=1`` to ``+seed=5``, and both failed on the mutant. The words of most
+phases came from partitions 2, 3, 0 and 1 in successive cycles. The phases
+in which partition 2 missed the start slot that the others took gave
+partitions 3, 0, 1 and 2, with the last two words 6 to 10 cycles later
+than in the other phases, as given in the following table.
+
+==========================  =====================  ==============================
+Run                         Phases that differed   Spacing of the four words
+==========================  =====================  ==============================
+``partition_symmetry``      9, 10                  +0, +1, +8, +9
+``partition_symmetry``      21, 22, 34, 45, 46     +0, +1, +9, +10
+``core_reset``              7                      +0, +1, +12, +13
+``core_reset``              9                      +0, +1, +8, +9
+``core_reset``              20, 21, 32, 33, 43,    +0, +1, +9, +10
+                            44
+==========================  =====================  ==============================
+
+The first word's latency in the design depends on the event's history as
+well as on the phase, so the check compares the patterns rather than the
+latencies. An earlier version used track 0 of the first event (19 pairs) and
+exposed the mutant only in phases 42 to 45. A sweep over one start-slot
+spacing (12 cycles) would have missed it, so the sweep covers the whole
+frame.
+
+The command's mutant check on this bench (``m25_mutants``) caught 25 in the
+``core_reset`` run, with 29 of 30 caught in the full set and 19 of 20 in the
+control set. The survivors are 31 and 110, as before. The lock, design and
+bench checks (``m25_bench``) passed, and the bench check took 47 s.

@@ -1251,6 +1251,8 @@ module himlung_tb;
     ring_poll(status);
     if (!status[0])
       fail($sformatf("configuration not reported loaded after the core resets (status %h)", status[13:0]));
+
+    partition_symmetry("symmetry after the core resets");
     run_completed = 1'b1;
   endtask
 
@@ -1641,6 +1643,191 @@ module himlung_tb;
   endtask
 
   // ==========================================================================
+  // Partition symmetry
+  // ==========================================================================
+
+  // Track 0 of the basic case's last event is loaded once into every
+  // partition, in slot 0, and the event's hits inside its box follow, so
+  // each hit goes to all four. The partitions leave reset together and do
+  // the same work in the same cycles, so all four hand their one result to
+  // the merger at once. Its round robin must then give the same order and
+  // spacing of words at every phase of the solver's 48-cycle frame. A
+  // partition whose frame were shifted would miss, in some phases, the
+  // start slot that the others take.
+  localparam int FRAME_CYCLES   = 48;
+  localparam int SOURCE_EVENT   = 2;
+  localparam int SETTLE_CYCLES  = 16;
+  localparam int SYMMETRY_LIMIT = 5000;
+
+  longint      core_release_cycle = 0;
+  bit          logging_results    = 1'b0;
+  longint      logged_cycles [$];
+  logic [31:0] logged_words  [$];
+
+  always @(posedge core_rst_n)
+    core_release_cycle = cycle;
+
+  always @(negedge core_clk)
+    if (logging_results && result_valid && result_ready) begin
+      logged_cycles.push_back(cycle);
+      logged_words.push_back(result_data);
+    end
+
+  function automatic string word_pattern(input int partitions [PARTITIONS],
+                                         input longint offsets [PARTITIONS]);
+    string text = "partitions";
+
+    for (int i = 0; i < PARTITIONS; i++)
+      text = {text, $sformatf(" %0d", partitions[i])};
+    text = {text, " at"};
+    for (int i = 0; i < PARTITIONS; i++)
+      text = {text, $sformatf(" +%0d", offsets[i])};
+    return text;
+  endfunction
+
+  task automatic partition_symmetry(input string what);
+    logic [63:0] box          = seed_file[seed_begin[SOURCE_EVENT]];
+    logic [31:0] reference    = '1;
+    logic [63:0] event_seeds [$];
+    logic [63:0] event_hits  [$];
+    int          partitions  [PARTITIONS];
+    longint      offsets     [PARTITIONS];
+    bit          phase_seen  [FRAME_CYCLES];
+    string       pattern;
+    string       phase_pattern  [FRAME_CYCLES];
+    string       pattern_phases [string];
+    int          saved_stalls = result_stall_percent;
+    int          first_hit;
+    int          aimed;
+    int          phase;
+    longint      latency;
+    longint      latency_min  = 0;
+    longint      latency_max  = 0;
+    logic [14:0] x;
+    logic [14:0] y;
+
+    // event from track 0 of the source event
+    if (box[63:62] != 2'd0)
+      fail($sformatf("%s: first seed word %h is not a track", what, box));
+    for (int i = result_begin[SOURCE_EVENT]; i < result_end[SOURCE_EVENT]; i++)
+      if (result_file[i][29:25] == 5'd0)
+        reference = result_file[i];
+    if (reference == '1)
+      fail($sformatf("%s: no result for track 0 of event %0d", what, SOURCE_EVENT));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      box[61] = (p == PARTITIONS - 1);
+      event_seeds.push_back(box);
+      event_seeds.push_back(seed_file[seed_begin[SOURCE_EVENT] + 1]);
+      event_seeds.push_back(seed_file[seed_begin[SOURCE_EVENT] + 2]);
+    end
+    for (int i = hit_begin[SOURCE_EVENT]; i < hit_end[SOURCE_EVENT] - 1; i++) begin
+      x = hit_file[i][14:0];
+      y = hit_file[i][30:16];
+      if (x >= box[14:0] && x <= box[29:15] && y >= box[44:30] && y <= box[59:45])
+        event_hits.push_back(hit_file[i]);
+    end
+    if (event_hits.size() == 0)
+      fail($sformatf("%s: no hit of event %0d lies in the box of its track 0", what, SOURCE_EVENT));
+    event_hits.push_back(hit_file[hit_end[SOURCE_EVENT] - 1]);
+    if (error_count != 0)
+      return;
+
+    // result port always ready, hits back to back
+    result_stall_percent = 0;
+    hit_gap_percent      = 0;
+    seed_gap_percent     = 0;
+    wait_for_results(SYMMETRY_LIMIT, what);
+    wait_cycles(SETTLE_CYCLES);
+
+    for (int step = 0; step < FRAME_CYCLES; step++) begin
+      // seeds first, so that the first hit finds its bank ready
+      expected_sizes.push_back(PARTITIONS);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        reference[31]    = (p == PARTITIONS - 1);
+        reference[29:25] = 5'(p);
+        expected_words.push_back(reference);
+      end
+      foreach (event_seeds[i])
+        seed_queue.push_back(event_seeds[i]);
+      wait_for_seeds(SYMMETRY_LIMIT, what);
+      wait_cycles(SETTLE_CYCLES);
+
+      // The driver raises hit_valid on the next edge, which transfers the
+      // first hit two edges after the push. The phases are taken in the
+      // order they come up, which saves most of the waiting.
+      align_to_core();
+      while (phase_seen[(cycle + 2 - core_release_cycle) % FRAME_CYCLES])
+        align_to_core();
+      aimed = int'((cycle + 2 - core_release_cycle) % FRAME_CYCLES);
+      phase_seen[aimed] = 1'b1;
+      first_hit = hits_accepted;
+      logged_cycles.delete();
+      logged_words.delete();
+      logging_results = 1'b1;
+      foreach (event_hits[i])
+        hit_queue.push_back(event_hits[i]);
+      wait_for_results(SYMMETRY_LIMIT, what);
+      wait_cycles(SETTLE_CYCLES);
+      logging_results = 1'b0;
+
+      phase = int'((hit_accept_cycle[first_hit] - core_release_cycle) % FRAME_CYCLES);
+      if (phase != aimed)
+        fail($sformatf("%s: first hit aimed at phase %0d, taken in phase %0d", what, aimed, phase));
+      if (logged_words.size() != PARTITIONS) begin
+        fail($sformatf("%s, phase %0d: %0d result words, expected %0d", what, phase,
+                       logged_words.size(), PARTITIONS));
+        continue;
+      end
+
+      // order and spacing of the words
+      for (int i = 0; i < PARTITIONS; i++) begin
+        partitions[i] = int'(logged_words[i][26:25]);
+        offsets[i]    = logged_cycles[i] - logged_cycles[0];
+      end
+      pattern = word_pattern(partitions, offsets);
+      latency = logged_cycles[0] - hit_accept_cycle[first_hit];
+      note($sformatf("%s, phase %0d: %s, first word %0d cycles after the first hit", what, phase,
+                     pattern, latency));
+      for (int i = 1; i < PARTITIONS; i++)
+        if (partitions[i] != (partitions[i-1] + 1) % PARTITIONS)
+          fail($sformatf("%s, phase %0d: %s, not in round-robin order", what, phase, pattern));
+      phase_pattern[phase] = pattern;
+      if (step == 0 || latency < latency_min)
+        latency_min = latency;
+      if (step == 0 || latency > latency_max)
+        latency_max = latency;
+    end
+
+    // one pattern over the whole frame
+    for (int k = 0; k < FRAME_CYCLES; k++) begin
+      if (phase_pattern[k] == "")
+        continue;
+      if (!pattern_phases.exists(phase_pattern[k]))
+        pattern_phases[phase_pattern[k]] = "";
+      pattern_phases[phase_pattern[k]] = {pattern_phases[phase_pattern[k]], $sformatf(" %0d", k)};
+    end
+    if (pattern_phases.size() > 1)
+      foreach (pattern_phases[text])
+        fail($sformatf("%s: %s in phases%s, one of %0d patterns in the frame", what, text,
+                       pattern_phases[text], pattern_phases.size()));
+
+    // A sweep that never moved the start slot would prove nothing.
+    if (latency_max == latency_min)
+      fail($sformatf("%s: first word always %0d cycles after the first hit, start slot never moved",
+                     what, latency_min));
+    note($sformatf("%s: %0d phases, first word %0d to %0d cycles after the first hit", what,
+                   FRAME_CYCLES, latency_min, latency_max));
+    result_stall_percent = saved_stalls;
+  endtask
+
+  // The core_reset run holds the same sweep: the bench list is full.
+  task automatic run_partition_symmetry();
+    start_up("basic");
+    partition_symmetry("partition symmetry");
+    run_completed = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Watchdog and main
   // ==========================================================================
 
@@ -1683,6 +1870,7 @@ module himlung_tb;
       "hits_first":   run_hits_first();
       "saturation":   run_plain("saturation");
       "bist_restart": run_bist_restart();
+      "partition_symmetry": run_partition_symmetry();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d hit words, %0d seed words and %0d results transferred, %0d events checked",

@@ -46,6 +46,13 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [eco_inst_record $inst]
 }
 
+# A level's own edits ahead of repair (::eco_edits, a script), such as
+# clock or grid changes: the cells that they add or reconnect count as
+# touched like the repair's.
+if {[info exists ::eco_edits]} {
+  source $::eco_edits
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -139,11 +146,28 @@ foreach inst $locked {
 check_placement -verbose
 
 # nets of every new, resized, moved or reconnected cell lose their wires
+# With ::eco_reconnected_nets_only set, a cell that kept its master and
+# place but changed nets touches only those nets, old and new, rather
+# than every net on its pins.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [eco_inst_record $inst]
   if {[info exists before($name)] && $before($name) eq $now} continue
+  if {[info exists ::eco_reconnected_nets_only] && $::eco_reconnected_nets_only
+      && [info exists before($name)]
+      && [lrange $before($name) 0 2] eq [lrange $now 0 2]} {
+    foreach old_net [lindex $before($name) 3] new_net [lindex $now 3] {
+      if {$old_net eq $new_net} continue
+      foreach net_name [list $old_net $new_net] {
+        set net [$block findNet $net_name]
+        if {$net_name ne "" && $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched $net_name $net
+        }
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
