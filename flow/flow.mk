@@ -313,7 +313,7 @@ $(TOP_ECO6)/6_final.gds: $(TOP_ECO6)/6_final.odb
 eco6-himlung_rtp: $(TOP_ECO6)/6_final.gds
 
 # the top that is handed off
-TOP_HANDOFF := $(TOP_ECO5)
+TOP_HANDOFF := $(TOP_ECO6)
 
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 
@@ -362,7 +362,7 @@ TOP_VIEWS := $(TOP_HANDOFF)/himlung_rtp.lef \
              $(TOP_HANDOFF)/himlung_rtp_typ.lib \
              $(TOP_HANDOFF)/himlung_rtp_fast.lib
 
-top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5
+top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco6
 
 # The top's flow lists no typical view of the partition (its stages time
 # the slow and fast corners only), so the typical view's session is given

@@ -88,13 +88,13 @@ himlung_rtp_signoff_5,363af5e,himlung_rtp,signoff,0.360,0.00,0.030,,0,678734,who
 own_checks_eco5_1,363af5e,himlung_rtp,own,,,,,,,make -k handoff-check scan-flush gate-xcheck bist-gate flat-timing clock-tree utilization latency ir-em on eco5_1 and rtp_partition_eco_5: flat timing fails (hold -0.016 ns on 1 endpoint; setup passes), clock tree fails (skew 0.748 ns slow; Metal2 trunk legs 59.64 and 23.94 um), utilization fails (top 44.5%); the rest pass (IR top 0.742%)
 flat_eco5_1_diodes,9de780e,himlung_rtp,own,0.096,0.00,0.011,,,,tests/sta/flat_timing.sh on eco5_1 and rtp_partition_eco_5 with netlists written from the databases with antenna diodes: FLAT TIMING PASS; setup +0.096 ns (func slow, inside a partition) and hold +0.011 ns (fast); no partly annotated net (200 before, whose diode pins the SPEF named and the flow's netlist lacked); the -0.016 ns hold of own_checks_eco5_1 came from the missing diode loads
 clock_eco5_1_diodes,9de780e,himlung_rtp,own,,,,,,,tests/sta/clock_tree.sh on the same with diodes: CLOCK TREE FAIL; skew 0.748 ns slow (top first 2.903 ns against partition 3 last 3.650 ns); clk_west_pin 59.64 and 23.94 um on Metal2 (clk_east_pin all on Metal4)
-himlung_rtp_eco6_1,HEAD,himlung_rtp,eco,0.430,0.00,,0,0,,sixth round on sign-off's extraction of eco5_1: 216 supply via and Metal5 shapes of the TopMetal1 pairs over the partitions' clock pin columns removed inside the spine; 64 top clock leaves with a register under 3.0 ns buffered (sg13g2_buf_4); design repair 1 buffer for 1 fanout miss; 3 hold buffers; 10 resized; 167 nets touched and 99 rerouted
-himlung_rtp_eco6_1_timing,HEAD,himlung_rtp,signoff,0.351,0.00,0.035,,,,signoff --only parasitics slack electrical clocks on eco6_1: parasitics slack clocks pass; electrical fails on 1 pin (the design repair's sg13g2_buf_1 fanout24477 at 342.7 fF slow against 300 over about 1 mm of wire)
-clock_eco6_1,HEAD,himlung_rtp,own,,,,,,,tests/sta/clock_tree.sh on eco6_1: CLOCK TREE PASS; skew 0.663 ns slow (top first 2.986 ns; partitions last 3.648 ns); both trunk pin nets all on Metal4 (153.12 um each)
-flat_eco6_1,HEAD,himlung_rtp,own,0.097,0.00,0.035,,,,tests/sta/flat_timing.sh on eco6_1: FLAT TIMING PASS; setup +0.097 ns (func slow, inside a partition), hold +0.035 ns (fast)
-himlung_rtp_eco6_2,HEAD,himlung_rtp,eco,0.430,0.00,,0,0,,sixth round again with design repair off: the same 216 supply shapes removed and 64 clock leaves buffered; 3 hold buffers; 10 resized; 165 nets touched and 98 rerouted; detailed route 0 violations
-himlung_rtp_eco6_2_timing,HEAD,himlung_rtp,signoff,0.357,0.00,0.035,,,,signoff --only parasitics slack electrical clocks on eco6_2: every item passes
-clock_eco6_2,HEAD,himlung_rtp,own,,,,,,,tests/sta/clock_tree.sh on eco6_2 and rtp_partition_eco_5: CLOCK TREE PASS; skew 0.663 ns slow (top first 2.986 ns; partitions last 3.648 ns); trunk met (clk_west_pin and clk_east_pin 153.12 um each on Metal4)
-flat_eco6_2,HEAD,himlung_rtp,own,0.097,0.00,0.035,,,,tests/sta/flat_timing.sh on eco6_2 and rtp_partition_eco_5: FLAT TIMING PASS; setup +0.097 ns (func slow, inside a partition), hold +0.035 ns (fast)
-m25_mutants,HEAD,himlung_rtp,signoff,,,,,,,signoff --only mutants on the RTL with the partition symmetry sweep in the core_reset run: PASS; 29 of 30 caught in the full set and 19 of 20 in the control set; survivors 31 and 110 (25 now caught by test=core_reset)
-m25_bench,HEAD,himlung_rtp,signoff,,,,,,,signoff --only lock design bench with the sweep: PASS (bench 47 s)
+himlung_rtp_eco6_1,4470bcb,himlung_rtp,eco,0.430,0.00,,0,0,,sixth round on sign-off's extraction of eco5_1: 216 supply via and Metal5 shapes of the TopMetal1 pairs over the partitions' clock pin columns removed inside the spine; 64 top clock leaves with a register under 3.0 ns buffered (sg13g2_buf_4); design repair 1 buffer for 1 fanout miss; 3 hold buffers; 10 resized; 167 nets touched and 99 rerouted
+himlung_rtp_eco6_1_timing,4470bcb,himlung_rtp,signoff,0.351,0.00,0.035,,,,signoff --only parasitics slack electrical clocks on eco6_1: parasitics slack clocks pass; electrical fails on 1 pin (the design repair's sg13g2_buf_1 fanout24477 at 342.7 fF slow against 300 over about 1 mm of wire)
+clock_eco6_1,4470bcb,himlung_rtp,own,,,,,,,tests/sta/clock_tree.sh on eco6_1: CLOCK TREE PASS; skew 0.663 ns slow (top first 2.986 ns; partitions last 3.648 ns); both trunk pin nets all on Metal4 (153.12 um each)
+flat_eco6_1,4470bcb,himlung_rtp,own,0.097,0.00,0.035,,,,tests/sta/flat_timing.sh on eco6_1: FLAT TIMING PASS; setup +0.097 ns (func slow, inside a partition), hold +0.035 ns (fast)
+himlung_rtp_eco6_2,4470bcb,himlung_rtp,eco,0.430,0.00,,0,0,,sixth round again with design repair off: the same 216 supply shapes removed and 64 clock leaves buffered; 3 hold buffers; 10 resized; 165 nets touched and 98 rerouted; detailed route 0 violations
+himlung_rtp_eco6_2_timing,4470bcb,himlung_rtp,signoff,0.357,0.00,0.035,,,,signoff --only parasitics slack electrical clocks on eco6_2: every item passes
+clock_eco6_2,4470bcb,himlung_rtp,own,,,,,,,tests/sta/clock_tree.sh on eco6_2 and rtp_partition_eco_5: CLOCK TREE PASS; skew 0.663 ns slow (top first 2.986 ns; partitions last 3.648 ns); trunk met (clk_west_pin and clk_east_pin 153.12 um each on Metal4)
+flat_eco6_2,4470bcb,himlung_rtp,own,0.097,0.00,0.035,,,,tests/sta/flat_timing.sh on eco6_2 and rtp_partition_eco_5: FLAT TIMING PASS; setup +0.097 ns (func slow, inside a partition), hold +0.035 ns (fast)
+m25_mutants,4470bcb,himlung_rtp,signoff,,,,,,,signoff --only mutants on the RTL with the partition symmetry sweep in the core_reset run: PASS; 29 of 30 caught in the full set and 19 of 20 in the control set; survivors 31 and 110 (25 now caught by test=core_reset)
+m25_bench,4470bcb,himlung_rtp,signoff,,,,,,,signoff --only lock design bench with the sweep: PASS (bench 47 s)
