@@ -11,10 +11,14 @@ FLOW_VARIANT ?= base
 # with 8, and a different count can place and route differently.
 NUM_CORES    ?= 8
 FLOW_RTL     := $(sort $(wildcard rtl/*.sv))
+
 FLOW_HOOKS   := $(wildcard flow/scripts/*.tcl)
 
 flow_results = build/$(1)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
-flow_orfs    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs one stage at a time: its do- targets do not
+# name each other, and under make -j a level's route and fill stages
+# started together, the fill stage before its input existed.
+flow_orfs    = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
                WORK_HOME=$(abspath build/$(1)) \
                FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
