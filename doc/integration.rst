@@ -370,15 +370,16 @@ following limitations stand on the delivered layouts.
 * The pair rate of the fixed workload is 0.933 of plan against a goal of
   0.98. The partitions receive their pairs unevenly, and the busiest one
   bounds the rate.
-* The top's own area is used to 44.5% against 52%, because the narrower
+* The top's own area is used to 44.6% against 52%, because the narrower
   column of a 1.5:1 die did not route.
-* The clock trunk from the spine buffers to the partitions' clock pins runs
-  on Metal2 for up to 60 um across the spine, under a TopMetal1 supply
-  strap whose via stacks block Metal4 there.
-* Flat clock skew is 0.748 ns at the slow corner against 0.7 ns, with the
-  top's registers early.
-* Flat timing reads hold at -0.016 ns on one queue SRAM address pin at the
-  fast corner, where sign-off reads +0.030 ns.
+* The delivered netlists leave out the antenna diodes, whose pins the SPEF
+  names. A timer that reads the two together loses the diodes' pin
+  capacitance and reports those nets as partly annotated. Flat timing of
+  the block was run on netlists written from the layout with the diodes.
+* Inside the spine, the TopMetal1 supply pairs over the partitions' clock
+  pin columns have no via stacks to the Metal1 rails within 8 um of the
+  pins, so that the clock trunk reaches the pins on Metal4. Those rails
+  are fed from the next pairs, 45.6 um away.
 * The partition's fail bit in the BIST status covers all three of its
   SRAMs.
 

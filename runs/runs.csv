@@ -98,3 +98,5 @@ clock_eco6_2,4470bcb,himlung_rtp,own,,,,,,,tests/sta/clock_tree.sh on eco6_2 and
 flat_eco6_2,4470bcb,himlung_rtp,own,0.097,0.00,0.035,,,,tests/sta/flat_timing.sh on eco6_2 and rtp_partition_eco_5: FLAT TIMING PASS; setup +0.097 ns (func slow, inside a partition), hold +0.035 ns (fast)
 m25_mutants,4470bcb,himlung_rtp,signoff,,,,,,,signoff --only mutants on the RTL with the partition symmetry sweep in the core_reset run: PASS; 29 of 30 caught in the full set and 19 of 20 in the control set; survivors 31 and 110 (25 now caught by test=core_reset)
 m25_bench,4470bcb,himlung_rtp,signoff,,,,,,,signoff --only lock design bench with the sweep: PASS (bench 47 s)
+himlung_rtp_signoff_6,7d6319d,himlung_rtp,signoff,0.357,0.00,0.035,,0,679749,whole run on eco6_2 with --record: SIGNOFF OPEN, 29 checks pass incl. slack electrical clocks drc lvs ir gatesim mutants (survivors 31 and 110) levels; goals open (pair rate 0.9327); 320.408 mW; excerpt runs/himlung_rtp_signoff_6.txt
+own_checks_eco6_2,7d6319d,himlung_rtp,own,,,,,,,make -k handoff-check scan-flush gate-xcheck bist-gate utilization latency ir-em on eco6_2 and rtp_partition_eco_5 (flat-timing and clock-tree in flat_eco6_2 and clock_eco6_2; current-density on himlung_rtp_signoff_6 and rtp_partition_signoff_5 worst 30.58% top and 42.00% partition): utilization fails (top 44.6%); every other check passes (IR top 0.748% VDD and 0.745% VSS at the workload; both levels at 1.25 x 0.986%)

@@ -4,21 +4,21 @@ himlung_rtp,bench_pairs_per_kcycle,310.9
 himlung_rtp,bench_polled_cycles,62002
 himlung_rtp,bench_polled_pairs_per_kcycle,310.9
 himlung_rtp,bench_solver_multipliers,4
-himlung_rtp,cell_area_um2,678734
+himlung_rtp,cell_area_um2,679749
 himlung_rtp,chip_pairs_per_us,42.7488
 himlung_rtp,core_area_um2,1.23958e+07
 himlung_rtp,die_area_um2,1.25525e+07
 himlung_rtp,excepted_endpoints,524
 himlung_rtp,exceptions,13
-himlung_rtp,hold_slack_ns,0.029955
+himlung_rtp,hold_slack_ns,0.035077
 himlung_rtp,max_delays_ns,7.27
 himlung_rtp,pair_rate_vs_plan,0.9327
 himlung_rtp,period_ns,7.27
-himlung_rtp,power_mw,320.337
-himlung_rtp,setup_slack_ns,0.359844
+himlung_rtp,power_mw,320.408
+himlung_rtp,setup_slack_ns,0.357309
 himlung_rtp,synth_cells,19660
 himlung_rtp,timed_endpoints,36358
-himlung_rtp,wire_length_um,3.38986e+06
+himlung_rtp,wire_length_um,3.39218e+06
 rtp_partition,bench_cycles,61997
 rtp_partition,bench_pairs_per_kcycle,310.9
 rtp_partition,bench_solver_multipliers,4
