@@ -156,3 +156,48 @@ and the new run, and the power and IR figures measured on the old workload
 were not redone. The ``status_poll`` run takes 11.7 to 15.6 s, about twice
 the ``workload`` run, which brings the twelve sign-off runs to about 33 s of
 their 40 s budget on this machine.
+
+7. Attempts on the pair rate
+----------------------------
+
+Three changes were judged against the fixed case, each at its cause. None
+reaches 0.98, so the goal stays open with the bench's 0.933.
+
+* Hit FIFO depth. The probe of section 2 shows partition 3 using every one
+  of its starts, so no depth can lift the bench above the load bound of
+  0.934. In the queue model, which is not bounded that way (section 3), a
+  depth of 64 gives 0.962 for seed 2 and 0.913 over seeds 3 to 10, and
+  the plan's 48 gives 0.947 and 0.891 (``python3 model/schedule.py``).
+* Dispatch order. The dispatcher held its head for partition 3 in 19,449
+  of the 20,446 cycles, and no start was lost to an end of event, so an
+  order that serves the other partitions first changes when they work but
+  not when partition 3 finishes.
+* Track ownership. A seed loader that placed each event's tracks by their
+  ring box area, largest first onto the partition with the least area so
+  far (eight tracks each), was run in the queue model
+  (``python3 model/ownership.py``). The box is the only load figure known
+  when the tracks are loaded, and it predicts the pairs poorly: for seed 2
+  the load bound rises only from 0.934 to 0.936 and the model falls from
+  0.947 to 0.909, while the other seeds gain (0.891 to 0.940 on average).
+  The same placement by each track's true pair count, which needs every hit
+  of the event before its tracks are loaded, gives a bound of 0.993 and
+  0.999 in the model. That shows the rate is lost to the uneven split
+  alone, and that only a dispatch which knows the pairs, such as hits
+  shared among partitions, would recover it.
+
+The figures of the following table come from ``model/ownership.py`` at
+M = 4 and a 48-entry FIFO.
+
+============  =================  ============  =======================
+Placement     Seed 2 load bound  Seed 2 model  Seeds 3 to 10 model
+                                               (mean, worst)
+============  =================  ============  =======================
+Seed order    0.934              0.947         0.891, 0.848
+Box area      0.936              0.909         0.940, 0.900
+Pair count    0.993              0.999         0.978, 0.956
+============  =================  ============  =======================
+
+Neither of the other placements was built in the RTL. Either would change
+which partition owns a track, and so the track numbers of the results,
+whose bits 26:25 carry the owning partition (Himlung-RTP specification,
+sections 2.4 and 4.3).

@@ -87,9 +87,11 @@ What is open:
 
 - Pair rate: the fixed workload reaches 0.933 of plan against 0.98.  The
   partitions receive their pairs unevenly (1517 to 1702 pairs for seed 2),
-  so the busiest one bounds the rate at 0.934; a deeper FIFO or another
-  dispatch order cannot lift it (`runs/workload.rst`).  This goal is the
-  only item open in the top's whole run.
+  so the busiest one bounds the rate at 0.934.  Three attempts (FIFO
+  depth, dispatch order, placement of tracks by ring box area in the
+  queue model) do not reach 0.98; only a placement that knows every
+  track's pairs, which the seed loader cannot, would (`runs/workload.rst`,
+  section 7).  This goal is the only item open in the top's whole run.
 - Top's own utilization 44.6% against 52%: the 452 um column that routes
   leaves 1.96 mm2 of own area, and the 1.5:1 die with a 369 um column did
   not route in six floorplans (`runs/floorplan_3.rst`).  The die is
