@@ -187,3 +187,29 @@ window prints no ``ACTIVITY PASS``, and the script stops on it.
   between the pins.
 - The path with a bench error inside the window (``ACTIVITY FAIL``) was not
   seen to fail.
+
+7. Repeat on the handed-off layouts
+-----------------------------------
+
+The run was repeated with ``make ir-em`` on the top's sixth ECO round and
+the partition's ``eco_5`` (``own_checks_eco6_2`` in ``runs.csv``), after
+the top was rebuilt on the final partition views with its sign-off taps,
+and after the sixth round removed the supply via stacks within 8 um of
+the partitions' clock pins inside the spine.  Every item passes, as the
+following table shows (worst static drop, % of 1.2 V, and worst supply
+shape, % of the LEF limit at 1.25 times the workload).
+
+=====================  ===========  ===========  ===========  ===========
+Figure                 Partition    Partition    Top VDD      Top VSS
+                       VDD          VSS
+=====================  ===========  ===========  ===========  ===========
+Worst drop             0.040%       0.035%       0.748%       0.745%
+Share at the workload  0.64%        0.64%        0.96%        0.96%
+Worst via or wire      43.4% (Via4) 30.9% (Via2) 30.5% (Via4) 25.0% (Via3)
+=====================  ===========  ===========  ===========  ===========
+
+The drops of both levels at 1.25 times the workload add to 0.986% on VDD
+and 0.975% on VSS, against 2%.  The top's worst VDD drop now lies at the
+east clock pin column (3524.1, 1435.9 um), where the vias were removed; on
+the fifth round it was 0.742%.  The maps ``ir_em_top_VDD.png`` and
+``ir_em_top_VSS.png`` are those of this run.
