@@ -116,8 +116,11 @@ clock-tree: handoff
 	  --partition $(PARTITION_HANDOFF)/6_final.odb --partition-spef $(PARTITION_HANDOFF)/6_final.spef \
 	  --routed-odb $(TOP_HANDOFF)/6_final.odb
 
-# supply current density against the LEF's DC limits, from sign-off's reports
-current-density: signoff-runs
+# supply current density against the LEF's DC limits, from the reports of
+# the last whole runs, which make signoff has just written.  Depending on
+# signoff-runs here made the own checks of make signoff run both whole
+# runs again.
+current-density:
 	$(PYTHON) tests/power/current_density.py build/signoff/rtp_partition
 	$(PYTHON) tests/power/current_density.py build/signoff/himlung_rtp
 

@@ -99,28 +99,32 @@ What is open:
 - The top's clock tree stage still balances on estimated wires; the sixth
   ECO round's leaf buffers correct the result, so a rebuilt top depends on
   that round.
-- `make signoff` as one command from a clean checkout: a first run
-  stopped in the partition's fill stage under `make -j2` (fixed above),
-  and its second run, from `c0adb54`, had not finished when this README
-  was written.  Until it is reported here, the handed-off layouts come
-  from a build folder in which the cached earlier top ECO stages were kept
-  after edits that left their commands unchanged (their dates, and once
-  the SDC's hash in the top's synthesis stamp, renewed by hand).
+- `make -j2 signoff` from a clean checkout of `c0adb54` rebuilt both
+  levels with every ECO round, reproduced the working build's netlists and
+  views exactly, and gave SIGNOFF PASS for the partition and SIGNOFF OPEN
+  (only the pair rate goal) for the top (`runs/release_1_1.rst`).  Its own
+  checks stopped being one command: `current-density` depended on the
+  whole runs and started them again, so the repeat was stopped and the
+  last four checks were run by hand in the clone.  The dependency is gone,
+  but a whole `make signoff` has not run again since.
 - The BIST simulation runs without SDF: Icarus could not read the kit's
   SDF (see `tests/bist_gate/run.sh`).
 - Known from before: the partition's fail bit in the BIST status covers
   all three of its SRAMs.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0` (2026-12-24, commit `64289bc`) and recorded
-in `runs/release_1_0.rst`.  It is **not signed off**: the partition's
-whole run gives SIGNOFF PASS (`rtp_partition_signoff_5`), the top's gave
-SIGNOFF OPEN with the pair rate goal open (`himlung_rtp_signoff_5`, fifth
-ECO round), and three own checks failed (flat timing, clock tree,
-utilization).  It went out from those routed databases, and `signoff run
---release` was not run.  The sixth ECO round and the check fixes above
-came after it; they are not yet in a release.
+Release 1.1 is tagged `v1.1` (2026-12-24) and recorded in
+`runs/release_1_1.rst`.  It delivers the partition's `rtp_partition_eco_5`
+and the top's sixth ECO round `himlung_rtp_eco6_2`.  It is **not signed
+off**: from a clean checkout the partition's whole run gives SIGNOFF PASS
+and the top's SIGNOFF OPEN with the pair rate goal open, and of the own
+checks only the top's utilization fails.  `signoff run --release` was not
+run.
+
+Release 1.0 is tagged `v1.0` (commit `64289bc`) and recorded in
+`runs/release_1_0.rst`.  It delivered the top's fifth ECO round, with flat
+timing, clock tree and utilization failing, and was not signed off.
 
 ## Layout of the repository
 
