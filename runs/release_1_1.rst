@@ -50,3 +50,32 @@ section 2.
 2. Checks after the stop
 ------------------------
 
+The remaining checks were run in the clone on the same build folder, as
+given in the following table.  The top's current density needs the
+reports of its IR check, which the stopped repeat had cleared, so that
+check was run again alone first (``signoff run --only ir``, which passed).
+
+=====================  ===================================================  =======
+Check                  Result                                               Verdict
+=====================  ===================================================  =======
+Current density        42.00% (partition), 30.58% (top) of the LEF limit    pass
+Utilization            partition 53.9%; top's own area 44.6% against 52%    fail
+Hit latency            8 cycles to every partition                          pass
+IR and EM at the       top 0.748% (VDD), partition 0.040%; both levels at   pass
+workload               1.25 x 0.986%
+=====================  ===================================================  =======
+
+3. Open items
+-------------
+
+Two items stay open, each with its attempts on record.
+
+* The pair rate of the fixed workload, 0.933 of plan against 0.98, bound
+  by the uneven split of pairs over the partitions (``runs/workload.rst``,
+  sections 2 and 7).
+* The top's own utilization, 44.6% against 52%, because the narrower
+  column of a 1.5:1 die did not route (``runs/floorplan_3.rst``).
+
+The README lists these with every other open point, and
+``signoff/pending`` holds their rows.  CI (``.ci/run``) passed in a fresh
+clone with an empty HOME on ``08ccca8`` in 23 minutes 35 seconds.

@@ -100,3 +100,5 @@ m25_mutants,4470bcb,himlung_rtp,signoff,,,,,,,signoff --only mutants on the RTL 
 m25_bench,4470bcb,himlung_rtp,signoff,,,,,,,signoff --only lock design bench with the sweep: PASS (bench 47 s)
 himlung_rtp_signoff_6,7d6319d,himlung_rtp,signoff,0.357,0.00,0.035,,0,679749,whole run on eco6_2 with --record: SIGNOFF OPEN, 29 checks pass incl. slack electrical clocks drc lvs ir gatesim mutants (survivors 31 and 110) levels; goals open (pair rate 0.9327); 320.408 mW; excerpt runs/himlung_rtp_signoff_6.txt
 own_checks_eco6_2,7d6319d,himlung_rtp,own,,,,,,,make -k handoff-check scan-flush gate-xcheck bist-gate utilization latency ir-em on eco6_2 and rtp_partition_eco_5 (flat-timing and clock-tree in flat_eco6_2 and clock_eco6_2; current-density on himlung_rtp_signoff_6 and rtp_partition_signoff_5 worst 30.58% top and 42.00% partition): utilization fails (top 44.6%); every other check passes (IR top 0.748% VDD and 0.745% VSS at the workload; both levels at 1.25 x 0.986%)
+clean_c0adb54,c0adb54,both,signoff,,,,,,,make -j2 signoff SIGNOFF_J=4 in a fresh clone with an empty build folder: every netlist and view equal to the working build's; partition SIGNOFF PASS (29 pass, lock not applicable in the clone), top SIGNOFF OPEN (29 pass, goals open on the pair rate, record 22 of 22 figures matched); own checks handoff-check scan-flush gate-xcheck bist-gate flat-timing clock-tree pass; current-density then restarted both whole runs and the repeat was stopped
+clean_c0adb54_rest,eaa5c43,both,own,,,,,,,in the same clone after the stop: signoff --only ir on the top (pass), current density 42.00% partition and 30.58% top (pass), utilization partition 53.9% (pass) and top 44.6% (fail), latency 8 (pass), ir-em top 0.748% (pass)
