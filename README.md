@@ -25,7 +25,9 @@ against 0.98) stands open on its pending row.  Every own check passes on
 the handed-off layouts except the top's utilization (44.6% against 52%).
 The figures are those of the runs named; their commits are in
 `runs/runs.csv` (the partition's whole run was made at `d894b63`, the
-top's at `7d6319d`), and every miss stands in `signoff/pending`.
+top's at `7d6319d`), and a run of `make -j2 signoff` from a clean
+checkout of `c0adb54` repeated both verdicts (`runs/release_1_1.rst`).
+Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -114,7 +116,8 @@ What is open:
 
 ## Releases
 
-Release 1.1 is tagged `v1.1` (2026-12-24) and recorded in
+Release 1.1 is tagged `v1.1` (2026-12-24, the commit that carries this
+sentence) and recorded in
 `runs/release_1_1.rst`.  It delivers the partition's `rtp_partition_eco_5`
 and the top's sixth ECO round `himlung_rtp_eco6_2`.  It is **not signed
 off**: from a clean checkout the partition's whole run gives SIGNOFF PASS
