@@ -66,6 +66,10 @@ value = "bench_pairs_per_kcycle * 48 / (4000 * bench_solver_multipliers)"
 min = 0.98
 
 [[goal]]
+figure = "random_pair_rate_vs_plan"  # recorded only: random events, whose uneven split over the partitions bounds the rate
+value = "bench_random_pairs_per_kcycle * 48 / (4000 * bench_solver_multipliers)"
+
+[[goal]]
 figure = "bench_solver_multipliers"
 min = 4
 max = 8
