@@ -67,20 +67,120 @@ def case_basic(rng):
     return [(0, NOMINAL)], events
 
 
-# sustained workload and the seeds of its spread
+# Sustained workload (specification, section 12.1) and the random case of
+# the same draw (section 12.3), with the seeds of the random case's spread
 WORKLOAD_EVENTS = 2
 WORKLOAD_TRACKS = 32
 WORKLOAD_SEED = 2
 SPREAD_SEEDS = range(WORKLOAD_SEED + 1, WORKLOAD_SEED + 9)
+BALANCE_PERCENT = 1
 
 
-def case_workload(rng, run_shuffle=None):
+class BalanceError(Exception):
+    """An event of a balanced case whose pairs are split unevenly."""
+
+
+def track_pairs(tracks, hits):
+    """Pairs of each track: the hits inside its box. They do not depend on
+    the order of the tracks."""
+    pairs = [0] * len(tracks)
+    for x, y in hits:
+        mask = model.box_mask(tracks, x, y)
+        for i in range(len(tracks)):
+            pairs[i] += mask >> i & 1
+    return pairs
+
+
+def partition_pairs(tracks, hits):
+    """Pairs that each partition receives from an event's hits: for every hit,
+    the boxes of the partition's tracks (track i on partition i mod 4) that
+    contain it."""
+    counts = [0] * model.PARTITIONS
+    for i, pairs in enumerate(track_pairs(tracks, hits)):
+        counts[i % model.PARTITIONS] += pairs
+    return counts
+
+
+def split_is_off(counts):
+    """True when the largest count exceeds the smallest by more than
+    BALANCE_PERCENT of the smallest."""
+    return 100 * max(counts) > (100 + BALANCE_PERCENT) * min(counts)
+
+
+def check_balance(name, events):
+    """Counts every event's split again; raises BalanceError on the first one
+    that is off."""
+    for index, (tracks, hits) in enumerate(events):
+        counts = partition_pairs(tracks, hits)
+        if split_is_off(counts):
+            raise BalanceError(
+                f"case {name}, event {index}: partitions receive {counts} pairs, "
+                f"the largest more than {BALANCE_PERCENT}% above the smallest")
+
+
+def balanced_order(tracks, hits):
+    """Seed order that gives the partitions the same pairs (specification,
+    section 12.1, steps 2 to 4), from the model's pair count of each track."""
+    weights = track_pairs(tracks, hits)
+    slots = len(tracks) // model.PARTITIONS
+    if slots * model.PARTITIONS != len(tracks):
+        raise BalanceError(f"{len(tracks)} tracks do not fill the partitions evenly")
+    groups = [[] for _ in range(model.PARTITIONS)]
+    sums = [0] * model.PARTITIONS
+
+    # heaviest first, each to the lightest partition with a free slot
+    for i in sorted(range(len(tracks)), key=lambda i: (-weights[i], i)):
+        p = min((p for p in range(model.PARTITIONS) if len(groups[p]) < slots),
+                key=lambda p: (sums[p], p))
+        groups[p].append(i)
+        sums[p] += weights[i]
+
+    # exchanges between the heaviest and the lightest partition
+    while split_is_off(sums):
+        high = sums.index(max(sums))
+        low = sums.index(min(sums))
+        best = None
+        for a in groups[high]:
+            for b in groups[low]:
+                moved = weights[a] - weights[b]
+                gap = abs((sums[high] - moved) - (sums[low] + moved))
+                if 0 < moved and gap < sums[high] - sums[low] and (best is None or (gap, a, b) < best):
+                    best = (gap, a, b)
+        if best is None:
+            raise BalanceError(f"no exchange narrows the split {sums}")
+        _, a, b = best
+        moved = weights[a] - weights[b]
+        groups[high][groups[high].index(a)] = b
+        groups[low][groups[low].index(b)] = a
+        sums[high] -= moved
+        sums[low] += moved
+
+    # each partition's tracks in the order drawn, at positions p, p + 4, ...
+    order = [0] * len(tracks)
+    for p, group in enumerate(groups):
+        for k, i in enumerate(sorted(group)):
+            order[p + model.PARTITIONS * k] = i
+    return order
+
+
+def random_events(rng, run_shuffle=None, seed_order=None):
     events = []
     for _ in range(WORKLOAD_EVENTS):
         events.append(stimulus.physics_event(rng, WORKLOAD_TRACKS, run_length=(8, 24),
                                              background=0.1, cherenkov=(0.02, 0.12),
-                                             angle=(-0.4, 0.4), run_shuffle=run_shuffle))
-    return [(0, NOMINAL)], events
+                                             angle=(-0.4, 0.4), run_shuffle=run_shuffle,
+                                             seed_order=seed_order))
+    return events
+
+
+def case_workload(rng):
+    """The events of the random case of the same seed, each with its tracks
+    in the seed order that balances the partitions' pairs."""
+    return [(0, NOMINAL)], random_events(rng, seed_order=balanced_order)
+
+
+def case_random(rng, run_shuffle=None):
+    return [(0, NOMINAL)], random_events(rng, run_shuffle=run_shuffle)
 
 
 def case_stale_boxes(rng):
@@ -259,6 +359,7 @@ def case_saturation(rng):
 CASES = {
     "basic": (case_basic, 1),
     "workload": (case_workload, WORKLOAD_SEED),
+    "random": (case_random, WORKLOAD_SEED),
     "stale_boxes": (case_stale_boxes, 3),
     "seed_race": (case_seed_race, 4),
     "short_events": (case_short_events, 5),
@@ -272,10 +373,21 @@ CASES = {
 # Main
 # ----------------------------------------------------------------------------
 
+# cases whose every event must give the four partitions the same pairs
+BALANCED_CASES = ("workload",)
+
+
+def build_case(name, builder, seed):
+    configs, events = builder(random.Random(seed))
+    if name in BALANCED_CASES:
+        check_balance(name, events)
+    return configs, events
+
+
 def generate(folder, verbose, cases=CASES):
+    built = {name: build_case(name, builder, seed) for name, (builder, seed) in cases.items()}
     folder.mkdir(parents=True, exist_ok=True)
-    for name, (builder, seed) in cases.items():
-        configs, events = builder(random.Random(seed))
+    for name, (configs, events) in built.items():
         counts = write_case(folder, name, configs, events)
         if verbose:
             print("%-14s events %3d  hit words %5d  pairs %6d  results %4d" % ((name,) + counts))
@@ -305,20 +417,37 @@ def main():
     parser.add_argument("--cases", type=pathlib.Path, default=CASES_FOLDER,
                         help="case folder (default tests/cases)")
     parser.add_argument("--workload-seed", type=int,
-                        help="write only the workload case, built from this seed")
+                        help="write only the workload and random cases, built from this seed")
+    parser.add_argument("--balance-check", metavar="CASE",
+                        help="build one case, check the pair split of each of its events "
+                             "as the workload's is checked, and write nothing")
     arguments = parser.parse_args()
-    if arguments.check:
-        return check(arguments.cases)
-    if arguments.workload_seed is not None:
-        # other seeds must never land among the committed vectors
-        if (arguments.cases.resolve() == CASES_FOLDER.resolve()
-                and arguments.workload_seed != WORKLOAD_SEED):
-            parser.error("a workload of another seed needs its own --cases folder")
-        generate(arguments.cases, verbose=True,
-                 cases={"workload": (case_workload, arguments.workload_seed)})
+    try:
+        if arguments.check:
+            return check(arguments.cases)
+        if arguments.balance_check is not None:
+            if arguments.balance_check not in CASES:
+                parser.error(f"no case {arguments.balance_check}")
+            builder, seed = CASES[arguments.balance_check]
+            _, events = build_case(arguments.balance_check, builder, seed)
+            check_balance(arguments.balance_check, events)
+            for index, (tracks, hits) in enumerate(events):
+                print(f"event {index}: pairs of partitions 0..3 {partition_pairs(tracks, hits)}")
+            return 0
+        if arguments.workload_seed is not None:
+            # other seeds must never land among the committed vectors
+            if (arguments.cases.resolve() == CASES_FOLDER.resolve()
+                    and arguments.workload_seed != WORKLOAD_SEED):
+                parser.error("a workload of another seed needs its own --cases folder")
+            generate(arguments.cases, verbose=True,
+                     cases={"workload": (case_workload, arguments.workload_seed),
+                            "random": (case_random, arguments.workload_seed)})
+            return 0
+        generate(arguments.cases, verbose=True)
         return 0
-    generate(arguments.cases, verbose=True)
-    return 0
+    except BalanceError as error:
+        print(f"generate_cases: error: {error}", file=sys.stderr)
+        return 1
 
 
 if __name__ == "__main__":

@@ -127,11 +127,14 @@ def scatter(rng, hits, noise):
 
 def physics_event(rng, track_count, run_length=(8, 24), background=0.1,
                   cherenkov=(0.02, 0.25), angle=(-0.4, 0.4), run_shuffle=None,
-                  mirror_scale=MIRROR_SCALE):
+                  mirror_scale=MIRROR_SCALE, seed_order=None):
     """Tracks and hits of one event. Each ring's hits arrive as one run, runs in
     seed order unless run_shuffle (a separate generator) reorders them, and
     noise hits are scattered over the stream, half of them on the focal line
-    between the outermost rings."""
+    between the outermost rings. seed_order, if given, is called with the
+    tracks in the order drawn and every hit (rings, then noise) and returns
+    the new seed order as a list of drawn track numbers; the draws are the
+    same either way."""
     rings = []
     for _ in range(track_count):
         track = random_track(rng, cherenkov=cherenkov, angle=angle)
@@ -145,6 +148,11 @@ def physics_event(rng, track_count, run_length=(8, 24), background=0.1,
         noise.append(background_hit(rng, band if rng.random() < 0.5 else None, mirror_scale))
 
     tracks = [seed_track(track, ring_box(ring)) for track, ring in rings]
+    if seed_order is not None:
+        order = seed_order(tracks, all_ring_hits + noise)
+        assert sorted(order) == list(range(track_count))
+        rings = [rings[i] for i in order]
+        tracks = [tracks[i] for i in order]
     run_order = list(range(track_count))
     if run_shuffle is not None:
         run_shuffle.shuffle(run_order)

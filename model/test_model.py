@@ -4,10 +4,14 @@
 # ============================================================================
 
 import math
+import pathlib
 import random
 import statistics
+import tempfile
 import unittest
+import unittest.mock
 
+import generate_cases
 import rtp_model as model
 import stimulus
 from solver import solve
@@ -206,6 +210,45 @@ class Geometry(unittest.TestCase):
                 total += 1
                 inside += 0 <= model.histogram_bin(solve(x, y, track, config), track) < 32
         self.assertGreater(inside / total, 0.99)
+
+
+# ----------------------------------------------------------------------------
+# Balanced workload (specification, section 12.1)
+# ----------------------------------------------------------------------------
+
+class Balance(unittest.TestCase):
+
+    def test_split_limit(self):
+        self.assertFalse(generate_cases.split_is_off([100, 101, 100, 100]))
+        self.assertTrue(generate_cases.split_is_off([100, 102, 100, 100]))
+        self.assertTrue(generate_cases.split_is_off([0, 1, 1, 1]))
+
+    def test_workload_events_balanced(self):
+        _, events = generate_cases.case_workload(random.Random(generate_cases.WORKLOAD_SEED))
+        generate_cases.check_balance("workload", events)
+        for tracks, hits in events:
+            counts = generate_cases.partition_pairs(tracks, hits)
+            self.assertLessEqual(100 * max(counts), 101 * min(counts))
+
+    def test_same_draw_as_random_case(self):
+        seed = generate_cases.WORKLOAD_SEED
+        _, balanced = generate_cases.case_workload(random.Random(seed))
+        _, drawn = generate_cases.case_random(random.Random(seed))
+        for (tracks, hits), (drawn_tracks, drawn_hits) in zip(balanced, drawn):
+            self.assertEqual(sorted(map(str, tracks)), sorted(map(str, drawn_tracks)))
+            self.assertEqual(sorted(hits), sorted(drawn_hits))
+
+    def test_check_fails_on_unbalanced_event(self):
+        _, events = generate_cases.case_random(random.Random(generate_cases.WORKLOAD_SEED))
+        with self.assertRaises(generate_cases.BalanceError):
+            generate_cases.check_balance("random", events)
+
+    def test_generation_stops_on_unbalanced_case(self):
+        with tempfile.TemporaryDirectory() as folder:
+            with self.assertRaises(generate_cases.BalanceError):
+                with unittest.mock.patch.object(generate_cases, "BALANCED_CASES", ("random",)):
+                    generate_cases.generate(pathlib.Path(folder), verbose=False)
+            self.assertEqual(list(pathlib.Path(folder).iterdir()), [])
 
 
 if __name__ == "__main__":
