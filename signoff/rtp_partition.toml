@@ -83,6 +83,16 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# the balanced workload's pair window of the workload run (specification,
+# section 12.2), as partition 0 sees it
+[power]
+workload = "test=workload"
+from_ns  = "peak_start_ns"
+to_ns    = "peak_end_ns"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -21,7 +21,7 @@ module himlung_tb;
   localparam int  ERROR_LIMIT       = 8;
   localparam int  QUIET_CYCLES      = 100;
   localparam int  STALL_CYCLES      = 30000;
-  localparam int  WORKLOAD_PASSES   = 3;
+  localparam int  WORKLOAD_PASSES   = 2;
   localparam int  ABORT_RING_CYCLES = 50;
   localparam real POLL_TOLERANCE    = 0.005;
   // share of the plan rate; a regression floor, not the 0.98 goal
@@ -379,6 +379,7 @@ module himlung_tb;
   longint hit_accept_cycle   [0:HIT_CAPACITY-1];
   longint event_done_cycle   [0:EVENT_CAPACITY-1];
   longint hit_accept_blocked [0:HIT_CAPACITY-1];
+  realtime hit_accept_time   [0:HIT_CAPACITY-1];
 
   initial begin : hit_driver
     int idle = 0;
@@ -391,6 +392,7 @@ module himlung_tb;
         if (hits_accepted < HIT_CAPACITY) begin
           hit_accept_cycle[hits_accepted]   = cycle;
           hit_accept_blocked[hits_accepted] = hit_blocked_cycles;
+          hit_accept_time[hits_accepted]    = $realtime;
         end
         hits_accepted++;
         if (hit_queue.size() != 0)
@@ -947,15 +949,17 @@ module himlung_tb;
     run_completed = 1'b1;
   endtask
 
-  // The workload is sent three times in a row, and the pair window spans
-  // exactly one pass: it opens when the first end of event past a quarter of
-  // the second pass is accepted and closes when the same word of the third
-  // pass is accepted. Both ends then fall at the same point of the stream,
-  // so the queue and the partition FIFOs hold the same hits at both ends and
-  // the pairs counted at the west port are the pairs the partitions took.
-  // The first pass absorbs the start-up, whose queue filling would
-  // otherwise be counted. The bench offers a hit in every cycle, so the hit
-  // port is blocked whenever the design is the bottleneck.
+  // A case is sent twice in a row (specification, section 12.2), and the
+  // pair window spans exactly one pass: it opens when the first end of
+  // event past a quarter of the first pass is accepted and closes when the
+  // same word of the second pass is accepted. Both ends then fall at the
+  // same point of the stream, so the queue and the partition FIFOs hold the
+  // same hits at both ends and the pairs counted at the west port are the
+  // pairs the partitions took. The queue has filled long before the window
+  // opens, since the bench offers a hit in every cycle and the hit port is
+  // blocked whenever the design is the bottleneck. The window of the
+  // unlabelled measurement (the balanced workload) is printed as the power
+  // window of the sign-off runs.
   task automatic measure_workload(input string label, output real rate);
     longint start_cycle;
     int     hit_base   = hits_accepted;
@@ -997,8 +1001,13 @@ module himlung_tb;
     window_cycles  = hit_accept_cycle[close_index] - hit_accept_cycle[open_index];
     window_blocked = hit_accept_blocked[close_index] - hit_accept_blocked[open_index];
     rate = 1000.0 * window_pairs / window_cycles;
-    note($sformatf("pair window: end of event %0d in passes 2 and 3, %0d pairs in %0d cycles, hit port blocked %0d cycles",
-                   open_event, window_pairs, window_cycles, window_blocked));
+    note($sformatf("pair window: end of event %0d in passes %0d and %0d, %0d pairs in %0d cycles, hit port blocked %0d cycles",
+                   open_event, WORKLOAD_PASSES - 1, WORKLOAD_PASSES, window_pairs, window_cycles,
+                   window_blocked));
+    if (label == "") begin
+      $display("FIGURE peak_start_ns %0.3f", hit_accept_time[open_index]);
+      $display("FIGURE peak_end_ns %0.3f", hit_accept_time[close_index]);
+    end
     if (window_blocked == 0)
       note("hit port never blocked in the window: the figure is a lower bound");
     $display("FIGURE %0spairs_per_kcycle %0.1f", label, rate);
@@ -1015,6 +1024,19 @@ module himlung_tb;
     note($sformatf("rate against plan %0.3f", rate * 48.0 / (4000.0 * SOLVER_MULTIPLIERS)));
   endtask
 
+  // The random case (specification, section 12.3) after the workload, with
+  // the same configuration and its own pair window: it prints the
+  // random-event rate, and its floor is RATE_FLOOR as well.
+  task automatic measure_random();
+    real         rate;
+    logic [63:0] workload_config = config_file[1];
+
+    read_case("random");
+    if (config_count != 1 || config_file[1] != workload_config)
+      fail("random case must use the workload's one configuration");
+    measure_workload("random_", rate);
+  endtask
+
   task automatic run_workload();
     real rate;
 
@@ -1022,12 +1044,14 @@ module himlung_tb;
     if (config_count != 1)
       fail("workload case must use one configuration");
     measure_workload("", rate);
+    measure_random();
     run_completed = 1'b1;
   endtask
 
   // The workload as the workload test runs it, then once more with status
-  // polls on the ring for the whole run. Results are checked in both, and
-  // the polled rate must stay within POLL_TOLERANCE of the first.
+  // polls on the ring for the whole run, then the random case. Results are
+  // checked in all three, and the polled rate must stay within
+  // POLL_TOLERANCE of the first.
   task automatic run_status_poll();
     real     reference;
     real     polled;
@@ -1070,6 +1094,7 @@ module himlung_tb;
     if (deviation > POLL_TOLERANCE || deviation < -POLL_TOLERANCE)
       fail($sformatf("pair rate with polls %0.1f differs from %0.1f by more than %0.1f%%",
                      polled, reference, 100.0 * POLL_TOLERANCE));
+    measure_random();
     run_completed = 1'b1;
   endtask
 
