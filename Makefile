@@ -7,7 +7,7 @@ PYTHON     ?= python3
 SIGNOFF_J  ?= 4
 
 .PHONY: all ci lock cases check-cases model-tests bench unit-tests xcheck latency \
-        bench-signoff mutants early check-placed handoff scan-flush gate-xcheck \
+        bench-signoff mutants early check-placed handoff scan-flush gate-xcheck macro-power \
         flat-timing clock-tree current-density utilization signoff-runs signoff
 
 all: place
@@ -124,6 +124,12 @@ current-density:
 	$(PYTHON) tests/power/current_density.py build/signoff/rtp_partition
 	$(PYTHON) tests/power/current_density.py build/signoff/himlung_rtp
 
+# the partition power that the top's sign-off counts against the
+# partition's own whole run of this checkout (1%)
+.PHONY: macro-power
+macro-power:
+	$(PYTHON) tests/power/macro_power.py
+
 # utilization of the partition and of the top's own area
 utilization: handoff
 	openroad -python -exit flow/check_floorplan.py rtp_partition $(PARTITION_HANDOFF)/6_final.odb final
@@ -143,7 +149,7 @@ ir-em: handoff
 bist-gate: handoff
 	bash tests/bist_gate/run.sh $(TOP_HANDOFF)/6_final.v $(PARTITION_HANDOFF)/6_final.v
 
-OWN_CHECKS := handoff-check scan-flush gate-xcheck bist-gate flat-timing clock-tree current-density utilization latency ir-em
+OWN_CHECKS := handoff-check macro-power scan-flush gate-xcheck bist-gate flat-timing clock-tree current-density utilization latency ir-em
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels

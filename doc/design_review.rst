@@ -150,3 +150,30 @@ F4    medium    A spine sized from its wire count (70 to  The spine keeps the 15
                 to 290 um, against 274 um of upright
                 queue SRAMs before their halos.
 ====  ========  ========================================  ====================================  ======================
+
+=======================
+3 Workload definition
+=======================
+
+After release 1.1 the released measurements were read against the
+requirements' definition of peak draw (every solver busy). One finding came
+out of it. It eases no requirement: the goal, its threshold and its figure
+stay as they were. It is listed in the following table with the runs that
+cover it.
+
+====  ========  ========================================  ====================================  ======================
+Id    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ======================
+W1    high      The fixed random workload (2 events of    The specification, section 12.1,      bench runs workload
+                32 tracks, seed 2) gives partitions 0 to  builds each event of the sustained    and status_poll
+                3 1,517, 1,572, 1,566 and 1,702 pairs.    workload so that the partitions get   (FIGURE
+                Partition 3 uses every start while the    the same pairs within 1%, by a seed   pairs_per_kcycle); the
+                others lose 130 to 185 to an empty FIFO,  order fixed before any rate of it     generator's split check
+                so the rate (0.933) is the split's bound  was measured; the generator checks    (model tests); FIGURE
+                (0.934), not the partitions' rate, and    the split of every event. The random  random_pairs_per_kcycle
+                the power, IR and EM figures taken from   case stays in the bench as a          in every top sign-off
+                it lie below the peak that the            recorded figure beside the goal,      run; power, IR and EM
+                requirements define.                      with its load bound and seed spread   on the balanced window
+                                                          (section 12.3), and power, IR and EM
+                                                          are taken on the balanced workload.
+====  ========  ========================================  ====================================  ======================

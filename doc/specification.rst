@@ -843,6 +843,27 @@ Plain channel              20.16 um                                flow settings
 West column width          452.16 um                               flow settings
 =========================  ======================================  ===============
 
+The top's own area is the core less the four partition dies: the column's
+width times the core height (452.16 x 2842.56 um, 1.285 mm2), the spine's
+length times its height (3908.64 x 151.20 um, 0.591 mm2), the plain channel
+(20.16 x 2691.36 um, 0.054 mm2) and the east margin (10.08 x 2691.36 um,
+0.027 mm2), 1.958 mm2 in all. The handed-off top holds 0.680 mm2 of cells
+and 0.193 mm2 of queue SRAM there, 44.6% of it (layout of the sixth ECO
+round, Himlung-RTP run record "Flat hold, clock trunk and flat skew"), against the 52% of
+the target. The column alone runs at 61.7%. The smallest column that routed
+is 452.16 um, with the 151.20 um spine kept free of cells from the column to
+the channel during global placement; columns of 369 um, with the queue
+SRAMs in three arrangements and spines of 151.20 and 170.10 um, overflowed
+by 17,300 to over 51,000 (Himlung-RTP run record "Outline floorplan"). The
+spine carries about 400 wires at its west end between the column and the
+partitions' pins, 76 shared by all partitions and 82 for each, with the
+clock trunk and the partitions' spine register stages. At 52% the same
+content needs 1.677 mm2 of own area, 0.280 mm2 less: at the same spine and
+height that is a 354 um column and a die 4282 um wide (1.495:1). The 1.5:1
+die itself (369.12 um column, 1.722 mm2 of own area) would read 50.7%. Both
+put 0.79 mm2 of cells and SRAMs into a column of about 1.0 mm2, 76 to 79%
+locally, which is the density at which the 369 um columns did not route.
+
 10.3 Clocking
 -------------
 
@@ -1020,7 +1041,16 @@ give the partitions unequal pairs, and the partition with the most pairs of
 a pass then uses every start while the others wait for work. The rate is
 therefore bounded by the split: total pairs / (4 x the largest partition's
 pairs). The case of seed 2 gives partitions 0 to 3 1,517, 1,572, 1,566 and
-1,702 pairs, a load bound of 0.934.
+1,702 pairs, a load bound of 0.934, and the bench reaches 0.933.
+
+Seeds 3 to 10 of the same definition show the spread of this rate. In the
+bench's two-pass window they give 0.897 of plan on average and 0.852 at
+worst (seed 9), against load bounds of 0.853 to 0.962. The balanced
+workload of the same eight seeds gives 0.989 on average and 0.965 at worst
+(seed 10), against bounds of 0.996 to 0.999, so a balanced total alone does
+not keep every solver busy in every event; seeds 6 and 10 fall 0.018 and
+0.032 below their bounds (Himlung-RTP run record "Sustained workload and
+status polling", section 8). The spread seeds are not part of the goal.
 
 ==================================
 13 Rules from the second review

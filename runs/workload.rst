@@ -201,3 +201,102 @@ Neither of the other placements was built in the RTL. Either would change
 which partition owns a track, and so the track numbers of the results,
 whose bits 26:25 carry the owning partition (Himlung-RTP specification,
 sections 2.4 and 4.3).
+
+8. Balanced workload (release 1.2)
+----------------------------------
+
+The workload of the specification, section 12.1, now balances each event's
+pairs over the partitions by the tracks' seed order. The rule and its
+parameters were committed (``225ed76``) before any rate of the balanced
+workload was measured, and no seed was chosen: the workload keeps seed 2,
+and the random case of section 12.3 is the former workload, whose files are
+unchanged (``tests/cases/random_*.hex``). Both events of seed 2 come within
+1% (845, 841, 841 and 846 pairs in event 0; 746, 746, 748 and 744 in event
+1). The generator's check was seen to fail on an unbalanced event::
+
+    $ python3 model/generate_cases.py --balance-check random
+    generate_cases: error: case random, event 0: partitions receive [725, 881, 896, 871] pairs, the largest more than 1% above the smallest
+    (exit status 1)
+
+and the model tests check the same on the random case and that generation
+then writes no file.
+
+Two rules were tried in the generator before this one and dropped because
+they did not balance, not for any rate (no rate of them was measured):
+adding ring hits to the lightest partition's tracks, and removing ring
+hits from the heaviest's. Every hit lies in about six boxes, because the
+rings' boxes overlap along the focal line, so an added hit raised the other
+partitions' counts nearly as much as its own; after 20,000 added hits the
+split of seed 2 was still off, and removals emptied rings before it closed.
+The seed order needs no hit added or removed and balanced every seed from 2
+to 10 with at most two exchanges.
+
+The bench sends each case twice now (section 12.2 of the specification),
+so that the twelve sign-off runs stay within their 40 s with the random
+case added. On the random case the two-pass window gives the three-pass
+figure (310.9, 20,450 against 20,446 cycles), which was checked before the
+change. The figures of seed 2 are given in the following table, from the
+bench as committed (two passes) and from a scratch copy that takes the
+number of passes as a plusarg.
+
+================  ==========================  =================================
+Passes            Workload pairs / kcycle      Random pairs / kcycle
+                  (hit port, result port)      (hit port, result port)
+================  ==========================  =================================
+2 (committed)     333.3, 332.8                310.9, 315.3
+3                 333.4, 332.7                310.9, 310.9
+4                 333.4, 332.8                310.9, 310.9
+================  ==========================  =================================
+
+The goal figure is 333.3 pairs per 1000 cycles, 1.000 of plan at M = 4
+(``workload`` and ``status_poll``, 6,357 pairs in 19,071 cycles, the hit
+port blocked in 18,018 of them). The result port's cross-check of the same
+pass reads 332.8 (0.998), which is the split's own bound once the two
+end-of-event starts are counted: the busiest partition holds 1,591 pairs
+and needs 1,593 starts, 19,116 cycles. With polls on the ring for the whole
+second run, ``status_poll`` read 333.4, a deviation of 0.03%, with 572
+polls all returned and none wrong.
+
+Seeds 3 to 10 were run with ``tb/spread.sh``, which writes each seed's two
+cases outside ``tests/cases`` and runs the bench's ``workload`` test on
+them. The load bound is the total over four times the largest partition's
+pairs.
+
+=====  ======  ========  ======  ========  ======
+Seed   Pairs   Workload  Bound   Random    Bound
+=====  ======  ========  ======  ========  ======
+3      7,584   0.997     0.997   0.867     0.868
+4      6,644   0.997     0.998   0.885     0.879
+5      7,362   0.999     0.996   0.914     0.915
+6      6,700   0.981     0.999   0.885     0.945
+7      6,184   0.988     0.998   0.891     0.903
+8      6,046   0.997     0.998   0.947     0.962
+9      6,435   0.992     0.997   0.852     0.853
+10     7,574   0.965     0.997   0.935     0.962
+=====  ======  ========  ======  ========  ======
+
+The balanced workload gives 0.989 on average and 0.965 at worst; the
+random case 0.897 and 0.852. The random runs of seeds 3, 4, 6, 7 and 9
+fail the bench's 0.90 floor, which applies to seed 2 only; their figures
+are printed all the same.
+
+Two weaknesses of these figures are listed:
+
+* The two-pass window is less exact than three passes on other seeds. Its
+  ends lie at the hit port in the first and second pass, before the
+  busiest partition's FIFO has reached the level it keeps, so the count
+  can include work still queued. The balanced case of seed 6 reads 0.981
+  in two passes and 0.967 in three, and the random case of seed 4 reads
+  0.885, above its own bound of 0.879 (0.878 in three passes). For seed 2
+  the figure is the same at two, three and four passes within 0.1 pairs
+  per 1000 cycles, and the result port gives 0.998.
+* A balanced total does not keep every solver busy in every event: seeds
+  6 and 10 lose 0.018 and 0.032 to their bounds (three passes: 0.967 and
+  0.968). No probe was run on them, so where those starts go is not
+  known; the goal's seed 2 loses none.
+
+The figures were taken with the following commands::
+
+    make cases
+    bash tb/run.sh --build build/tb_new
+    bash tb/spread.sh --build build/tb_new 3 4 5 6 7 8 9 10

@@ -6,7 +6,8 @@
 
 module workload_window #(
   parameter int HIT_CAPACITY   = 65536,
-  parameter int EVENT_CAPACITY = 2048
+  parameter int EVENT_CAPACITY = 2048,
+  parameter int PASSES         = 2
 ) (
   input logic        core_clk,
   input longint      cycle,
@@ -32,14 +33,15 @@ module workload_window #(
     void'($value$plusargs("window=%d", window_cycles));
     void'($value$plusargs("saif=%s", saif_path));
 
-    // Open at the same point as the bench's pair window: the first end of
-    // event past a quarter of the second pass, when the bank of the event
-    // before is being scanned and the next event fills the other.
+    // Open where the bench's pair window of the balanced workload opens
+    // (specification, section 12.2): the first end of event past a quarter
+    // of the first pass, when the bank of the event before is being scanned
+    // and the next event fills the other.
     wait (event_count > 0 && hit_count > 0);
     for (int e = event_count - 1; e >= 0; e--)
       if (hit_end[e] - 1 >= hit_count / 4)
         open_event = e;
-    wait (hits_accepted >= hit_count + hit_end[open_event] - 1);
+    wait (hits_accepted >= (PASSES - 2) * hit_count + hit_end[open_event] - 1);
     @(posedge core_clk);
 
     open_cycle   = cycle;
@@ -48,8 +50,8 @@ module workload_window #(
     open_ns      = $realtime;
     $dumpfile(saif_path);
     $dumpvars;
-    $display("ACTIVITY open %0.3f ns cycle %0d after end of event %0d of pass 2",
-             open_ns, open_cycle, open_event);
+    $display("ACTIVITY open %0.3f ns cycle %0d after end of event %0d of pass %0d",
+             open_ns, open_cycle, open_event, PASSES - 1);
 
     repeat (window_cycles) @(posedge core_clk);
 
@@ -62,7 +64,7 @@ module workload_window #(
              1000.0 * pairs / (cycle - open_cycle));
     if (error_count != 0)
       $display("ACTIVITY FAIL the bench reported %0d errors", error_count);
-    else if (hits_accepted >= 3 * hit_count)
+    else if (hits_accepted >= PASSES * hit_count)
       $display("ACTIVITY FAIL the window reaches past the end of the stream");
     else
       $display("ACTIVITY PASS");
@@ -73,7 +75,8 @@ endmodule
 
 bind himlung_tb workload_window #(
   .HIT_CAPACITY   (HIT_CAPACITY),
-  .EVENT_CAPACITY (EVENT_CAPACITY)
+  .EVENT_CAPACITY (EVENT_CAPACITY),
+  .PASSES         (WORKLOAD_PASSES)
 ) activity_window (
   .core_clk           (core_clk),
   .cycle              (cycle),
