@@ -54,6 +54,10 @@ endef
 
 flow_stamp = build/$(1)/stamps/$(FLOW_VARIANT)/$(2).sha256
 
+# ECO rounds on a routed database, $(1) level and $(2) round (eco, eco2 to
+# eco6), are stamped in the same way from their scripts
+eco_stamp = build/$(1)/stamps/$(2)_scripts.sha256
+
 # source files of each stage of a level
 flow_inputs_synth      = $(FLOW_RTL) constraints/$(1).sdc flow/$(1)/config.mk
 flow_inputs_floorplan  = $(wildcard flow/$(1)/*.tcl) flow/scripts/make_tracks.tcl \
@@ -154,13 +158,15 @@ $(eval $(call flow_level,himlung_rtp,$(PARTITION_LEF_STAMP)))
 # $(1) level, $(2) its eco results.
 define eco_level
 
+$(call content_stamp,$(call eco_stamp,$(1),eco),$(wildcard flow/$(1)/eco/*.tcl) flow/scripts/eco_timing.tcl)
+
 build/signoff/$(1)_base_rc/parasitics/slow_1p08V_125C.spef: $(call flow_results,$(1))/6_final.odb
 	signoff run signoff/$(1).toml -D variant=base --only parasitics -j $$(SIGNOFF_J) \
 	  --out build/signoff/$(1)_base_rc
 
 $(2)/6_1_fill.odb: $(call flow_results,$(1))/6_final.odb \
     build/signoff/$(1)_base_rc/parasitics/slow_1p08V_125C.spef \
-    $(wildcard flow/$(1)/eco/*.tcl) flow/scripts/eco_timing.tcl
+    $(call eco_stamp,$(1),eco)
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(abspath flow/$(1)/eco/eco_timing.tcl) \
 	  ECO_RESULTS=$(abspath $(2)) RUN_LOG_NAME_STEM=eco_timing \
 	  ECO_SPEF_DIR=$(abspath build/signoff/$(1)_base_rc/parasitics)
@@ -193,8 +199,10 @@ $(TOP_ECO_RC)/slow_1p08V_125C.spef: $(TOP_ECO)/6_final.odb
 	signoff run signoff/himlung_rtp.toml -D variant=eco --only parasitics -j $(SIGNOFF_J) \
 	  --out build/signoff/himlung_rtp_eco_rc
 
+$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco2),$(wildcard flow/himlung_rtp/eco2/*.tcl) flow/scripts/eco_touched.tcl))
+
 $(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO)/6_final.odb $(TOP_ECO_RC)/slow_1p08V_125C.spef \
-    $(wildcard flow/himlung_rtp/eco2/*.tcl) flow/scripts/eco_touched.tcl
+    $(call eco_stamp,himlung_rtp,eco2)
 	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco run \
 	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco2/eco_timing.tcl) \
 	  ECO_RESULTS=$(abspath $(TOP_ECO2)) RUN_LOG_NAME_STEM=eco_touched \
@@ -219,8 +227,10 @@ $(TOP_ECO2_RC)/slow_1p08V_125C.spef: $(TOP_ECO2)/6_final.odb
 	signoff run signoff/himlung_rtp.toml -D variant=eco2 --only parasitics -j $(SIGNOFF_J) \
 	  --out build/signoff/himlung_rtp_eco2_rc
 
+$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco3),$(wildcard flow/himlung_rtp/eco3/*.tcl) flow/scripts/eco_touched.tcl))
+
 $(TOP_ECO3)/6_1_fill.odb: $(TOP_ECO2)/6_final.odb $(TOP_ECO2_RC)/slow_1p08V_125C.spef \
-    $(wildcard flow/himlung_rtp/eco3/*.tcl) flow/scripts/eco_touched.tcl
+    $(call eco_stamp,himlung_rtp,eco3)
 	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 run \
 	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco3/eco_timing.tcl) \
 	  ECO_RESULTS=$(abspath $(TOP_ECO3)) RUN_LOG_NAME_STEM=eco_touched \
@@ -246,8 +256,10 @@ $(TOP_ECO3_RC)/slow_1p08V_125C.spef: $(TOP_ECO3)/6_final.odb
 	signoff run signoff/himlung_rtp.toml -D variant=eco3 --only parasitics -j $(SIGNOFF_J) \
 	  --out build/signoff/himlung_rtp_eco3_rc
 
+$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco4),$(wildcard flow/himlung_rtp/eco4/*.tcl) flow/scripts/eco_touched.tcl))
+
 $(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO3)/6_final.odb $(TOP_ECO3_RC)/slow_1p08V_125C.spef \
-    $(wildcard flow/himlung_rtp/eco4/*.tcl) flow/scripts/eco_touched.tcl
+    $(call eco_stamp,himlung_rtp,eco4)
 	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3 run \
 	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco4/eco_timing.tcl) \
 	  ECO_RESULTS=$(abspath $(TOP_ECO4)) RUN_LOG_NAME_STEM=eco_sizing \
@@ -272,8 +284,10 @@ $(TOP_ECO4_RC)/slow_1p08V_125C.spef: $(TOP_ECO4)/6_final.odb
 	signoff run signoff/himlung_rtp.toml -D variant=eco4 --only parasitics -j $(SIGNOFF_J) \
 	  --out build/signoff/himlung_rtp_eco4_rc
 
+$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco5),$(wildcard flow/himlung_rtp/eco5/*.tcl) flow/scripts/eco_touched.tcl))
+
 $(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO4)/6_final.odb $(TOP_ECO4_RC)/slow_1p08V_125C.spef \
-    $(wildcard flow/himlung_rtp/eco5/*.tcl) flow/scripts/eco_touched.tcl
+    $(call eco_stamp,himlung_rtp,eco5)
 	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco4 run \
 	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco5/eco_timing.tcl) \
 	  ECO_RESULTS=$(abspath $(TOP_ECO5)) RUN_LOG_NAME_STEM=eco_sizing \
@@ -299,8 +313,10 @@ $(TOP_ECO5_RC)/slow_1p08V_125C.spef: $(TOP_ECO5)/6_final.odb
 	signoff run signoff/himlung_rtp.toml -D variant=eco5 --only parasitics -j $(SIGNOFF_J) \
 	  --out build/signoff/himlung_rtp_eco5_rc
 
+$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco6),$(wildcard flow/himlung_rtp/eco6/*.tcl) flow/scripts/eco_touched.tcl))
+
 $(TOP_ECO6)/6_1_fill.odb: $(TOP_ECO5)/6_final.odb $(TOP_ECO5_RC)/slow_1p08V_125C.spef \
-    $(wildcard flow/himlung_rtp/eco6/*.tcl) flow/scripts/eco_touched.tcl
+    $(call eco_stamp,himlung_rtp,eco6)
 	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5 run \
 	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco6/eco_timing.tcl) \
 	  ECO_RESULTS=$(abspath $(TOP_ECO6)) RUN_LOG_NAME_STEM=eco_clock \

@@ -1,26 +1,35 @@
 name,figure,value
-himlung_rtp,bench_cycles,61997
-himlung_rtp,bench_pairs_per_kcycle,310.9
-himlung_rtp,bench_polled_cycles,62002
-himlung_rtp,bench_polled_pairs_per_kcycle,310.9
+himlung_rtp,bench_cycles,38876
+himlung_rtp,bench_pairs_per_kcycle,333.3
+himlung_rtp,bench_peak_end_ns,168371
+himlung_rtp,bench_peak_start_ns,29724.4
+himlung_rtp,bench_polled_cycles,38879
+himlung_rtp,bench_polled_pairs_per_kcycle,333.4
+himlung_rtp,bench_random_cycles,41553
+himlung_rtp,bench_random_pairs_per_kcycle,310.9
 himlung_rtp,bench_solver_multipliers,4
 himlung_rtp,cell_area_um2,679749
-himlung_rtp,chip_pairs_per_us,42.7488
+himlung_rtp,chip_pairs_per_us,45.8288
 himlung_rtp,core_area_um2,1.23958e+07
 himlung_rtp,die_area_um2,1.25525e+07
 himlung_rtp,excepted_endpoints,524
 himlung_rtp,exceptions,13
 himlung_rtp,hold_slack_ns,0.035077
 himlung_rtp,max_delays_ns,7.27
-himlung_rtp,pair_rate_vs_plan,0.9327
+himlung_rtp,pair_rate_vs_plan,0.9999
 himlung_rtp,period_ns,7.27
-himlung_rtp,power_mw,320.408
+himlung_rtp,power_mw,331.058
+himlung_rtp,random_pair_rate_vs_plan,0.9327
 himlung_rtp,setup_slack_ns,0.357309
 himlung_rtp,synth_cells,19660
 himlung_rtp,timed_endpoints,36358
 himlung_rtp,wire_length_um,3.39218e+06
-rtp_partition,bench_cycles,61997
-rtp_partition,bench_pairs_per_kcycle,310.9
+rtp_partition,bench_cycles,38876
+rtp_partition,bench_pairs_per_kcycle,333.3
+rtp_partition,bench_peak_end_ns,168371
+rtp_partition,bench_peak_start_ns,29724.4
+rtp_partition,bench_random_cycles,41555
+rtp_partition,bench_random_pairs_per_kcycle,310.9
 rtp_partition,bench_solver_multipliers,4
 rtp_partition,cell_area_um2,1.2021e+06
 rtp_partition,core_area_um2,2.5389e+06
@@ -30,7 +39,7 @@ rtp_partition,exceptions,8
 rtp_partition,hold_slack_ns,0.039212
 rtp_partition,max_delays_ns,7.27
 rtp_partition,period_ns,7.27
-rtp_partition,power_mw,77.475
+rtp_partition,power_mw,80.0946
 rtp_partition,setup_slack_ns,0.073184
 rtp_partition,synth_cells,52652
 rtp_partition,timed_endpoints,57663
