@@ -15,9 +15,10 @@ FIFO_DEPTH = 48
 
 
 def assigned_stream(seed, rule):
-    """The workload of a seed as queue entries, each event's tracks reordered
-    so that track k of the new order goes to partition k mod 4."""
-    _, events = generate_cases.case_workload(random.Random(seed))
+    """The random case of a seed (specification, section 12.3) as queue
+    entries, each event's tracks reordered so that track k of the new order
+    goes to partition k mod 4."""
+    _, events = generate_cases.case_random(random.Random(seed))
     seed_words, hit_words = generate_cases.stream_words(events)
     stream = []
     for tracks, hits in zip(model.frame_events(seed_words), model.split_hit_events(hit_words)):

@@ -168,9 +168,9 @@ def pairs_per_kcycle(pair_cycles, trim=0.1):
 
 
 def workload_stream(seed, run_shuffle=None):
-    """The workload of the specification from a given seed, optionally with
-    each event's ring runs in random order."""
-    _, events = generate_cases.case_workload(random.Random(seed), run_shuffle=run_shuffle)
+    """The random case of the specification, section 12.3, from a given
+    seed, optionally with each event's ring runs in random order."""
+    _, events = generate_cases.case_random(random.Random(seed), run_shuffle=run_shuffle)
     return queue_entries(*generate_cases.stream_words(events))
 
 
@@ -180,8 +180,8 @@ def ratio(stream, multipliers, depth):
 
 
 def print_queue_model(depths, seeds):
-    committed = queue_entries(read_hex(CASES_FOLDER / "workload_seed.hex"),
-                              read_hex(CASES_FOLDER / "workload_hit.hex"))
+    committed = queue_entries(read_hex(CASES_FOLDER / "random_seed.hex"),
+                              read_hex(CASES_FOLDER / "random_hit.hex"))
     shuffled = workload_stream(generate_cases.WORKLOAD_SEED, run_shuffle=random.Random(1))
     others = [workload_stream(seed) for seed in seeds]
 
