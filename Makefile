@@ -143,6 +143,14 @@ ir-em: handoff
 	  --partition-odb $(PARTITION_HANDOFF)/6_final.odb --partition-v $(PARTITION_HANDOFF)/6_final.v \
 	  --partition-spef $(PARTITION_HANDOFF)/6_final.spef
 
+# antenna ratios of both GDS with diode credit only for a diode on the net
+# itself (the kit's deck also credits one joined through a higher metal);
+# about 45 minutes, so not among the own checks of make signoff
+.PHONY: strict-antenna
+strict-antenna: handoff
+	bash tests/antenna/strict_antenna.sh $(PARTITION_HANDOFF)/6_final.gds:rtp_partition \
+	  $(TOP_HANDOFF)/6_final.gds:himlung_rtp
+
 # March BIST of all fourteen SRAMs through the ring, clean and with planted
 # faults, on the final netlists (Icarus)
 .PHONY: bist-gate

@@ -38,15 +38,17 @@ Stage  Tool                        Result
 
 The bench's ``workload`` run is simulated on both final netlists with the
 kit's cell functions (read from its typical Liberty), the bench's clock
-gate model and the kit's SRAM models, at zero delay. The module
-``workload_window`` is bound into the bench. It opens the window at the
-first end of event past a quarter of the second pass, which is the point
+gate model and the kit's SRAM models, at zero delay. The run sends the
+sustained workload of the specification, section 12.1, whose events give
+every partition the same pairs. The module ``workload_window`` is bound
+into the bench. It opens the window at the first end of event past a
+quarter of the first of the workload's two passes, which is the point
 where the bench's own pair window opens, and closes it 4,000 core clock
 cycles later. At that point the bank of the event before is being scanned,
 the next event fills the other bank, and the hit port is blocked in most
 cycles, so every solver is busy. The window module prints the hits, pairs
 and blocked cycles of the window and fails the run if the bench has
-reported an error.
+reported an error or if the window reaches past the workload's last pass.
 
 Only the nets of the two netlist modules are traced (SAIF), and of the
 partitions only ``u_partition_0``. The activity of a net is set on its

@@ -213,3 +213,35 @@ and 0.975% on VSS, against 2%.  The top's worst VDD drop now lies at the
 east clock pin column (3524.1, 1435.9 um), where the vias were removed; on
 the fifth round it was 0.742%.  The maps ``ir_em_top_VDD.png`` and
 ``ir_em_top_VSS.png`` are those of this run.
+
+8. At the balanced workload's peak (release 1.2)
+-------------------------------------------------
+
+The sustained workload now gives every partition the same pairs in each
+event (Himlung-RTP specification, section 12.1), so every solver is busy
+and the activity is that of the peak that section 11 defines.  ``make
+ir-em`` was run again on the same layouts (top ``eco6_2``, partition
+``eco_5``; ``ir_em_12`` in ``runs.csv``).  The activity window opens where
+the bench's pair window of the balanced workload opens, at the end of
+event 0 of the first of its two passes (cycle 4,089), and runs 4,000
+cycles; the hit port was blocked in 3,807 of them.  ``u_partition_0``
+drew 80.19 mW there, against 80.095 mW over the whole pair window in the
+partition's own sign-off run (``rtp_partition_signoff_7``), and 79.84 mW on
+the random workload of section 2.  The top's own cells drew 9.65 mW and
+its queue SRAMs 0.73 mW.  Every item passes, as the following table shows.
+
+=====================  ===========  ===========  ===========  ===========
+Figure                 Partition    Partition    Top VDD      Top VSS
+                       VDD          VSS
+=====================  ===========  ===========  ===========  ===========
+Worst drop             0.040%       0.035%       0.750%       0.747%
+Share at the workload  0.64%        0.64%        0.96%        0.96%
+Worst via or wire      43.3% (Via3) 30.8% (Via2) 30.5% (Via3) 25.1% (Via4)
+=====================  ===========  ===========  ===========  ===========
+
+The drops of both levels at 1.25 times the workload add to 0.988% on VDD
+and 0.977% on VSS, against 2%.  The top's worst VDD drop lies at the east
+clock pin column, as in section 7.  The maps ``ir_em_*.png`` are those of
+this run.  The figures moved by 0.002 to 0.003 points from section 7:
+the top's drop is carried by the four partitions' currents, which the
+partitions' own power sets, and that rose by less than 1% in this window.

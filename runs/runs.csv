@@ -102,3 +102,9 @@ himlung_rtp_signoff_6,7d6319d,himlung_rtp,signoff,0.357,0.00,0.035,,0,679749,who
 own_checks_eco6_2,7d6319d,himlung_rtp,own,,,,,,,make -k handoff-check scan-flush gate-xcheck bist-gate utilization latency ir-em on eco6_2 and rtp_partition_eco_5 (flat-timing and clock-tree in flat_eco6_2 and clock_eco6_2; current-density on himlung_rtp_signoff_6 and rtp_partition_signoff_5 worst 30.58% top and 42.00% partition): utilization fails (top 44.6%); every other check passes (IR top 0.748% VDD and 0.745% VSS at the workload; both levels at 1.25 x 0.986%)
 clean_c0adb54,c0adb54,both,signoff,,,,,,,make -j2 signoff SIGNOFF_J=4 in a fresh clone with an empty build folder: every netlist and view equal to the working build's; partition SIGNOFF PASS (29 pass, lock not applicable in the clone), top SIGNOFF OPEN (29 pass, goals open on the pair rate, record 22 of 22 figures matched); own checks handoff-check scan-flush gate-xcheck bist-gate flat-timing clock-tree pass; current-density then restarted both whole runs and the repeat was stopped
 clean_c0adb54_rest,eaa5c43,both,own,,,,,,,in the same clone after the stop: signoff --only ir on the top (pass), current density 42.00% partition and 30.58% top (pass), utilization partition 53.9% (pass) and top 44.6% (fail), latency 8 (pass), ir-em top 0.748% (pass)
+rtp_partition_rec_7,506e178,rtp_partition,bench,,,,,,,signoff --only bench power --record on the balanced workload (specification 12.1): bench passes (pairs_per_kcycle 333.3; random 310.9); power 80.095 mW over the balanced pair window 29724 to 168371 ns; 8 figures written to runs/signoff.csv
+himlung_rtp_rec_7,4c35ce6,himlung_rtp,bench,,,,,,,signoff --only bench power --record then --only bench goals --record with macro_mw 80.095: power 331.058 mW; pair_rate_vs_plan 0.9999 and random_pair_rate_vs_plan 0.9327 written (the goals check itself errs there on die_area_um2 which a bench-only run does not measure); rtl_simulation_s 50.0 and 47 s with the machine loaded
+macro_power_fail,4c35ce6,himlung_rtp,own,,,,,,,tests/power/macro_power.py on rtp_partition_rec_7: fails with the former 77.475 mW (-3.27%) and with the bench file changed after the run (inputs differ); passes with 80.095 mW
+rtp_partition_signoff_7,506e178,rtp_partition,signoff,0.073,0.00,0.039,,0,1202100,whole run on eco_5 with the balanced workload (inputs those of 4c35ce6): SIGNOFF PASS 30 checks pass (lock design bench coverage mutants gatesim drc lvs ir power slack record 22 of 22 among them); power 80.095 mW; IR 0.040%; mutant survivors 102 and 106; lines 95.2% branches 90.9%; rtl_simulation_s 32.6
+ir_em_12,4c35ce6,both,own,,,,,,,make ir-em on eco6_2 and eco_5 with the balanced workload's gate-level activity (4000 cycles from the bench's window opening): IR-EM PASS; top 0.750% VDD 0.747% VSS; partition 0.040% and 0.035%; both levels at 1.25 x 0.988% VDD 0.977% VSS; worst via 43.25% (partition VDD) and 30.54% (top VDD); partition 80.19 mW in the window
+strict_antenna_eco6,506e178,both,own,,,,,,,kit antenna deck copied at run time with diode credit only for a diode on the net itself (as tests/antenna/strict_antenna.sh writes it) on the eco_5 and eco6_2 GDS: partition 2 gate shapes over 200 (worst 202.0) in 15 min; top 20 (worst 212.5) in 30 min; none above 220
