@@ -221,8 +221,42 @@ def case_seed_race(rng):
     return [(0, NOMINAL)], events
 
 
+def fifo_bank_event(rng):
+    """Eight tracks, whose first three hits all go to partition 3: A, inside
+    the boxes of two of its tracks, then B and C back to back, with ring
+    hits of track 3 after them, so that losing C changes its result. The
+    event was drawn to load banks 0 to 2 of partition 3's idle hit FIFO
+    behind a held head. In the bench the FIFO passes it unharmed under the
+    bank-flag fault that it aimed at (mutant 8 of the top's draw), which is
+    caught two events later instead, once this event has moved the FIFO's
+    banks (Himlung-RTP run record "Surviving mutants of
+    rtp_partition_signoff_4", section 9)."""
+    partition_three = 0x88
+    for _ in range(200):
+        rings = []
+        for _ in range(8):
+            track = stimulus.random_track(rng, cherenkov=(0.02, 0.12))
+            rings.append((track, stimulus.ring_hits(rng, track, 16)))
+        tracks = [stimulus.seed_track(track, stimulus.ring_box(ring)) for track, ring in rings]
+        own = [hit for hit in rings[3][1]
+               if model.box_mask(tracks, *hit) & partition_three == partition_three]
+        rest = [hit for hit in rings[3][1] if hit not in own]
+        if not own or len(rest) < 12:
+            continue
+        first = own[0]
+        for c in range(1, len(rest)):
+            hits = [first, rest[0], rest[c]] + [hit for k, hit in enumerate(rest[1:]) if k + 1 != c]
+            lost = hits[:2] + hits[3:]
+            config = model.unpack_config(NOMINAL)
+            full, _, _ = model.process_event(tracks, hits, config)
+            without, _, _ = model.process_event(tracks, lost, config)
+            if full != without:
+                return tracks, hits
+    raise ValueError("no event found whose result needs its third hit")
+
+
 def case_short_events(rng):
-    events = []
+    events = [fifo_bank_event(random.Random(51))]
     for _ in range(12):
         events.append(stimulus.sparse_event(rng, 8, rng.randint(2, 6)))
     return [(0, NOMINAL)], events

@@ -502,3 +502,54 @@ The command's mutant check on this bench (``m25_mutants``) caught 25 in the
 ``core_reset`` run, with 29 of 30 caught in the full set and 19 of 20 in the
 control set. The survivors are 31 and 110, as before. The lock, design and
 bench checks (``m25_bench``) passed, and the bench check took 47 s.
+
+9. Survivor 8 of the balanced bench
+-----------------------------------
+
+With the balanced workload (Himlung-RTP specification, section 12.1) the
+top's whole run ``himlung_rtp_signoff_7`` passes its mutant check (28 of 30
+caught in the full set, 19 of 20 in the control set) with survivors 8, 31
+and 110. Survivors 31 and 110 are those of section 8. Survivor 8 was caught
+by the bench of release 1.1 and is new here.
+
+======  =======  ===============================  ====================================================
+Number  Set      Place                            Change
+======  =======  ===============================  ====================================================
+8       all      rtl/hit_fifo.sv, line 69         ``read_bank[0]`` inverted in one term of
+                                                  ``empty_banks`` in ``u_partition_3.u_hit_fifo``
+======  =======  ===============================  ====================================================
+
+The command's mutated netlist was read to place it: the term is the one of
+bank 3 at a distance of two in the call made on a take, ``empty_banks
+(next_bank, count_popped)``, whose queue count is ``count - 1``. On a take
+that leaves one or two hits, the mutant flags bank 3 empty when the head
+was not at bank 0, so bank 3's head copy loads the FIFO's input in the next
+cycle, and leaves it flagged full when the head was at bank 0, so that bank
+3's head copy misses a hit written in the next cycle. The input is the
+partition's own spine register, which holds the last hit sent to that
+partition, so the first case loses a hit only when a new hit is written in
+the cycle after such a take, with the FIFO all but empty. In the balanced
+workload every partition's FIFO stays deep, so neither case arises there,
+and the random case now follows the balanced phases instead of starting
+from a reset.
+
+The run of the release 1.1 order was repeated on the command's mutant
+bench (the random case sent first after the reset, ``+case_dir`` pointing
+at a folder whose workload files are the random case's), and it failed in
+event 0 (tracks 11 and 19 of partition 3 with wrong signals), so the fault
+is visible at the ports.
+
+Three directed first events were then tried in ``short_events``, the
+run that starts with sparse traffic. A probe bound into the hit FIFOs of a
+scratch build, and not kept, printed partition 3's pushes, takes, count,
+head bank and empty flags. The first event (an 8-track event whose first
+three hits go to partition 3, the first inside two of its boxes) makes the
+command's mutant bench fail in event 2 of that run, with the results of
+tracks 3 and 7 wrong, and pass with no mutant. The two events aimed at the
+mechanism itself, with single hits spaced to place the FIFO's head at bank
+0 or bank 2 before a held hit, passed on the mutant: the probe showed the
+intended head positions and counts, but the spine register still held the
+hit of bank 3 when the copy reloaded. The first event was kept, and the
+case generator documents that it catches the fault two events later rather
+than in itself. The confirming runs of the command are listed in
+``runs.csv`` (``himlung_rtp_mut8``, ``rtp_partition_mut8``).

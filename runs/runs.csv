@@ -108,3 +108,5 @@ macro_power_fail,4c35ce6,himlung_rtp,own,,,,,,,tests/power/macro_power.py on rtp
 rtp_partition_signoff_7,506e178,rtp_partition,signoff,0.073,0.00,0.039,,0,1202100,whole run on eco_5 with the balanced workload (inputs those of 4c35ce6): SIGNOFF PASS 30 checks pass (lock design bench coverage mutants gatesim drc lvs ir power slack record 22 of 22 among them); power 80.095 mW; IR 0.040%; mutant survivors 102 and 106; lines 95.2% branches 90.9%; rtl_simulation_s 32.6
 ir_em_12,4c35ce6,both,own,,,,,,,make ir-em on eco6_2 and eco_5 with the balanced workload's gate-level activity (4000 cycles from the bench's window opening): IR-EM PASS; top 0.750% VDD 0.747% VSS; partition 0.040% and 0.035%; both levels at 1.25 x 0.988% VDD 0.977% VSS; worst via 43.25% (partition VDD) and 30.54% (top VDD); partition 80.19 mW in the window
 strict_antenna_eco6,506e178,both,own,,,,,,,kit antenna deck copied at run time with diode credit only for a diode on the net itself (as tests/antenna/strict_antenna.sh writes it) on the eco_5 and eco6_2 GDS: partition 2 gate shapes over 200 (worst 202.0) in 15 min; top 20 (worst 212.5) in 30 min; none above 220
+himlung_rtp_signoff_7,4c35ce6,himlung_rtp,signoff,0.357,0.00,0.035,,0,679749,whole run on eco6_2 with the balanced workload: SIGNOFF PASS 31 checks pass (goals: pair_rate_vs_plan 0.9999 and random_pair_rate_vs_plan 0.9327; levels; record 27 of 27); power 331.058 mW; IR 0.785%; mutant survivors 8 31 110 (28 of 30 and 19 of 20 caught); lines 96.3% branches 92.7%; rtl_simulation_s 46.5 with four runs at a time beside the clean-checkout build (39.8 s one after another); an earlier start of the same run was stopped after its LVS check found no finished partition run
+current_density_7,4c35ce6,both,own,,,,,,,make current-density on rtp_partition_signoff_7 and himlung_rtp_signoff_7 (balanced workload): worst 43.29% partition VDD Via3 and 31.02% top VSS TopMetal2 at 1.25 x against 60%; pass
