@@ -362,14 +362,18 @@ the check.
 10 Known limitations
 =====================
 
-The block is not signed off. The partition passes its whole sign-off run,
-and the top's last whole run and the items that it leaves open are named in
-the README (sections "Targets and results" and "Closed and open"). The
-following limitations stand on the delivered layouts.
+The block is not signed off. Both levels pass their whole sign-off runs,
+and the README names those runs and the own check that fails (sections
+"Targets and results" and "Closed and open"). The following limitations
+stand on the delivered layouts.
 
-* The pair rate of the fixed workload is 0.933 of plan against a goal of
-  0.98. The partitions receive their pairs unevenly, and the busiest one
-  bounds the rate.
+* The pair rate meets its goal on the sustained workload, whose events give
+  every partition the same pairs (Himlung-RTP specification, section
+  12.1). On random events, with track i on partition i mod 4, the busiest
+  partition bounds the rate: 0.933 of plan for the fixed random case, and
+  0.852 to 0.947 over eight other seeds (section 12.3). A source of seeds
+  that knows each track's pairs could order the tracks as the workload
+  does.
 * The top's own area is used to 44.6% against 52%, because the narrower
   column of a 1.5:1 die did not route.
 * The delivered netlists leave out the antenna diodes, whose pins the SPEF
