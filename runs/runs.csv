@@ -110,3 +110,6 @@ ir_em_12,4c35ce6,both,own,,,,,,,make ir-em on eco6_2 and eco_5 with the balanced
 strict_antenna_eco6,506e178,both,own,,,,,,,kit antenna deck copied at run time with diode credit only for a diode on the net itself (as tests/antenna/strict_antenna.sh writes it) on the eco_5 and eco6_2 GDS: partition 2 gate shapes over 200 (worst 202.0) in 15 min; top 20 (worst 212.5) in 30 min; none above 220
 himlung_rtp_signoff_7,4c35ce6,himlung_rtp,signoff,0.357,0.00,0.035,,0,679749,whole run on eco6_2 with the balanced workload: SIGNOFF PASS 31 checks pass (goals: pair_rate_vs_plan 0.9999 and random_pair_rate_vs_plan 0.9327; levels; record 27 of 27); power 331.058 mW; IR 0.785%; mutant survivors 8 31 110 (28 of 30 and 19 of 20 caught); lines 96.3% branches 92.7%; rtl_simulation_s 46.5 with four runs at a time beside the clean-checkout build (39.8 s one after another); an earlier start of the same run was stopped after its LVS check found no finished partition run
 current_density_7,4c35ce6,both,own,,,,,,,make current-density on rtp_partition_signoff_7 and himlung_rtp_signoff_7 (balanced workload): worst 43.29% partition VDD Via3 and 31.02% top VSS TopMetal2 at 1.25 x against 60%; pass
+himlung_rtp_mut8,ab3f856,himlung_rtp,mutants,,,,,,,signoff --only mutants coverage with short_events led by the 8-track event of partition 3: 29 of 30 and 19 of 20 caught; survivors 31 and 110 only (8 caught in short_events event 2); lines 96.3% branches 92.7%
+rtp_partition_mut8,ab3f856,rtp_partition,mutants,,,,,,,signoff --only bench mutants coverage with the same short_events: bench passes; 30 of 30 and 18 of 20 caught; survivors 102 and 106 as before; rtl_simulation_s 34.0
+strict_antenna_script,ab3f856,both,own,,,,,,,tests/antenna/strict_antenna.sh on the eco_5 and eco6_2 GDS (excerpt runs/strict_antenna_eco6.txt): STRICT-ANTENNA PASS; partition 2 gates over 200 (202.0) in 806 s; top 20 (212.5) in 2244 s; a first run stopped with no report because KLayout wrote a relative report path beside the input, and the script now passes absolute paths

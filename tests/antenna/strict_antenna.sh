@@ -54,11 +54,12 @@ for item in "$@"; do
   gds=${item%%:*}
   top=${item#*:}
   [ -s "$gds" ] && [ -n "$top" ] && [ "$top" != "$item" ] || fail "give GDS:TOPCELL, not $item"
-  report=$out/$top.lyrdb
+  # KLayout resolves a relative report path against the input's folder
+  report=$(realpath -m $out/$top.lyrdb)
   rm -f $report
   echo "$top: $(sha256sum $gds | cut -c1-16) $gds"
   start=$(date +%s)
-  klayout -b -r $out/strict.drc -rd input=$gds -rd topcell=$top -rd report=$report > $out/$top.log 2>&1 \
+  klayout -b -r $out/strict.drc -rd input=$(realpath $gds) -rd topcell=$top -rd report=$report > $out/$top.log 2>&1 \
     || fail "klayout stopped on $gds, see $out/$top.log"
   [ -s $report ] || fail "no report from $gds"
   echo "$top: deck took $(( $(date +%s) - start )) s"

@@ -1,0 +1,59 @@
+Release 1.2
+===========
+
+Release 1.2 is tagged ``v1.2`` in the repository, at commit ``4c35ce6`` of
+2026-12-24.  It delivers the same layouts as release 1.1: the partition
+after its timing ECO (``rtp_partition_eco_5``) and the top after its sixth
+ECO round (``himlung_rtp_eco6_2``), with the hand-off views that ``make
+handoff`` writes from them.  Against release 1.1 it changes the workload
+and what is measured on it:
+
+* The sustained workload balances each event's pairs over the four
+  partitions within 1% by the tracks' seed order (Himlung-RTP
+  specification, section 12.1); the rule was committed at ``225ed76``,
+  before any rate of it was measured.  The pair rate goal reads 1.000.
+* The former workload stays in the bench as the random case (section
+  12.3) and gives ``random_pair_rate_vs_plan``, 0.933, in every top
+  sign-off run.
+* Power, IR and current density are taken on the balanced workload's pair
+  window; the top counts each partition at the partition's own sign-off
+  figure (80.095 mW), which ``make macro-power`` checks.
+* ECO rounds rerun on the content of their scripts, not on their dates.
+
+1. Runs in the working checkout
+-------------------------------
+
+The whole runs of both levels were made in the working checkout on the
+tree of ``4c35ce6`` (the partition's started one commit earlier, on the
+same partition inputs), with the build folder that holds the layouts of
+release 1.1.  Their figures are given in the following table.
+
+==========================  ==================================  ==================================
+Figure                      ``rtp_partition_signoff_7``         ``himlung_rtp_signoff_7``
+==========================  ==================================  ==================================
+Verdict                     SIGNOFF PASS, 30 pass, 4 N/A        SIGNOFF PASS, 31 pass, 3 N/A
+Pair rate against plan      (not a partition goal)              0.9999 (333.3 pairs per kcycle)
+Random-event rate           310.9 pairs per kcycle              0.9327 (310.9)
+Setup, hold                 +0.073 ns, +0.039 ns                +0.357 ns, +0.035 ns
+Power (balanced window)     80.095 mW                           331.058 mW
+IR drop (sign-off's own)    0.040%                              0.785%
+Mutants caught              30 of 30, 18 of 20                  28 of 30, 19 of 20
+Survivors                   102, 106                            8, 31, 110
+Lines, branches             95.2%, 90.9%                        96.3%, 92.7%
+Bench time, twelve runs     32.6 s                              46.5 s (four at a time, loaded)
+Record                      22 of 22 within 2%                  27 of 27 within 2%
+==========================  ==================================  ==================================
+
+The own checks that read the balanced workload were run on the same
+layouts: ``make ir-em`` (``ir_em_12``: top 0.750%, partition 0.040%, both
+levels at 1.25 times 0.988%), ``make current-density`` (``current_density_7``:
+43.29% partition, 31.02% top), ``make macro-power`` (0.00%, and seen to
+fail at the former 77.475 mW) and the strict antenna deck
+(``strict_antenna_eco6``: worst 202.0 and 212.5, none above 220).  The
+others read only the layouts, which are those of release 1.1, and passed
+there (``own_checks_eco6_2``); the clean-checkout run below repeats them.
+
+The top's mutant survivor 8 is new with the balanced workload.  The bench
+after the tag catches it (a first event added to ``short_events``), as
+``runs/mutants.rst``, section 9, describes; the release's own bench does
+not.
