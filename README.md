@@ -167,7 +167,8 @@ timing, clock tree and utilization failing, and was not signed off.
 | `tests/unit/` | Unit checks of the solver, histogram and partition against the model |
 | `tests/scan/`, `tests/gate_xcheck/` | Scan flush through every chain and four-state check, on the final netlists |
 | `tests/sta/` | Flat timing and clock insertion delay and skew over both final netlists |
-| `tests/power/` | Supply current density from sign-off's current reports; IR drop and current density at the workload's gate-level activity |
+| `tests/power/` | Supply current density from sign-off's current reports; IR drop and current density at the workload's gate-level activity; the top's partition power against the partition's own run |
+| `tests/antenna/` | Antenna ratios of both GDS with a run-time copy of the kit's deck that credits only a diode on the net itself |
 | `tests/bist_gate/`, `tests/handoff/` | BIST of all SRAMs on the final netlists; hand-off view check |
 | `tests/xcheck/`, `tests/latency/` | Four-state check and hit latency on the RTL |
 | `constraints/` | SDC for both levels, modes `func`, `shift` and `bist` |
