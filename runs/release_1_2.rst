@@ -57,3 +57,17 @@ The top's mutant survivor 8 is new with the balanced workload.  The bench
 after the tag catches it (a first event added to ``short_events``), as
 ``runs/mutants.rst``, section 9, describes; the release's own bench does
 not.
+
+2. Release runs
+---------------
+
+Both levels gave SIGNOFF PASS in the working checkout, so ``signoff run
+--release`` was run at both levels on the tree of ``v1.2``: a git worktree
+of the tag beside the working checkout, whose ``build`` is the same build
+folder, so that the locked limits beside it were compared as well.  Both
+gave SIGNOFF PASS (excerpts ``runs/rtp_partition_release_1_2.txt`` and
+``runs/himlung_rtp_release_1_2.txt``): the partition with 30 checks passed,
+the top with 31, lock and record among them.  The partition's run notes that
+the kit's extra rules are not run for a release of over 10,000 cells.  The
+top's release run lists mutant survivors 8, 31 and 110; 8 is caught only by
+the bench after the tag (``runs/mutants.rst``, section 9).

@@ -141,7 +141,11 @@ levels give SIGNOFF PASS in the working checkout, and the design is **not
 signed off**, because the top's own utilization (44.6%) fails.  One `make
 -j2 signoff` from a clean checkout of `4c35ce6` was started at 21:44 and had
 not finished when this paragraph was written; `runs/release_1_2.rst` will
-hold its record.  `signoff run --release` has not been run.
+hold its record.  `signoff run --release` on the tree of `v1.2`, with the
+same build folder, gives SIGNOFF PASS at both levels
+(`runs/rtp_partition_release_1_2.txt`, `runs/himlung_rtp_release_1_2.txt`);
+the top's release run still lists mutant survivor 8, which the bench of the
+tag does not catch.
 
 Release 1.1 is tagged `v1.1` (2026-12-24, the commit that carries this
 sentence) and recorded in
