@@ -67,7 +67,8 @@ of the tag beside the working checkout, whose ``build`` is the same build
 folder, so that the locked limits beside it were compared as well.  Both
 gave SIGNOFF PASS (excerpts ``runs/rtp_partition_release_1_2.txt`` and
 ``runs/himlung_rtp_release_1_2.txt``): the partition with 30 checks passed,
-the top with 31, lock and record among them.  The partition's run notes that
-the kit's extra rules are not run for a release of over 10,000 cells.  The
+the top with 31, lock and record among them.  Both runs note that the
+kit's extra rules are not run in a release of over 10,000 cells; the whole
+runs of section 1 ran them and passed.  The
 top's release run lists mutant survivors 8, 31 and 110; 8 is caught only by
 the bench after the tag (``runs/mutants.rst``, section 9).
