@@ -194,9 +194,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` passed in a fresh clone with an empty HOME on `08ccca8` (through
-`.ci/run`) in 23 minutes 35 seconds, while a layout run shared the
-machine; earlier, on `dd39c38` alone, it took 22 minutes 49 seconds.
+`make ci` passed in a fresh clone with an empty HOME on `28d3499` (through
+`.ci/run`) in 22 minutes 13 seconds, while a layout run shared the
+machine; earlier, on `08ccca8`, it took 23 minutes 35 seconds.
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
