@@ -147,8 +147,7 @@ same build folder, gives SIGNOFF PASS at both levels
 the top's release run still lists mutant survivor 8, which the bench of the
 tag does not catch.
 
-Release 1.1 is tagged `v1.1` (2026-12-24, the commit that carries this
-sentence) and recorded in
+Release 1.1 is tagged `v1.1` (commit `091a1a3`, 2026-12-24) and recorded in
 `runs/release_1_1.rst`.  It delivers the partition's `rtp_partition_eco_5`
 and the top's sixth ECO round `himlung_rtp_eco6_2`.  It is **not signed
 off**: from a clean checkout the partition's whole run gives SIGNOFF PASS
