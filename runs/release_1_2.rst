@@ -72,3 +72,17 @@ kit's extra rules are not run in a release of over 10,000 cells; the whole
 runs of section 1 ran them and passed.  The
 top's release run lists mutant survivors 8, 31 and 110; 8 is caught only by
 the bench after the tag (``runs/mutants.rst``, section 9).
+
+3. Run from a clean checkout
+----------------------------
+
+``make -j2 signoff SIGNOFF_J=4`` was started at 21:44 in a fresh clone of
+``4c35ce6`` with an empty build folder, as one command.  It rebuilt both
+levels to GDS, the partition's ECO and the top's six ECO rounds included.
+Every netlist and view that the working build folder also holds came out
+the same: the partition's base and ECO netlists, its LEF and its three
+Liberty views, and the top's netlists of the base and of every round have
+equal SHA-1 sums in both folders; the two synthesized netlists differ only
+in the source paths of their attributes (checked with those stripped).
+The partition's whole run gave SIGNOFF PASS (29 passed; lock not
+applicable, since no locked limits lie beside the clone).
