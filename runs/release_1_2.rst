@@ -86,3 +86,57 @@ equal SHA-1 sums in both folders; the two synthesized netlists differ only
 in the source paths of their attributes (checked with those stripped).
 The partition's whole run gave SIGNOFF PASS (29 passed; lock not
 applicable, since no locked limits lie beside the clone).
+
+The top's whole run gave SIGNOFF PASS (30 passed; lock not applicable in
+the clone), with the same figures as ``himlung_rtp_signoff_7``: pair rate
+0.9999, random-event rate 0.9327, setup +0.357 ns, hold +0.035 ns, power
+331.058 mW, IR 0.785%, mutants 28 of 30 and 19 of 20 with survivors 8, 31
+and 110, and the record's 27 figures within 2%.  Its bench took 43.1 s
+(29.9 s at the partition), again above the 40 s budget while the machine
+ran other work.
+
+The own checks then ran in the same command.  Every one passed except the
+top's utilization, as the following table gives, and the command ended
+with ``signoff: own checks failed: utilization`` and exit status 2 after
+5 hours 1 minute (end 02:45).
+
+=====================  ========================================================  =======
+Check                  Result                                                    Verdict
+=====================  ========================================================  =======
+Hand-off views         views read by the top's flow and sign-off                 pass
+Partition power        80.095 mW stated and measured                             pass
+Scan flush             every chain of both netlists                              pass
+Four-state outputs     600 cycles after reset                                    pass
+BIST on final netlist  clean, and each planted fault named                       pass
+Flat timing            setup +0.097 ns, hold +0.035 ns, shift +4.760 ns          pass
+Clock tree             skew 0.663 ns, insertion 3.648 ns (slow), trunk met       pass
+Current density        43.29% (partition), 31.02% (top) of the LEF limit         pass
+Utilization            partition 53.9%; top's own area 44.6% against 52%         fail
+Hit latency            8 cycles to every partition                               pass
+IR and EM              top 0.750%, partition 0.040%; both levels at 1.25 x       pass
+                       0.988% (VDD)
+=====================  ========================================================  =======
+
+Every figure of the README's table that these runs measure came out the
+same in the clean checkout, except the bench times, which depend on the
+load of the machine.  The release is not signed off, because one own
+check, the top's utilization, fails; both levels' ``signoff`` runs give
+SIGNOFF PASS.
+
+4. Open items
+-------------
+
+* The top's own utilization, 44.6% against 52% (specification, section
+  10.2; ``runs/floorplan_3.rst``).
+* Mutant survivor 8 in the release's bench, caught after the tag
+  (``runs/mutants.rst``, section 9).
+* The sign-off bench at or above its 40 s budget (39.8 s one run after
+  another; 43.1 to 46.5 s in the whole runs beside other work).
+* Balanced workloads of seeds 6 and 10 below 0.98, not probed; the
+  two-pass window's inexactness on other seeds.
+* The top's whole run depends on the partition's finished run, which the
+  Makefile does not state.
+
+The README lists these with every other open point, and
+``signoff/pending`` holds the utilization row.  CI (``.ci/run``) passed in
+a fresh clone with an empty HOME on ``28d3499`` in 22 minutes 13 seconds.

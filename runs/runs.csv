@@ -114,3 +114,4 @@ himlung_rtp_mut8,ab3f856,himlung_rtp,mutants,,,,,,,signoff --only mutants covera
 rtp_partition_mut8,ab3f856,rtp_partition,mutants,,,,,,,signoff --only bench mutants coverage with the same short_events: bench passes; 30 of 30 and 18 of 20 caught; survivors 102 and 106 as before; rtl_simulation_s 34.0
 strict_antenna_script,ab3f856,both,own,,,,,,,tests/antenna/strict_antenna.sh on the eco_5 and eco6_2 GDS (excerpt runs/strict_antenna_eco6.txt): STRICT-ANTENNA PASS; partition 2 gates over 200 (202.0) in 806 s; top 20 (212.5) in 2244 s; a first run stopped with no report because KLayout wrote a relative report path beside the input, and the script now passes absolute paths
 ci_28d3499,28d3499,both,ci,,,,,,,.ci/run in a fresh clone with an empty HOME beside the clean-checkout layout run: every step passed in 1333 s
+clean_4c35ce6,4c35ce6,both,signoff,,,,,,,make -j2 signoff SIGNOFF_J=4 in a fresh clone with an empty build folder as one command (5 h 1 min): netlists and views equal to the working build's; partition SIGNOFF PASS (29 pass) and top SIGNOFF PASS (30 pass; lock not applicable in the clone; record 27 of 27); own checks pass except utilization (top 44.6%); exit status 2

@@ -26,7 +26,8 @@ check, the record and the goals among them.  The pair rate goal reads
 1.000 (333.3 pairs per 1000 cycles at M = 4), and the random-event rate,
 a property of static track ownership, is recorded beside it at 0.933.
 Every other own check passes on the handed-off layouts.  Release 1.2 is
-tagged `v1.2`; see Releases below for its clean-checkout run.  The
+tagged `v1.2`, and a clean checkout of it repeated both verdicts and every
+own check (see Releases).  The
 figures are those of the runs named; their commits are in `runs/runs.csv`.
 
 ## Targets and results
@@ -139,9 +140,11 @@ with the balanced sustained workload, the random-event figure, the top's
 partition power from the partition's own run and the records above.  Both
 levels give SIGNOFF PASS in the working checkout, and the design is **not
 signed off**, because the top's own utilization (44.6%) fails.  One `make
--j2 signoff` from a clean checkout of `4c35ce6` was started at 21:44 and had
-not finished when this paragraph was written; `runs/release_1_2.rst` will
-hold its record.  `signoff run --release` on the tree of `v1.2`, with the
+-j2 signoff` from a clean checkout of `4c35ce6`, run as one command to its
+end (5 h 1 min), rebuilt every netlist and view identically and gave
+SIGNOFF PASS at both levels (lock not applicable in the clone); its own
+checks all passed except the top's utilization, so it ended with exit
+status 2 (`runs/release_1_2.rst`, `clean_4c35ce6`).  `signoff run --release` on the tree of `v1.2`, with the
 same build folder, gives SIGNOFF PASS at both levels
 (`runs/rtp_partition_release_1_2.txt`, `runs/himlung_rtp_release_1_2.txt`);
 the top's release run still lists mutant survivor 8, which the bench of the
