@@ -1052,6 +1052,19 @@ not keep every solver busy in every event; seeds 6 and 10 fall 0.018 and
 0.032 below their bounds (Himlung-RTP run record "Sustained workload and
 status polling", section 8). The spread seeds are not part of the goal.
 
+At these seeds the balanced workload loses its starts at the dispatcher. No
+start is lost to the peak finder or to an end of event. The balance rule
+evens the pairs of each event but not their order in the hit stream, and
+over a few hundred queue entries one partition can receive about a hundred
+pairs more than another. The dispatcher pops a hit only when every partition
+that needs it has taken it, so no partition can run more than the busiest
+partition's 48 FIFO entries ahead of it. The other partitions then empty
+their FIFOs and lose starts that they do not recover within the event
+(Himlung-RTP run record "Sustained workload and status polling", section
+9). The fix, a hit FIFO of 96 entries, is to follow as a functional ECO. In
+the queue model it brings the balanced workload of seeds 2 to 10 to 0.994
+of plan or more.
+
 ==================================
 13 Rules from the second review
 ==================================

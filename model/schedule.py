@@ -75,12 +75,23 @@ def queue_entries(seed_words, hit_words):
     return stream
 
 
+def wanted(entry, partition):
+    """An end of event goes to every partition, a hit to those it pairs in."""
+    return entry is None or entry[partition] > 0
+
+
 def simulate(stream, multipliers, fifo_depth, queue_depth=256, solver_latency=160,
-             scan_slot=36, seed_cycles_per_track=3):
+             scan_slot=36, seed_cycles_per_track=3, lookahead=1, eoe_cycles=None):
     """Cycle-approximate run: filter at one queued hit a cycle, queue,
     dispatcher with a sent flag per partition, partition FIFOs, and a pair
     sequencer that issues one pair or marker per solver start slot. Returns the
-    cycle of every accepted pair.
+    cycle of every accepted pair, and appends the cycle at which the filter
+    queues each end of event to eoe_cycles if given.
+
+    lookahead is the number of queue entries the dispatcher serves at once.
+    Each partition takes its oldest entry among them that it has not had.
+    The design's dispatcher serves the head alone (1), and the whole queue
+    (queue_depth) stands for a queue that every partition reads on its own.
 
     Register stages between the units, the late FIFO ready seen through the
     spine, track store write conflicts and result back-pressure are left out.
@@ -90,7 +101,6 @@ def simulate(stream, multipliers, fifo_depth, queue_depth=256, solver_latency=16
     starts = set(frame_starts(multipliers))
     queue = []
     fifos = [[] for _ in range(PARTITIONS)]
-    sent = [False] * PARTITIONS
     remaining = [0] * PARTITIONS
     scan_busy_until = [0] * PARTITIONS
     eoe_consumed = [[] for _ in range(PARTITIONS)]
@@ -115,23 +125,27 @@ def simulate(stream, multipliers, fifo_depth, queue_depth=256, solver_latency=16
         if (event < len(stream) and bank_ready[event] is not None and cycle >= bank_ready[event]
                 and len(queue) < queue_depth):
             _, entries = stream[event]
-            queue.append((event, entries[position]))
+            queue.append((event, entries[position], [False] * PARTITIONS))
+            if entries[position] is None and eoe_cycles is not None:
+                eoe_cycles.append(cycle)
             position += 1
             if position == len(entries):
                 event += 1
                 position = 0
 
-        # dispatcher: deliver the head to every partition with room, pop when done
-        if queue:
-            head_event, head = queue[0]
-            for p in range(PARTITIONS):
-                wanted = head is None or head[p] > 0
-                if wanted and not sent[p] and len(fifos[p]) < fifo_depth:
+        # dispatcher: deliver to every partition with room, pop what all have taken
+        for p in range(PARTITIONS):
+            if len(fifos[p]) >= fifo_depth:
+                continue
+            for head_event, head, sent in queue[:lookahead]:
+                if wanted(head, p) and not sent[p]:
                     fifos[p].append((head_event, None if head is None else head[p]))
                     sent[p] = True
-            if all(sent[p] or not (head is None or head[p] > 0) for p in range(PARTITIONS)):
-                queue.pop(0)
-                sent = [False] * PARTITIONS
+                    break
+        while queue and all(queue[0][2][p] or not wanted(queue[0][1], p) for p in range(PARTITIONS)):
+            queue.pop(0)
+            if lookahead == 1:
+                break
 
         # pair sequencers on the static start slots
         if cycle % FRAME in starts:
@@ -167,16 +181,34 @@ def pairs_per_kcycle(pair_cycles, trim=0.1):
     return 1000.0 * (int(count * (1 - trim)) - int(count * trim) - 1) / (last - first)
 
 
-def workload_stream(seed, run_shuffle=None):
+def workload_stream(seed, run_shuffle=None, balanced=False):
     """The random case of the specification, section 12.3, from a given
-    seed, optionally with each event's ring runs in random order."""
-    _, events = generate_cases.case_random(random.Random(seed), run_shuffle=run_shuffle)
+    seed, optionally with each event's ring runs in random order, or the
+    balanced workload of section 12.1 from that seed."""
+    if balanced:
+        _, events = generate_cases.case_workload(random.Random(seed))
+    else:
+        _, events = generate_cases.case_random(random.Random(seed), run_shuffle=run_shuffle)
     return queue_entries(*generate_cases.stream_words(events))
 
 
 def ratio(stream, multipliers, depth):
     rate = pairs_per_kcycle(simulate(stream, multipliers, depth))
     return rate * FRAME / (1000.0 * PARTITIONS * multipliers)
+
+
+def window_ratio(stream, multipliers, depth, passes=2, span=1, **options):
+    """Rate against plan over the bench's pair window (specification, section
+    12.2): the case is sent passes times and the window runs from the end of
+    event 0 in pass passes - span to the same word span passes later, taken
+    where the filter queues it. The pairs counted are those of span passes."""
+    eoe = []
+    simulate(stream * passes, multipliers, depth, eoe_cycles=eoe, **options)
+    events = len(stream)
+    opened = eoe[(passes - 1 - span) * events]
+    closed = eoe[(passes - 1) * events]
+    pairs = span * sum(partition_pairs(stream))
+    return pairs / (closed - opened) * FRAME / (PARTITIONS * multipliers)
 
 
 def print_queue_model(depths, seeds):
@@ -219,6 +251,33 @@ def print_seed_table(seeds, multipliers, depth):
             ratio(stream, multipliers, depth)))
 
 
+def print_balanced_table(seeds, multipliers, depth, fixed_depth, lookahead):
+    """The balanced workload and the random case of each seed in the bench's
+    two-pass window and in the long window of four passes, with the design's
+    FIFO, a deeper one, and a dispatcher that serves lookahead queue entries
+    at once."""
+    for name, balanced in (("Balanced workload", True), ("Random case", False)):
+        print()
+        print(f"{name} for each seed (M = {multipliers}, windows of 2 passes and of 4 passes out of 5)")
+        print(f"  seed  pairs  load bound  FIFO {depth:3d}: 2 passes  4 passes   "
+              f"FIFO {fixed_depth:3d}: 2 passes  4 passes   lookahead {lookahead}: 2 passes")
+        rows = []
+        for seed in [generate_cases.WORKLOAD_SEED] + list(seeds):
+            stream = workload_stream(seed, balanced=balanced)
+            totals = partition_pairs(stream)
+            row = (window_ratio(stream, multipliers, depth),
+                   window_ratio(stream, multipliers, depth, passes=5, span=4),
+                   window_ratio(stream, multipliers, fixed_depth),
+                   window_ratio(stream, multipliers, fixed_depth, passes=5, span=4),
+                   window_ratio(stream, multipliers, depth, lookahead=lookahead))
+            rows.append(row)
+            print("  %4d  %5d  %10.3f  %19.3f  %8.3f  %19.3f  %8.3f  %24.3f" % (
+                (seed, sum(totals), sum(totals) / (PARTITIONS * max(totals))) + row))
+        print("  mean and worst of seeds %s: " % ",".join(str(seed) for seed in seeds)
+              + "   ".join("%.3f %.3f" % (sum(column) / len(column), min(column))
+                           for column in zip(*rows[1:])))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Solver schedule and dispatcher queue model.")
     parser.add_argument("--depths", default="16,32,40,48,64")
@@ -228,11 +287,20 @@ def main():
                         help="M of the table for each seed")
     parser.add_argument("--depth", type=int, default=48,
                         help="hit FIFO depth of the table for each seed")
+    parser.add_argument("--balanced", action="store_true",
+                        help="add the table of the balanced workload for each seed")
+    parser.add_argument("--fixed-depth", type=int, default=96,
+                        help="deeper hit FIFO of the balanced table")
+    parser.add_argument("--lookahead", type=int, default=64,
+                        help="queue entries served at once in the balanced table")
     arguments = parser.parse_args()
     seeds = [int(seed) for seed in arguments.seeds.split(",")]
     print_schedule()
     print_queue_model([int(depth) for depth in arguments.depths.split(",")], seeds)
     print_seed_table(seeds, arguments.multipliers, arguments.depth)
+    if arguments.balanced:
+        print_balanced_table(seeds, arguments.multipliers, arguments.depth, arguments.fixed_depth,
+                             arguments.lookahead)
     return 0
 
 

@@ -300,3 +300,169 @@ The figures were taken with the following commands::
     make cases
     bash tb/run.sh --build build/tb_new
     bash tb/spread.sh --build build/tb_new 3 4 5 6 7 8 9 10
+
+9. Balanced workload of other seeds
+-----------------------------------
+
+In the pair windows of seeds 2 to 10, every solver start that the balanced
+workload loses is lost to an empty hit FIFO while the dispatcher holds its
+head hit for another partition. The
+balance rule evens the pairs of each event, but not the order in which they
+reach the partitions. Over a stretch of a few hundred queue entries one
+partition can still receive a hundred pairs more than another. The
+dispatcher pops a hit only when every partition that needs it has taken it,
+so a partition can run ahead of the busiest one by no more than that
+partition's 48 FIFO entries. Once the busiest FIFO is full, the partitions
+with less work in the stretch empty their FIFOs and lose starts. They cannot
+make them up later in the event, so they reach its end behind the others, and
+their lag costs the other partitions starts in the next event. No start was
+lost to an end of event waiting for the peak finder, to a marker, to the
+filter waiting for seeds, or to result back-pressure.
+
+The probe ``tb/probe/start_probe.sv`` is bound into the top by
+``tb/probe/run.sh`` alone and is in none of the sign-off file lists. At every
+solver start of each partition it prints whether the start took a pair or a
+marker, or why it went unused, with the FIFO level, the partitions the
+dispatcher is waiting for, the queue level and the dispatcher's entry. It
+also prints the cycle at which each end of event passes the hit port, the
+filter, the dispatcher and each FIFO head, and each partition's marker, bank
+swap and peak finder scan. ``tb/probe/starts.py`` sums the lines over the
+bench's pair window. With the probe bound in, the bench printed the same
+figures as ``tb/spread.sh`` for seeds 2 to 10, to the cycle.
+
+The starts of the pair window of seeds 2, 6 and 10 are given in the
+following table. Each partition has 1,589, 1,707 and 1,963 starts in the
+three windows. Every unused start is one with the FIFO empty.
+
+=====  =========================  ==============================  ============
+Seed   Unused starts, p0 to p3    Dispatcher waiting for another  Bench rate
+                                  partition at those starts
+=====  =========================  ==============================  ============
+2      0, 0, 2, 0                 2 of 2                          1.000
+6      55, 25, 17, 84             181 of 181                      0.981
+10     0, 57, 92, 91              240 of 240                      0.965
+=====  =========================  ==============================  ============
+
+In seed 6, event 1 of the first pass gives partitions 0 to 3 697, 701, 700
+and 703 pairs. From cycle 11,933 to 16,854 the dispatcher waited for
+partition 0 while it passed entries 29 to 291 of the event, and these
+entries carry 410, 340, 399 and 296 pairs. Partition 3 lost 84 starts in
+that time, 77 of its 150 between cycles 12,905 and 14,695. The probe lines
+give the partition, cycle, start, FIFO level, a hit on the spine, the
+partitions waited for (a mask), the queue level, the filter waiting for
+seeds and the dispatcher's entry::
+
+    probe S 0 13050 P 48 1 1 259 0 79
+    probe S 3 13050 E 0 0 1 259 0 79
+    probe S 0 14695 P 48 1 1 259 0 163
+    probe S 3 14695 E 0 0 1 259 0 163
+
+The end of that event reached the FIFO heads as follows, partition 3 last
+by 709 to 752 cycles::
+
+    probe T 20868 head_eoe 2 1
+    probe T 20876 head_eoe 0 1
+    probe T 20911 head_eoe 1 1
+    probe T 21620 head_eoe 3 1
+
+From cycle 17,959 to the end of the window (26,752) the dispatcher then
+waited for partition 3, and partitions 0 and 2 lost 55 and 17 starts.
+
+Seed 10 repeats the pattern. In event 1 of the first pass (884, 879, 881 and
+880 pairs), entries 43 to 172 carry 257, 161, 140 and 216 pairs, and
+partition 2 lost 29 starts while the dispatcher waited for partition 3
+(cycles 12,642 to 15,150) and 63 more while it waited for partition 0 (to
+cycle 20,777). The end of the event reached partition 2's FIFO head at cycle
+24,320, 937 to 999 cycles after the other three. From cycle 20,765 to the
+end of the window the dispatcher waited for partition 2, and partitions 1
+and 3 lost 57 and 90 starts. In seed 2 the ends of the events reached the
+four FIFO heads within 47 to 106 cycles of each other, against 255 to 752
+cycles in seed 6 and 169 to 1,136 in seed 10.
+
+The queue model of ``model/schedule.py`` reproduces the loss once it
+measures as the bench does. With ``--balanced`` it sends each seed's
+balanced workload two times and five times and takes the rate between the
+filter's ends of event 0, which is the bench's window, over one pass and
+over four. Without a fix it is within 0.005 of the bench for every seed in
+the two-pass window (seed 6 0.976 against 0.981, seed 10 0.964 against
+0.965). Over four passes it gives 0.967 and 0.965 for seeds 6 and 10, and
+section 8 recorded 0.967 and 0.968 for three passes of the bench. The
+results are given in the following table. The bench and its bound are those
+of ``tb/spread.sh``, the unused starts are the probe's, and the model's
+columns name the hit FIFO's entries and the passes in the window.
+
+=====  ======  ======  ========  ==========  ==========  ==========  ==========
+Seed   Bench   Bound   Unused    Model 48,   Model 48,   Model 96,   Model 96,
+                       starts    2 passes    4 passes    2 passes    4 passes
+=====  ======  ======  ========  ==========  ==========  ==========  ==========
+2      1.000   0.999   2         1.000       1.000       0.998       0.998
+3      0.997   0.997   1         0.997       0.997       0.997       0.997
+4      0.997   0.998   13        0.997       0.997       0.997       0.997
+5      0.999   0.996   41        0.999       0.998       0.999       0.997
+6      0.981   0.999   181       0.976       0.967       0.999       0.999
+7      0.988   0.998   48        0.987       0.993       0.997       0.997
+8      0.997   0.998   19        0.997       0.997       0.997       0.997
+9      0.992   0.997   20        0.993       0.995       1.003       1.002
+10     0.965   0.997   240       0.964       0.965       0.994       0.995
+=====  ======  ======  ========  ==========  ==========  ==========  ==========
+
+Over seeds 3 to 10 the bench gives 0.989 on average and 0.965 at worst. The
+model with the present FIFO gives 0.989 and 0.964 in two passes, and with a
+96-entry FIFO 0.998 and 0.994 (0.995 at worst over four passes). Figures
+above the bound, such as seed 5 in the bench and seed 9 in the model, come
+from the window's ends, which lie at the filter and count a backlog that
+differs between them (section 8). A deeper FIFO lets that backlog differ
+more.
+
+The smallest fix is a deeper partition hit FIFO. ``HIT_FIFO_DEPTH`` in
+``rtp_pkg`` goes from 48 to 96, and ``hit_fifo`` then has four banks of 24
+entries. Nothing else in the RTL changes, and the 8-cycle hit latency stays,
+because an empty FIFO still passes a hit straight to its head. The cost is
+48 entries of 39 bits, 1,872 flip-flops and 48 clock gates in each
+partition, about 0.12 mm2 at the 63.5 um2 per scan flip-flop of the
+synthesis figures (Himlung-RTP run record "First synthesis of both levels").
+The bank registers reload through 24-way row multiplexers instead of 12-way
+ones. Rule S2 and section 5 of the specification name 48 entries and change
+with the fix, and the partition must be hardened again. The fix is to follow
+as a functional ECO, and every figure with it is the model's.
+
+Smaller steps fall short in the model. A 64-entry FIFO gives 0.985 and
+0.973 for seeds 6 and 10 in two passes, and a dispatcher that serves the
+first four queue entries at once gives 0.980 and 0.967
+(``--fixed-depth 64 --lookahead 4``). A queue that each partition reads on
+its own, modelled as a dispatcher that serves the first 64 entries at once,
+gives 0.996 at worst with no added storage. It would change the queue's
+read side and the dispatcher instead of one parameter. The random case
+loses its starts in the same way. Of the 6,503 starts it lost in the
+probe's windows of seeds 2 to 10, 6,501 were empty FIFOs behind a head
+held for another partition. Over four passes the 96-entry FIFO raises it
+from 0.897 to 0.912 on average over seeds 3 to 10 (seed 6 0.885 to 0.941),
+and no seed falls.
+
+The following were not run or checked:
+
+* The fix was not built or run in the RTL. Every rate with it is the queue
+  model's.
+* A 96-entry FIFO was not synthesized or timed. Its area is a count of
+  flip-flops, and the 24-way row multiplexer's timing is unknown.
+* The bench ran two passes. The three-pass figures above are section 8's.
+* The probe ran at M = 4 only. The model gives the same balanced figures at
+  M = 6 (``--multipliers 6``).
+* The random case's losses at the other seeds were counted by the probe and
+  not traced further.
+
+``tb/run.sh`` built the bench and ran the workload test of seed 2 in
+1 min 16 s, of which the test took 11.1 s. ``tb/spread.sh`` ran seeds 2, 6
+and 10 in 17 s and seeds 3 to 10 in 34 s with four runs at a time, and
+``tb/probe/run.sh`` built its bench and ran nine seeds in 2 min 3 s. The
+model's tables take 24 s. The figures were taken with the following
+commands::
+
+    bash tb/run.sh --build build/w4/bench workload
+    bash tb/spread.sh --build build/w4/bench --jobs 3 2 6 10
+    bash tb/spread.sh --build build/w4/bench --jobs 4 3 4 5 6 7 8 9 10
+    bash tb/probe/run.sh --build build/w4/probe --jobs 4 2 3 4 5 6 7 8 9 10
+    python3 model/schedule.py --balanced
+    python3 model/schedule.py --balanced --fixed-depth 64 --lookahead 4
+    python3 model/schedule.py --balanced --multipliers 6
+    python3 -m unittest discover -s model -p 'test_*.py'
