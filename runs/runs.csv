@@ -115,5 +115,5 @@ rtp_partition_mut8,ab3f856,rtp_partition,mutants,,,,,,,signoff --only bench muta
 strict_antenna_script,ab3f856,both,own,,,,,,,tests/antenna/strict_antenna.sh on the eco_5 and eco6_2 GDS (excerpt runs/strict_antenna_eco6.txt): STRICT-ANTENNA PASS; partition 2 gates over 200 (202.0) in 806 s; top 20 (212.5) in 2244 s; a first run stopped with no report because KLayout wrote a relative report path beside the input, and the script now passes absolute paths
 ci_28d3499,28d3499,both,ci,,,,,,,.ci/run in a fresh clone with an empty HOME beside the clean-checkout layout run: every step passed in 1333 s
 clean_4c35ce6,4c35ce6,both,signoff,,,,,,,make -j2 signoff SIGNOFF_J=4 in a fresh clone with an empty build folder as one command (5 h 1 min): netlists and views equal to the working build's; partition SIGNOFF PASS (29 pass) and top SIGNOFF PASS (30 pass; lock not applicable in the clone; record 27 of 27); own checks pass except utilization (top 44.6%); exit status 2
-spread_w4,uncommitted,himlung_rtp,bench,,,,,,,tb/spread.sh on seeds 2 to 10 (balanced workload and random case; two passes at M = 4): balanced 1.000 at seed 2; 0.989 mean and 0.965 worst over seeds 3 to 10 (seed 6 0.981 against a bound of 0.999; seed 10 0.965 against 0.997); the figures of the workload record section 8 reproduced
-start_probe_1,uncommitted,himlung_rtp,bench,,,,,,,tb/probe/run.sh on seeds 2 to 10 with the start probe bound into the top: bench figures equal to spread_w4 to the cycle; unused starts in the balanced window 2 (seed 2) 181 (seed 6) 240 (seed 10); each an empty hit FIFO while the dispatcher held its head for another partition; none to the peak finder or a marker or the seed banks; fix (96-entry hit FIFO) in the queue model only: 0.994 at worst
+spread_w4,84d020f,himlung_rtp,bench,,,,,,,tb/spread.sh on seeds 2 to 10 (balanced workload and random case; two passes at M = 4): balanced 1.000 at seed 2; 0.989 mean and 0.965 worst over seeds 3 to 10 (seed 6 0.981 against a bound of 0.999; seed 10 0.965 against 0.997); the figures of the workload record section 8 reproduced
+start_probe_1,84d020f,himlung_rtp,bench,,,,,,,tb/probe/run.sh on seeds 2 to 10 with the start probe bound into the top: bench figures equal to spread_w4 to the cycle; unused starts in the balanced window 2 (seed 2) 181 (seed 6) 240 (seed 10); each an empty hit FIFO while the dispatcher held its head for another partition; none to the peak finder or a marker or the seed banks; fix (96-entry hit FIFO) in the queue model only: 0.994 at worst
