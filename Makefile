@@ -71,7 +71,7 @@ check-placed: place-rtp_partition
 # with their checksums
 HANDOFF := build/handoff
 
-handoff: eco-rtp_partition abstract-rtp_partition eco6-himlung_rtp abstract-himlung_rtp
+handoff: eco-rtp_partition abstract-rtp_partition eco-himlung_rtp abstract-himlung_rtp
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtp_partition $(HANDOFF)/himlung_rtp
 	cp $(PARTITION_HANDOFF)/6_final.gds $(HANDOFF)/rtp_partition/rtp_partition.gds
 	cp $(PARTITION_HANDOFF)/6_final.v $(HANDOFF)/rtp_partition/rtp_partition.v
@@ -159,6 +159,22 @@ bist-gate: handoff
 
 OWN_CHECKS := handoff-check macro-power scan-flush gate-xcheck bist-gate flat-timing clock-tree current-density utilization latency ir-em
 
+# placement wire estimate of a routed top against sign-off's extraction of
+# it, by net kind and at the worst setup endpoints (the platform's wire
+# values and the top's fit)
+CORRELATION_VARIANT ?= eco
+CORRELATION_SPEF    ?= build/signoff/himlung_rtp/parasitics
+CORRELATION_DIR     := build/wire_rc/$(CORRELATION_VARIANT)
+.PHONY: wire-rc
+wire-rc:
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=$(CORRELATION_VARIANT) run \
+	  RUN_SCRIPT=$(abspath flow/himlung_rtp/wire_rc/correlate.tcl) RUN_LOG_NAME_STEM=correlate \
+	  CORRELATION_DIR=$(abspath $(CORRELATION_DIR)) CORRELATION_SPEF_DIR=$(abspath $(CORRELATION_SPEF))
+	$(PYTHON) flow/himlung_rtp/wire_rc/correlate.py $(CORRELATION_DIR)/estimate_slow.spef \
+	  $(CORRELATION_SPEF)/slow_1p08V_125C.spef $(CORRELATION_DIR)/nets.csv \
+	  --signal-rc 2.07259E-03 1.73072E-04 --clock-rc 2.48603E-03 1.44812E-04 \
+	  --endpoints $(CORRELATION_DIR)/endpoints_fitted.txt $(CORRELATION_DIR)/endpoints_extracted.txt
+
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
@@ -167,12 +183,13 @@ OWN_CHECKS := handoff-check macro-power scan-flush gate-xcheck bist-gate flat-ti
 # signoff/pending.
 #
 # The partition's run needs only the partition, so that with make -j2 it
-# runs beside the top's layout stages.
+# runs beside the top's layout stages.  The top's LVS and levels checks
+# read the partition's finished run.
 .PHONY: signoff-rtp_partition signoff-himlung_rtp
 signoff-rtp_partition: eco-rtp_partition
 	signoff run signoff/rtp_partition.toml -j $(SIGNOFF_J) --out build/signoff/rtp_partition
 
-signoff-himlung_rtp: handoff
+signoff-himlung_rtp: handoff signoff-rtp_partition
 	signoff run signoff/himlung_rtp.toml -j $(SIGNOFF_J) --out build/signoff/himlung_rtp
 
 signoff-runs: signoff-rtp_partition signoff-himlung_rtp

@@ -177,3 +177,40 @@ W1    high      The fixed random workload (2 events of    The specification, sec
                                                           (section 12.3), and power, IR and EM
                                                           are taken on the balanced workload.
 ====  ========  ========================================  ====================================  ======================
+
+=================================
+4 Top flow and workload spread
+=================================
+
+After release 1.2 the top's layout flow and the spread of the sustained
+workload over other seeds were read again. Two findings came out of it.
+Neither eases a requirement, and the RTL, the partition and the targets
+stay as they are. They are listed in the following table with the runs
+that cover them.
+
+====  ========  ========================================  ====================================  ======================
+Id    Severity  Failing case                              Fix                                   Covered by
+====  ========  ========================================  ====================================  ======================
+W2    medium    The top reaches SIGNOFF PASS only after   Each fix moves to the stage that      run record "Top
+                six ECO rounds on the routed database.    makes its cause: the floorplan        closure from its own
+                Global routing runs no repair (a router   clears the supply stacks at the       stages"; the top's
+                crash), repair strings sg13g2_buf_1       clock pins, placement and the clock   whole sign-off run and
+                repeaters on the hit broadcast (0.84 to   tree use wire values fitted to        every own check on the
+                1.24 ns of slew), nets route longer than  sign-off's extraction with margins    rebuilt top
+                estimated (capacitance 620 to 639 fF      taken from the fit, repair never
+                against 600), supply via stacks keep the  uses the smallest repeaters, the
+                trunk off Metal4 at the partitions'       tree is balanced on the fitted
+                clock pins, and the top's leaves arrive   clock values, and global routing
+                0.748 ns before the partitions' latest    repairs again, with the partition
+                sinks. A rebuilt top depends on the       pin diodes added after its repair.
+                sixth round's leaf buffers.               At most one ECO stage remains.
+W4    medium    The balanced rule of section 12.1 gives   The cause is recorded in section      run record
+                1.000 at seed 2, but seeds 6 and 10 of    12.3: a partition's FIFO runs empty   "Sustained workload
+                the same rule reach 0.981 and 0.965       while the dispatcher holds its head   and status polling",
+                against load bounds of 0.999 and 0.997.   hit for a partition whose 48-entry    section 9 (probe runs
+                A balanced total per event does not       FIFO is full. A 96-entry hit FIFO     spread_w4 and
+                keep every solver busy, and the goal      gives 0.994 or more at seeds 2 to     start_probe_1)
+                holds at one seed only.                   10 in the queue model and follows
+                                                          as a functional ECO. No RTL change
+                                                          in this release.
+====  ========  ========================================  ====================================  ======================

@@ -54,8 +54,8 @@ endef
 
 flow_stamp = build/$(1)/stamps/$(FLOW_VARIANT)/$(2).sha256
 
-# ECO rounds on a routed database, $(1) level and $(2) round (eco, eco2 to
-# eco6), are stamped in the same way from their scripts
+# An ECO round on a routed database, $(1) level and $(2) round, is stamped
+# in the same way from its scripts
 eco_stamp = build/$(1)/stamps/$(2)_scripts.sha256
 
 # source files of each stage of a level
@@ -154,11 +154,13 @@ $(eval $(call flow_level,himlung_rtp,$(PARTITION_LEF_STAMP)))
 # Repair on the routed database (flow/LEVEL/eco), written as the fill stage
 # of the eco variant, whose final report and GDS the flow then writes as
 # for any variant.  The repair reads sign-off's extraction of the routed
-# base at the slow and fast corners (build/signoff/LEVEL_base_rc).
-# $(1) level, $(2) its eco results.
+# base at the slow and fast corners (build/signoff/LEVEL_base_rc).  The
+# partition's round routes every net again (flow/scripts/eco_timing.tcl),
+# the top's only the nets that it touches (flow/scripts/eco_touched.tcl).
+# $(1) level, $(2) its eco results, $(3) the shared script.
 define eco_level
 
-$(call content_stamp,$(call eco_stamp,$(1),eco),$(wildcard flow/$(1)/eco/*.tcl) flow/scripts/eco_timing.tcl)
+$(call content_stamp,$(call eco_stamp,$(1),eco),$(wildcard flow/$(1)/eco/*.tcl) $(3))
 
 build/signoff/$(1)_base_rc/parasitics/slow_1p08V_125C.spef: $(call flow_results,$(1))/6_final.odb
 	signoff run signoff/$(1).toml -D variant=base --only parasitics -j $$(SIGNOFF_J) \
@@ -185,155 +187,11 @@ endef
 
 TOP_ECO := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
 
-$(eval $(call eco_level,rtp_partition,$(PARTITION_HANDOFF)))
-$(eval $(call eco_level,himlung_rtp,$(TOP_ECO)))
-
-# A second round at the top repairs what sign-off's extraction of the
-# first round still finds, and routes every net again
-# (flow/himlung_rtp/eco2).  Its result, the eco2 variant, is the top that
-# is handed off.
-TOP_ECO2    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco2
-TOP_ECO_RC  := build/signoff/himlung_rtp_eco_rc/parasitics
-
-$(TOP_ECO_RC)/slow_1p08V_125C.spef: $(TOP_ECO)/6_final.odb
-	signoff run signoff/himlung_rtp.toml -D variant=eco --only parasitics -j $(SIGNOFF_J) \
-	  --out build/signoff/himlung_rtp_eco_rc
-
-$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco2),$(wildcard flow/himlung_rtp/eco2/*.tcl) flow/scripts/eco_touched.tcl))
-
-$(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO)/6_final.odb $(TOP_ECO_RC)/slow_1p08V_125C.spef \
-    $(call eco_stamp,himlung_rtp,eco2)
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco2/eco_timing.tcl) \
-	  ECO_RESULTS=$(abspath $(TOP_ECO2)) RUN_LOG_NAME_STEM=eco_touched \
-	  ECO_SPEF_DIR=$(abspath $(TOP_ECO_RC))
-
-$(TOP_ECO2)/6_final.odb: $(TOP_ECO2)/6_1_fill.odb
-	cp $(TOP_ECO2)/6_1_fill.sdc $(TOP_ECO2)/6_final.sdc
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 do-6_report
-
-$(TOP_ECO2)/6_final.gds: $(TOP_ECO2)/6_final.odb
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 do-gds
-
-.PHONY: eco2-himlung_rtp
-eco2-himlung_rtp: $(TOP_ECO2)/6_final.gds
-
-# A third round, the same on sign-off's extraction of the second, with a
-# larger margin on slew and capacitance (flow/himlung_rtp/eco3).
-TOP_ECO3    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco3
-TOP_ECO2_RC := build/signoff/himlung_rtp_eco2_rc/parasitics
-
-$(TOP_ECO2_RC)/slow_1p08V_125C.spef: $(TOP_ECO2)/6_final.odb
-	signoff run signoff/himlung_rtp.toml -D variant=eco2 --only parasitics -j $(SIGNOFF_J) \
-	  --out build/signoff/himlung_rtp_eco2_rc
-
-$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco3),$(wildcard flow/himlung_rtp/eco3/*.tcl) flow/scripts/eco_touched.tcl))
-
-$(TOP_ECO3)/6_1_fill.odb: $(TOP_ECO2)/6_final.odb $(TOP_ECO2_RC)/slow_1p08V_125C.spef \
-    $(call eco_stamp,himlung_rtp,eco3)
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 run \
-	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco3/eco_timing.tcl) \
-	  ECO_RESULTS=$(abspath $(TOP_ECO3)) RUN_LOG_NAME_STEM=eco_touched \
-	  ECO_SPEF_DIR=$(abspath $(TOP_ECO2_RC))
-
-$(TOP_ECO3)/6_final.odb: $(TOP_ECO3)/6_1_fill.odb
-	cp $(TOP_ECO3)/6_1_fill.sdc $(TOP_ECO3)/6_final.sdc
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3 do-6_report
-
-$(TOP_ECO3)/6_final.gds: $(TOP_ECO3)/6_final.odb
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3 do-gds
-
-.PHONY: eco3-himlung_rtp
-eco3-himlung_rtp: $(TOP_ECO3)/6_final.gds
-
-
-# A fourth round resizes cells on sign-off's extraction of the third, and
-# routes again only their nets and the clock trunk (flow/himlung_rtp/eco4).
-TOP_ECO4    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco4
-TOP_ECO3_RC := build/signoff/himlung_rtp_eco3_rc/parasitics
-
-$(TOP_ECO3_RC)/slow_1p08V_125C.spef: $(TOP_ECO3)/6_final.odb
-	signoff run signoff/himlung_rtp.toml -D variant=eco3 --only parasitics -j $(SIGNOFF_J) \
-	  --out build/signoff/himlung_rtp_eco3_rc
-
-$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco4),$(wildcard flow/himlung_rtp/eco4/*.tcl) flow/scripts/eco_touched.tcl))
-
-$(TOP_ECO4)/6_1_fill.odb: $(TOP_ECO3)/6_final.odb $(TOP_ECO3_RC)/slow_1p08V_125C.spef \
-    $(call eco_stamp,himlung_rtp,eco4)
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco3 run \
-	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco4/eco_timing.tcl) \
-	  ECO_RESULTS=$(abspath $(TOP_ECO4)) RUN_LOG_NAME_STEM=eco_sizing \
-	  ECO_SPEF_DIR=$(abspath $(TOP_ECO3_RC))
-
-$(TOP_ECO4)/6_final.odb: $(TOP_ECO4)/6_1_fill.odb
-	cp $(TOP_ECO4)/6_1_fill.sdc $(TOP_ECO4)/6_final.sdc
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco4 do-6_report
-
-$(TOP_ECO4)/6_final.gds: $(TOP_ECO4)/6_final.odb
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco4 do-gds
-
-.PHONY: eco4-himlung_rtp
-eco4-himlung_rtp: $(TOP_ECO4)/6_final.gds
-
-# A fifth round, the same on sign-off's extraction of the fourth, with hold
-# repair (flow/himlung_rtp/eco5).
-TOP_ECO5    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco5
-TOP_ECO4_RC := build/signoff/himlung_rtp_eco4_rc/parasitics
-
-$(TOP_ECO4_RC)/slow_1p08V_125C.spef: $(TOP_ECO4)/6_final.odb
-	signoff run signoff/himlung_rtp.toml -D variant=eco4 --only parasitics -j $(SIGNOFF_J) \
-	  --out build/signoff/himlung_rtp_eco4_rc
-
-$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco5),$(wildcard flow/himlung_rtp/eco5/*.tcl) flow/scripts/eco_touched.tcl))
-
-$(TOP_ECO5)/6_1_fill.odb: $(TOP_ECO4)/6_final.odb $(TOP_ECO4_RC)/slow_1p08V_125C.spef \
-    $(call eco_stamp,himlung_rtp,eco5)
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco4 run \
-	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco5/eco_timing.tcl) \
-	  ECO_RESULTS=$(abspath $(TOP_ECO5)) RUN_LOG_NAME_STEM=eco_sizing \
-	  ECO_SPEF_DIR=$(abspath $(TOP_ECO4_RC))
-
-$(TOP_ECO5)/6_final.odb: $(TOP_ECO5)/6_1_fill.odb
-	cp $(TOP_ECO5)/6_1_fill.sdc $(TOP_ECO5)/6_final.sdc
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5 do-6_report
-
-$(TOP_ECO5)/6_final.gds: $(TOP_ECO5)/6_final.odb
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5 do-gds
-
-.PHONY: eco5-himlung_rtp
-eco5-himlung_rtp: $(TOP_ECO5)/6_final.gds
-
-# A sixth round on sign-off's extraction of the fifth: clock pin access
-# in the spine, buffers on the top's early clock leaves, then hold and
-# sizing as in the fifth (flow/himlung_rtp/eco6).
-TOP_ECO6    := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco6
-TOP_ECO5_RC := build/signoff/himlung_rtp_eco5_rc/parasitics
-
-$(TOP_ECO5_RC)/slow_1p08V_125C.spef: $(TOP_ECO5)/6_final.odb
-	signoff run signoff/himlung_rtp.toml -D variant=eco5 --only parasitics -j $(SIGNOFF_J) \
-	  --out build/signoff/himlung_rtp_eco5_rc
-
-$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco6),$(wildcard flow/himlung_rtp/eco6/*.tcl) flow/scripts/eco_touched.tcl))
-
-$(TOP_ECO6)/6_1_fill.odb: $(TOP_ECO5)/6_final.odb $(TOP_ECO5_RC)/slow_1p08V_125C.spef \
-    $(call eco_stamp,himlung_rtp,eco6)
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco5 run \
-	  RUN_SCRIPT=$(abspath flow/himlung_rtp/eco6/eco_timing.tcl) \
-	  ECO_RESULTS=$(abspath $(TOP_ECO6)) RUN_LOG_NAME_STEM=eco_clock \
-	  ECO_SPEF_DIR=$(abspath $(TOP_ECO5_RC))
-
-$(TOP_ECO6)/6_final.odb: $(TOP_ECO6)/6_1_fill.odb
-	cp $(TOP_ECO6)/6_1_fill.sdc $(TOP_ECO6)/6_final.sdc
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco6 do-6_report
-
-$(TOP_ECO6)/6_final.gds: $(TOP_ECO6)/6_final.odb
-	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco6 do-gds
-
-.PHONY: eco6-himlung_rtp
-eco6-himlung_rtp: $(TOP_ECO6)/6_final.gds
+$(eval $(call eco_level,rtp_partition,$(PARTITION_HANDOFF),flow/scripts/eco_timing.tcl))
+$(eval $(call eco_level,himlung_rtp,$(TOP_ECO),flow/scripts/eco_touched.tcl))
 
 # the top that is handed off
-TOP_HANDOFF := $(TOP_ECO6)
+TOP_HANDOFF := $(TOP_ECO)
 
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 
@@ -382,7 +240,12 @@ TOP_VIEWS := $(TOP_HANDOFF)/himlung_rtp.lef \
              $(TOP_HANDOFF)/himlung_rtp_typ.lib \
              $(TOP_HANDOFF)/himlung_rtp_fast.lib
 
-top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco6
+# Each views session loads one corner, while the top's fitted wire values
+# (flow/himlung_rtp/wire_rc.tcl) name both the slow and the fast one, so
+# the sessions take the platform's values.  A view is timed on the
+# extraction, not on the estimate.
+top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco \
+               LAYER_PARASITICS_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # The top's flow lists no typical view of the partition (its stages time
 # the slow and fast corners only), so the typical view's session is given

@@ -8,10 +8,10 @@ design  = "design.json"
 # the top's DRC ran past its time-out at the default (first pass)
 patience = 4
 
-# the routed layout judged: the sixth timing ECO round's (eco6), an
-# earlier round's (-D variant=eco5 to eco) or the routed base (base)
+# the routed layout judged: the timing ECO round's (eco) or the routed
+# base (-D variant=base)
 [vars]
-variant = "eco6"
+variant = "eco"
 
 [files]
 synth = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/1_2_yosys.v"

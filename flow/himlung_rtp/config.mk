@@ -117,9 +117,10 @@ export MACRO_PLACE_HALO = $(MACRO_HALO_UM) $(MACRO_HALO_UM)
 export PLACE_DENSITY          ?= 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/dont_use.tcl
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/place/unblock.tcl
-export PRE_RESIZE_TCL         = $(HOOK_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL  = $(HOOK_DIR)/place_repair.tcl
+export PRE_RESIZE_TCL         = $(LEVEL_DIR)/place/resize.tcl
+export POST_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place/repair.tcl
 
 # Repair buffers on nets that cross a partition start out on top of it, and
 # the nearest free rows may lie in the spine, hundreds of microns away.
@@ -134,10 +135,16 @@ export ENABLE_DPO = 0
 export SCAN_CHAINS = 8
 export SCAN_BLOCK  = rtp_partition
 
-# Sign-off's extraction found a register output 11% over its capacitance
-# limit, so electrical repair overfixes by 20%.
-export CAP_MARGIN  = 20
-export SLEW_MARGIN = 20
+# Wire values per micron come from a correlation of the placement estimate
+# with sign-off's extraction of the routed top (runs/wire_rc.rst).  On nets
+# of 500 um and more, 95% of nets extract at most 1.317 times the fitted
+# capacitance, so electrical repair keeps 1 - 1/1.317, or 25%, in hand.
+# The fitted estimate read 99% of the 330 worst setup endpoints at most
+# 0.31 ns better than extraction, so setup is repaired to 0.3 ns.
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
+export CAP_MARGIN            = 25
+export SLEW_MARGIN           = 25
+export SETUP_SLACK_MARGIN    = 0.3
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -195,5 +195,56 @@ if {[llength $chains]} {
   detailed_placement -max_displacement {800 1600}
   check_placement -verbose
 }
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+# The trunk, from core_clk to each partition's clock pin, runs at twice the
+# default width and spacing from here through routing.  The tree builder's
+# own spacing rule on its upper nets made global routing stop in repair at
+# the partition (GRT-0183), so only the trunk keeps a rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk {}
+foreach iterm $::partition_clock_pins {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [lsearch -exact $trunk $net] < 0} {
+    lappend trunk $net
+    if {[llength [$net getBTerms]]} break
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+}
+foreach net $trunk {
+  $net setNonDefaultRule $trunk_rule
+}
+puts "balance.tcl: [llength $trunk] trunk nets on the clock_trunk rule"
+
+# ----------------------------------------------------------------------------
+# Flat estimate
+# ----------------------------------------------------------------------------
+# The partitions' flip-flops lie between their clock pin's arrival plus the
+# slow view's shortest and longest clock tree path.
+leaves::survey
+set pin_arrivals [lmap pin [get_pins u_partition_*/core_clk] {get_property $pin arrival_max_rise}]
+lassign [lrange $leaves::core 2 3] top_first top_last
+set flat_first [expr {min($top_first, [tcl::mathfunc::min {*}$pin_arrivals] + $inner_min)}]
+set flat_last  [expr {max($top_last, [tcl::mathfunc::max {*}$pin_arrivals] + $inner_max)}]
+puts [format "balance.tcl: flat estimate (slow, placement parasitics): top registers %.3f to %.3f ns,\
+  partition flip-flops %.3f to %.3f ns, skew %.3f ns, insertion %.3f ns" \
+  $top_first $top_last [expr {[tcl::mathfunc::min {*}$pin_arrivals] + $inner_min}] \
+  [expr {[tcl::mathfunc::max {*}$pin_arrivals] + $inner_max}] [expr {$flat_last - $flat_first}] $flat_last]
+
 report_worst_slack -max
 report_worst_slack -min
+report_tns

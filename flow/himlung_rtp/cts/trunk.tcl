@@ -8,6 +8,8 @@
 # therefore taken off core_clk here, the builder makes the top's own tree
 # (balancing the gated branches), and balance.tcl then joins the partitions
 # through a hand-built trunk.
+source $::env(LEVEL_DIR)/dont_use.tcl
+
 set ::partition_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "rtp_partition"} continue
