@@ -117,3 +117,13 @@ ci_28d3499,28d3499,both,ci,,,,,,,.ci/run in a fresh clone with an empty HOME bes
 clean_4c35ce6,4c35ce6,both,signoff,,,,,,,make -j2 signoff SIGNOFF_J=4 in a fresh clone with an empty build folder as one command (5 h 1 min): netlists and views equal to the working build's; partition SIGNOFF PASS (29 pass) and top SIGNOFF PASS (30 pass; lock not applicable in the clone; record 27 of 27); own checks pass except utilization (top 44.6%); exit status 2
 spread_w4,84d020f,himlung_rtp,bench,,,,,,,tb/spread.sh on seeds 2 to 10 (balanced workload and random case; two passes at M = 4): balanced 1.000 at seed 2; 0.989 mean and 0.965 worst over seeds 3 to 10 (seed 6 0.981 against a bound of 0.999; seed 10 0.965 against 0.997); the figures of the workload record section 8 reproduced
 start_probe_1,84d020f,himlung_rtp,bench,,,,,,,tb/probe/run.sh on seeds 2 to 10 with the start probe bound into the top: bench figures equal to spread_w4 to the cycle; unused starts in the balanced window 2 (seed 2) 181 (seed 6) 240 (seed 10); each an empty hit FIFO while the dispatcher held its head for another partition; none to the peak finder or a marker or the seed banks; fix (96-entry hit FIFO) in the queue model only: 0.994 at worst
+wire_rc_1,cf359a6,himlung_rtp,own,,,,,,,flow/himlung_rtp/wire_rc/correlate.tcl and correlate.py on himlung_rtp_eco6_2 against sign-off's slow extraction (himlung_rtp_signoff_7): 1829 signal nets of 500 um or more extract 1.225 times the platform's capacitance estimate and 0.369 times its resistance (clock 1.281 and 0.433); fit 2.121e-4 pF/um and 7.67e-4 kOhm/um (signal); 95% of nets within 1.317 of the fit; fitted estimate setup +0.162 ns against +0.358 extracted; per endpoint at most 0.31 ns optimistic for 99% (excerpt runs/wire_rc_1.txt)
+himlung_rtp_v12_base_timing,cf359a6,himlung_rtp,signoff,-0.926,-5.903,-0.076,,,,signoff --only parasitics slack electrical clocks on the routed base of release 1.2 (himlung_rtp_final_4 flow): setup -0.926 ns on 15 endpoints; hold -0.076 ns on 18 (fast); 27 pins over their capacitance limit (slow); clocks pass
+himlung_rtp_stage_1,uncommitted,himlung_rtp,final,-0.309,-0.907,,0,0,,first run of the stage fixes (before cf359a6: no repeater bar in global placement and no Metal2 blockage in the clock pin columns): global route repair completed with 0 overflow and -0.14 ns at global route; 3592 sg13g2_buf_1 from global placement's timing-driven repair; sign-off setup -0.309 ns on 7 endpoints (hit queue to dispatcher); CTS flat estimate skew 0.458 ns; routed flat skew 0.655 ns; both clock pin nets partly on Metal2 (CLOCK TREE FAIL); stopped here
+himlung_rtp_stage_2,cf359a6,himlung_rtp,final,-0.010,-0.010,-0.009,0,0,,make gds-himlung_rtp from synthesis: no sg13g2_buf_1 anywhere; CTS flat estimate skew 0.469 ns and insertion 3.687 ns; global route repair completed, 0 overflow, worst slack +0.30 ns at global route; 0 violations after detailed routing; sign-off's extraction (himlung_rtp_new2_timing) setup -0.010 ns on 1 endpoint and hold -0.009 ns on 2 (fast); electrical and clocks pass; flat clock skew 0.593 ns and insertion 3.489 ns; trunk on Metal4 and above (CLOCK TREE PASS); 34 min from synthesis to GDS
+himlung_rtp_eco_1,uncommitted,himlung_rtp,eco,,,-0.002,0,0,,(before cf359a6) the one ECO stage on sign-off's extraction of stage_2 with a hold margin of 0.03 ns: 24 hold delay cells and 3 resized; session read setup +0.182 and hold +0.031 ns; sign-off's extraction setup passes and hold -0.002 ns on one queue SRAM data input (fast)
+himlung_rtp_eco_2,cf359a6,himlung_rtp,eco,,,-0.001,0,0,,the same with a hold margin of 0.06 ns: 100 hold delay cells; session hold +0.060 ns; sign-off's extraction hold -0.001 ns on the same SRAM input, whose hold in the session came only from its driver net's estimate after delay cells on other loads
+himlung_rtp_eco_3,uncommitted,himlung_rtp,eco,0.254,0.00,0.059,0,0,,the one ECO stage as handed off: eco/edits.tcl gives 21 macro inputs under 0.06 ns of hold on sign-off's extraction a delay cell of their own; then 85 hold delay cells and 3 resized; 1250 nets touched and 1144 routed again to 0 violations; sign-off's extraction (himlung_rtp_eco_timing): setup +0.254 ns, hold +0.059 ns (fast), electrical and clocks pass; 12 min for the stage
+himlung_rtp_signoff_8,uncommitted,himlung_rtp,signoff,0.254,0.00,0.059,,0,,whole run on himlung_rtp_eco_3 with --record: SIGNOFF PASS (30 pass; frozen rebuilt faults record not applicable); power 330.070 mW; IR 0.717%; mutant survivors 31 and 110 (96.7%); record rewritten in runs/signoff.csv (excerpt runs/himlung_rtp_signoff_8.txt)
+own_checks_eco_3,uncommitted,both,own,0.095,,0.038,,,,every own check on himlung_rtp_eco_3 and rtp_partition_eco_5: handoff-check scan-flush gate-xcheck bist-gate latency pass; flat timing setup +0.095 ns hold +0.038 ns; clock tree skew 0.595 ns insertion 3.491 ns (slow) 0.295 and 1.548 ns (fast) trunk met; ir-em top 0.687% (VDD) partition 0.040% both at 1.25 x 0.908%; current density 32.12% (top) and 43.29% (partition, unchanged run); macro-power +0.00%; utilization fails: top 44.0% of 1957665 um2 (column 61.5%)
+strict_antenna_eco_3,uncommitted,himlung_rtp,own,,,,,,,tests/antenna/strict_antenna.sh on the eco_3 GDS: STRICT-ANTENNA PASS; 8 gate shapes over 200, worst 214.1, none above 220; 1665 s (the partition's GDS is unchanged: 202.0 in strict_antenna_eco6)

@@ -47,3 +47,105 @@ Design repair counting antenna diodes      Global route     The partition pin di
 toward the fanout limit (``eco6``)                          stage's repair, with incremental routing.
 =========================================  ===============  ==================================================
 
+
+2. Runs
+-------
+
+The first run (``himlung_rtp_stage_1``) carried the changes of the plan.
+Its global route stage repaired without a crash, with no overflow and
+-0.14 ns at global route, but two causes were still open in it.  Global
+placement's timing-driven repair, which keeps its buffers, had put 3592
+``sg13g2_buf_1`` in the netlist, because the bar on them was read only by
+the later stages.  And both partition pin nets of the trunk again ran on
+Metal2 in the spine, now without a via stack in the way::
+
+    clk_east_pin: 28.56 um on Metal2 from (3508.80, 1360.80) to (3508.80, 1389.36): below Metal4
+    CLOCK TREE FAIL
+
+The global routes showed the cause.  A plain global route of the clock
+tree database, without repair, gave ``clk_east_pin`` a Metal2 guide from
+the trunk buffer to the south partition's pin (3506.4, 1360.8 to 3513.6,
+1440.0), so the router takes these pin nets on the signal layers, and
+Metal2 is the lowest vertical layer.  The second run
+(``himlung_rtp_stage_2``) reads the repeater bar in global placement too,
+and ``place/unblock.tcl`` blocks Metal2 in each pin column across the
+spine, 14.4 um wide (two global routing cells), except 10.8 um either side
+of the trunk buffer, with a placement blockage under it.  Its guides for
+both pin nets are on Metal4 from the buffer to the pins.
+
+The second run's routed base is the input of the ECO stage.  Sign-off's
+extraction of it (``himlung_rtp_new2_timing``) left setup at -0.010 ns on
+one endpoint and hold at -0.009 ns on two, with every electrical and clock
+check passing.  The ECO stage went through three versions of its script,
+each run once from the same routed base:
+
+- ``himlung_rtp_eco_1``, hold margin 0.03 ns: setup passed, and one queue
+  SRAM data input (``u_hit_queue.u_coordinate_sram.u_macro/A_DIN[16]``)
+  read -0.002 ns of hold at the fast corner.
+- ``himlung_rtp_eco_2``, hold margin 0.06 ns: the same input read -0.001
+  ns.  A session that repeated the round's hold repair on the same base
+  read that input at +0.085 ns afterwards, although no cell had been added
+  on its path.  The repair had put delay cells on other loads of its
+  driver (``u_window_filter.out_y[1]``), so that net was estimated, more
+  heavily than its extraction once routed.
+- ``himlung_rtp_eco_3``: ``eco/edits.tcl`` first gives each macro input
+  under the hold margin on sign-off's extraction a delay cell of its own at
+  the pin (21 inputs), and the repair follows.  Sign-off's extraction of
+  the result passes setup (+0.254 ns), hold (+0.059 ns at the fast corner),
+  electrical and clock checks (``himlung_rtp_eco_timing``).
+
+Each version replaced the one before on the routed base, so the top is
+closed by one ECO stage.
+
+3. Clock tree
+-------------
+
+The clock tree stage now prints the flat estimate of the partitions'
+flip-flops (clock pin arrival plus the slow view's shortest and longest
+clock tree path) beside the top's own registers.  The following table
+compares it with the flat check on the routed base of the second run
+(``make clock-tree``, slow corner).  The stage reads late arrivals on
+placement parasitics, and the flat check reads arrivals midway between
+early and late on extracted parasitics, so the two differ by about half
+the 5% derate.
+
+=======================  ====================  ====================
+Figure                   Clock tree stage      Routed (flat check)
+=======================  ====================  ====================
+Top registers            3.352 to 3.682 ns     2.896 to 3.353 ns
+Partition flip-flops     3.218 to 3.687 ns     2.985 to 3.489 ns
+Skew                     0.469 ns              0.593 ns
+Insertion                3.687 ns              3.489 ns
+Trunk layers             rule from this stage  Metal4 and above
+Leaf buffers after       none                  none
+routing
+=======================  ====================  ====================
+
+The top's earliest registers still come about 0.3 ns earlier once routed
+than the stage predicts, more than the derate explains, so the clock wire
+fit (taken on nets of 500 um and more) overstates the short leaf nets of
+the top's own tree.  The skew stays within 0.7 ns without a leaf buffer
+after routing.
+
+4. Repeaters
+------------
+
+The following table counts buffers, inverters and delay cells of the top
+(``tests/closure/count_cells.py``), in the placed database and in the
+hand-off.  Release 1.2's placed database is its routed base's
+(``himlung_rtp_final_4`` flow), and its hand-off is ``himlung_rtp_eco6_2``.
+
+==========================  ===============  ===============  ===============  ===============
+Cells                       1.2 placed       1.2 hand-off     1.3 placed       1.3 hand-off
+==========================  ===============  ===============  ===============  ===============
+Buffers                     5732             8153             4526             6770
+of them ``sg13g2_buf_1``    4416             4530             0                0
+Inverters                   1548             1894             1548             1583
+of them ``sg13g2_inv_1``    1516             1810             1516             1515
+Delay cells                 0                537              0                367
+==========================  ===============  ===============  ===============  ===============
+
+The 1516 ``sg13g2_inv_1`` of the placed database come from synthesis,
+where the bar does not apply.  No partition input is driven through an
+``sg13g2_buf_1`` or ``sg13g2_inv_1`` in the new hand-off, against 17 in
+release 1.2.

@@ -4,7 +4,9 @@
 
 # usage: openroad -python -exit count_cells.py -- DATABASE...
 # Prints, for each database, the buffers, inverters and delay cells by
-# master, and the total of placed standard cells without fillers and taps.
+# master, the total of placed standard cells without fillers and taps, and
+# how many partition inputs are driven through a chain of repeaters that
+# holds an sg13g2_buf_1 or sg13g2_inv_1.
 
 import re
 import sys
@@ -37,7 +39,27 @@ for path in databases:
             if pattern.search(master):
                 counts.setdefault(kind, {}).setdefault(master, 0)
                 counts[kind][master] += 1
+    inputs = 0
+    behind_small = 0
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != "rtp_partition":
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or not iterm.isInputSignal() or net.getSigType() != "SIGNAL":
+                continue
+            inputs += 1
+            chain = []
+            while net is not None and len(chain) < 64:
+                driver = next((it for it in net.getITerms() if it.isOutputSignal()), None)
+                if driver is None or not re.match(r"^sg13g2_(buf|inv)_\d+$", driver.getInst().getMaster().getName()):
+                    break
+                chain.append(driver.getInst().getMaster().getName())
+                net = driver.getInst().findITerm("A").getNet()
+            if "sg13g2_buf_1" in chain or "sg13g2_inv_1" in chain:
+                behind_small += 1
     print(f"{path}: {total} standard cells")
+    print(f"  partition inputs behind sg13g2_buf_1 or sg13g2_inv_1: {behind_small} of {inputs}")
     for kind in kinds:
         masters = counts.get(kind, {})
         detail = ", ".join(f"{name.replace('sg13g2_', '')} {masters[name]}" for name in sorted(masters))
