@@ -374,7 +374,7 @@ stand on the delivered layouts.
   0.852 to 0.947 over eight other seeds (section 12.3). A source of seeds
   that knows each track's pairs could order the tracks as the workload
   does.
-* The top's own area is used to 44.6% against 52%, because the narrower
+* The top's own area is used to 44.0% against 52%, because the narrower
   column of a 1.5:1 die did not route.
 * The delivered netlists leave out the antenna diodes, whose pins the SPEF
   names. A timer that reads the two together loses the diodes' pin
@@ -383,7 +383,9 @@ stand on the delivered layouts.
 * Inside the spine, the TopMetal1 supply pairs over the partitions' clock
   pin columns have no via stacks to the Metal1 rails within 8 um of the
   pins, so that the clock trunk reaches the pins on Metal4. Those rails
-  are fed from the next pairs, 45.6 um away.
+  are fed from the next pairs, 45.6 um away. Metal2 is blocked, and no
+  cell is placed, in a 14.4 um column at each pin across the spine, except
+  10.8 um either side of the trunk buffer at the spine's middle.
 * The partition's fail bit in the BIST status covers all three of its
   SRAMs.
 

@@ -123,7 +123,7 @@ himlung_rtp_stage_1,uncommitted,himlung_rtp,final,-0.309,-0.907,,0,0,,first run 
 himlung_rtp_stage_2,cf359a6,himlung_rtp,final,-0.010,-0.010,-0.009,0,0,,make gds-himlung_rtp from synthesis: no sg13g2_buf_1 anywhere; CTS flat estimate skew 0.469 ns and insertion 3.687 ns; global route repair completed, 0 overflow, worst slack +0.30 ns at global route; 0 violations after detailed routing; sign-off's extraction (himlung_rtp_new2_timing) setup -0.010 ns on 1 endpoint and hold -0.009 ns on 2 (fast); electrical and clocks pass; flat clock skew 0.593 ns and insertion 3.489 ns; trunk on Metal4 and above (CLOCK TREE PASS); 34 min from synthesis to GDS
 himlung_rtp_eco_1,uncommitted,himlung_rtp,eco,,,-0.002,0,0,,(before cf359a6) the one ECO stage on sign-off's extraction of stage_2 with a hold margin of 0.03 ns: 24 hold delay cells and 3 resized; session read setup +0.182 and hold +0.031 ns; sign-off's extraction setup passes and hold -0.002 ns on one queue SRAM data input (fast)
 himlung_rtp_eco_2,cf359a6,himlung_rtp,eco,,,-0.001,0,0,,the same with a hold margin of 0.06 ns: 100 hold delay cells; session hold +0.060 ns; sign-off's extraction hold -0.001 ns on the same SRAM input, whose hold in the session came only from its driver net's estimate after delay cells on other loads
-himlung_rtp_eco_3,uncommitted,himlung_rtp,eco,0.254,0.00,0.059,0,0,,the one ECO stage as handed off: eco/edits.tcl gives 21 macro inputs under 0.06 ns of hold on sign-off's extraction a delay cell of their own; then 85 hold delay cells and 3 resized; 1250 nets touched and 1144 routed again to 0 violations; sign-off's extraction (himlung_rtp_eco_timing): setup +0.254 ns, hold +0.059 ns (fast), electrical and clocks pass; 12 min for the stage
-himlung_rtp_signoff_8,uncommitted,himlung_rtp,signoff,0.254,0.00,0.059,,0,,whole run on himlung_rtp_eco_3 with --record: SIGNOFF PASS (30 pass; frozen rebuilt faults record not applicable); power 330.070 mW; IR 0.717%; mutant survivors 31 and 110 (96.7%); record rewritten in runs/signoff.csv (excerpt runs/himlung_rtp_signoff_8.txt)
-own_checks_eco_3,uncommitted,both,own,0.095,,0.038,,,,every own check on himlung_rtp_eco_3 and rtp_partition_eco_5: handoff-check scan-flush gate-xcheck bist-gate latency pass; flat timing setup +0.095 ns hold +0.038 ns; clock tree skew 0.595 ns insertion 3.491 ns (slow) 0.295 and 1.548 ns (fast) trunk met; ir-em top 0.687% (VDD) partition 0.040% both at 1.25 x 0.908%; current density 32.12% (top) and 43.29% (partition, unchanged run); macro-power +0.00%; utilization fails: top 44.0% of 1957665 um2 (column 61.5%)
-strict_antenna_eco_3,uncommitted,himlung_rtp,own,,,,,,,tests/antenna/strict_antenna.sh on the eco_3 GDS: STRICT-ANTENNA PASS; 8 gate shapes over 200, worst 214.1, none above 220; 1665 s (the partition's GDS is unchanged: 202.0 in strict_antenna_eco6)
+himlung_rtp_eco_3,fe10045,himlung_rtp,eco,0.254,0.00,0.059,0,0,,the one ECO stage as handed off: eco/edits.tcl gives 21 macro inputs under 0.06 ns of hold on sign-off's extraction a delay cell of their own; then 85 hold delay cells and 3 resized; 1250 nets touched and 1144 routed again to 0 violations; sign-off's extraction (himlung_rtp_eco_timing): setup +0.254 ns, hold +0.059 ns (fast), electrical and clocks pass; 12 min for the stage
+himlung_rtp_signoff_8,fe10045,himlung_rtp,signoff,0.254,0.00,0.059,,0,,whole run on himlung_rtp_eco_3 with --record: SIGNOFF PASS (30 pass; frozen rebuilt faults record not applicable); power 330.070 mW; IR 0.717%; mutant survivors 31 and 110 (96.7%); record rewritten in runs/signoff.csv (excerpt runs/himlung_rtp_signoff_8.txt)
+own_checks_eco_3,fe10045,both,own,0.095,,0.038,,,,every own check on himlung_rtp_eco_3 and rtp_partition_eco_5: handoff-check scan-flush gate-xcheck bist-gate latency pass; flat timing setup +0.095 ns hold +0.038 ns; clock tree skew 0.595 ns insertion 3.491 ns (slow) 0.295 and 1.548 ns (fast) trunk met; ir-em top 0.687% (VDD) partition 0.040% both at 1.25 x 0.908%; current density 32.12% (top) and 43.29% (partition, unchanged run); macro-power +0.00%; utilization fails: top 44.0% of 1957665 um2 (column 61.5%)
+strict_antenna_eco_3,fe10045,himlung_rtp,own,,,,,,,tests/antenna/strict_antenna.sh on the eco_3 GDS: STRICT-ANTENNA PASS; 8 gate shapes over 200, worst 214.1, none above 220; 1665 s (the partition's GDS is unchanged: 202.0 in strict_antenna_eco6)

@@ -149,3 +149,80 @@ The 1516 ``sg13g2_inv_1`` of the placed database come from synthesis,
 where the bar does not apply.  No partition input is driven through an
 ``sg13g2_buf_1`` or ``sg13g2_inv_1`` in the new hand-off, against 17 in
 release 1.2.
+
+5. Power grid
+-------------
+
+The via stacks at the partitions' clock pins now go at the floorplan, by
+the same rule as the sixth round's edit (216 supply shapes, found from the
+four partition instances), and the channel's strap pair goes there too.
+IR drop and current density were run again on the hand-off at the
+balanced workload's gate-level activity (``make ir-em``, maps in
+``runs/ir_em_top_VDD.png`` and ``runs/ir_em_top_VSS.png``).  The top's
+worst drop is 0.687% (VDD), at the east trunk buffer in the cleared
+column, against 0.750% in release 1.2, and both levels together read
+0.908% at 1.25 times the workload.  The worst supply via of the top
+carries 32.12% of its LEF limit in sign-off's current reports
+(``make current-density``).
+
+6. Sign-off and own checks
+--------------------------
+
+The top's whole run on the hand-off (``himlung_rtp_signoff_8``) gives
+SIGNOFF PASS with 30 checks passed, DRC and LVS among them, and wrote the
+record anew (``runs/signoff.csv``).  Its mutant check leaves survivors 31
+and 110 only, as argued before.  Every own check passes on it and the
+partition's ``eco_5`` except the top's utilization (``own_checks_eco_3``),
+and the strict antenna deck finds 8 gate shapes of the top over 200, the
+worst at 214.1, none above 220 (``strict_antenna_eco_3``).
+
+7. Before and after
+-------------------
+
+The following table compares release 1.2's top (its routed base, the
+flow of ``himlung_rtp_final_4``, and its hand-off ``himlung_rtp_eco6_2``)
+with the rebuilt top (``himlung_rtp_stage_2`` and ``himlung_rtp_eco_3``).
+Misses are sign-off's, at every mode and corner.
+
+==================================  ======================  ======================
+Figure                              Release 1.2             Release 1.3
+==================================  ======================  ======================
+ECO rounds on the routed database   6                       1
+Buffers, inverters and delay cells  2421, 346 and 537       2244, 35 and 367
+added after placement
+Setup at the routed base            -0.926 ns, 15 misses    -0.010 ns, 1 miss
+Hold at the routed base (fast)      -0.076 ns, 18 misses    -0.009 ns, 2 misses
+Slew and capacitance misses at      0 and 27                0 and 0
+the routed base (slow)
+Setup and hold at hand-off          +0.357 and +0.035 ns    +0.254 and +0.059 ns
+Slew and capacitance at hand-off    pass                    pass
+Flat skew and insertion (slow)      0.663 and 3.648 ns      0.595 and 3.491 ns
+Leaf buffers after routing          64                      0
+Trunk layers                        Metal4 and above after  Metal4 and above from
+                                    the sixth round         the routed base
+Global route overflow               0                       0
+Detailed route violations           0                       0
+Sign-off DRC                        pass                    pass
+Top's own utilization               44.6%                   44.0%
+Column density                      61.7%                   61.5%
+Top layout time                     about 2 h 25 min        about 50 min
+==================================  ======================  ======================
+
+The release 1.2 time runs from the partition's views to the handed-off GDS
+in the clean checkout of release 1.2 (``clean_4c35ce6``), the release 1.3
+time from synthesis to the handed-off GDS in the working build, with the
+partition already built.
+
+8. Not checked
+--------------
+
+- The clock wire fit was not taken again on the rebuilt top, so the 0.3 ns
+  by which the clock tree stage places the top's earliest registers late
+  is measured only by the flat check.
+- The global route stage's own estimate uses the platform's layer values,
+  which were not correlated.
+- The per-endpoint setup margin comes from one layout (``himlung_rtp_eco6_2``)
+  and 330 endpoints.
+- The global route repair crash did not occur in two runs; its trigger was
+  never found (run record "Global route repair crash"), so it may return.
+- The sign-off bench time was not measured again.
