@@ -216,9 +216,10 @@ partition already built.
 8. Not checked
 --------------
 
-- The clock wire fit was not taken again on the rebuilt top, so the 0.3 ns
-  by which the clock tree stage places the top's earliest registers late
-  is measured only by the flat check.
+- The clock wire fit, taken again on the rebuilt top (``wire_rc_2``),
+  covers nets of 500 um and more only, so the 0.3 ns by which the clock
+  tree stage places the top's earliest registers late is measured only by
+  the flat check, and its cause in the short leaf nets was not fitted.
 - The global route stage's own estimate uses the platform's layer values,
   which were not correlated.
 - The per-endpoint setup margin comes from one layout (``himlung_rtp_eco6_2``)

@@ -55,3 +55,32 @@ slack at +0.162 ns against +0.358 ns extracted (the platform's values read
 fitted estimate is at most 0.18 ns better than extraction for 95% of them
 and at most 0.31 ns for 99%, so setup is repaired with 0.3 ns of margin
 (``SETUP_SLACK_MARGIN``, none before).
+
+2. Check on the rebuilt top
+---------------------------
+
+The same correlation was run on the top rebuilt with these values
+(``make wire-rc`` on ``himlung_rtp_eco_3`` against ``himlung_rtp_signoff_8``,
+run ``wire_rc_2``, output in ``runs/wire_rc_2.txt``).  The following table
+compares the fits.
+
+======================  ==============  ==============
+Fit on nets >= 500 um   eco6_2 (used)   eco_3
+======================  ==============  ==============
+Signal C (pF/um)        2.121e-4        2.084e-4
+Signal R (kOhm/um)      7.67e-4         7.52e-4
+Clock C (pF/um)         1.856e-4        1.860e-4
+Clock R (kOhm/um)       9.48e-4         1.021e-3
+95% of signal nets      1.317           1.324
+within (x fit)
+Setup, 99% of           +0.31 ns        +0.20 ns
+endpoints within
+======================  ==============  ==============
+
+The signal values hold within 2%, and the clock resistance of the long
+clock nets reads 8% higher on the rebuilt top.  The fitted estimate of the
+rebuilt top reads setup at +0.055 ns and hold at +0.051 ns, against
++0.202 ns and +0.059 ns in the same session on sign-off's extraction, and
+at most 0.20 ns better than extraction at 99% of its 356 worst endpoints,
+within the 0.3 ns setup margin.  Nets under 500 um were not fitted, and the
+clock tree's short leaf nets are among them.
