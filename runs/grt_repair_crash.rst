@@ -135,3 +135,14 @@ indicative.
   ``grt::GlobalRouter::removeNet``.
 - The runs used the top's ``config.mk`` as it stood in the working copy,
   which now passes ``-match_cell_footprint`` to both repairs.
+
+5. Repair at global route again
+-------------------------------
+
+The top's global route stage repairs again since the top was rebuilt from
+its own stages (``SKIP_INCREMENTAL_REPAIR = 0``, run record "Top closure
+from its own stages").  Both runs of that stage, ``himlung_rtp_stage_1``
+and ``himlung_rtp_stage_2``, completed their design and timing repair
+under incremental routing without a crash, each on 8 threads.  The
+trigger was not found, so the crash may return with another netlist or
+heap.
