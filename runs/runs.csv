@@ -128,3 +128,5 @@ himlung_rtp_signoff_8,fe10045,himlung_rtp,signoff,0.254,0.00,0.059,,0,,whole run
 own_checks_eco_3,fe10045,both,own,0.095,,0.038,,,,every own check on himlung_rtp_eco_3 and rtp_partition_eco_5: handoff-check scan-flush gate-xcheck bist-gate latency pass; flat timing setup +0.095 ns hold +0.038 ns; clock tree skew 0.595 ns insertion 3.491 ns (slow) 0.295 and 1.548 ns (fast) trunk met; ir-em top 0.687% (VDD) partition 0.040% both at 1.25 x 0.908%; current density 32.12% (top) and 43.29% (partition, unchanged run); macro-power +0.00%; utilization fails: top 44.0% of 1957665 um2 (column 61.5%)
 strict_antenna_eco_3,fe10045,himlung_rtp,own,,,,,,,tests/antenna/strict_antenna.sh on the eco_3 GDS: STRICT-ANTENNA PASS; 8 gate shapes over 200, worst 214.1, none above 220; 1665 s (the partition's GDS is unchanged: 202.0 in strict_antenna_eco6)
 wire_rc_2,1d1f3c1,himlung_rtp,own,,,,,,,make wire-rc on himlung_rtp_eco_3 against sign-off's slow extraction (himlung_rtp_signoff_8): signal fit 2.084e-4 pF/um and 7.52e-4 kOhm/um (within 2% of the values used); clock 1.860e-4 and 1.021e-3; fitted estimate setup +0.055 ns against +0.202 in the same session on the extraction; 99% of 356 endpoints at most 0.20 ns optimistic (excerpt runs/wire_rc_2.txt)
+rtp_partition_release_13,fe10045,rtp_partition,signoff,,,,,,,signoff run --release on a worktree of fe10045 with the working build: SIGNOFF PASS (30 pass; frozen rebuilt levels faults not applicable) (excerpt runs/rtp_partition_release_1_3.txt)
+himlung_rtp_release_13,fe10045,himlung_rtp,signoff,0.254,0.00,0.059,,0,,signoff run --release on a worktree of fe10045 with the working build: SIGNOFF PASS (31 pass; frozen rebuilt faults not applicable; record within 2%); mutant survivors 31 and 110 (excerpt runs/himlung_rtp_release_1_3.txt)

@@ -146,10 +146,13 @@ What is open:
 
 Release 1.3 rebuilds the top from its own stages with one ECO stage, on the
 same RTL, partition and targets as release 1.2.  Its candidate is commit
-`fe10045`, on which the whole runs and own checks above were made.  It is
-not tagged yet: one `make -j2 signoff` from a clean checkout of `fe10045`
-and `signoff run --release` at both levels on its tree are under way, and
-their results go into `runs/release_1_3.rst` when they end.  The design is
+`fe10045`, on which the whole runs and own checks above were made.  On the tree
+of `fe10045`, with the working build, `signoff run --release` gives SIGNOFF
+PASS at both levels: the partition with 30 checks passed and the top with
+31, its record within 2% (`runs/rtp_partition_release_1_3.txt`,
+`runs/himlung_rtp_release_1_3.txt`).  It is not tagged yet: one `make -j2
+signoff` from a clean checkout of `fe10045` is under way, and its result
+goes into `runs/release_1_3.rst` when it ends.  The design is
 **not signed off**, because the top's utilization (44.0%) fails.
 
 Release 1.2 is tagged `v1.2` (commit `4c35ce6`, 2026-12-24).  It delivers
