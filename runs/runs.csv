@@ -130,3 +130,4 @@ strict_antenna_eco_3,fe10045,himlung_rtp,own,,,,,,,tests/antenna/strict_antenna.
 wire_rc_2,1d1f3c1,himlung_rtp,own,,,,,,,make wire-rc on himlung_rtp_eco_3 against sign-off's slow extraction (himlung_rtp_signoff_8): signal fit 2.084e-4 pF/um and 7.52e-4 kOhm/um (within 2% of the values used); clock 1.860e-4 and 1.021e-3; fitted estimate setup +0.055 ns against +0.202 in the same session on the extraction; 99% of 356 endpoints at most 0.20 ns optimistic (excerpt runs/wire_rc_2.txt)
 rtp_partition_release_13,fe10045,rtp_partition,signoff,,,,,,,signoff run --release on a worktree of fe10045 with the working build: SIGNOFF PASS (30 pass; frozen rebuilt levels faults not applicable) (excerpt runs/rtp_partition_release_1_3.txt)
 himlung_rtp_release_13,fe10045,himlung_rtp,signoff,0.254,0.00,0.059,,0,,signoff run --release on a worktree of fe10045 with the working build: SIGNOFF PASS (31 pass; frozen rebuilt faults not applicable; record within 2%); mutant survivors 31 and 110 (excerpt runs/himlung_rtp_release_1_3.txt)
+ci_c6f4048,c6f4048,both,ci,,,,,,,.ci/run in a fresh clone with an empty HOME beside the clean-checkout layout run of fe10045: every step passed in 1263 s

@@ -218,9 +218,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` passed in a fresh clone with an empty HOME on `28d3499` (through
-`.ci/run`) in 22 minutes 13 seconds, while a layout run shared the
-machine; earlier, on `08ccca8`, it took 23 minutes 35 seconds.
+`make ci` passed in a fresh clone with an empty HOME on `c6f4048` (through
+`.ci/run`) in 21 minutes 3 seconds, while the clean-checkout layout run of
+release 1.3 shared the machine; earlier, on `28d3499`, it took 22 minutes
+13 seconds.
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
