@@ -131,3 +131,4 @@ wire_rc_2,1d1f3c1,himlung_rtp,own,,,,,,,make wire-rc on himlung_rtp_eco_3 agains
 rtp_partition_release_13,fe10045,rtp_partition,signoff,,,,,,,signoff run --release on a worktree of fe10045 with the working build: SIGNOFF PASS (30 pass; frozen rebuilt levels faults not applicable) (excerpt runs/rtp_partition_release_1_3.txt)
 himlung_rtp_release_13,fe10045,himlung_rtp,signoff,0.254,0.00,0.059,,0,,signoff run --release on a worktree of fe10045 with the working build: SIGNOFF PASS (31 pass; frozen rebuilt faults not applicable; record within 2%); mutant survivors 31 and 110 (excerpt runs/himlung_rtp_release_1_3.txt)
 ci_c6f4048,c6f4048,both,ci,,,,,,,.ci/run in a fresh clone with an empty HOME beside the clean-checkout layout run of fe10045: every step passed in 1263 s
+clean_fe10045,fe10045,both,signoff,0.254,0.00,0.059,,0,,make -j2 signoff SIGNOFF_J=4 in a fresh clone of fe10045 with an empty build folder as one command (10316 s, 2 h 52 min): netlists and views equal to the working build's; partition SIGNOFF PASS (29 pass) and top SIGNOFF PASS (30 pass; lock not applicable in the clone; record within 2%); own checks pass except utilization (top 44.0%); exit status 2

@@ -205,13 +205,12 @@ Detailed route violations           0                       0
 Sign-off DRC                        pass                    pass
 Top's own utilization               44.6%                   44.0%
 Column density                      61.7%                   61.5%
-Top layout time                     about 2 h 25 min        about 50 min
+Top layout time                     about 2 h 25 min        42 min
 ==================================  ======================  ======================
 
-The release 1.2 time runs from the partition's views to the handed-off GDS
-in the clean checkout of release 1.2 (``clean_4c35ce6``), the release 1.3
-time from synthesis to the handed-off GDS in the working build, with the
-partition already built.
+Both times run from the partition's views to the top's handed-off GDS in
+a clean checkout of the release (``clean_4c35ce6`` and ``clean_fe10045``),
+with the partition's sign-off run beside the top's layout.
 
 8. Not checked
 --------------

@@ -30,7 +30,8 @@ The pair rate goal reads 1.000 (333.3 pairs per 1000 cycles at M = 4),
 and the random-event rate, a property of static track ownership, is
 recorded beside it at 0.933.  Every other own check passes on the
 handed-off layouts (`own_checks_eco_3`).  Release 1.3, the rebuilt top,
-is not tagged yet (see Releases).  The figures are those of the runs
+is tagged `v1.3`, and a clean checkout of it repeated both verdicts and
+every own check (see Releases).  The figures are those of the runs
 named; their commits are in `runs/runs.csv`.
 
 ## Targets and results
@@ -97,11 +98,11 @@ stages" and "Wire estimates of the top", `runs/top_closure.rst` and
   and setup by resizing.
 - The flat clock skew is 0.595 ns with no leaf buffer added after routing,
   and the trunk runs on Metal4 and above from the clock tree stage on.
-- The top's layout takes about 50 minutes from synthesis to the handed-off
-  GDS on 8 threads in the working build (34 minutes to the routed base,
-  2 for sign-off's extraction of it, 12 for the ECO stage), against about
-  2 hours 25 minutes from the partition's views to the handed-off GDS in
-  the clean checkout of release 1.2.
+- From the partition's views to the top's handed-off GDS, the clean
+  checkout of release 1.3 took 42 minutes, against about 2 hours 25
+  minutes in the clean checkout of release 1.2; in the working build the
+  top took 34 minutes from synthesis to the routed base and 12 for the ECO
+  stage, on 8 threads.
 - The top's whole run states the partition's whole run as a make
   prerequisite.
 - The six rounds' scripts have left the tree; `v1.2` builds them from its
@@ -144,16 +145,19 @@ What is open:
 
 ## Releases
 
-Release 1.3 rebuilds the top from its own stages with one ECO stage, on the
-same RTL, partition and targets as release 1.2.  Its candidate is commit
-`fe10045`, on which the whole runs and own checks above were made.  On the tree
-of `fe10045`, with the working build, `signoff run --release` gives SIGNOFF
-PASS at both levels: the partition with 30 checks passed and the top with
-31, its record within 2% (`runs/rtp_partition_release_1_3.txt`,
-`runs/himlung_rtp_release_1_3.txt`).  It is not tagged yet: one `make -j2
-signoff` from a clean checkout of `fe10045` is under way, and its result
-goes into `runs/release_1_3.rst` when it ends.  The design is
-**not signed off**, because the top's utilization (44.0%) fails.
+Release 1.3 is tagged `v1.3` (commit `fe10045`, 2026-12-25) and recorded
+in `runs/release_1_3.rst`.  It rebuilds the top from its own stages with
+one ECO stage, on the same RTL, partition and targets as release 1.2.  The
+design is **not signed off**, because the top's utilization (44.0%) fails.
+One `make -j2 signoff` from a clean checkout of `fe10045`, run as one
+command to its end, rebuilt every netlist and view identically and gave
+SIGNOFF PASS at both levels (lock not applicable in the clone); its own
+checks all passed except the top's utilization, so it ended with exit
+status 2 after 2 hours 52 minutes, against 5 hours 1 minute for release
+1.2 (`clean_fe10045`).  `signoff run --release` on the tree of `fe10045`,
+with the working build, gives SIGNOFF PASS at both levels: the partition
+with 30 checks passed and the top with 31, its record within 2%
+(`runs/rtp_partition_release_1_3.txt`, `runs/himlung_rtp_release_1_3.txt`).
 
 Release 1.2 is tagged `v1.2` (commit `4c35ce6`, 2026-12-24).  It delivers
 the same layouts as release 1.1 (`rtp_partition_eco_5`, `himlung_rtp_eco6_2`)
