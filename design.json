@@ -80,7 +80,11 @@
       "+test=both_resets",
       "+test=config_change",
       "+test=hits_first",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=config_ahead",
+      "+test=config_boundary",
+      "+test=seed_bank",
+      "+test=status_after_update"
     ]
   },
   "spec": "doc/specification.rst",

@@ -228,6 +228,9 @@ A start from power-up runs as follows.
    loaded) reads 1.
 6. Send seeds and hits once ``seed_ready`` is high.
 
+``ring_clk`` may stop between frames once configuration loaded reads 1.
+Traffic needs only ``core_clk``.
+
 Frame timing and the status bits are given in the Himlung-RTP interface,
 section 2.
 
@@ -376,6 +379,10 @@ stand on the delivered layouts.
   does.
 * The top's own area is used to 44.0% against 52%, because the narrower
   column of a 1.5:1 die did not route.
+* An uncontended hit reaches the solver input register 8 cycles after the
+  west port, but the solver starts it only in a lane's next start slot, 9 to
+  23 cycles after the port at M = 4, against the 8 cycles asked for
+  (Himlung-RTP specification, section 5.2).
 * The delivered netlists leave out the antenna diodes, whose pins the SPEF
   names. A timer that reads the two together loses the diodes' pin
   capacitance and reports those nets as partly annotated. Flat timing of

@@ -151,9 +151,11 @@ configuration loaded are left as they are.
 Configuration loaded is set when a configuration handshake completes while
 the core holds a configuration. It is cleared by a ring reset, by every
 update of U and whenever the core reports that it holds no configuration.
-Every update that leaves the valid bit set starts a new load, even if the
-configuration word is unchanged, and the seed port then pauses at the next
-event boundary while the configuration is applied. Busy and done read 0
+Configuration loaded reads 0 in every status captured at or after the edge
+at which U is updated, the update's own edge included. Every update that
+leaves the valid bit set starts a new load, even if the configuration word
+is unchanged, and the seed port then pauses at its next event boundary until
+the configuration word has been sent to the partitions. Busy and done read 0
 after a core reset, and done clears when the request falls.
 
 2.2 Frame timing
@@ -244,20 +246,29 @@ Result port stalled     The scans stall and back-pressure reaches the hit
                         is lost.
 Seeds ahead of hits     The seed loader works at most one event ahead of the
                         filter's hit event. ``seed_ready`` falls until the
-                        hit EOE of the current event releases a bank.
+                        hit EOE of the current event releases a bank. The
+                        hits of an event need only its own seeds, so a host
+                        may keep its seeds one event ahead and wait on each
+                        port in turn, also while a configuration is
+                        applied.
 Hits ahead of seeds     Hits wait. Only the words that fit in the ingress
                         skid are taken, and ``hit_ready`` stays low until
                         the event's bank is ready.
-Configuration against   The new configuration applies from the next seeded
-traffic                 event. Events already seeded finish with the old
-                        one.
+Configuration against   An event whose first seed word is taken before the
+traffic                 end of the frame that writes a configuration keeps
+                        the old one, an event whose first word is taken
+                        after configuration loaded reads 1 uses the new one,
+                        and an event begun in between uses either.
 BIST against traffic    Destructive. ``hit_ready`` and ``seed_ready`` fall,
                         all traffic in flight is lost and no further
                         result of it is sent. The datapath is reinitialized after the
                         test, keeping the configuration.
-Configuration against   A reset of either domain aborts an open handshake.
-resets                  Nothing is loaded, and a partial word is never
-                        used. A ring reset leaves a held configuration in
+Configuration against   A reset of either side before the core commits
+resets                  (specification 7.2, step 3) aborts the handshake,
+                        and nothing is loaded. A partial word is never used.
+                        A ring reset after the commit leaves the new
+                        configuration in use, and configuration loaded
+                        reads 0. A ring reset leaves a held configuration in
                         use.
 BIST against resets     A core reset stops the test and disarms the core. A
                         ring reset clears the request and aborts the test.

@@ -40,6 +40,8 @@ Clock          Frequency   Period      Domain
 ``ring_clk``   20 MHz      50 ns       Ring node and its side of the handshakes
 =============  ==========  ==========  =========================================
 
+The behaviour is specified at these rated frequencies only.
+
 The core clock is timed at the slow corner (1.08 V, 125 C). Setup
 uncertainty is 220 ps and hold uncertainty 50 ps at both levels, with 5% OCV.
 Coordinates are in detector pixels and solver values are in units of the
@@ -91,6 +93,7 @@ Bits          Field
 
 The box bounds are unsigned and inclusive. An empty-event marker and a
 reserved word are single words. A reserved word is accepted and discarded.
+The other bits of an empty-event marker and of a reserved word are ignored.
 Words 1 and 2 follow word 0 of a track and are taken in sequence whatever
 their upper bits hold. Their fields are given in the following table.
 
@@ -179,9 +182,9 @@ event (0-based, in seed order) is loaded into partition i mod 4 at slot
 i div 4, so consecutive tracks go to different partitions. A partition's
 loaded count is the number of its slots that were written in the event.
 
-An event holds at most 32 tracks. The 32nd record closes the event as if its
-last flag were set. The records that follow it, up to and including the next
-one with the last flag, are accepted and discarded.
+An event holds at most 32 tracks. A 32nd record without the last flag
+closes the event as if the flag were set, and the records that follow it, up
+to and including the next one with the flag, are accepted and discarded.
 
 A hit event consists of the hit words up to and including an EOE word. The
 n-th hit event belongs to the n-th seed event, so every seed event, an empty
@@ -233,7 +236,9 @@ switches the filter to the other bank and releases the old bank for loading.
 The compare uses 128 unsigned comparators in one cycle, and only valid boxes
 set mask bits.
 
-A hit with a zero mask that is not an EOE is dropped before the queue. An EOE
+The filter takes one hit in every cycle while its mask register can move
+on, and a hit in no box takes no queue entry. A hit with a zero mask that is
+not an EOE is dropped before the queue. An EOE
 is queued with a zero mask, which marks the end of an event in the queue.
 Queue SRAM 0 holds {y, x} in 30 of its 32 bits and queue SRAM 1 holds the
 mask. Read data are registered at the macro pins, because the SRAM's clock to
@@ -256,9 +261,11 @@ an end-of-seeds word to all four partitions, each with its own loaded count.
 An empty-event marker gives end-of-seeds words with count 0. The loader works
 at most one event ahead of the filter's current hit event.
 
-``seed_ready`` is driven from a register. It is low while the filter has no
-idle bank, while no configuration is held, while a configuration is being
-applied (7.2), during BIST and during reset.
+``seed_ready`` is driven from a register. At an event boundary in the words
+taken at the port it is low while the filter has no idle bank left for
+another event, since every event whose first word has been taken holds one,
+and while a committed configuration waits to be sent (7.2). It is also low
+while no configuration is held, during BIST and during reset.
 
 4.3 Result path
 ---------------
@@ -268,9 +275,6 @@ result of event N+1. Within an event it serves the partitions round-robin.
 It writes the partition index into bits 26:25, drops the partitions'
 empty words and sets bit 31 on the event's last word. When all four
 partitions report no track, it sends one word with bits 31 and 30 set.
-
-The top counts the events in flight, which are the events whose seeds are
-complete and whose last result word has not yet left the result port.
 
 ===================
 5 Partition units
@@ -298,8 +302,9 @@ The track store address is {half, slot, word[1:0]}, and only words 1 and 2
 are used. The write half flips when an end-of-seeds word is accepted, and the
 loaded count is stored for each half. The read half flips when the pair
 sequencer consumes a hit EOE. ``seed_ready`` of the partition is low while
-the write half holds an event that has not been read, while no configuration
-is held, during BIST and during reset. Solver reads take priority over seed
+the write half holds an event that has not been read, while a second
+configuration word waits behind a first one that is not yet active (7.2),
+during BIST and during reset. Solver reads take priority over seed
 writes. A seed word that meets a read waits in a one-entry holding register.
 
 The hit FIFO writes its 48 entries through a one-hot pointer, with a clock
@@ -321,14 +326,16 @@ Each pair reads track words 1 and 2 of its slot. A hit with no such bit gives
 no pair. At the head EOE the sequencer waits until the peak finder reports
 the other histogram bank clear. It then sends an end-of-event marker through
 the solver behind the event's last pair, flips the read half and pops the
-EOE.
+EOE. While the read event's configuration is not yet active (7.2),
+the sequencer issues no pair and sends no marker.
 
 5.2 Hit latency
 ---------------
 
-An uncontended hit reaches a solver input register within 8 cycles of its
-transfer at the west port when the queue is empty. The stages are given in
-the following table.
+The requirements ask that an uncontended hit reach any partition's solver
+within 8 cycles of the west port. With the queue empty the hit reaches the
+solver input register 8 cycles after its transfer at the west port, through
+the stages given in the following table.
 
 =======  ====================================================================
 Cycle    Stage
@@ -345,6 +352,13 @@ Cycle    Stage
 =======  ====================================================================
 
 A hit that is queued takes one more cycle for the registered SRAM read.
+
+The solver takes the pair only in the next start slot of a lane (5.3). The
+lanes' start slots repeat every 192 cycles and lie 11 to 15 cycles apart at
+M = 4, so the solver starts an uncontended hit 9 to 23 cycles after its
+transfer at the west port, depending on the phase, in every partition. The
+8-cycle target is therefore missed by up to 15 cycles. ``make latency``
+times the start at every phase of the 192 cycles.
 
 5.3 Angle solver
 ----------------
@@ -561,8 +575,11 @@ Configuration crosses from ``ring_clk`` to ``core_clk`` by a four-phase
 handshake. The ring raises its request when the configuration-valid bit of U
 is set and either U has been updated since the last completed handshake or
 the core reports that it holds no configuration. The core's
-``core_needs_config`` level reaches the ring through a synchronizer. U is
-stable while the request is high. The handshake runs as follows.
+``core_needs_config`` level reaches the ring through a synchronizer. The
+ring offers a copy of U taken when the request rises, which stays stable
+while the request is high. An update during a handshake starts another load
+once it completes, so the last word written is the one loaded. The
+handshake runs as follows.
 
 1. The core sees the request, captures U into a shadow register and raises
    its acknowledge.
@@ -573,14 +590,29 @@ stable while the request is high. The handshake runs as follows.
 4. The ring sees the acknowledge low. The handshake is complete, and the
    status bit "configuration loaded" is set if ``core_needs_config`` is low.
 
-A reset of either side aborts a handshake, and nothing is loaded.
+A reset of either side before the core commits (step 3) aborts the
+handshake, and nothing is loaded. A ring reset after the commit leaves the
+new configuration in use, and configuration loaded reads 0.
 
-A committed configuration is applied at a seed event boundary. The seed
-loader stops taking seeds at the next boundary, waits until no event is in
-flight, sends the configuration word to all four partitions and resumes. The
-new values apply from the next seeded event. After a core reset the core
-holds no configuration and ``seed_ready`` stays low until the first one has
-been committed and sent.
+A committed configuration is applied in event order. The seed port frames
+the words as it takes them, and an event counts as begun once its first
+word is taken. After the commit the port stops at its next event boundary,
+and the seed loader sends the configuration word to all four partitions
+behind the last word of the events begun before. The port then resumes, so
+a continuous seed stream holds the configuration back by one event at most.
+Each partition keeps the word as its next configuration, for the event that
+is written after it, and makes it active once that event is the read event
+and the event before it has left the solver and the peak finder. Until then
+its pair sequencer waits. A partition keeps one next configuration, and a
+further word waits in its holding register. The seed loader never waits for
+the hits or results of events already seeded.
+
+An event whose first seed word is taken before the end of the frame that
+writes a configuration therefore keeps the old one, an event whose first
+word is taken after configuration loaded reads 1 uses the new one, and an
+event begun in between uses either. After a core reset the core holds no
+configuration and ``seed_ready`` stays low until the first one has been
+committed and sent.
 
 7.3 Memory BIST
 ---------------
@@ -1115,3 +1147,32 @@ Unit                Change                                      Reason
 ==================  ==========================================  ==========================================
 
 The RTL is frozen again at the commit that makes these two changes.
+
+A second batch changed the configuration mechanism and the seed port, for
+the reasons given in the following table. Each reason is a bench test that
+failed before the change.
+
+==================  ==========================================  ==========================================
+Unit                Change                                      Reason
+==================  ==========================================  ==========================================
+``seed_loader``     Frames the words as the port takes them,    A configuration update deadlocked a host
+                    stops the port at its own event boundary    that keeps its seeds one event ahead
+                    while a configuration waits or no filter    (``config_ahead``), and was applied to an
+                    bank is left, and sends the configuration   event whose first words had been taken
+                    behind the events begun, without waiting    (``config_boundary``). The port took words
+                    for events in flight.                       of a third event while both banks were
+                                                                held (``seed_bank``).
+``track_store``,    The partition keeps a next configuration    The seed loader no longer drains the
+``pair_sequencer``  and makes it active at its event, once the  partitions before a configuration.
+                    event before has left the solver and the
+                    peak finder.
+``config_ring``     The status capture shows configuration      A status read directly behind an update
+                    loaded cleared on the update's own edge.    frame reported the previous load
+                                                                (``status_after_update``).
+``window_filter``,  The filter reports both banks' idle bits,   Follows from the seed loader's change.
+``result_merger``   and the merger no longer reports retired
+                    events.
+==================  ==========================================  ==========================================
+
+Ports, word formats and ordering rules are unchanged, and the RTL is frozen
+again at the commit that makes these changes.

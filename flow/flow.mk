@@ -59,7 +59,11 @@ flow_stamp = build/$(1)/stamps/$(FLOW_VARIANT)/$(2).sha256
 eco_stamp = build/$(1)/stamps/$(2)_scripts.sha256
 
 # source files of each stage of a level
-flow_inputs_synth      = $(FLOW_RTL) constraints/$(1).sdc flow/$(1)/config.mk
+# the partition reads only the sources its design description lists
+PARTITION_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rtp_partition.json'))['files']))")
+flow_rtl_rtp_partition := $(PARTITION_RTL)
+flow_rtl_himlung_rtp   := $(FLOW_RTL)
+flow_inputs_synth      = $(flow_rtl_$(1)) constraints/$(1).sdc flow/$(1)/config.mk
 flow_inputs_floorplan  = $(wildcard flow/$(1)/*.tcl) flow/scripts/make_tracks.tcl \
                          flow/scripts/fastroute.tcl flow/scripts/scan_replace.tcl \
                          flow/scripts/tapcell.tcl flow/scripts/pin_util.tcl

@@ -42,8 +42,9 @@ def stream_words(events):
     return seed_words, hit_words
 
 
-def write_case(folder, name, configs, events):
-    """configs: (first event, word) pairs; events: (tracks, hits) in order."""
+def write_case(folder, name, configs, events, every_config=False):
+    """configs: (first event, word) pairs; events: (tracks, hits) in order.
+    every_config adds the results of all events under each configuration."""
     seed_words, hit_words = stream_words(events)
     results, pairs = model.run(configs, seed_words, hit_words)
 
@@ -53,6 +54,11 @@ def write_case(folder, name, configs, events):
     write_hex(folder / f"{name}_hit.hex", hit_words, 64)
     write_hex(folder / f"{name}_result.hex", results, 32)
     write_hex(folder / f"{name}_pairs.hex", pairs, 32)
+    if every_config:
+        blocks = []
+        for _, word in configs:
+            blocks += model.run([(0, word)], seed_words, hit_words)[0]
+        write_hex(folder / f"{name}_config_result.hex", blocks, 32)
     return len(events), len(hit_words), sum(pairs), len(results)
 
 
@@ -307,6 +313,77 @@ def case_config_change(rng):
 
 
 # ----------------------------------------------------------------------------
+# Configuration updates judged at the ports
+# ----------------------------------------------------------------------------
+
+# In these cases the event from which the second configuration applies
+# depends on when the ports take the words, so the bench needs the results
+# of every event under both configurations.
+CENTRED = model.pack_config(mirror_cx=16384, mirror_cy=16384, mirror_scale=16384,
+                            peak_threshold=0, sideband_distance=1)
+SHIFTED = model.pack_config(mirror_cx=16984, mirror_cy=15484, mirror_scale=15000,
+                            peak_threshold=0, sideband_distance=2)
+
+# event 6 holds 32 tracks, so that an update sent after its first word
+# lands while its seeds are still being taken
+AHEAD_TRACKS = (3, 17, 1, 32, 9, 24, 32, 5, 12, 28, 2, 20)
+AHEAD_RING_HITS = 54
+AHEAD_HITS = 60
+
+
+def either_config(events, first_shifted):
+    """The two configurations, the second from event first_shifted. Each
+    event must give different results under them, so that the bench can
+    tell which one it used."""
+    for index in range(len(events)):
+        single = stream_words(events[index:index + 1])
+        if model.run([(0, CENTRED)], *single)[0] == model.run([(0, SHIFTED)], *single)[0]:
+            raise ValueError(f"event {index} gives the same results under both configurations")
+    return [(0, CENTRED), (first_shifted, SHIFTED)]
+
+
+def case_config_ahead(rng):
+    events = []
+    for track_count in AHEAD_TRACKS:
+        longest = max(1, AHEAD_RING_HITS // track_count)
+        tracks, hits = stimulus.physics_event(rng, track_count,
+                                              run_length=(max(1, longest // 2), longest))
+        assert len(hits) <= AHEAD_HITS
+        events.append((tracks, hits))
+    return either_config(events, 7), events
+
+
+def case_config_boundary(rng):
+    events = [stimulus.physics_event(rng, 4, run_length=(9, 9)) for _ in range(3)]
+    for _, hits in events:
+        assert len(hits) == 40
+    return either_config(events, 2), events
+
+
+def covering_event(rng, track_count, hit_count):
+    """Tracks whose boxes all cover every hit of the event."""
+    rings = []
+    for index in range(track_count):
+        track = stimulus.random_track(rng, cherenkov=(0.02, 0.12))
+        count = hit_count // track_count + (index < hit_count % track_count)
+        rings.append((track, stimulus.ring_hits(rng, track, count)))
+    hits = [hit for _, ring in rings for hit in ring]
+    box = stimulus.ring_box(hits)
+    return [stimulus.seed_track(track, box) for track, _ in rings], hits
+
+
+def case_config_boundary_queued(rng):
+    events = [covering_event(rng, 32, 400)]
+    events += [stimulus.physics_event(rng, 4, run_length=(9, 9)) for _ in range(2)]
+    return either_config(events, 2), events
+
+
+def case_seed_bank(rng):
+    events = [stimulus.physics_event(rng, 2, run_length=(6, 10)) for _ in range(3)]
+    return [(0, CENTRED)], events
+
+
+# ----------------------------------------------------------------------------
 # Peak finder paths
 # ----------------------------------------------------------------------------
 
@@ -400,7 +477,14 @@ CASES = {
     "merger_order": (case_merger_order, 6),
     "config_change": (case_config_change, 7),
     "saturation": (case_saturation, 8),
+    "config_ahead": (case_config_ahead, 9),
+    "config_boundary": (case_config_boundary, 10),
+    "config_boundary_queued": (case_config_boundary_queued, 11),
+    "seed_bank": (case_seed_bank, 12),
 }
+
+# cases that also list every event's results under each configuration
+EVERY_CONFIG_CASES = ("config_ahead", "config_boundary", "config_boundary_queued")
 
 
 # ----------------------------------------------------------------------------
@@ -422,9 +506,9 @@ def generate(folder, verbose, cases=CASES):
     built = {name: build_case(name, builder, seed) for name, (builder, seed) in cases.items()}
     folder.mkdir(parents=True, exist_ok=True)
     for name, (configs, events) in built.items():
-        counts = write_case(folder, name, configs, events)
+        counts = write_case(folder, name, configs, events, name in EVERY_CONFIG_CASES)
         if verbose:
-            print("%-14s events %3d  hit words %5d  pairs %6d  results %4d" % ((name,) + counts))
+            print("%-22s events %3d  hit words %5d  pairs %6d  results %4d" % ((name,) + counts))
 
 
 def check(folder):

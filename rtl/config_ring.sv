@@ -89,7 +89,9 @@ module config_ring (
 
   // A frame with bit 66 set only reads the status.  It gives no update, so
   // U keeps its word and no configuration handshake is started.
-  assign capture = {status_sync[7:2], 4'd0, |status_sync[7:2], status_sync[1], status_sync[0], loaded};
+  // An update clears configuration loaded on the edge that loads S, so the
+  // capture shows it cleared already.
+  assign capture = {status_sync[7:2], 4'd0, |status_sync[7:2], status_sync[1], status_sync[0], loaded & ~update};
   assign update  = ~ring_in_frame & ring_out_frame & ~shift[66];
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin

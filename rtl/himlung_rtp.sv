@@ -60,13 +60,13 @@ module himlung_rtp (
   logic             head_pop;
 
   logic             load_bank_free;
+  logic [1:0]       idle_banks;
   logic             load_start;
   logic             box_write;
   logic [4:0]       box_index;
   logic [59:0]      box_data;
   logic             load_close;
   logic             close_delivered;
-  logic             event_retired;
 
   logic             config_request;
   logic [62:0]      config_offer;
@@ -176,6 +176,7 @@ module himlung_rtp (
     .out_mask        (filter_mask),
     .out_ready       (queue_ready),
     .load_bank_free  (load_bank_free),
+    .idle_banks      (idle_banks),
     .load_start      (load_start),
     .box_write       (box_write),
     .box_index       (box_index),
@@ -241,13 +242,13 @@ module himlung_rtp (
     .config_word     (config_word),
     .config_sent     (config_sent),
     .load_bank_free  (load_bank_free),
+    .idle_banks      (idle_banks),
     .load_start      (load_start),
     .box_write       (box_write),
     .box_index       (box_index),
     .box_data        (box_data),
     .load_close      (load_close),
     .close_delivered (close_delivered),
-    .event_retired   (event_retired),
     .part_valid      (part_seed_valid),
     .part_kind       (part_seed_kind),
     .part_slot       (part_seed_slot),
@@ -270,8 +271,7 @@ module himlung_rtp (
     .part_ready    (part_result_ready),
     .result_valid  (result_valid),
     .result_data   (result_data),
-    .result_ready  (result_ready),
-    .event_retired (event_retired)
+    .result_ready  (result_ready)
   );
 
   // ------------------------------------------------------------------------

@@ -28,6 +28,7 @@ module pair_sequencer (
   // histogram bank state
   input  logic        scan_idle,
   input  logic        marker_seen,
+  output logic        pipeline_idle,
 
   // solver input
   output logic        pair_valid,
@@ -99,6 +100,9 @@ module pair_sequencer (
 
   assign pop          = (issue && remaining == 8'd0) || skip || send_marker;
   assign read_flip    = send_marker;
+
+  // the last marker has been seen and its scan is over
+  assign pipeline_idle = !marker_outstanding && scan_idle;
   assign read_request = issue || fetch == FETCH_WORD2;
   assign read_word    = issue ? 2'd1 : 2'd2;
   assign read_slot    = issue ? first_slot : pair_slot;

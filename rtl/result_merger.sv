@@ -16,9 +16,7 @@ module result_merger (
   // east port
   output logic             result_valid,
   output logic [31:0]      result_data,
-  input  logic             result_ready,
-
-  output logic             event_retired
+  input  logic             result_ready
 );
 
   logic [3:0]       input_valid;
@@ -207,17 +205,5 @@ module result_merger (
   );
 
   assign result_data = {port_word[29:18], 2'b00, port_word[17:0]};
-
-  // The retire count sits in the seed loader at the far side of the die, so
-  // the port handshake is registered here and counts a cycle late.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_retired <= 1'b0;
-    end else if (clear) begin
-      event_retired <= 1'b0;
-    end else begin
-      event_retired <= result_valid & result_ready & port_word[29];
-    end
-  end
 
 endmodule

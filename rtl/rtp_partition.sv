@@ -113,6 +113,8 @@ module rtp_partition (
   logic [63:0] read_data;
   logic [3:0]  read_count;
   logic        read_flip;
+  logic        pipeline_idle;
+  logic        config_wait;
   logic [14:0] mirror_cx;
   logic [14:0] mirror_cy;
   logic [14:0] mirror_scale;
@@ -137,6 +139,8 @@ module rtp_partition (
     .read_data         (read_data),
     .read_count        (read_count),
     .read_flip         (read_flip),
+    .pipeline_idle     (pipeline_idle),
+    .config_wait       (config_wait),
     .mirror_cx         (mirror_cx),
     .mirror_cy         (mirror_cy),
     .mirror_scale      (mirror_scale),
@@ -161,34 +165,35 @@ module rtp_partition (
   logic        pair_ready;
 
   pair_sequencer u_pair_sequencer (
-    .clk          (core_clk),
-    .rst_n        (rst_n),
-    .clear        (clear),
-    .hold         (initializing),
-    .test_se      (test_se),
-    .head_valid   (head_valid),
-    .head_x       (head_x),
-    .head_y       (head_y),
-    .head_mask    (head_mask),
-    .head_eoe     (head_eoe),
-    .pop          (pop),
-    .read_request (read_request),
-    .read_slot    (read_slot),
-    .read_word    (read_word),
-    .read_data    (read_data),
-    .read_count   (read_count),
-    .read_flip    (read_flip),
-    .scan_idle    (scan_idle),
-    .marker_seen  (marker_seen),
-    .pair_valid   (pair_valid),
-    .pair_marker  (pair_marker),
-    .pair_x       (pair_x),
-    .pair_y       (pair_y),
-    .pair_slot    (pair_slot),
-    .pair_track   (pair_track),
-    .pair_window  (pair_window),
-    .pair_count   (pair_count),
-    .pair_ready   (pair_ready)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .clear         (clear),
+    .hold          (initializing | config_wait),
+    .test_se       (test_se),
+    .head_valid    (head_valid),
+    .head_x        (head_x),
+    .head_y        (head_y),
+    .head_mask     (head_mask),
+    .head_eoe      (head_eoe),
+    .pop           (pop),
+    .read_request  (read_request),
+    .read_slot     (read_slot),
+    .read_word     (read_word),
+    .read_data     (read_data),
+    .read_count    (read_count),
+    .read_flip     (read_flip),
+    .scan_idle     (scan_idle),
+    .marker_seen   (marker_seen),
+    .pipeline_idle (pipeline_idle),
+    .pair_valid    (pair_valid),
+    .pair_marker   (pair_marker),
+    .pair_x        (pair_x),
+    .pair_y        (pair_y),
+    .pair_slot     (pair_slot),
+    .pair_track    (pair_track),
+    .pair_window   (pair_window),
+    .pair_count    (pair_count),
+    .pair_ready    (pair_ready)
   );
 
   logic        solved_valid;

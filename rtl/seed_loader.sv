@@ -23,15 +23,13 @@ module seed_loader
 
   // window filter banks
   input  logic             load_bank_free,
+  input  logic [1:0]       idle_banks,
   output logic             load_start,
   output logic             box_write,
   output logic [4:0]       box_index,
   output logic [59:0]      box_data,
   output logic             load_close,
   output logic             close_delivered,
-
-  // last result of an event left the result port
-  input  logic             event_retired,
 
   // partition seed ports (shared data, one valid each)
   output logic [3:0]       part_valid,
@@ -63,10 +61,29 @@ module seed_loader
   logic [1:0]  close_index;
   logic        config_sending;
   logic        configured;
-  logic [3:0]  events_in_flight;
+
+  logic        seed_push;
+  logic        push_track;
+  logic        push_empty;
+  logic        push_begins;
+  logic [1:0]  port_word;
+  logic        port_in_event;
+  logic        port_discard;
+  logic        port_skip;
+  logic        port_last;
+  logic        port_flagged;
+  logic [5:0]  port_count;
+  logic        port_boundary;
+  logic [1:0]  port_word_next;
+  logic        port_in_event_next;
+  logic        port_discard_next;
+  logic        port_boundary_next;
+  logic [1:0]  begun_waiting;
+  logic [1:0]  free_banks;
+  logic        bank_for_next;
+  logic        config_waits;
 
   logic        at_boundary;
-  logic        hold_for_config;
   logic        config_go;
   logic        emit_track;
   logic        emit_end;
@@ -100,8 +117,10 @@ module seed_loader
   // Port register
   // ------------------------------------------------------------------------
 
-  // Seeds stop at an event boundary while a new configuration waits.
-  assign accept = enable & configured & ~hold_for_config;
+  // The port stops at its own event boundary, ahead of the two words that
+  // the register may hold, while no filter bank is left for another event or
+  // while a committed configuration waits to be sent.
+  assign accept = enable & configured & ~(port_boundary_next & (config_waits | ~bank_for_next));
 
   skid_buffer #(
     .WIDTH (64)
@@ -123,13 +142,95 @@ module seed_loader
   assign last_flag = head[61];
 
   // ------------------------------------------------------------------------
+  // Framing at the port
+  // ------------------------------------------------------------------------
+
+  // Words are framed as they are taken, with the rules of the framing
+  // below, so that an event counts as begun once its first word is taken.
+  assign seed_push   = seed_valid & seed_ready;
+  assign push_track  = seed_push & (port_word == 2'd0) & (seed_data[63:62] == WORD_KIND_TRACK);
+  assign push_empty  = seed_push & (port_word == 2'd0) & (seed_data[63:62] == WORD_KIND_EMPTY);
+  assign push_begins = (push_track | push_empty) & port_boundary;
+
+  assign port_boundary = (port_word == 2'd0) & ~port_in_event & ~port_discard;
+
+  always_comb begin
+    port_word_next     = port_word;
+    port_in_event_next = port_in_event;
+    port_discard_next  = port_discard;
+    if (push_track) begin
+      port_word_next = 2'd1;
+      if (port_discard) begin
+        port_discard_next = ~seed_data[61];
+      end else begin
+        port_in_event_next = 1'b1;
+      end
+    end
+    if (seed_push && port_word == 2'd1) begin
+      port_word_next = 2'd2;
+    end
+    if (seed_push && port_word == 2'd2) begin
+      port_word_next = 2'd0;
+      if (!port_skip && port_last) begin
+        port_in_event_next = 1'b0;
+        port_discard_next  = ~port_flagged;
+      end
+    end
+  end
+
+  assign port_boundary_next = (port_word_next == 2'd0) & ~port_in_event_next & ~port_discard_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_word     <= 2'd0;
+      port_in_event <= 1'b0;
+      port_discard  <= 1'b0;
+      port_skip     <= 1'b0;
+      port_last     <= 1'b0;
+      port_flagged  <= 1'b0;
+      port_count    <= 6'd0;
+      begun_waiting <= 2'd0;
+    end else if (clear) begin
+      port_word     <= 2'd0;
+      port_in_event <= 1'b0;
+      port_discard  <= 1'b0;
+      port_skip     <= 1'b0;
+      port_last     <= 1'b0;
+      port_flagged  <= 1'b0;
+      port_count    <= 6'd0;
+      begun_waiting <= 2'd0;
+    end else begin
+      port_word     <= port_word_next;
+      port_in_event <= port_in_event_next;
+      port_discard  <= port_discard_next;
+      if (push_track) begin
+        port_skip <= port_discard;
+        if (!port_discard) begin
+          port_last    <= seed_data[61] | (port_count == 6'd31);
+          port_flagged <= seed_data[61];
+        end
+      end
+      if (seed_push && port_word == 2'd2 && !port_skip) begin
+        port_count <= port_last ? 6'd0 : port_count + 6'd1;
+      end
+      begun_waiting <= begun_waiting + {1'b0, push_begins} - {1'b0, load_start};
+    end
+  end
+
+  // Each event begun at the port takes a filter bank when the framing
+  // starts it, so a further event is taken only while a bank is left over.
+  assign free_banks    = {1'b0, idle_banks[0]} + {1'b0, idle_banks[1]};
+  assign bank_for_next = free_banks > (begun_waiting + {1'b0, push_begins});
+
+  // ------------------------------------------------------------------------
   // Framing
   // ------------------------------------------------------------------------
 
-  assign at_boundary     = (record_word == 2'd0) & ~in_event & ~discard_event & ~closing;
-  assign hold_for_config = at_boundary & (config_pending | config_sending);
-  assign config_go       = at_boundary & config_pending & ~config_sending & (events_in_flight == 4'd0)
-                         & ~loader_valid & ~spine_busy;
+  // A committed configuration goes to the partitions behind every event
+  // begun at the port, once the framing has taken the last of their words.
+  assign at_boundary  = (record_word == 2'd0) & ~in_event & ~discard_event & ~closing;
+  assign config_go    = config_pending & ~config_sending & at_boundary & ~head_valid & loader_room;
+  assign config_waits = config_pending & ~config_sending & ~config_go;
 
   always_comb begin
     head_take   = 1'b0;
@@ -137,7 +238,7 @@ module seed_loader
     box_write   = 1'b0;
     start_close = 1'b0;
     emit_track  = 1'b0;
-    if (head_valid && !closing && !hold_for_config) begin
+    if (head_valid && !closing) begin
       if (record_word == 2'd0) begin
         if (word_kind == WORD_KIND_TRACK) begin
           if (discard_event) begin
@@ -243,7 +344,7 @@ module seed_loader
   end
 
   // ------------------------------------------------------------------------
-  // Configuration and events in flight
+  // Configuration
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -256,18 +357,13 @@ module seed_loader
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_sending   <= 1'b0;
-      events_in_flight <= 4'd0;
+      config_sending <= 1'b0;
     end else if (clear) begin
-      config_sending   <= 1'b0;
-      events_in_flight <= 4'd0;
-    end else begin
-      if (config_go) begin
-        config_sending <= 1'b1;
-      end else if (config_sent) begin
-        config_sending <= 1'b0;
-      end
-      events_in_flight <= events_in_flight + {3'd0, close_delivered} - {3'd0, event_retired};
+      config_sending <= 1'b0;
+    end else if (config_go) begin
+      config_sending <= 1'b1;
+    end else if (config_sent) begin
+      config_sending <= 1'b0;
     end
   end
 

@@ -26,8 +26,10 @@ module track_store
   output logic [63:0] read_data,
   output logic [3:0]  read_count,
   input  logic        read_flip,
+  input  logic        pipeline_idle,
 
   // configuration
+  output logic        config_wait,
   output logic [14:0] mirror_cx,
   output logic [14:0] mirror_cy,
   output logic [14:0] mirror_scale,
@@ -54,10 +56,12 @@ module track_store
   logic        accept;
   logic        hold_done;
   logic        track_write;
+  logic        config_take;
 
   assign accept      = seed_valid & seed_ready;
   assign track_write = hold_valid && hold_kind == SEED_TRACK && !read_request;
-  assign hold_done   = hold_valid && (hold_kind != SEED_TRACK || !read_request);
+  assign hold_done   = hold_valid && (hold_kind == SEED_TRACK   ? !read_request :
+                                       hold_kind == SEED_CONFIG ? config_take : 1'b1);
 
   clock_gate u_hold_gate (
     .clk         (clk),
@@ -135,11 +139,51 @@ module track_store
   // Configuration, kept through BIST
   // ---------------------------------------------------------------------------
 
+  // A configuration word is held as the next one, for the event that will be
+  // written into the write half of its arrival.  It becomes the active word
+  // once that event is the read event and the event before it has left the
+  // solver and the peak finder, and until then the pair sequencer waits.  A
+  // second word waits in the holding register.  BIST discards the events, so
+  // the newest word becomes active at once.
+  logic        next_valid;
+  logic        next_half;
+  logic [62:0] next_word;
+  logic        next_clk;
+  logic        config_apply;
   logic        config_load;
   logic        config_clk;
   logic [62:0] config_word;
 
-  assign config_load = hold_valid && hold_kind == SEED_CONFIG;
+  assign config_wait  = next_valid && read_half == next_half;
+  assign config_apply = next_valid && (clear || (config_wait && pipeline_idle));
+  assign config_take  = hold_valid && hold_kind == SEED_CONFIG && (!next_valid || config_apply);
+  assign config_load  = config_apply || (clear && config_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_half  <= 1'b0;
+    end else if (clear) begin
+      next_valid <= 1'b0;
+      next_half  <= 1'b0;
+    end else if (config_take) begin
+      next_valid <= 1'b1;
+      next_half  <= write_half;
+    end else if (config_apply) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (config_take),
+    .test_enable (test_se),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_word <= hold_data[62:0];
+  end
 
   clock_gate u_config_gate (
     .clk         (clk),
@@ -149,7 +193,7 @@ module track_store
   );
 
   always_ff @(posedge config_clk) begin
-    config_word <= hold_data[62:0];
+    config_word <= (clear && config_take) ? hold_data[62:0] : next_word;
   end
 
   assign mirror_cx         = config_word[14:0];

@@ -25,6 +25,7 @@ module window_filter (
 
   // bank loading by the seed loader
   output logic        load_bank_free,
+  output logic [1:0]  idle_banks,
   input  logic        load_start,
   input  logic        box_write,
   input  logic [4:0]  box_index,
@@ -52,6 +53,7 @@ module window_filter (
   // Banks are used in strict alternation, so the loader, the end-of-seeds
   // delivery and the hit side each keep their own toggling bank pointer.
   assign load_bank_free = bank_free[load_bank];
+  assign idle_banks     = bank_free;
   assign bank_release   = hit_take & hit_eoe;
 
   always_ff @(posedge clk or negedge rst_n) begin

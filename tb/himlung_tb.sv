@@ -179,6 +179,7 @@ module himlung_tb;
   task automatic read_case(input string name);
     string prefix;
     int    events_seen;
+    int    errors_before = error_count;
 
     void'($value$plusargs("case_dir=%s", case_dir));
     prefix = {case_dir, "/", name};
@@ -217,7 +218,7 @@ module himlung_tb;
     frame_result_file(events_seen);
     note($sformatf("case %s: %0d events, %0d seed words, %0d hit words, %0d results, %0d configurations",
                    name, event_count, seed_count, hit_count, result_count, config_count));
-    if (error_count != 0)
+    if (error_count != errors_before)
       finish_run();
   endtask
 
@@ -303,6 +304,35 @@ module himlung_tb;
     end
     if (events != expected_events || start != result_count + 1)
       fail($sformatf("result file has %0d events, seed file %0d", events, expected_events));
+  endtask
+
+  // Results of every event under each configuration in turn, for the cases
+  // whose configuration split is decided at the ports. Each block has the
+  // event layout of the result file.
+  logic [31:0] config_result_file [0:RESULT_CAPACITY];
+
+  task automatic read_config_results(input string name);
+    int base;
+    int errors_before = error_count;
+
+    config_result_file[0] = '1;
+    $readmemh({case_dir, "/", name, "_config_result.hex"}, config_result_file);
+    if (int'(config_result_file[0]) != config_count * result_count
+        || config_count * result_count >= RESULT_CAPACITY) begin
+      fail($sformatf("case %s: %0d results under every configuration, expected %0d x %0d", name,
+                     config_result_file[0], config_count, result_count));
+      finish_run();
+    end
+    for (int k = 1; k <= config_count; k++) begin
+      base = (k - 1) * result_count;
+      for (int e = 0; e < event_count; e++)
+        for (int i = result_begin[e]; i < result_end[e]; i++)
+          if (config_result_file[base + i][31] != (i == result_end[e] - 1))
+            fail($sformatf("case %s: configuration %0d, event %0d is framed unlike the result file",
+                           name, k, e));
+    end
+    if (error_count != errors_before)
+      finish_run();
   endtask
 
   function automatic int config_index_for_event(input int event_index);
@@ -476,6 +506,13 @@ module himlung_tb;
   logic [31:0] previous_result_data  = '0;
   int          event_number          = 0;
 
+  // Results of events whose configuration is judged at the ports are kept
+  // in port order and compared once the run has decided each event.
+  bit          capture_results       = 1'b0;
+  int          capture_awaited       = 0;
+  int          captured_events       = 0;
+  logic [31:0] captured_words [$];
+
   always @(negedge core_clk) begin
     hit_fire  = hit_valid && hit_ready;
     seed_fire = seed_valid && seed_ready;
@@ -526,6 +563,12 @@ module himlung_tb;
       return;
     results_received++;
     last_result_cycle = cycle;
+    if (capture_results) begin
+      captured_words.push_back(word);
+      if (word[31])
+        captured_events++;
+      return;
+    end
     if (pending.size() == 0) begin
       if (expected_sizes.size() == 0) begin
         fail($sformatf("unexpected result %h", word));
@@ -559,7 +602,8 @@ module himlung_tb;
   endfunction
 
   function automatic bit results_outstanding();
-    return expected_sizes.size() != 0 || pending.size() != 0;
+    return expected_sizes.size() != 0 || pending.size() != 0
+           || (capture_results && captured_events < capture_awaited);
   endfunction
 
   // ==========================================================================
@@ -1853,6 +1897,519 @@ module himlung_tb;
   endtask
 
   // ==========================================================================
+  // Configuration updates judged at the ports
+  // ==========================================================================
+
+  // An event keeps configuration A when its first seed word was taken before
+  // the ring edge at which U took B. It uses B when that word was taken after
+  // a status read returned configuration loaded 1. In between either is
+  // accepted, but every track of the event must use the same one.
+  localparam int BLOCK_LIMIT  = 8000;
+  localparam int LOAD_POLLS   = 200;
+  localparam int RESULT_LIMIT = 60000;
+  localparam int BANK_WAIT    = 400;
+  localparam int UPDATE_EVENT = 6;
+  localparam int UPDATE_DELAY = 3000;
+
+  int      port_seed_words  = 0;
+  int      events_begun     = 0;
+  int      port_eoes        = 0;
+  realtime event_begin_time [0:EVENT_CAPACITY-1];
+  realtime eoe_time         [0:EVENT_CAPACITY-1];
+
+  bit      update_sent      = 1'b0;
+  bit      loaded_read      = 1'b0;
+  bit      load_watch_done  = 1'b0;
+  realtime update_time      = 0.0;
+  realtime loaded_time      = 0.0;
+  realtime frame_end_time   = 0.0;
+  int      frame_end_words  = 0;
+  logic    in_frame_sampled = 1'b0;
+
+  // port transfers, at the rising edge after the falling edge that books them
+  always @(negedge core_clk) begin
+    if (seed_valid && seed_ready && !random_activity) begin
+      port_seed_words++;
+      if (events_begun < event_count && port_seed_words == seed_begin[events_begun]) begin
+        event_begin_time[events_begun] = $realtime + core_period_ns / 2.0;
+        events_begun++;
+      end
+    end
+    if (hit_valid && hit_ready && hit_data[63] && !random_activity && port_eoes < EVENT_CAPACITY) begin
+      eoe_time[port_eoes] = $realtime + core_period_ns / 2.0;
+      port_eoes++;
+    end
+  end
+
+  // U is written at the first rising edge that samples the frame low
+  always @(posedge ring_clk) begin
+    if (in_frame_sampled && !ring_in_frame) begin
+      frame_end_time  = $realtime;
+      frame_end_words = port_seed_words;
+    end
+    in_frame_sampled = ring_in_frame;
+  end
+
+  function automatic real cycles_between(input realtime earlier, input realtime later);
+    return (later - earlier) / core_period_ns;
+  endfunction
+
+  task automatic reset_port_counts();
+    port_seed_words = 0;
+    events_begun    = 0;
+    port_eoes       = 0;
+    update_sent     = 1'b0;
+    loaded_read     = 1'b0;
+    load_watch_done = 1'b0;
+  endtask
+
+  task automatic begin_capture(input int events);
+    reset_port_counts();
+    captured_words.delete();
+    captured_events = 0;
+    capture_awaited = events;
+    capture_results = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Update and load
+  // ------------------------------------------------------------------------
+
+  task automatic ring_update(input logic [63:0] word);
+    logic [71:0] status;
+
+    ring_config = word;
+    ring_valid  = 1'b1;
+    ring_frame(status);
+    update_time = frame_end_time;
+    update_sent = 1'b1;
+  endtask
+
+  // The host learns the status when the poll's frame has returned, so that
+  // is the time at which configuration loaded reads 1.
+  task automatic watch_load(input string what);
+    logic [71:0] status;
+    int          polls = 0;
+
+    while (!loaded_read && polls < LOAD_POLLS) begin
+      ring_poll(status);
+      polls++;
+      if (status[0]) begin
+        loaded_time = $realtime;
+        loaded_read = 1'b1;
+      end
+    end
+    if (!loaded_read)
+      fail($sformatf("%s: configuration loaded still 0 in %0d polls after U took configuration B",
+                     what, polls));
+    else
+      note($sformatf("%s: configuration loaded read 1 in poll %0d, %0.0f cycles after U took B", what,
+                     polls, cycles_between(update_time, loaded_time)));
+    load_watch_done = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Result check by event
+  // ------------------------------------------------------------------------
+
+  function automatic string config_label(input int index);
+    return (index == 1) ? "A" : "B";
+  endfunction
+
+  function automatic string word_text(input logic [31:0] word);
+    return $sformatf("%h (bin %0d, signal %0d)", word, word[24:20], word[17:0]);
+  endfunction
+
+  // captured words first to last - 1 against one configuration's results
+  function automatic bit event_matches(input int event_index, input int first, input int last,
+                                       input int config_index);
+    logic [31:0] expected [$];
+    int          base = (config_index - 1) * result_count;
+    int          found;
+
+    for (int i = result_begin[event_index]; i < result_end[event_index]; i++)
+      expected.push_back(config_result_file[base + i]);
+    if (last - first != expected.size())
+      return 1'b0;
+    for (int i = first; i < last; i++) begin
+      found = -1;
+      foreach (expected[j])
+        if (expected[j][30:0] == captured_words[i][30:0])
+          found = j;
+      if (found < 0 || captured_words[i][31] != (i == last - 1))
+        return 1'b0;
+      expected.delete(found);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string first_difference(input int event_index, input int first, input int last,
+                                             input int config_index);
+    int          base = (config_index - 1) * result_count;
+    bit          listed;
+    logic [31:0] same_track;
+
+    for (int i = first; i < last; i++) begin
+      listed     = 1'b0;
+      same_track = '1;
+      for (int j = result_begin[event_index]; j < result_end[event_index]; j++) begin
+        if (config_result_file[base + j][30:0] == captured_words[i][30:0])
+          listed = 1'b1;
+        if (config_result_file[base + j][29:25] == captured_words[i][29:25])
+          same_track = config_result_file[base + j];
+      end
+      if (!listed)
+        return $sformatf("track %0d gives %s where %s gives %s", captured_words[i][29:25],
+                         word_text(captured_words[i]), config_label(config_index), word_text(same_track));
+    end
+    if (last - first != result_end[event_index] - result_begin[event_index])
+      return $sformatf("%0d result words where %s gives %0d", last - first, config_label(config_index),
+                       result_end[event_index] - result_begin[event_index]);
+    return "bit 31 not on the final word alone";
+  endfunction
+
+  function automatic string begin_text(input int event_index);
+    realtime begun = event_begin_time[event_index];
+
+    if (!update_sent)
+      return "began with no update sent";
+    if (begun < update_time)
+      return $sformatf("first seed word taken %0.0f cycles before U took B",
+                       cycles_between(begun, update_time));
+    if (loaded_read && begun > loaded_time)
+      return $sformatf("first seed word taken %0.0f cycles after configuration loaded read 1",
+                       cycles_between(loaded_time, begun));
+    return $sformatf("first seed word taken %0.0f cycles after U took B, before configuration loaded read 1",
+                     cycles_between(update_time, begun));
+  endfunction
+
+  // Checks every event that returned results, and that events_due did.
+  task automatic check_captured_events(input string what, input int events_due, output int must_use_new);
+    int first       = 0;
+    int event_index = 0;
+    bit allow_old;
+    bit allow_new;
+    bit is_old;
+    bit is_new;
+    string used;
+
+    must_use_new = 0;
+    for (int i = 0; i < captured_words.size(); i++) begin
+      if (!captured_words[i][31])
+        continue;
+      if (event_index >= events_begun) begin
+        fail($sformatf("%s: results for event %0d, whose seeds were not taken", what, event_index));
+        return;
+      end
+      allow_new = update_sent && !(event_begin_time[event_index] < update_time);
+      allow_old = !(update_sent && loaded_read && event_begin_time[event_index] > loaded_time);
+      is_old = event_matches(event_index, first, i + 1, 1);
+      is_new = event_matches(event_index, first, i + 1, 2);
+      if (allow_new && !allow_old)
+        must_use_new++;
+      used = "neither configuration";
+      if (is_old)
+        used = "A";
+      else if (is_new)
+        used = "B";
+      note($sformatf("%s, event %0d: %s, results of %s", what, event_index, begin_text(event_index), used));
+      if (!((allow_old && is_old) || (allow_new && is_new))) begin
+        if (!allow_new)
+          fail($sformatf("%s, event %0d: %s, so it must keep configuration A, but it gave the results of %s: %s",
+                         what, event_index, begin_text(event_index), used,
+                         first_difference(event_index, first, i + 1, 1)));
+        else if (!allow_old)
+          fail($sformatf("%s, event %0d: %s, so it must use configuration B, but it gave the results of %s: %s",
+                         what, event_index, begin_text(event_index), used,
+                         first_difference(event_index, first, i + 1, 2)));
+        else
+          fail($sformatf("%s, event %0d: %s, and it gave the results of neither A nor B for all its tracks: %s, and %s",
+                         what, event_index, begin_text(event_index),
+                         first_difference(event_index, first, i + 1, 1),
+                         first_difference(event_index, first, i + 1, 2)));
+      end
+      event_index++;
+      events_completed++;
+      first = i + 1;
+    end
+    if (first != captured_words.size())
+      fail($sformatf("%s: %0d result words after the last word with bit 31", what,
+                     captured_words.size() - first));
+    if (event_index < events_due)
+      fail($sformatf("%s: %0d of %0d events returned their results", what, event_index, events_due));
+  endtask
+
+  task automatic wait_captured(input int limit, input string what);
+    int waited = 0;
+
+    while (captured_events < capture_awaited && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (captured_events < capture_awaited)
+      fail($sformatf("%s: %0d of %0d events returned their results within %0d cycles (%0d seed and %0d hit words unsent)",
+                     what, captured_events, capture_awaited, limit, seed_queue.size(), hit_queue.size()));
+  endtask
+
+  // Both queues empty and nothing offered: every word sent has been taken.
+  task automatic wait_taken(input int limit, output int waited, output int seed_low, output int hit_high);
+    waited   = 0;
+    seed_low = 0;
+    hit_high = 0;
+    while ((seed_queue.size() != 0 || seed_valid || hit_queue.size() != 0 || hit_valid)
+           && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+      if (!seed_ready)
+        seed_low++;
+      if (hit_ready)
+        hit_high++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Runs
+  // ------------------------------------------------------------------------
+
+  // A block is sent only once every word of the one before it has been taken.
+  task automatic send_block(input bit seeds, input int event_index, output bit stuck);
+    int words;
+    int taken_before = seeds ? port_seed_words : hits_accepted;
+    int waited;
+    int seed_low;
+    int hit_high;
+
+    if (seeds) begin
+      push_seeds(event_index, event_index);
+      words = seed_end[event_index] - seed_begin[event_index];
+    end else begin
+      push_hits(event_index, event_index);
+      words = hit_end[event_index] - hit_begin[event_index];
+    end
+    wait_taken(BLOCK_LIMIT, waited, seed_low, hit_high);
+    stuck = (seed_queue.size() != 0 || hit_queue.size() != 0);
+    if (stuck)
+      fail($sformatf("config_ahead: %0d of the %0d %s words of event %0d taken in %0d cycles, seed_ready low in %0d and hit_ready high in %0d of them; with the seeds kept one event ahead of the hits, traffic must go on through a configuration update",
+                     (seeds ? port_seed_words : hits_accepted) - taken_before, words,
+                     seeds ? "seed" : "hit", event_index, waited, seed_low, hit_high));
+  endtask
+
+  // The host sends seeds 0, seeds 1, hits 0, seeds 2, hits 1 and so on, and
+  // U takes B once the first word of event 6 has been taken.
+  task automatic run_config_ahead();
+    bit stuck = 1'b0;
+    int must_use_new;
+
+    start_up("config_ahead");
+    read_config_results("config_ahead");
+    if (config_count != 2 || event_count <= UPDATE_EVENT + 2
+        || seed_end[UPDATE_EVENT] - seed_begin[UPDATE_EVENT] != 3 * TRACKS_PER_EVENT)
+      fail("config_ahead case needs two configurations and a full event 6 with two events after it");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    begin_capture(event_count);
+
+    fork
+      begin
+        while (events_begun <= UPDATE_EVENT)
+          @(posedge core_clk);
+        ring_update(config_file[2]);
+        note($sformatf("config_ahead: U took B %0.0f cycles after the first seed word of event %0d, with %0d of its %0d words taken",
+                       cycles_between(event_begin_time[UPDATE_EVENT], update_time), UPDATE_EVENT,
+                       frame_end_words - seed_begin[UPDATE_EVENT] + 1,
+                       seed_end[UPDATE_EVENT] - seed_begin[UPDATE_EVENT]));
+        watch_load("config_ahead");
+      end
+    join_none
+
+    // seeds one event ahead of hits
+    send_block(1'b1, 0, stuck);
+    for (int e = 1; e <= event_count && !stuck; e++) begin
+      if (e < event_count)
+        send_block(1'b1, e, stuck);
+      if (!stuck)
+        send_block(1'b0, e - 1, stuck);
+    end
+
+    if (stuck) begin
+      check_captured_events("config_ahead", 0, must_use_new);
+      note($sformatf("config_ahead: %0d events returned their results before the stop", captured_events));
+      return;
+    end
+    wait_captured(RESULT_LIMIT, "config_ahead");
+    for (int waited = 0; !load_watch_done && waited < 12 * LOAD_POLLS; waited++)
+      @(posedge ring_clk);
+    check_captured_events("config_ahead", event_count, must_use_new);
+    if (must_use_new == 0)
+      fail("config_ahead: no event began after configuration loaded read 1, so B was never required");
+    run_completed = 1'b1;
+  endtask
+
+  // Case 1: the first words of event 2 are offered while both banks are
+  // held, and B arrives 3,000 cycles later. Case 2: event 2 is offered in
+  // the cycle after the hit EOE of event 0 is taken into a full queue, with
+  // B sent at the same moment.
+  task automatic run_config_boundary();
+    longint blocked;
+    int     waited = 0;
+    int     must_use_new;
+    int     seed_low;
+    int     hit_high;
+
+    start_up("config_boundary");
+    read_config_results("config_boundary");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+
+    // case 1
+    begin_capture(event_count);
+    push_seeds(0, event_count - 1);
+    while (port_seed_words < seed_end[1] - 1 && waited < BLOCK_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (port_seed_words < seed_end[1] - 1)
+      fail($sformatf("config_boundary: %0d of the %0d seed words of events 0 and 1 taken", port_seed_words,
+                     seed_end[1] - 1));
+    wait_cycles(UPDATE_DELAY);
+    note($sformatf("config_boundary: %0d seed words taken before the update", port_seed_words));
+    ring_update(config_file[2]);
+    watch_load("config_boundary");
+    push_hits(0, event_count - 1);
+    wait_captured(RESULT_LIMIT, "config_boundary");
+    check_captured_events("config_boundary", event_count, must_use_new);
+
+    // case 2
+    load_config(config_file[1], "config_boundary, back to A");
+    read_case("config_boundary_queued");
+    read_config_results("config_boundary_queued");
+    begin_capture(event_count);
+    push_seeds(0, 1);
+    wait_taken(BLOCK_LIMIT, waited, seed_low, hit_high);
+    if (seed_queue.size() != 0)
+      fail($sformatf("config_boundary_queued: %0d seed words of events 0 and 1 not taken", seed_queue.size()));
+    blocked = hit_blocked_cycles;
+    push_hits(0, 0);
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!(hit_valid && hit_ready && hit_data[63]) && waited < RESULT_LIMIT);
+    if (waited >= RESULT_LIMIT)
+      fail($sformatf("config_boundary_queued: hit EOE of event 0 not taken in %0d cycles", waited));
+    note($sformatf("config_boundary_queued: hit EOE of event 0 taken after %0d cycles, the hit port blocked in %0d of them",
+                   waited, hit_blocked_cycles - blocked));
+    @(posedge core_clk);
+    push_seeds(2, 2);
+    ring_update(config_file[2]);
+    push_hits(1, 2);
+    watch_load("config_boundary_queued");
+    wait_captured(RESULT_LIMIT, "config_boundary_queued");
+    check_captured_events("config_boundary_queued", event_count, must_use_new);
+    run_completed = 1'b1;
+  endtask
+
+  // Two events hold both filter banks, so no word of the third may be taken
+  // before the hit EOE of the first.
+  task automatic run_seed_bank();
+    int held;
+    int waited = 0;
+
+    start_up("seed_bank");
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    if (event_count != 3)
+      fail("seed_bank case needs three events");
+    held = seed_end[1] - 1;
+    reset_port_counts();
+    push_expected(0, 2);
+    push_seeds(0, 2);
+    wait_cycles(BANK_WAIT);
+    if (port_seed_words > held)
+      fail($sformatf("seed_bank: %0d seed words taken with no hit EOE offered, %0d of them from event 2; both filter banks are held after the %0d words of events 0 and 1, so seed_ready must stay low until the hit EOE of event 0 releases one",
+                     port_seed_words, port_seed_words - held, held));
+    else if (port_seed_words < held)
+      fail($sformatf("seed_bank: %0d of the %0d seed words of events 0 and 1 taken in %0d cycles",
+                     port_seed_words, held, BANK_WAIT));
+
+    // the hit EOE of event 0 frees a bank
+    push_hits(0, 0);
+    while (port_seed_words < seed_count && waited < BLOCK_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (port_seed_words < seed_count)
+      fail($sformatf("seed_bank: %0d of the %0d seed words of event 2 taken in %0d cycles after the hits of event 0",
+                     port_seed_words - held, seed_count - held, waited));
+    else if (error_count == 0 && port_eoes == 0)
+      fail("seed_bank: event 2 seeded with no hit EOE taken");
+    else if (error_count == 0 && event_begin_time[2] < eoe_time[0])
+      fail($sformatf("seed_bank: first seed word of event 2 taken %0.0f cycles before the hit EOE of event 0, which alone frees a bank",
+                     cycles_between(event_begin_time[2], eoe_time[0])));
+    push_hits(1, 2);
+    drain(stream_limit(0, 2), "seed_bank");
+    run_completed = 1'b1;
+  endtask
+
+  // The read's first edge is the update's last, so ring_in_frame is low at
+  // exactly one rising edge between the frames.
+  task automatic update_then_read(output logic [71:0] status);
+    logic [71:0] update_frame = ring_word(1'b0);
+    logic [71:0] read_frame   = ring_word(1'b1);
+    int          seen         = ring_frames_seen;
+    int          waited       = 0;
+
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    for (int i = 8; i >= 0; i--) begin
+      ring_in_frame = 1'b1;
+      ring_in       = update_frame[8*i +: 8];
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end
+    ring_in_frame = 1'b0;
+    ring_in       = '0;
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    for (int i = 8; i >= 0; i--) begin
+      ring_in_frame = 1'b1;
+      ring_in       = read_frame[8*i +: 8];
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end
+    ring_in_frame = 1'b0;
+    ring_in       = '0;
+    while (ring_frames_seen < seen + 2 && waited < 4) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    status = ring_status;
+    if (ring_frames_seen != seen + 2 || ring_status_bytes != 9)
+      fail($sformatf("status_after_update: %0d frames came back, the last of %0d bytes",
+                     ring_frames_seen - seen, ring_status_bytes));
+  endtask
+
+  task automatic run_status_after_update();
+    logic [71:0] status;
+
+    start_up("config_boundary");
+    ring_poll(status);
+    if (!status[0])
+      fail($sformatf("status_after_update: configuration A not reported loaded (status %h)", status[13:0]));
+    ring_config = config_file[2];
+    ring_valid  = 1'b1;
+    reset_port_counts();
+    update_then_read(status);
+    update_time = frame_end_time;
+    update_sent = 1'b1;
+    if (status[0])
+      fail($sformatf("status_after_update: the status read right behind the update returned configuration loaded 1 (status %h), captured at the edge at which U took B; every update of U must clear it",
+                     status[13:0]));
+    watch_load("status_after_update");
+    run_completed = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Watchdog and main
   // ==========================================================================
 
@@ -1896,6 +2453,10 @@ module himlung_tb;
       "saturation":   run_plain("saturation");
       "bist_restart": run_bist_restart();
       "partition_symmetry": run_partition_symmetry();
+      "config_ahead":  run_config_ahead();
+      "config_boundary": run_config_boundary();
+      "seed_bank":    run_seed_bank();
+      "status_after_update": run_status_after_update();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d hit words, %0d seed words and %0d results transferred, %0d events checked",

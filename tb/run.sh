@@ -24,7 +24,8 @@ done
 
 period_ns=7.27
 tests=${*:-workload status_poll bist stale_boxes seed_race short_events merger_order
-         core_reset ring_reset both_resets config_change hits_first saturation}
+         core_reset ring_reset both_resets config_change hits_first saturation
+         config_ahead config_boundary seed_bank status_after_update}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p $build/logs
@@ -62,12 +63,12 @@ for test in $tests; do
   last=$(grep -v '^- ' $log | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $log; then
     passed=$((passed + 1))
-    printf "%-14s PASS %6s s\n" $test $seconds
+    printf "%-20s PASS %6s s\n" $test $seconds
   else
     failed=$((failed + 1))
-    printf "%-14s FAIL %6s s  %s\n" $test $seconds "$(grep -m 1 ERROR $log)"
+    printf "%-20s FAIL %6s s  %s\n" $test $seconds "$(grep -m 1 ERROR $log)"
   fi
-  grep '^FIGURE' $log | sed 's/^/               /'
+  grep '^FIGURE' $log | sed 's/^/                     /'
 done
 
 echo "$passed passed, $failed failed"

@@ -13,8 +13,11 @@ export DESIGN_NAME     = rtp_partition
 export DESIGN_NICKNAME = rtp_partition
 export PLATFORM        = ihp-sg13g2
 
-export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/rtp_pkg.sv \
-                        $(filter-out %/rtp_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+# the partition's own sources, as its design description lists them, so that
+# synthesis fails if one is missing and a top module's change leaves the
+# partition's stages current
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+    "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/rtp_partition.json'))['files']))"))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rtp_partition.sdc
 
 # SDC_FILE is unset in later stages, so the hooks read it under this name

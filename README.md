@@ -13,6 +13,16 @@ The specification is `doc/specification.rst`.
 
 ![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco_3, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
 
+**The RTL has changed since release 1.3**: a configuration now takes
+effect in event order without draining the partitions, the seed port stops
+at its own event boundary while no filter bank is left, and a status read
+right behind an update reports configuration loaded as 0 (run record
+"Configuration in event order and the seed port's boundary",
+`runs/config_order.rst`).  The partition changed too, so both levels are
+being laid out again.  Until those runs land, the layout, timing, power and
+sign-off figures below are release 1.3's, of the earlier RTL, and the
+bench figures are the changed RTL's where the table says so.
+
 **Both levels give SIGNOFF PASS, and the design is not signed off**,
 because one own check fails: the top's own utilization is 44.0% against
 52% (`signoff/pending`, specification section 10.2).  The top is now built
@@ -66,7 +76,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named | `make bist-gate` on `himlung_rtp_eco_3` and `rtp_partition_eco_5` (`own_checks_eco_3`) |
 | Flat timing across the hierarchy | 0 | setup +0.095 ns (func and bist, inside a partition), +4.994 ns (shift); hold +0.038 ns (fast); netlists with antenna diodes | `make flat-timing` on `himlung_rtp_eco_3` and `rtp_partition_eco_5` (`own_checks_eco_3`) |
 | Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco_3` and `rtp_partition_eco_5` (`own_checks_eco_3`) |
-| Hit latency, uncontended | at most 8 cycles | 8 to every partition | `tests/latency` |
+| Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
 | Power at the workload | none set | balanced workload's pair window: 80.095 mW a partition, 330.070 mW the top with its four partitions (release 1.2: 331.058 mW) | `rtp_partition_signoff_7`, `himlung_rtp_signoff_8` |
 | Partition power counted at the top | the partition's own figure, within 1% | 80.095 mW stated and measured (0.00%) | `make macro-power` on `rtp_partition_signoff_7` (`own_checks_eco_3`) |
 | Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gates over 200, worst 202.0; top: 8 gate shapes over 200, worst 214.1; none above 220 | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco6` for the unchanged partition, `strict_antenna_eco_3` for the top) |
