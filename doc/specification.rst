@@ -1172,6 +1172,11 @@ Unit                Change                                      Reason
 ``window_filter``,  The filter reports both banks' idle bits,   Follows from the seed loader's change.
 ``result_merger``   and the merger no longer reports retired
                     events.
+``hit_fifo``        Head valid is a register of its own, and    With the changes above, synthesis formed
+                    every next state is formed for both values  head valid from the push adder, which put
+                    of the push, which selects last.            ``hit_valid`` into the pair sequencer's
+                                                                issue. The partition's placement then
+                                                                missed setup by 1.9 ns from that pin.
 ==================  ==========================================  ==========================================
 
 Ports, word formats and ordering rules are unchanged, and the RTL is frozen

@@ -45,18 +45,20 @@ module hit_fifo
   logic [BANKS-1:0] bank_empty;
   logic [INDEX:0]   count;
   logic [INDEX:0]   count_next;
-  logic [INDEX:0]   count_pushed;
-  logic [INDEX:0]   count_popped;
+  logic [INDEX:0]   count_up;
+  logic [INDEX:0]   count_down;
+  logic [BANKS-1:0] empty_next;
   logic             push;
   logic             take;
   logic [38:0]      in_word;
 
+  // in_valid arrives late from the partition pin, so every next state is
+  // formed for both values of push from registers and push selects last
   assign push         = in_valid & in_ready;
   assign take         = pop & head_valid;
-  assign count_pushed = count + (INDEX + 1)'(push);
-  assign count_popped = count_pushed - 1'b1;
-  assign count_next   = take ? count_popped : count_pushed;
-  assign head_valid   = count != '0;
+  assign count_up     = count + 1'b1;
+  assign count_down   = count - 1'b1;
+  assign count_next   = push ? (take ? count : count_up) : (take ? count_down : count);
   assign in_word      = {in_eoe, in_mask, in_y, in_x};
   assign next_bank    = {read_bank[BANKS-2:0], read_bank[BANKS-1]};
 
@@ -73,6 +75,14 @@ module hit_fifo
     end
   endfunction
 
+  always_comb begin
+    if (take) begin
+      empty_next = push ? empty_banks(next_bank, count) : empty_banks(next_bank, count_down);
+    end else begin
+      empty_next = push ? empty_banks(read_bank, count_up) : empty_banks(read_bank, count);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Pointers and ready
   // ---------------------------------------------------------------------------
@@ -83,19 +93,23 @@ module hit_fifo
   // one-hot as well, because in_valid arrives late from the partition pin
   // and must reach every entry's clock gate enable through a single gate.
   // The empty flags of the banks are registered, because each one selects
-  // the input of a whole bank head register.
+  // the input of a whole bank head register.  Head valid has a register of
+  // its own too, so that synthesis cannot derive it from the push adder and
+  // put in_valid into the pair sequencer's issue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
       read_bank    <= BANKS'(1);
       bank_empty   <= '1;
       count        <= '0;
+      head_valid   <= 1'b0;
       in_ready     <= 1'b0;
     end else if (clear) begin
       write_select <= DEPTH'(1);
       read_bank    <= BANKS'(1);
       bank_empty   <= '1;
       count        <= '0;
+      head_valid   <= 1'b0;
       in_ready     <= 1'b0;
     end else begin
       if (push) begin
@@ -104,10 +118,10 @@ module hit_fifo
       if (take) begin
         read_bank <= next_bank;
       end
-      bank_empty   <= take ? empty_banks(next_bank, count_popped)
-                           : empty_banks(read_bank, count_pushed);
+      bank_empty   <= empty_next;
       count        <= count_next;
-      in_ready     <= !block && count_pushed < (INDEX + 1)'(DEPTH);
+      head_valid   <= push ? (take ? count != '0 : 1'b1) : (take ? count_down != '0 : count != '0);
+      in_ready     <= !block && (push ? count_up < (INDEX + 1)'(DEPTH) : count < (INDEX + 1)'(DEPTH));
     end
   end
 

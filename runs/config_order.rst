@@ -57,7 +57,38 @@ banks' idle bits, and the result merger's retired-event output left with
 the drain. The specification, sections 4.2, 5.1, 7.2 and 14, the interface,
 sections 2.1 and 3, and the design review's row S3 describe the change.
 
-The partition changed, so both levels are laid out again (section 5).
+The partition changed, so both levels are laid out again (section 6).
+
+5. Partition input timing
+-------------------------
+
+The first layout run of the changed partition (``rtp_partition_cts_3``)
+missed setup by 1.86 ns after the clock tree, on paths from ``hit_valid``
+into the hit FIFO's bank empty flags and the pair sequencer's ``active``.
+The path ran through the FIFO's push adder into head valid and on to the
+sequencer's issue, a path that the earlier netlist did not have, and setup
+repair had strung 24 rebuffer cells along it. Global route repair made
+1140 moves without changing the worst slack (-2.140 ns with the 0.3 ns
+margin), and the run was stopped there. ABC had formed head valid
+(``count != 0``) from the adder's sum, sharing the adder, once the logic
+around it had changed.
+
+Head valid now has a register of its own, and the FIFO forms every next
+state for both values of the push from registers, with the push selecting
+last. The worst slack from ``hit_valid`` in the synthesized netlist (ideal
+clock, no wires, input delay 0) is given in the following table.
+
+====================================  ==================  ===========================
+Netlist                               Slack (ns)          Endpoint
+====================================  ==================  ===========================
+RTL of release 1.3                    4.52                ``bank_empty[1]``
+Changed RTL                           3.00                ``head[28]``, and ``active``
+Head valid registered                 3.97                ``bank_empty[3]``
+Push selecting last (laid out)        5.87                ``count[5]``
+====================================  ==================  ===========================
+
+Every other input and output of the partition is within 0.2 ns of its
+release 1.3 figure in the same measurement.
 
 4. Bench
 --------
