@@ -84,7 +84,9 @@
       "+test=config_ahead",
       "+test=config_boundary",
       "+test=seed_bank",
-      "+test=status_after_update"
+      "+test=status_after_update",
+      "+test=bist_timing",
+      "+test=stall_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,3 +132,7 @@ rtp_partition_release_13,fe10045,rtp_partition,signoff,,,,,,,signoff run --relea
 himlung_rtp_release_13,fe10045,himlung_rtp,signoff,0.254,0.00,0.059,,0,,signoff run --release on a worktree of fe10045 with the working build: SIGNOFF PASS (31 pass; frozen rebuilt faults not applicable; record within 2%); mutant survivors 31 and 110 (excerpt runs/himlung_rtp_release_1_3.txt)
 ci_c6f4048,c6f4048,both,ci,,,,,,,.ci/run in a fresh clone with an empty HOME beside the clean-checkout layout run of fe10045: every step passed in 1263 s
 clean_fe10045,fe10045,both,signoff,0.254,0.00,0.059,,0,,make -j2 signoff SIGNOFF_J=4 in a fresh clone of fe10045 with an empty build folder as one command (10316 s, 2 h 52 min): netlists and views equal to the working build's; partition SIGNOFF PASS (29 pass) and top SIGNOFF PASS (30 pass; lock not applicable in the clone; record within 2%); own checks pass except utilization (top 44.0%); exit status 2
+rtp_partition_cts_3,8fff877,rtp_partition,cts,-1.86,,,,,,first layout of the configuration change: 24 rebuffer cells on the path from hit_valid through the FIFO's push adder into head valid and the sequencer's issue; global route repair stalled at -2.140 ns (0.3 ns margin) after 1140 moves and the run was stopped (runs/config_order.rst section 5)
+bench_8fff877,8fff877,both,bench,,,,,,,tb/run.sh: 17 runs pass, among them config_ahead config_boundary seed_bank status_after_update (all four fail on 8e1ad44); 333.3 333.4 and 310.9 pairs per 1000 cycles as before
+bench_b2ec838,b2ec838,both,bench,,,,,,,tb/run.sh: 19 runs pass (bist_timing and stall_count added: BIST start 4 core edges at every phase and done at ring edge 414; stalled result port 177 339 448 and 7 hit words by traffic); same rates
+latency_b2ec838,b2ec838,himlung_rtp,own,,,,,,,make latency: pair register at 8 cycles at every phase; the solver starts the pair 9 to 23 cycles after the west port (worst 23 at phase 27 of 192 in every partition) against 8; listed in signoff/pending (runs/latency.rst)

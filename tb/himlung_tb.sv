@@ -2410,6 +2410,365 @@ module himlung_tb;
   endtask
 
   // ==========================================================================
+  // BIST start and done timing
+  // ==========================================================================
+
+  // Core edges from the update edge that raises the request to the fall of
+  // both port readies: two synchronizer stages, the state register, and the
+  // ready registers of the ingress and seed skids.
+  localparam int BIST_START_EDGES = 4;
+
+  // Core edges from the same update edge to bist_done: five to the west
+  // column's start, 2,823 in a 256-word two-port March controller, one for
+  // the east column, one for the partition's done register and two in
+  // bist_control.
+  localparam int BIST_DONE_EDGES = 2832;
+
+  // phase sweep
+  localparam int START_PHASES = 16;
+  localparam int PHASE_SEARCH = 24;
+  localparam int REOPEN_LIMIT = 3000;
+
+  realtime core_rise_time = 0;
+
+  always @(posedge core_clk)
+    core_rise_time = $realtime;
+
+  int  start_edges_min = 0;
+  int  start_edges_max = 0;
+  real start_ns_min    = 0.0;
+  real start_ns_max    = 0.0;
+  real phase_min       = 0.0;
+  real phase_max       = 0.0;
+  int  start_trials    = 0;
+
+  // time from a ring edge to the first core edge after it
+  function automatic real core_phase(input realtime at);
+    real since = at - core_rise_time;
+
+    return core_period_ns - (since - core_period_ns * $floor(since / core_period_ns));
+  endfunction
+
+  // Done reaches the status two ring edges after the ring's first
+  // synchronizer stage has taken it.
+  function automatic int done_ring_edges(input int core_edges);
+    return int'($floor(core_edges * core_period_ns / RING_PERIOD_NS)) + 3;
+  endfunction
+
+  // One 9-byte update frame from the next ring edge on. Returns at its
+  // update edge, without waiting for the frame to come back.
+  task automatic bist_ring_update(output realtime update_time);
+    logic [71:0] frame = ring_word();
+
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    for (int i = 8; i >= 0; i--) begin
+      ring_in_frame = 1'b1;
+      ring_in = frame[8*i +: 8];
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end
+    ring_in_frame = 1'b0;
+    ring_in = '0;
+    @(posedge ring_clk);
+    update_time = $realtime;
+  endtask
+
+  // Raises the request on the update edge nearest the target phase within
+  // PHASE_SEARCH ring edges and counts core edges to the fall of both
+  // readies. Returns with the ports being watched as closed.
+  task automatic bist_start_trial(input real target, output realtime update_time, output real phase);
+    int      wait_edges = 0;
+    real     best       = -1.0;
+    real     distance;
+    int      edges      = 0;
+    int      hit_edge   = 0;
+    int      seed_edge  = 0;
+    realtime edge_ns    = 0.0;
+    realtime fall_ns    = 0.0;
+
+    // update edge for the phase, eleven ring edges after the search edge
+    @(posedge ring_clk);
+    for (int w = 0; w < PHASE_SEARCH; w++) begin
+      phase    = core_phase($realtime + (w + 11) * RING_PERIOD_NS);
+      distance = (phase > target) ? phase - target : target - phase;
+      if (best < 0.0 || distance < best) begin
+        best       = distance;
+        wait_edges = w;
+      end
+    end
+    repeat (wait_edges) @(posedge ring_clk);
+
+    bist_request = 1'b1;
+    result_drop_allowed = 1'b1;
+    bist_ring_update(update_time);
+    if (!hit_ready || !seed_ready)
+      fail($sformatf("BIST start: hit_ready %b seed_ready %b at the update edge", hit_ready, seed_ready));
+
+    while ((hit_edge == 0 || seed_edge == 0) && edges < 4 * BIST_START_EDGES) begin
+      @(posedge core_clk);
+      edges++;
+      edge_ns = $realtime - update_time;
+      if (edges == 1)
+        phase = edge_ns;
+      @(negedge core_clk);
+      if (!hit_ready && hit_edge == 0)
+        hit_edge = edges;
+      if (!seed_ready && seed_edge == 0)
+        seed_edge = edges;
+      if (hit_edge != 0 && seed_edge != 0 && fall_ns == 0.0)
+        fall_ns = edge_ns;
+    end
+    ports_closed = 1'b1;
+
+    if (hit_edge == 0 || seed_edge == 0)
+      fail($sformatf("BIST start: hit_ready %b seed_ready %b still high %0d core edges after the update edge",
+                     hit_ready, seed_ready, edges));
+    else if (hit_edge > BIST_START_EDGES || seed_edge > BIST_START_EDGES)
+      fail($sformatf("BIST start: hit_ready fell on core edge %0d and seed_ready on edge %0d, bound %0d (phase %0.3f ns)",
+                     hit_edge, seed_edge, BIST_START_EDGES, phase));
+
+    edges = (hit_edge > seed_edge) ? hit_edge : seed_edge;
+    if (start_trials == 0 || edges < start_edges_min)
+      start_edges_min = edges;
+    if (start_trials == 0 || edges > start_edges_max)
+      start_edges_max = edges;
+    if (start_trials == 0 || fall_ns < start_ns_min)
+      start_ns_min = fall_ns;
+    if (start_trials == 0 || fall_ns > start_ns_max)
+      start_ns_max = fall_ns;
+    if (start_trials == 0 || phase < phase_min)
+      phase_min = phase;
+    if (start_trials == 0 || phase > phase_max)
+      phase_max = phase;
+    start_trials++;
+  endtask
+
+  // Drops the request and waits for the ports and a reloaded configuration.
+  task automatic bist_release(input string what);
+    logic [71:0] status;
+    realtime     drop_time;
+    int          waited = 0;
+    int          polls  = 0;
+
+    bist_request = 1'b0;
+    bist_ring_update(drop_time);
+    ports_closed = 1'b0;
+    while (!(hit_ready && seed_ready) && waited < REOPEN_LIMIT) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!(hit_ready && seed_ready))
+      fail($sformatf("%s: ports still closed %0d cycles after the request fell", what, REOPEN_LIMIT));
+    result_drop_allowed = 1'b0;
+
+    // the update frames restart the configuration load
+    do begin
+      ring_poll(status);
+      polls++;
+    end while (status[2:0] != 3'b001 && polls < 4);
+    if (status[2:0] != 3'b001)
+      fail($sformatf("%s: status %h after the request fell, expected configuration loaded only", what,
+                     status[13:0]));
+  endtask
+
+  // A full test polled once, with the poll's edge 0 on the given ring edge
+  // after the update edge.
+  task automatic bist_done_trial(input real target, input int poll_edge, input bit expect_done);
+    logic [71:0] status;
+    realtime     update_time;
+    real         phase;
+
+    bist_start_trial(target, update_time, phase);
+    repeat (poll_edge - 1) @(posedge ring_clk);
+    ring_poll(status);
+    note($sformatf("BIST done: poll at ring edge %0d after the update edge, first core edge %0.3f ns after it, status %h",
+                   poll_edge, phase, status[13:0]));
+    if (expect_done && (!status[2] || status[1] || status[3] || status[13:8] != '0))
+      fail($sformatf("BIST done: status %h at ring edge %0d, expected done without fail", status[13:0], poll_edge));
+    if (!expect_done && (status[2] || !status[1]))
+      fail($sformatf("BIST done: status %h at ring edge %0d, expected busy", status[13:0], poll_edge));
+    bist_release("BIST done");
+  endtask
+
+  // Aborted tests at phases spread over a core period, then a full test at
+  // each end of the period. The status cannot show done before the lower
+  // edge even at the earliest phase, and must show it at the upper edge
+  // even at the latest.
+  task automatic run_bist_timing();
+    realtime update_time;
+    real     phase;
+    int      done_edge  = done_ring_edges(BIST_DONE_EDGES);
+    int      early_edge = done_ring_edges(BIST_DONE_EDGES - 1) - 1;
+
+    start_up("basic");
+    for (int k = 0; k < START_PHASES; k++) begin
+      bist_start_trial((k + 0.5) * core_period_ns / START_PHASES, update_time, phase);
+      bist_release("BIST start");
+    end
+    bist_done_trial(0.05 * core_period_ns, early_edge, 1'b0);
+    bist_done_trial(0.95 * core_period_ns, done_edge, 1'b1);
+
+    note($sformatf("BIST start over %0d trials: first core edge %0.3f to %0.3f ns after the update edge",
+                   start_trials, phase_min, phase_max));
+    $display("FIGURE bist_start_edges %0d to %0d", start_edges_min, start_edges_max);
+    $display("FIGURE bist_start_ns %0.3f to %0.3f", start_ns_min, start_ns_max);
+    $display("FIGURE bist_done_ring_edges %0d", done_edge);
+
+    // traffic after the tests
+    event_number = 0;
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    push_events(0, event_count - 1);
+    drain(stream_limit(0, event_count - 1), "traffic after the BIST timing");
+    run_completed = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Hit port with the result port stalled
+  // ==========================================================================
+
+  // Words held behind an end of event that a partition cannot pass on: its
+  // hit_fifo less that end of event (47), the spine and dispatcher registers
+  // (2), the queue SRAM (256) and output buffer (3), the filter's mask
+  // register (1) and the ingress skid (2).
+  localparam int STALL_STORAGE  = 311;
+  localparam int STALL_QUIET    = 2000;
+  localparam int LONG_REPEATS   = 60;
+  localparam int NO_BOX_REPEATS = 45;
+
+  // Offers the pushed words with result_ready held low until the hit port
+  // has stayed closed for STALL_QUIET cycles, then drains with the port
+  // released.
+  task automatic stalled_port(input string label, input int bound, input int limit);
+    int     base          = hits_accepted;
+    int     offered       = hit_queue.size();
+    int     seen          = hits_accepted;
+    longint last_take     = cycle;
+    longint longest_pause = 0;
+    int     taken;
+
+    result_stall_percent = 100;
+    while (cycle - last_take < STALL_QUIET) begin
+      @(negedge core_clk);
+      if (hits_accepted != seen) begin
+        if (cycle - last_take > longest_pause)
+          longest_pause = cycle - last_take;
+        seen      = hits_accepted;
+        last_take = cycle;
+      end
+    end
+    taken = hits_accepted - base;
+    $display("FIGURE stall_words_%0s %0d", label, taken);
+    if (hit_queue.size() == 0)
+      fail($sformatf("stalled port, %s: all %0d words taken, the port never closed", label, offered));
+    else if (hit_ready)
+      fail($sformatf("stalled port, %s: hit_ready high after %0d quiet cycles", label, STALL_QUIET));
+    if (taken > bound)
+      fail($sformatf("stalled port, %s: %0d hit words taken, bound %0d", label, taken, bound));
+    else
+      note($sformatf("stalled port, %s: %0d of %0d hit words taken, bound %0d, longest pause before %0d cycles",
+                     label, taken, offered, bound, longest_pause));
+
+    result_stall_percent = 10;
+    result_stall_max     = 4;
+    drain(limit, {"stalled port, ", label});
+  endtask
+
+  // Track 0 of SOURCE_EVENT as tracks 0 to 3, one in each partition, with
+  // its window offset above every cosine. Every pair then falls outside the
+  // histogram, and each track reports bin 1 with signal 0. The hits are the
+  // event's hits inside the box or those outside it, each sent a number of
+  // times, and the end of event.
+  task automatic push_copies(input int repeats, input bit in_box, output int words);
+    logic [63:0] box    = seed_file[seed_begin[SOURCE_EVENT]];
+    logic [63:0] window = seed_file[seed_begin[SOURCE_EVENT] + 2];
+    logic [31:0] word;
+    logic [14:0] x;
+    logic [14:0] y;
+    bit          covered;
+
+    window[15:0] = 16'h7fff;
+    if (box[63:62] != 2'd0 || window[31:16] == 16'd0)
+      fail($sformatf("stalled port: seed words %h and %h unusable", box, window));
+
+    expected_sizes.push_back(PARTITIONS);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      word = {(p == PARTITIONS - 1), 1'b0, 3'd0, 2'(p), 5'd1, 20'd0};
+      expected_words.push_back(word);
+      box[61] = (p == PARTITIONS - 1);
+      seed_queue.push_back(box);
+      seed_queue.push_back(seed_file[seed_begin[SOURCE_EVENT] + 1]);
+      seed_queue.push_back(window);
+    end
+
+    words = 1;
+    for (int i = hit_begin[SOURCE_EVENT]; i < hit_end[SOURCE_EVENT] - 1; i++) begin
+      x = hit_file[i][14:0];
+      y = hit_file[i][30:16];
+      covered = x >= box[14:0] && x <= box[29:15] && y >= box[44:30] && y <= box[59:45];
+      if (covered == in_box) begin
+        repeat (repeats) hit_queue.push_back(hit_file[i]);
+        words += repeats;
+      end
+    end
+    hit_queue.push_back(hit_file[hit_end[SOURCE_EVENT] - 1]);
+  endtask
+
+  // In each case the partition that stalls first sends three end-of-event
+  // markers. Its fourth end of event stays at the head of its hit_fifo, and
+  // its track store then holds the fourth and fifth events, so the seeds of
+  // the sixth wait and with them its hits at the filter. The first four
+  // events pass whole, the fifth as far as STALL_STORAGE allows, and two
+  // words of the sixth wait in the ingress skid.
+  task automatic run_stall_count();
+    int words [6];
+    int first_four;
+    int all_six;
+    int eoe_words;
+    int bound = 2;
+
+    start_up("basic");
+
+    // basic events, hits inside a box only
+    for (int n = 0; n < 8; n++) begin
+      int e = n % event_count;
+
+      push_expected(e, e);
+      push_seeds(e, e);
+      for (int i = hit_begin[e]; i < hit_end[e]; i++)
+        if (pairs_file[i] != 0 || hit_file[i][63])
+          hit_queue.push_back(hit_file[i]);
+    end
+    for (int n = 0; n < 5; n++)
+      for (int i = hit_begin[n % event_count]; i < hit_end[n % event_count]; i++)
+        bound += (pairs_file[i] != 0 || hit_file[i][63]);
+    stalled_port("basic", bound, 8 * stream_limit(0, event_count - 1));
+
+    // a long fifth event, every hit inside the box
+    for (int n = 0; n < 6; n++)
+      push_copies(n == 4 ? LONG_REPEATS : 1, 1'b1, words[n]);
+    first_four = words[0] + words[1] + words[2] + words[3];
+    all_six    = first_four + words[4] + words[5];
+    if (words[4] + 2 < STALL_STORAGE)
+      fail($sformatf("stalled port: long event of %0d words fits the hit path", words[4]));
+    stalled_port("long", first_four + STALL_STORAGE, 20000 + 40 * all_six);
+
+    // the same with every hit outside the box, which the queue drops
+    for (int n = 0; n < 6; n++)
+      push_copies(n == 4 ? NO_BOX_REPEATS : 1, 1'b0, words[n]);
+    first_four = words[0] + words[1] + words[2] + words[3];
+    all_six    = first_four + words[4] + words[5];
+    stalled_port("no_box", first_four + words[4] + 2, 20000 + 40 * all_six);
+
+    // ends of event only
+    for (int n = 0; n < 8; n++)
+      push_copies(0, 1'b1, eoe_words);
+    stalled_port("eoe", 5 + 2, 20000);
+    run_completed = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Watchdog and main
   // ==========================================================================
 
@@ -2457,6 +2816,8 @@ module himlung_tb;
       "config_boundary": run_config_boundary();
       "seed_bank":    run_seed_bank();
       "status_after_update": run_status_after_update();
+      "bist_timing":  run_bist_timing();
+      "stall_count":  run_stall_count();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d hit words, %0d seed words and %0d results transferred, %0d events checked",

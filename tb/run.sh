@@ -25,7 +25,7 @@ done
 period_ns=7.27
 tests=${*:-workload status_poll bist stale_boxes seed_race short_events merger_order
          core_reset ring_reset both_resets config_change hits_first saturation
-         config_ahead config_boundary seed_bank status_after_update}
+         config_ahead config_boundary seed_bank status_after_update bist_timing stall_count}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p $build/logs
