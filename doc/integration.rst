@@ -297,7 +297,9 @@ interface, section 2.3, and the Himlung-RTP specification, section 7.3.
    reinitialized with the configuration kept, and ``hit_ready`` rises again
    after the histogram banks are cleared.
 
-The test takes about 20 us at 137.5 MHz. ``make bist-gate`` runs it
+Done is set 2,832 ``core_clk`` cycles (20.6 us at 137.5 MHz) after the
+edge at which U takes the request, and a poll whose status is captured on
+the 414th ``ring_clk`` edge after it or later shows it. ``make bist-gate`` runs it
 through the ring on the final netlists, once clean and once each with a
 stuck bit planted in a queue SRAM and in a partition SRAM. Note that this
 simulation polls with update frames that keep the request set, not with

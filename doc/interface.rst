@@ -243,7 +243,11 @@ partitions              before any of N+1. Within an event the partitions
                         sent, whichever it is.
 Result port stalled     The scans stall and back-pressure reaches the hit
                         and seed ports through the pair sequencer. Nothing
-                        is lost.
+                        is lost. The number of hit words taken before
+                        ``hit_ready`` stays low is not fixed. It depends on
+                        how many results each partition holds and on the
+                        events' hits, and beyond the 256 queue entries it
+                        is free.
 Seeds ahead of hits     The seed loader works at most one event ahead of the
                         filter's hit event. ``seed_ready`` falls until the
                         hit EOE of the current event releases a bank. The

@@ -622,7 +622,9 @@ only after it has seen the request low since its own reset. On a rising
 request the following happens in order.
 
 1. ``hit_ready`` and ``seed_ready`` fall and all traffic in flight is
-   abandoned.
+   abandoned. Both fall on the fourth ``core_clk`` edge after the
+   ``ring_clk`` edge at which U takes the request, or on the fifth where
+   that edge meets the setup window of the request synchronizer.
 2. Every macro's memory enables are held low for one cycle before and after
    each change of its BIST enable, as the macro datasheet requires.
 3. The top's controllers test the two queue SRAMs, and ``bist_start`` rises
@@ -645,8 +647,12 @@ and all-one data and a full bit mask:
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
 Two-port macros are then read through port B at every address. The test
-takes 11 x 256 accesses on a 256-word two-port macro, about 20 us at
-137.5 MHz, plus the pipeline and enable guard cycles. ``A_BIST_CLK`` and
+takes 11 x 256 accesses on a 256-word two-port macro. With the pipeline,
+the enable guard cycles and the start and done registers, done is set 2,832
+``core_clk`` cycles after the ``ring_clk`` edge at which U takes the
+request (20.6 us at 137.5 MHz), one more where that edge meets the setup
+window of the synchronizer. At the rated clocks a status captured on the
+414th ``ring_clk`` edge after it shows done. ``A_BIST_CLK`` and
 ``B_BIST_CLK`` are ``core_clk``.
 
 ========
