@@ -59,23 +59,17 @@
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
-      "+test=bist",
+      "+test=bist,bist_timing",
       "+test=stale_boxes",
       "+test=seed_race",
       "+test=short_events",
-      "+test=merger_order",
+      "+test=merger_order,stall_count",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets",
-      "+test=config_change",
-      "+test=hits_first",
-      "+test=saturation",
-      "+test=config_ahead",
-      "+test=config_boundary",
-      "+test=seed_bank",
-      "+test=status_after_update",
-      "+test=bist_timing",
-      "+test=stall_count"
+      "+test=config_change,config_ahead,config_boundary,status_after_update",
+      "+test=hits_first,seed_bank",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2611,8 +2611,10 @@ module himlung_tb;
 
     note($sformatf("BIST start over %0d trials: first core edge %0.3f to %0.3f ns after the update edge",
                    start_trials, phase_min, phase_max));
-    $display("FIGURE bist_start_edges %0d to %0d", start_edges_min, start_edges_max);
-    $display("FIGURE bist_start_ns %0.3f to %0.3f", start_ns_min, start_ns_max);
+    $display("FIGURE bist_start_edges_min %0d", start_edges_min);
+    $display("FIGURE bist_start_edges_max %0d", start_edges_max);
+    $display("FIGURE bist_start_ns_min %0.3f", start_ns_min);
+    $display("FIGURE bist_start_ns_max %0.3f", start_ns_max);
     $display("FIGURE bist_done_ring_edges %0d", done_edge);
 
     // traffic after the tests
@@ -2788,14 +2790,7 @@ module himlung_tb;
     finish_run();
   end
 
-  initial begin : main
-    string test_name = "workload";
-    int    seed      = 0;
-
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    void'($value$plusargs("test=%s", test_name));
-    note($sformatf("test %s, SOLVER_MULTIPLIERS %0d", test_name, SOLVER_MULTIPLIERS));
+  task automatic run_test(input string test_name);
     case (test_name)
       "workload":     run_workload();
       "status_poll":  run_status_poll();
@@ -2820,6 +2815,35 @@ module himlung_tb;
       "stall_count":  run_stall_count();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // A run may name several tests, separated by commas, which follow each
+  // other from a reset of both domains.
+  initial begin : main
+    string test_list = "workload";
+    string test_names [$];
+    int    seed      = 0;
+    int    start     = 0;
+    bit    completed = 1'b1;
+
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_list));
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (test_names[k]) begin
+      note($sformatf("test %s, SOLVER_MULTIPLIERS %0d", test_names[k], SOLVER_MULTIPLIERS));
+      run_completed = 1'b0;
+      run_test(test_names[k]);
+      if (!run_completed)
+        fail($sformatf("test %s did not complete", test_names[k]));
+      completed &= run_completed;
+    end
+    run_completed = completed;
     note($sformatf("%0d hit words, %0d seed words and %0d results transferred, %0d events checked",
                    hits_accepted, seeds_accepted, results_received, events_completed));
     finish_run();
