@@ -97,9 +97,9 @@ S2    medium    Consecutive tracks loaded into one        Track i goes to partit
                 for each ring, fill that partition's
                 FIFO while the others idle. The rate
                 falls below the goal.
-S3    medium    A configuration change during traffic     The change applies in event order.    config_change
-                gives the pairs of one event two mirror   Each partition makes it active when
-                geometries, and its results match         the first event after it is read and
+S3    medium    A configuration change during traffic     The change applies in event order.    config_change,
+                gives the pairs of one event two mirror   Each partition makes it active when   config_ahead,
+                geometries, and its results match         the first event after it is read and  config_boundary
                 neither setting.                          the event before has left the solver
                                                           and the peak finder.
 S4    high      An event without tracks has no track      A one-word empty-event marker (kind   merger_order (events

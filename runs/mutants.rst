@@ -553,3 +553,27 @@ hit of bank 3 when the copy reloaded. The first event was kept, and the
 case generator documents that it catches the fault two events later rather
 than in itself. The confirming runs of the command are listed in
 ``runs.csv`` (``himlung_rtp_mut8``, ``rtp_partition_mut8``).
+
+10. Survivor 101 of the configuration change
+--------------------------------------------
+
+With the configuration change and the six new bench tests, the top's
+mutant check on commit ``95b36fa`` (``ci_95b36fa_mutants``) passes with
+survivors 31 and 101. Survivor 31 is the argued one of section 8. The
+sample is drawn from the changed RTL, so its numbers differ from the
+earlier runs', and the earlier survivor 110 did not come up in it.
+
+======  =======  ===============================  ====================================================
+Number  Set      Place                            Change
+======  =======  ===============================  ====================================================
+101     control  rtl/seed_loader.sv, line 287     ``clear`` stuck at 0 as the condition of the framing
+                                                  registers' clear branch, in the logic of
+                                                  ``record_flagged``
+======  =======  ===============================  ====================================================
+
+The mutant leaves ``record_flagged`` uncleared by a BIST flush, while the
+other framing registers are cleared. The register is read only on word 2
+of a track record that is not skipped, and every such record writes it on
+its word 0. A flush clears ``record_word``, so the first word taken after
+it is a word 0, and the register is written again before it is read. The
+mutant is therefore equivalent at the ports, and no test can catch it.

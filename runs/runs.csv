@@ -136,3 +136,4 @@ rtp_partition_cts_3,8fff877,rtp_partition,cts,-1.86,,,,,,first layout of the con
 bench_8fff877,8fff877,both,bench,,,,,,,tb/run.sh: 17 runs pass, among them config_ahead config_boundary seed_bank status_after_update (all four fail on 8e1ad44); 333.3 333.4 and 310.9 pairs per 1000 cycles as before
 bench_b2ec838,b2ec838,both,bench,,,,,,,tb/run.sh: 19 runs pass (bist_timing and stall_count added: BIST start 4 core edges at every phase and done at ring edge 414; stalled result port 177 339 448 and 7 hit words by traffic); same rates
 latency_b2ec838,b2ec838,himlung_rtp,own,,,,,,,make latency: pair register at 8 cycles at every phase; the solver starts the pair 9 to 23 cycles after the west port (worst 23 at phase 27 of 192 in every partition) against 8; listed in signoff/pending (runs/latency.rst)
+ci_95b36fa_mutants,95b36fa,both,ci,,,,,,,make bench-signoff mutants SIGNOFF_J=4 in a fresh clone beside the partition's layout run: bench passes at both levels (12 runs each; 68 s and 65 s in all against the 40 s guidance); top mutants pass with survivors 31 and 101 (runs/mutants.rst section 10); coverage passes
