@@ -116,3 +116,37 @@ first word before a bank is free, so event 2 begins after the update in
 both cases, and its ``either`` window was not reached by this design. The
 second case depends on the queue staying full long enough for the commit,
 which holds at M = 4 with 32 tracks over every hit.
+
+6. Layout
+---------
+
+Both levels were laid out again from synthesis with the flow of release
+1.3, from commit ``b2ec838`` on 8 threads. The partition synthesized to
+52,905 cells (52,652 before). Its stages gave setup +0.294 ns after the
+clock tree repair (with the 0.3 ns margin), no global route overflow, and
+hold within 0.15 ns of the margin after global route repair. Detailed
+routing ended with no violation. The ECO stage read -0.676 ns of setup on
+sign-off's extraction of the routed base, estimated +0.378 ns after its
+repair, and routed every net again with three antenna rounds (88, 8 and 2
+violations).
+
+Sign-off of that layout (``rtp_partition_signoff_8``) failed on setup
+alone. Ten endpoints in solver lane 0 miss, by up to 0.487 ns at the slow
+corner, in the func and bist modes::
+
+    fail setup/func/slow_1p08V_125C: -0.48702 ns (at least 0), u_angle_solver.g_lane[0].u_lane.r2_save_carry[4]$_DFF_P_/Q to u_angle_solver.g_lane[0].u_lane.r3_operand[0]$_DFF_P_/D; 10 of 18918 endpoints miss, by 2.531 ns in all
+
+The path carries a row of 24 ``rebuffer`` cells (``sg13g2_buf_1``) between
+an OR gate and the adder, 3.0 ns of the 7.27 ns period. Setup repair in the
+clock tree stage already strung such rows (``rebuffer27323`` to
+``rebuffer27338`` on a lane 3 path after the tree), and the ECO stage,
+which repairs on the extraction and then routes again, kept them. The
+netlist holds 339 ``rebuffer`` cells. Hold at the fast corner is +0.042 ns.
+
+The top's flow removes such rows in its clock tree stage. A trial of the
+partition's ECO stage that did the same before its repair, on a copy of
+the build (235 ``rebuffer`` cells removed, then setup repair without new
+buffers), estimated -0.454 ns after its repair, against -0.676 ns before
+it, so it was stopped before routing and is not in the tree. The rows are
+better kept from forming, in the clock tree and global route repairs,
+than removed from the routed layout, and no such run has been made.

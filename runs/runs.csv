@@ -137,3 +137,5 @@ bench_8fff877,8fff877,both,bench,,,,,,,tb/run.sh: 17 runs pass, among them confi
 bench_b2ec838,b2ec838,both,bench,,,,,,,tb/run.sh: 19 runs pass (bist_timing and stall_count added: BIST start 4 core edges at every phase and done at ring edge 414; stalled result port 177 339 448 and 7 hit words by traffic); same rates
 latency_b2ec838,b2ec838,himlung_rtp,own,,,,,,,make latency: pair register at 8 cycles at every phase; the solver starts the pair 9 to 23 cycles after the west port (worst 23 at phase 27 of 192 in every partition) against 8; listed in signoff/pending (runs/latency.rst)
 ci_95b36fa_mutants,95b36fa,both,ci,,,,,,,make bench-signoff mutants SIGNOFF_J=4 in a fresh clone beside the partition's layout run: bench passes at both levels (12 runs each; 68 s and 65 s in all against the 40 s guidance); top mutants pass with survivors 31 and 101 (runs/mutants.rst section 10); coverage passes
+rtp_partition_eco_6,b2ec838,rtp_partition,eco,,,,,0,,layout of the configuration change from synthesis (52905 cells): setup +0.294 after the tree repair; no global route overflow; ECO read -0.676 on the base extraction and estimated +0.378 after repair; every net routed again with antenna rounds of 88 8 and 2; 0 routing violations
+rtp_partition_eco_7_trial,b2ec838,rtp_partition,eco,-0.454,,0.063,,,,trial on a copy of the build with the ECO removing 235 rebuffer cells and repairing setup without new buffers: estimated -0.454 after repair (before -0.676); stopped before routing; script not committed

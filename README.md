@@ -13,56 +13,53 @@ The specification is `doc/specification.rst`.
 
 ![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco_3, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
 
-**The RTL has changed since release 1.3**: a configuration now takes
-effect in event order without draining the partitions, the seed port stops
-at its own event boundary while no filter bank is left, and a status read
-right behind an update reports configuration loaded as 0 (run record
-"Configuration in event order and the seed port's boundary",
-`runs/config_order.rst`).  The partition changed too, so both levels are
-being laid out again.  Until those runs land, the layout, timing, power and
-sign-off figures below are release 1.3's, of the earlier RTL, and the
-bench figures are the changed RTL's where the table says so.
+**Both levels are laid out again for the configuration change, and the
+design is not signed off.**  A configuration now takes effect in event
+order without draining the partitions, the seed port stops at its own event
+boundary while no filter bank is left, and a status read right behind an
+update reports configuration loaded as 0 (run record "Configuration in
+event order and the seed port's boundary", `runs/config_order.rst`).  The
+partition changed with it, so both levels were laid out again from
+synthesis with the flow of release 1.3, from commit `b2ec838`
+(`rtp_partition_eco_6`, `himlung_rtp_eco_4`).
 
-**Both levels give SIGNOFF PASS, and the design is not signed off**,
-because one own check fails: the top's own utilization is 44.0% against
-52% (`signoff/pending`, specification section 10.2).  The top is now built
-from its own stages with one ECO stage on the routed database, where
-release 1.2 stacked six rounds (run record "Top closure from its own
-stages", `runs/top_closure.rst`); the partition's layout and views are
-release 1.2's.  On the balanced sustained workload of the specification,
-section 12.1, the partition's whole `signoff` run gives SIGNOFF PASS with
-30 checks passed (`rtp_partition_signoff_7`, excerpt in
-`runs/rtp_partition_signoff_7.txt`) and the top's gives SIGNOFF PASS with
-30 (`himlung_rtp_signoff_8`, excerpt in `runs/himlung_rtp_signoff_8.txt`):
-slack, electrical, clocks, DRC, LVS, IR, power, gate-level simulation,
-mutants, coverage, the partition levels check and the goals among them.
-The pair rate goal reads 1.000 (333.3 pairs per 1000 cycles at M = 4),
-and the random-event rate, a property of static track ownership, is
-recorded beside it at 0.933.  Every other own check passes on the
-handed-off layouts (`own_checks_eco_3`).  Release 1.3, the rebuilt top,
-is tagged `v1.3`, and a clean checkout of it repeated both verdicts and
-every own check (see Releases).  The figures are those of the runs
-named; their commits are in `runs/runs.csv`.
+The partition's whole `signoff` run on that layout gives **SIGNOFF FAIL**
+on setup alone (`rtp_partition_signoff_8`, excerpt in
+`runs/rtp_partition_signoff_8.txt`): 10 of 18,918 endpoints in solver
+lane 0 miss by up to 0.487 ns at the slow corner, on a path that carries a
+row of 24 `rebuffer` cells (3.0 ns) left by the layout stages' setup
+repair, which the ECO stage did not take out.  @TOPSTATUS@  Two own checks
+fail as well and are listed in `signoff/pending`: the top's own
+utilization (@UTIL@ against 52%, specification section 10.2) and the hit
+latency to the solver (9 to 23 cycles after the west port against 8,
+specification section 5.2, run record "Hit latency to the solver",
+`runs/latency.rst`).  Release 1.3 (`v1.3`) remains the last layout with
+SIGNOFF PASS at both levels, on the earlier RTL.  The figures are those of
+the runs named; their commits are in `runs/runs.csv`.
 
 ## Targets and results
 
 The figures come from the runs named in the last column, listed in
-`runs/runs.csv` and described in the run records of `runs/`.  Sign-off
+`runs/runs.csv` and described in the run records of `runs/`.  Rows that
+name `rtp_partition_signoff_8`, `ci_95b36fa_mutants` or a `b2ec838` run
+are of the changed RTL; the top's layout rows still name release 1.3's
+runs (`himlung_rtp_eco_3`, `himlung_rtp_signoff_8`, `own_checks_eco_3`),
+of the earlier RTL, until the sign-off of `himlung_rtp_eco_4` lands.  Sign-off
 timing is at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with
 extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench on the RTL | every run passes | every run at both levels: the balanced workload and the random case in `workload` and `status_poll`, the rate floor, the BIST restart case and the partition symmetry sweep after the core resets | `rtp_partition_signoff_7`, `himlung_rtp_signoff_8` (bench) |
+| Testbench on the RTL | every run passes | every run at both levels (12 runs each): the balanced workload and the random case in `workload` and `status_poll`, the rate floor, the BIST restart case, the partition symmetry sweep, and the configuration, seed bank, status, BIST timing and stalled-port tests joined to four of the runs | `ci_95b36fa_mutants` (bench), `bench_b2ec838` |
 | Pair rate against plan, sustained workload (specification 12.1: 2 events of 32 tracks, seed 2, pairs balanced over the partitions within 1%) | at least 0.98 | 1.000 (333.3 pairs per 1000 cycles at M = 4; result port 332.8, 0.998); seeds 3 to 10 of the same rule 0.989 mean, 0.965 worst (not part of the goal; cause in specification 12.3) | `himlung_rtp_signoff_8` (goals), `runs/workload.rst` sections 8 and 9 |
 | Random-event rate against plan (specification 12.3: the same events, tracks in the order drawn), recorded beside the goal | no bound; bench floor 0.90 | 0.933 (310.9), load bound of its split 0.934; seeds 3 to 10 0.897 mean, 0.852 worst | `himlung_rtp_signoff_8` (goals), `runs/workload.rst` section 8 |
 | Status polls during the workload | no loss | 333.4 with polls against 333.3 without (0.03%), results equal | bench run `status_poll` (`himlung_rtp_signoff_8`) |
-| Partition setup and hold, every mode and corner | 0 | setup +0.073 ns (func and bist, slow), hold +0.039 ns (fast) | `rtp_partition_signoff_7` |
+| Partition setup and hold, every mode and corner | 0 | **missed**: setup -0.487 ns on 10 endpoints of solver lane 0 (func and bist, slow), on a row of 24 rebuffer cells; hold +0.042 ns (fast) | `rtp_partition_signoff_8` |
 | Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage, record among them), 4 not applicable | `rtp_partition_signoff_7` |
 | Mutants | every survivor killed or argued | partition: survivors 102 and 106 only, both argued equivalent at the ports (`runs/mutants.rst`); top: survivors 31 and 110 only, argued as before; 8 is killed by the bench since `short_events` gained its first event (`runs/mutants.rst`, section 9) | `rtp_partition_signoff_7`, `himlung_rtp_signoff_8` |
 | Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_7` (goals) |
 | Partition utilization | 54% +-2 | passes | `make utilization` on `rtp_partition_eco_5` |
-| Partition cells | at most 84,000 | 52,652 synthesized | `rtp_partition_signoff_7` (size) |
+| Partition cells | at most 84,000 | 52,905 synthesized | `rtp_partition_eco_6` (synthesis) |
 | Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | `himlung_rtp_signoff_8` (goals) |
 | Top's own utilization | 52% | 44.0% of 1.958 mm2 (column 61.5%); 52% would need a 354 um column, and the 369 um columns did not route (specification 10.2) | `make utilization` on `himlung_rtp_eco_3` (`own_checks_eco_3`) |
 | Top routing | no overflow, clean | no overflow at global route; 0 violations after detailed routing and after the ECO stage | `himlung_rtp_stage_2`, `himlung_rtp_eco_3` |
@@ -80,80 +77,83 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Power at the workload | none set | balanced workload's pair window: 80.095 mW a partition, 330.070 mW the top with its four partitions (release 1.2: 331.058 mW) | `rtp_partition_signoff_7`, `himlung_rtp_signoff_8` |
 | Partition power counted at the top | the partition's own figure, within 1% | 80.095 mW stated and measured (0.00%) | `make macro-power` on `rtp_partition_signoff_7` (`own_checks_eco_3`) |
 | Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gates over 200, worst 202.0; top: 8 gate shapes over 200, worst 214.1; none above 220 | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco6` for the unchanged partition, `strict_antenna_eco_3` for the top) |
-| Sign-off bench time, twelve runs together | 40 s | top 39.8 s one run after another, 46.5 s in release 1.2's whole run; partition 32.6 s; not measured again, since the RTL and the bench are unchanged | `himlung_rtp_signoff_7`, `rtp_partition_signoff_7` |
+| Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | over: 68 s (partition) and 65 s (top) in the command's own count, measured beside a layout run; 39.8 s for the top in release 1.3 | `ci_95b36fa_mutants` |
 
 ## Closed and open
 
-What is closed after release 1.2 (run records "Top closure from its own
-stages" and "Wire estimates of the top", `runs/top_closure.rst` and
-`runs/wire_rc.rst`; `runs/workload.rst` section 9):
+What is closed after release 1.3 (run records "Configuration in event
+order and the seed port's boundary" and "Hit latency to the solver",
+`runs/config_order.rst` and `runs/latency.rst`):
 
-- The top closes from its own stages with one ECO stage, where release 1.2
-  needed six stacked rounds.  Each cause that the rounds repaired is fixed
-  in the stage that made it: the floorplan clears the supply via stacks at
-  the partitions' clock pins and the channel's strap pair; placement and
-  the clock tree estimate wires with values fitted to sign-off's
-  extraction, with the electrical (25%) and setup (0.3 ns) margins taken
-  from that fit; no repair of the top uses `sg13g2_buf_1` or
-  `sg13g2_inv_1`; Metal2 is blocked in the two clock pin columns across
-  the spine, since global routing takes the partition pin nets on the
-  signal layers; the trunk takes its rule in the clock tree stage; and
-  global routing repairs again, with the partition pin diodes added after
-  its repair so that design repair counts fanout as sign-off does.  The
-  global route repair ran without a crash in both runs.
-- The routed base before the ECO stage missed setup by 0.010 ns on one
-  endpoint and hold by 0.009 ns on two (release 1.2's base: 0.926 ns on 15,
-  0.076 ns on 18 and 27 capacitance misses).  The ECO stage gives each
-  macro input short of hold a delay cell of its own and then repairs hold
-  and setup by resizing.
-- The flat clock skew is 0.595 ns with no leaf buffer added after routing,
-  and the trunk runs on Metal4 and above from the clock tree stage on.
-- From the partition's views to the top's handed-off GDS, the clean
-  checkout of release 1.3 took 42 minutes, against about 2 hours 25
-  minutes in the clean checkout of release 1.2; in the working build the
-  top took 34 minutes from synthesis to the routed base and 12 for the ECO
-  stage, on 8 threads.
-- The top's whole run states the partition's whole run as a make
-  prerequisite.
-- The six rounds' scripts have left the tree; `v1.2` builds them from its
-  tag.
-- The loss of balanced seeds 6 and 10 is found: a partition's hit FIFO runs
-  empty while the dispatcher holds its head hit for another partition whose
-  48-entry FIFO is full (specification, section 12.3).  A 96-entry FIFO
-  brings seeds 2 to 10 to 0.994 or more in the queue model; it is a
-  functional ECO for a later release, and no RTL changed here.
-- Mutant 8 is killed by the bench of this tree.
+- A configuration takes effect in event order.  The seed port frames the
+  words as it takes them and stops at its own event boundary while a
+  committed configuration waits, the seed loader sends the word behind the
+  events begun before without waiting for events in flight, and each
+  partition keeps it as its next configuration until its event is read and
+  the event before has left the solver and the peak finder.  A host that
+  keeps its seeds one event ahead no longer stalls (`config_ahead`), and
+  an event begun before an update keeps the old configuration
+  (`config_boundary`).
+- The seed port takes no word of a third event while both filter banks
+  are held (`seed_bank`), and a status read right behind an update reports
+  configuration loaded as 0 (`status_after_update`).  The four tests fail
+  on the RTL of release 1.3 and pass now, and every earlier test passes
+  with the same rates (333.3, 333.4 and 310.9 pairs per 1000 cycles).
+- The hit FIFO's head valid has a register of its own, and its next states
+  take the push last, because synthesis had put `hit_valid` into the pair
+  sequencer's issue (run record section 5).
+- The latency test times the solver's start at all 192 phases in every
+  partition.  The miss it finds is listed (below).
+- The specification, the interface and the integration sheet state the
+  rules that were open: the ignored bits of markers, the 32nd record, the
+  filter's rate, the ring's offer copy, resets around the commit, the BIST
+  start and done bounds in `core_clk` cycles (checked by `bist_timing`),
+  the hit words taken behind a stalled result port (`stall_count`), the
+  rated frequencies, a stopped `ring_clk` and the configuration rules.
+- A bench run may name several tests, so each sign-off bench keeps the
+  command's twelve runs.  The partition reads only its own sources.
 
 What is open:
 
-- Top's own utilization 44.0% against 52%, the one own check that fails:
+- The partition's sign-off fails on setup: 10 endpoints of solver lane 0
+  miss by up to 0.487 ns on a row of 24 `rebuffer` cells that the layout
+  stages' setup repair left and the ECO stage kept (run record section
+  6).  A trial ECO that removed the rows and repaired without new buffers
+  estimated -0.454 ns and was stopped; the rows are to be kept from
+  forming in the clock tree and global route repairs, as the top's clock
+  tree stage does, and no such run has been made.
+- The top's layout of the changed RTL (`himlung_rtp_eco_4`) has not been
+  signed off, so its rows in the table are release 1.3's.
+- Hit latency to the solver: 9 to 23 cycles after the west port against 8
+  (listed in `signoff/pending`; `make latency` fails, and CI runs `make
+  latency-listed`, which passes only while the row names the measured
+  figure).  The solver starts a pair only in a lane's start slot.
+- Top's own utilization 44.0% against 52% in release 1.3 (listed):
   the 452 um column that routes leaves 1.958 mm2 of own area; 52% needs
   1.677 mm2, a 354 um column (1.495:1), and the 369 um columns of the
-  1.5:1 die already overflowed (`runs/floorplan_3.rst`).  The die is
-  1.529:1.  The rebuilt top holds fewer cells than release 1.2's (44.6%).
+  1.5:1 die already overflowed (`runs/floorplan_3.rst`).
+- The sign-off bench takes 65 to 68 s against the command's advice of 40 s,
+  since six tests joined it.
+- The `config_boundary` test's window between an update and configuration
+  loaded was not reached by the changed design, because no bank was free
+  for event 2 before the update.  The reasons given for the minimum reset
+  lengths (specification section 8) do not follow from the RTL, whose
+  resets assert asynchronously; the stated lengths are longer than needed
+  and stand.
 - Balanced workloads of other seeds stay below their bounds (seed 10 at
-  0.965) until the hit FIFO is deepened.  The 96-entry FIFO was run only in
-  the queue model, not in the RTL, and was neither synthesized nor timed.
-- The two-pass window of the bench is less exact than three passes on
-  other seeds (seed 6 balanced: 0.981 against 0.967); seed 2 gives the
-  same figure at two, three and four passes.
-- The sign-off bench is at its 40 s budget: 39.8 s for the top's twelve
-  runs one after another on this machine, and 46.5 s in release 1.2's whole
-  run, which ran four at a time beside another build.  It was not measured
-  again.
-- The clock tree stage's estimate still puts the top's earliest registers
-  about 0.3 ns later than routing does (flat estimate skew 0.469 ns, routed
-  0.593 ns), so its clock wire fit, taken on long nets, overstates the
-  short leaf nets.
-- The ECO stage's session read hold on one SRAM input through its driver
-  net's estimate, which extraction did not confirm; the macro input delay
-  cells cover that case, and other endpoints rest on the 0.06 ns margin.
+  0.965) until the hit FIFO is deepened; the 96-entry FIFO was run only in
+  the queue model.
+- The clock tree stage's estimate puts the top's earliest registers about
+  0.3 ns later than routing does (release 1.3).
 - The BIST simulation runs without SDF: Icarus could not read the kit's
   SDF (see `tests/bist_gate/run.sh`).
 - Known from before: the partition's fail bit in the BIST status covers
   all three of its SRAMs.
 
 ## Releases
+
+No release has been made from the changed RTL, whose partition does not
+pass sign-off yet.
 
 Release 1.3 is tagged `v1.3` (commit `fe10045`, 2026-12-25) and recorded
 in `runs/release_1_3.rst`.  It rebuilds the top from its own stages with
@@ -202,7 +202,7 @@ timing, clock tree and utilization failing, and was not signed off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (`himlung_rtp`, `rtp_partition`, their units and wrappers) |
-| `tb/` | Self-checking top-level testbench (`himlung_tb`, thirteen runs), `run.sh`, the seed spread script and the solver start probe (`tb/probe`, outside the sign-off bench) |
+| `tb/` | Self-checking top-level testbench (`himlung_tb`, nineteen tests, which a run may chain), `run.sh`, the seed spread script and the solver start probe (`tb/probe`, outside the sign-off bench) |
 | `model/` | Python reference model, solver arithmetic, case generator, schedule and queue model |
 | `tests/cases/` | Test vectors written by `model/generate_cases.py` |
 | `tests/unit/` | Unit checks of the solver, histogram and partition against the model |
@@ -233,14 +233,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 `make ci` passed in a fresh clone with an empty HOME on `c6f4048` (through
-`.ci/run`) in 21 minutes 3 seconds, while the clean-checkout layout run of
-release 1.3 shared the machine; earlier, on `28d3499`, it took 22 minutes
-13 seconds.
+`.ci/run`) in 21 minutes 3 seconds.  After the configuration change, only
+its sign-off bench and mutant steps were run, in a fresh clone of
+`95b36fa` (`ci_95b36fa_mutants`, passed); the whole `.ci/run` was not run
+again on the changed RTL.
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
 simulation that no control output is unknown after reset, measures the hit
-latency to every solver input, runs the testbench at both levels
+latency to every solver's start and holds it to its row in
+`signoff/pending` (`make latency-listed`), runs the testbench at both levels
 and the mutants and coverage under `signoff`, places the partition and builds
 its clock tree and views, synthesizes the top, runs the early sign-off of
 both levels, and holds the placed partition to its floorplan and scan rules.
