@@ -577,3 +577,26 @@ of a track record that is not skipped, and every such record writes it on
 its word 0. A flush clears ``record_word``, so the first word taken after
 it is a word 0, and the register is written again before it is read. The
 mutant is therefore equivalent at the ports, and no test can catch it.
+
+The partition's whole run on the changed RTL (``rtp_partition_signoff_8``)
+passes its mutant check with survivors 101, 105 and 110 of its own sample.
+Survivors 101 and 105 are the changes of section 8's 102 and 106 (the
+``ENABLE`` arm of ``mbist_march`` and ``step < 6'd32`` in the scan read).
+Survivor 110 is new.
+
+======  =======  ===============================  ====================================================
+Number  Set      Place                            Change
+======  =======  ===============================  ====================================================
+110     control  rtl/track_store.sv, line 218     ``bist_busy`` stuck at 0 in ``~bist_busy`` of
+                                                  ``memory_enable``
+======  =======  ===============================  ====================================================
+
+The mutant lets a functional read or write enable the track memory while
+BIST runs. BIST raises the partition's clear with its busy, which empties
+the holding register and the pair sequencer on the next edge, so a
+functional access can meet only the first busy cycle. That cycle is the
+controller's guard cycle, with the BIST enable still low, so the access
+goes to the functional port as it would have without BIST, and the March
+test's first element writes every address afterwards. The mutant is
+therefore equivalent at the ports by this reasoning. It was not proven
+with a formal tool.

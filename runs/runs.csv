@@ -139,3 +139,4 @@ latency_b2ec838,b2ec838,himlung_rtp,own,,,,,,,make latency: pair register at 8 c
 ci_95b36fa_mutants,95b36fa,both,ci,,,,,,,make bench-signoff mutants SIGNOFF_J=4 in a fresh clone beside the partition's layout run: bench passes at both levels (12 runs each; 68 s and 65 s in all against the 40 s guidance); top mutants pass with survivors 31 and 101 (runs/mutants.rst section 10); coverage passes
 rtp_partition_eco_6,b2ec838,rtp_partition,eco,,,,,0,,layout of the configuration change from synthesis (52905 cells): setup +0.294 after the tree repair; no global route overflow; ECO read -0.676 on the base extraction and estimated +0.378 after repair; every net routed again with antenna rounds of 88 8 and 2; 0 routing violations
 rtp_partition_eco_7_trial,b2ec838,rtp_partition,eco,-0.454,,0.063,,,,trial on a copy of the build with the ECO removing 235 rebuffer cells and repairing setup without new buffers: estimated -0.454 after repair (before -0.676); stopped before routing; script not committed
+rtp_partition_signoff_8,b2ec838,rtp_partition,signoff,-0.487,-2.531,0.042,,0,1223100,whole signoff run --record on rtp_partition_eco_6: SIGNOFF FAIL on slack alone (10 of 18918 endpoints in solver lane 0 on a row of 24 rebuffer cells); 28 pass; 81.391 mW; mutant survivors 101 105 110 (runs/mutants.rst section 10); bench 62 s (excerpt runs/rtp_partition_signoff_8.txt)

@@ -24,6 +24,11 @@ himlung_rtp,setup_slack_ns,0.253531
 himlung_rtp,synth_cells,19660
 himlung_rtp,timed_endpoints,36353
 himlung_rtp,wire_length_um,3.23946e+06
+rtp_partition,bench_bist_done_ring_edges,414
+rtp_partition,bench_bist_start_edges_max,4
+rtp_partition,bench_bist_start_edges_min,4
+rtp_partition,bench_bist_start_ns_max,29.055
+rtp_partition,bench_bist_start_ns_min,21.915
 rtp_partition,bench_cycles,38876
 rtp_partition,bench_pairs_per_kcycle,333.3
 rtp_partition,bench_peak_end_ns,168371
@@ -31,16 +36,20 @@ rtp_partition,bench_peak_start_ns,29724.4
 rtp_partition,bench_random_cycles,41555
 rtp_partition,bench_random_pairs_per_kcycle,310.9
 rtp_partition,bench_solver_multipliers,4
-rtp_partition,cell_area_um2,1.2021e+06
-rtp_partition,core_area_um2,2.5389e+06
-rtp_partition,die_area_um2,2.6095e+06
-rtp_partition,excepted_endpoints,824
+rtp_partition,bench_stall_words_basic,177
+rtp_partition,bench_stall_words_eoe,7
+rtp_partition,bench_stall_words_long,339
+rtp_partition,bench_stall_words_no_box,448
+rtp_partition,cell_area_um2,1.22307e+06
+rtp_partition,core_area_um2,2.53889e+06
+rtp_partition,die_area_um2,2.60954e+06
+rtp_partition,excepted_endpoints,874
 rtp_partition,exceptions,8
-rtp_partition,hold_slack_ns,0.039212
+rtp_partition,hold_slack_ns,0.04234
 rtp_partition,max_delays_ns,7.27
 rtp_partition,period_ns,7.27
-rtp_partition,power_mw,80.0946
-rtp_partition,setup_slack_ns,0.073184
-rtp_partition,synth_cells,52652
-rtp_partition,timed_endpoints,57663
-rtp_partition,wire_length_um,4.0879e+06
+rtp_partition,power_mw,81.391
+rtp_partition,setup_slack_ns,-0.487024
+rtp_partition,synth_cells,52902
+rtp_partition,timed_endpoints,58093
+rtp_partition,wire_length_um,4.24242e+06

@@ -55,9 +55,9 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Random-event rate against plan (specification 12.3: the same events, tracks in the order drawn), recorded beside the goal | no bound; bench floor 0.90 | 0.933 (310.9), load bound of its split 0.934; seeds 3 to 10 0.897 mean, 0.852 worst | `himlung_rtp_signoff_8` (goals), `runs/workload.rst` section 8 |
 | Status polls during the workload | no loss | 333.4 with polls against 333.3 without (0.03%), results equal | bench run `status_poll` (`himlung_rtp_signoff_8`) |
 | Partition setup and hold, every mode and corner | 0 | **missed**: setup -0.487 ns on 10 endpoints of solver lane 0 (func and bist, slow), on a row of 24 rebuffer cells; hold +0.042 ns (fast) | `rtp_partition_signoff_8` |
-| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage, record among them), 4 not applicable | `rtp_partition_signoff_7` |
-| Mutants | every survivor killed or argued | partition: survivors 102 and 106 only, both argued equivalent at the ports (`runs/mutants.rst`); top: survivors 31 and 110 only, argued as before; 8 is killed by the bench since `short_events` gained its first event (`runs/mutants.rst`, section 9) | `rtp_partition_signoff_7`, `himlung_rtp_signoff_8` |
-| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_7` (goals) |
+| Partition sign-off, whole run | SIGNOFF PASS | **SIGNOFF FAIL** on slack alone: 28 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage among them), 5 not applicable (the run wrote the record anew with `--record`) | `rtp_partition_signoff_8` |
+| Mutants | every survivor killed or argued | partition: survivors 101, 105 and 110, argued equivalent at the ports (`runs/mutants.rst`, sections 8 and 10); top: survivors 31 and 101, argued (sections 8 and 10) | `rtp_partition_signoff_8`, `ci_95b36fa_mutants` |
+| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_8` (goals) |
 | Partition utilization | 54% +-2 | passes | `make utilization` on `rtp_partition_eco_5` |
 | Partition cells | at most 84,000 | 52,905 synthesized | `rtp_partition_eco_6` (synthesis) |
 | Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | `himlung_rtp_signoff_8` (goals) |
@@ -74,7 +74,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Flat timing across the hierarchy | 0 | setup +0.095 ns (func and bist, inside a partition), +4.994 ns (shift); hold +0.038 ns (fast); netlists with antenna diodes | `make flat-timing` on `himlung_rtp_eco_3` and `rtp_partition_eco_5` (`own_checks_eco_3`) |
 | Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco_3` and `rtp_partition_eco_5` (`own_checks_eco_3`) |
 | Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
-| Power at the workload | none set | balanced workload's pair window: 80.095 mW a partition, 330.070 mW the top with its four partitions (release 1.2: 331.058 mW) | `rtp_partition_signoff_7`, `himlung_rtp_signoff_8` |
+| Power at the workload | none set | balanced workload's pair window: 81.391 mW a partition (80.095 mW in release 1.3); the top with its four partitions 330.070 mW in release 1.3, not measured on the new layout | `rtp_partition_signoff_8`, `himlung_rtp_signoff_8` |
 | Partition power counted at the top | the partition's own figure, within 1% | 80.095 mW stated and measured (0.00%) | `make macro-power` on `rtp_partition_signoff_7` (`own_checks_eco_3`) |
 | Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gates over 200, worst 202.0; top: 8 gate shapes over 200, worst 214.1; none above 220 | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco6` for the unchanged partition, `strict_antenna_eco_3` for the top) |
 | Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | over: 68 s (partition) and 65 s (top) in the command's own count, measured beside a layout run; 39.8 s for the top in release 1.3 | `ci_95b36fa_mutants` |
