@@ -13,25 +13,28 @@ The specification is `doc/specification.rst`.
 
 ![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco_3, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
 
-**Both levels are laid out again for the configuration change, and the
-design is not signed off.**  A configuration now takes effect in event
+**The changed RTL is being laid out again, and the design is not signed
+off.**  A configuration now takes effect in event
 order without draining the partitions, the seed port stops at its own event
 boundary while no filter bank is left, and a status read right behind an
 update reports configuration loaded as 0 (run record "Configuration in
 event order and the seed port's boundary", `runs/config_order.rst`).  The
-partition changed with it, so both levels were laid out again from
+partition changed with it, so both levels are laid out again from
 synthesis with the flow of release 1.3, from commit `b2ec838`
-(`rtp_partition_eco_6`, `himlung_rtp_eco_4`).
+(`rtp_partition_eco_6`, and `himlung_rtp_stage_3` for the top).
 
 The partition's whole `signoff` run on that layout gives **SIGNOFF FAIL**
 on setup alone (`rtp_partition_signoff_8`, excerpt in
 `runs/rtp_partition_signoff_8.txt`): 10 of 18,918 endpoints in solver
 lane 0 miss by up to 0.487 ns at the slow corner, on a path that carries a
 row of 24 `rebuffer` cells (3.0 ns) left by the layout stages' setup
-repair, which the ECO stage did not take out.  @TOPSTATUS@  Two own checks
+repair, which the ECO stage did not take out.  The top's new layout
+(`himlung_rtp_stage_3`) was synthesized, placed, given its clock tree and
+globally routed without overflow, and its detailed routing had not ended
+when this was written, so it has no sign-off run.  Two own checks
 fail as well and are listed in `signoff/pending`: the top's own
-utilization (@UTIL@ against 52%, specification section 10.2) and the hit
-latency to the solver (9 to 23 cycles after the west port against 8,
+utilization (44.0% against 52% in release 1.3, specification section
+10.2) and the hit latency to the solver (9 to 23 cycles after the west port against 8,
 specification section 5.2, run record "Hit latency to the solver",
 `runs/latency.rst`).  Release 1.3 (`v1.3`) remains the last layout with
 SIGNOFF PASS at both levels, on the earlier RTL.  The figures are those of
@@ -44,7 +47,7 @@ The figures come from the runs named in the last column, listed in
 name `rtp_partition_signoff_8`, `ci_95b36fa_mutants` or a `b2ec838` run
 are of the changed RTL; the top's layout rows still name release 1.3's
 runs (`himlung_rtp_eco_3`, `himlung_rtp_signoff_8`, `own_checks_eco_3`),
-of the earlier RTL, until the sign-off of `himlung_rtp_eco_4` lands.  Sign-off
+of the earlier RTL, until the top's new layout is signed off.  Sign-off
 timing is at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with
 extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 
@@ -122,8 +125,9 @@ What is open:
   estimated -0.454 ns and was stopped; the rows are to be kept from
   forming in the clock tree and global route repairs, as the top's clock
   tree stage does, and no such run has been made.
-- The top's layout of the changed RTL (`himlung_rtp_eco_4`) has not been
-  signed off, so its rows in the table are release 1.3's.
+- The top's layout of the changed RTL (`himlung_rtp_stage_3`) had not
+  finished detailed routing and has no sign-off run, so its rows in the
+  table are release 1.3's.
 - Hit latency to the solver: 9 to 23 cycles after the west port against 8
   (listed in `signoff/pending`; `make latency` fails, and CI runs `make
   latency-listed`, which passes only while the row names the measured
