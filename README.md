@@ -30,8 +30,9 @@ lane 0 miss by up to 0.487 ns at the slow corner, on a path that carries a
 row of 24 `rebuffer` cells (3.0 ns) left by the layout stages' setup
 repair, which the ECO stage did not take out.  The top's new layout
 (`himlung_rtp_stage_3`) was synthesized, placed, given its clock tree and
-globally routed without overflow, and its detailed routing had not ended
-when this was written, so it has no sign-off run.  Two own checks
+globally routed without overflow.  Its detailed routing reached 48
+violations in the second pass and then made no progress on one worker for
+over 20 minutes, so the run was stopped, and it has no sign-off run.  Two own checks
 fail as well and are listed in `signoff/pending`: the top's own
 utilization (44.0% against 52% in release 1.3, specification section
 10.2) and the hit latency to the solver (9 to 23 cycles after the west port against 8,
@@ -125,9 +126,11 @@ What is open:
   estimated -0.454 ns and was stopped; the rows are to be kept from
   forming in the clock tree and global route repairs, as the top's clock
   tree stage does, and no such run has been made.
-- The top's layout of the changed RTL (`himlung_rtp_stage_3`) had not
-  finished detailed routing and has no sign-off run, so its rows in the
-  table are release 1.3's.
+- The top's layout of the changed RTL (`himlung_rtp_stage_3`) was stopped
+  in detailed routing at 48 violations and has no sign-off run, so its
+  rows in the table are release 1.3's.  Its clock tree stage estimated a
+  flat insertion of 4.701 ns (3.687 ns in release 1.3) against the 5.1 ns
+  limit, so the partition's new clock latency needs a look.
 - Hit latency to the solver: 9 to 23 cycles after the west port against 8
   (listed in `signoff/pending`; `make latency` fails, and CI runs `make
   latency-listed`, which passes only while the row names the measured
