@@ -141,3 +141,4 @@ rtp_partition_eco_6,b2ec838,rtp_partition,eco,,,,,0,,layout of the configuration
 rtp_partition_eco_7_trial,b2ec838,rtp_partition,eco,-0.454,,0.063,,,,trial on a copy of the build with the ECO removing 235 rebuffer cells and repairing setup without new buffers: estimated -0.454 after repair (before -0.676); stopped before routing; script not committed
 rtp_partition_signoff_8,b2ec838,rtp_partition,signoff,-0.487,-2.531,0.042,,0,1223100,whole signoff run --record on rtp_partition_eco_6: SIGNOFF FAIL on slack alone (10 of 18918 endpoints in solver lane 0 on a row of 24 rebuffer cells); 28 pass; 81.391 mW; mutant survivors 101 105 110 (runs/mutants.rst section 10); bench 62 s (excerpt runs/rtp_partition_signoff_8.txt)
 himlung_rtp_stage_3,b2ec838,himlung_rtp,route,,,,0,,,top of the configuration change on the views of rtp_partition_eco_6: 19784 cells synthesized; placed setup -0.52 (partition 2 ready into the seed spine register); CTS flat estimate skew 0.477 ns insertion 4.701 ns (release 1.3: 0.469 and 3.687); global route without overflow and hold repaired; detailed routing reached 48 violations in its second pass and then ran on one worker for over 20 minutes without progress; stopped at 00:43
+ci_13026a3_steps,13026a3,both,ci,,,,,,,the steps of make ci run one by one in a fresh clone (SIGNOFF_J 4): early check-placed check-cases model-tests latency-listed pass on 13026a3 and bench-signoff mutants on 95b36fa (ci_95b36fa_mutants); xcheck passes in the working tree; the whole .ci/run was not run

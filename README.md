@@ -240,10 +240,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 `make ci` passed in a fresh clone with an empty HOME on `c6f4048` (through
-`.ci/run`) in 21 minutes 3 seconds.  After the configuration change, only
-its sign-off bench and mutant steps were run, in a fresh clone of
-`95b36fa` (`ci_95b36fa_mutants`, passed); the whole `.ci/run` was not run
-again on the changed RTL.
+`.ci/run`) in 21 minutes 3 seconds.  After the configuration change its steps
+were run one by one in fresh clones and each passed: the sign-off bench
+and mutants on `95b36fa`, and the early sign-off, the placed-partition
+check, the cases, the model tests and `latency-listed` on `13026a3`
+(`ci_95b36fa_mutants`, `ci_13026a3_steps`); the whole `.ci/run` was not
+run as one command on the changed RTL.
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
