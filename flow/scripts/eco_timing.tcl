@@ -92,7 +92,28 @@ foreach line [split $cap_report "\n"] {
   incr macro_buffers
 }
 puts "eco_timing.tcl: $macro_buffers macro outputs buffered"
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
+# Setup repair may insert buffers only where the level allows it
+# (::eco_setup_buffering).  On the partition, buffering strung 24 rebuffer
+# cells in a row on a solver lane path, which the repair estimated at
+# +0.378 ns and sign-off measured at -0.487 ns (rtp_partition_signoff_8).
+set setup_args {}
+if {[info exists ::eco_setup_buffering] && !$::eco_setup_buffering} {
+  lappend setup_args -skip_buffering
+}
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 {*}$setup_args
+set chained 0
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [string match rebuffer* [[$load getInst] getName]]} {
+        incr chained
+      }
+    }
+  }
+}
+puts "eco_timing.tcl: after setup repair, setup [sta::format_time [sta::worst_slack_cmd max] 3], $chained rebuffer cells driving another"
 
 # Hold repair keeps the setup margin too: with the hold margin of the tree
 # stage it put 1.3 ns of delay cells on a BIST clear path of the partition,

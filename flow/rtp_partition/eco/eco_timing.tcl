@@ -9,6 +9,13 @@
 # setup repair keeps 0.5 ns, since the nets that it changes are only
 # estimated.
 set ::eco_setup_margin 0.5
+# Setup repair sizes, swaps pins and clones, and inserts no buffer.  With
+# buffering, it strung 24 rebuffer cells in a row on a solver lane path,
+# estimated at +0.378 ns, which sign-off measured at -0.487 ns
+# (rtp_partition_signoff_8).  On the routed base with sign-off's
+# extraction, repair without buffering estimated +0.276 ns, and a further
+# pass with buffering +0.323 ns for 25 more rebuffer cells.
+set ::eco_setup_buffering 0
 # Every signal net is routed again from a whole global route, as at the
 # top.  Incremental global routing started after the repair left the
 # repair's new nets without guides: it takes up only the nets that exist
