@@ -71,8 +71,12 @@ flow_inputs_place      = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.
                          $(wildcard flow/$(1)/place/*.tcl)
 flow_inputs_cts        = flow/scripts/post_cts.tcl $(wildcard flow/$(1)/cts/*.tcl)
 flow_inputs_grt        = flow/$(1)/route.mk $(wildcard flow/$(1)/grt/*.tcl)
-flow_inputs_route      = $(wildcard flow/$(1)/route/*.tcl)
+flow_inputs_route      = $(wildcard flow/$(1)/route/*.tcl flow/$(1)/route/*.mk)
 flow_inputs_final      = $(wildcard flow/$(1)/final/*.tcl)
+
+# Settings of the detailed routing stage alone (route_stage_vars_LEVEL),
+# kept apart from config.mk so that a change there reruns only that stage
+include $(wildcard flow/*/route/stage.mk)
 
 # ----------------------------------------------------------------------------
 # Stages of one level: $(1) level, $(2) views of hardened blocks
@@ -107,7 +111,7 @@ $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb \
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb \
     $(call flow_stamp,$(1),route)
-	$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_orfs,$(1)) $(route_stage_vars_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb \
     $(call flow_stamp,$(1),final)
