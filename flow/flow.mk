@@ -163,8 +163,8 @@ $(eval $(call flow_level,himlung_rtp,$(PARTITION_LEF_STAMP)))
 # of the eco variant, whose final report and GDS the flow then writes as
 # for any variant.  The repair reads sign-off's extraction of the routed
 # base at the slow and fast corners (build/signoff/LEVEL_base_rc).  The
-# partition's round routes every net again (flow/scripts/eco_timing.tcl),
-# the top's only the nets that it touches (flow/scripts/eco_touched.tcl).
+# round of each level routes again only the nets that it touches
+# (flow/scripts/eco_touched.tcl).
 # $(1) level, $(2) its eco results, $(3) the shared script.
 define eco_level
 
@@ -195,7 +195,7 @@ endef
 
 TOP_ECO := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
 
-$(eval $(call eco_level,rtp_partition,$(PARTITION_HANDOFF),flow/scripts/eco_timing.tcl))
+$(eval $(call eco_level,rtp_partition,$(PARTITION_HANDOFF),flow/scripts/eco_touched.tcl))
 $(eval $(call eco_level,himlung_rtp,$(TOP_ECO),flow/scripts/eco_touched.tcl))
 
 # the top that is handed off

@@ -1,19 +1,18 @@
 # ============================================================================
-# eco_touched.tcl : second timing ECO round, touched nets rerouted
+# eco_touched.tcl : timing ECO round, touched nets rerouted
 # ============================================================================
 
-# The first round (eco_timing.tcl) routes every signal net again, so the
-# wires that sign-off extracted after it are new.  A second round repairs
-# what that extraction still finds and routes again only the nets of the
-# cells that it adds, resizes or moves: every other net keeps its wires
-# and so its extracted parasitics (or, with ::eco_reroute_all, every net is
-# routed again).  A whole global route gives guides to
-# every net, new nets included, since incremental global routing took up
-# no net that the repair had made (ODB-0232 on the partition).
+# The round repairs what sign-off's extraction of the routed base finds
+# and routes again only the nets of the cells that it adds, resizes or
+# moves, so every other net keeps its wires and its extracted parasitics
+# (or, with ::eco_reroute_all, every net is routed again).  A whole global
+# route gives guides to every net, new nets included, since incremental
+# global routing took up no net that the repair had made (ODB-0232 on the
+# partition).
 #
-# The level's eco2/eco_timing.tcl sets ::eco_setup_margin,
-# ::eco_hold_margin and ::eco_clock_layers.  The SPEFs in ECO_SPEF_DIR are
-# sign-off's extraction of the first round.
+# The level's eco/eco_timing.tcl sets ::eco_setup_margin and
+# ::eco_hold_margin, and the options below.  The SPEFs in ECO_SPEF_DIR are
+# sign-off's extraction of the routed base.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -63,8 +62,9 @@ if {[info exists ::eco_edits]} {
 # crash").
 # Options of the level's script: ::eco_repair_design 0 leaves slew and
 # capacitance alone, ::eco_sizing_only 1 repairs setup by resizing only,
-# so that no net is added, and ::eco_repair_hold 0 leaves hold alone.
-foreach {option default} {eco_design_margin 20 eco_repair_design 1 eco_sizing_only 0 eco_repair_hold 1} {
+# so that no net is added, ::eco_setup_buffering 0 repairs setup without
+# new buffers, and ::eco_repair_hold 0 leaves hold alone.
+foreach {option default} {eco_design_margin 20 eco_repair_design 1 eco_sizing_only 0 eco_setup_buffering 1 eco_repair_hold 1} {
   if {![info exists ::$option]} {
     set ::$option $default
   }
@@ -110,6 +110,9 @@ if {$::eco_repair_design} {
 # dbInst::swapMaster, rounds eco4 and eco5), and did not once a cell had
 # been inserted.
 set setup_args {}
+if {!$::eco_setup_buffering} {
+  set setup_args {-skip_buffering}
+}
 if {$::eco_sizing_only} {
   set setup_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap}
   if {$::eco_repair_hold} {
