@@ -145,6 +145,6 @@ ci_13026a3_steps,13026a3,both,ci,,,,,,,the steps of make ci run one by one in a 
 rtp_partition_eco_8,563c33c,rtp_partition,eco,,,,,0,,ECO on the routed base of rtp_partition_eco_6 with setup repair without buffering (126 resized; 39 pin swaps; 12 slew buffers): estimated setup +0.276 and hold +0.063 from -0.676; every signal net routed again to 0 violations after antenna rounds at 95 and 9 violations (runs/closure_6.rst section 2)
 rtp_partition_signoff_9,563c33c,rtp_partition,signoff,-0.141,,,,,,whole signoff run --record on rtp_partition_eco_8 stopped after its slack check: lock design size structure placement equiv grid antenna crossings electrical parasitics corners pass; slack fails on 1 of 18918 endpoints (solver lane 3 r1_addend[8]; its driver's net 64 fF on the base and 115 fF after the reroute); record not written
 himlung_rtp_stage_3_route,b2ec838,himlung_rtp,route,,,,,48,,detailed route of himlung_rtp_stage_3 again at 4 threads with router seeds 1 and 2 side by side: both 0 violations after the first pass and after the first antenna round (336 violations; 529 diodes); both stopped at 48 violations in the third iteration after the second round (20; 54 diodes) as at 8 threads; stopped (runs/closure_6.rst section 3)
-rtp_partition_eco_9,a0b0c0d,rtp_partition,eco,,,,,0,,ECO on the routed base of rtp_partition_eco_6 by flow/scripts/eco_touched.tcl: setup repair without buffering (estimated +0.276 and hold +0.063 from -0.676); only the 525 touched nets routed again to 0 violations; antenna rounds at 6 violations then clean; the flow's final report +0.46
-rtp_partition_signoff_10,a0b0c0d,rtp_partition,signoff,0.307,0.00,0.065,,0,1221340,whole signoff run --record on rtp_partition_eco_9: SIGNOFF PASS (29 pass; frozen rebuilt levels faults record not applicable); power 81.383 mW; bench runs 61 s; mutant survivors 101 105 110 as before (excerpt runs/rtp_partition_signoff_10.txt)
+rtp_partition_eco_9,26d50b3,rtp_partition,eco,,,,,0,,ECO on the routed base of rtp_partition_eco_6 by flow/scripts/eco_touched.tcl: setup repair without buffering (estimated +0.276 and hold +0.063 from -0.676); only the 525 touched nets routed again to 0 violations; antenna rounds at 6 violations then clean; the flow's final report +0.46
+rtp_partition_signoff_10,26d50b3,rtp_partition,signoff,0.307,0.00,0.065,,0,1221340,whole signoff run --record on rtp_partition_eco_9: SIGNOFF PASS (29 pass; frozen rebuilt levels faults record not applicable); power 81.383 mW; bench runs 61 s; mutant survivors 101 105 110 as before (excerpt runs/rtp_partition_signoff_10.txt)
 himlung_rtp_stage_4,7441148,himlung_rtp,route,,,,0,0,,detailed route of himlung_rtp_stage_3's global route with one antenna round (flow/himlung_rtp/route/stage.mk): 0 violations after the first pass and after the round (336 violations; 529 diodes); 20 nets left over the antenna ratio
