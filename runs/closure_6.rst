@@ -62,6 +62,21 @@ sign-off extracted.  The script that routed every net,
 produced ``rtp_partition_eco_6`` and ``rtp_partition_eco_8`` at commits
 ``b2ec838`` and ``563c33c``.
 
+The third ECO (``rtp_partition_eco_9``, commit ``26d50b3``) made the same
+repair as the second and routed 525 nets again.  Its whole sign-off run
+gives SIGNOFF PASS (``rtp_partition_signoff_10``, excerpt in
+``rtp_partition_signoff_10.txt``).
+
+=========================  ===========  ===========  ===========
+Sign-off, slow and fast    eco_6        eco_8        eco_9
+=========================  ===========  ===========  ===========
+Setup                      -0.487 ns    -0.141 ns    +0.307 ns
+Endpoints missing setup    10           1            0
+Hold                       +0.042 ns    not run      +0.065 ns
+Power at the workload      81.391 mW    not run      81.383 mW
+Whole run                  FAIL         stopped      PASS
+=========================  ===========  ===========  ===========
+
 3. The top's detailed routing
 -----------------------------
 

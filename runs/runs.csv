@@ -148,3 +148,6 @@ himlung_rtp_stage_3_route,b2ec838,himlung_rtp,route,,,,,48,,detailed route of hi
 rtp_partition_eco_9,26d50b3,rtp_partition,eco,,,,,0,,ECO on the routed base of rtp_partition_eco_6 by flow/scripts/eco_touched.tcl: setup repair without buffering (estimated +0.276 and hold +0.063 from -0.676); only the 525 touched nets routed again to 0 violations; antenna rounds at 6 violations then clean; the flow's final report +0.46
 rtp_partition_signoff_10,26d50b3,rtp_partition,signoff,0.307,0.00,0.065,,0,1221340,whole signoff run --record on rtp_partition_eco_9: SIGNOFF PASS (29 pass; frozen rebuilt levels faults record not applicable); power 81.383 mW; bench runs 61 s; mutant survivors 101 105 110 as before (excerpt runs/rtp_partition_signoff_10.txt)
 himlung_rtp_stage_4,7441148,himlung_rtp,route,,,,0,0,,detailed route of himlung_rtp_stage_3's global route with one antenna round (flow/himlung_rtp/route/stage.mk): 0 violations after the first pass and after the round (336 violations; 529 diodes); 20 nets left over the antenna ratio
+own_partition_eco_9,4d9046c,rtp_partition,own,,,,,,1221338,flow/check_floorplan.py rtp_partition on the final database of rtp_partition_eco_9 (the partition half of make utilization): PASS with 0 failed; utilization 54.6% of 2538890 um2; chains of 4595 and 4596 scan flip-flops
+himlung_rtp_eco_4,26d50b3,himlung_rtp,eco,-0.116,,0.053,,53,,ECO of himlung_rtp_stage_4 on the views of rtp_partition_eco_9: sign-off's extraction of the base read setup -0.757 and hold -0.024; 7 macro input delay cells; 175 hold delay cells; 8 resized; estimated setup -0.116 (core_rst_n to u_result_merger reset pins in the flow mode) and hold +0.053; 1298 touched nets routed to 0 violations; after the first antenna round (63 violations) one router thread ran alone for over 10 minutes at 53 violations in the third iteration; stopped
+himlung_rtp_eco_4_trial,26d50b3,himlung_rtp,eco,,,,,0,,trial of himlung_rtp_eco_4 from a copy of the scripts outside the tree with no antenna round: the same repair; 1298 nets routed to 0 violations; written as variant trial (not handed off; its antenna violations stay)

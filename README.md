@@ -13,29 +13,30 @@ The specification is `doc/specification.rst`.
 
 ![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco_3, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
 
-**The changed RTL is being laid out again, and the design is not signed
-off.**  A configuration now takes effect in event
-order without draining the partitions, the seed port stops at its own event
-boundary while no filter bank is left, and a status read right behind an
-update reports configuration loaded as 0 (run record "Configuration in
-event order and the seed port's boundary", `runs/config_order.rst`).  The
-partition changed with it, so both levels are laid out again from
-synthesis with the flow of release 1.3, from commit `b2ec838`
-(`rtp_partition_eco_6`, and `himlung_rtp_stage_3` for the top).
+**The design is not signed off.**  The partition of the changed RTL gives
+SIGNOFF PASS, and the top's new layout has no sign-off run of its own
+stages yet.  A configuration now takes effect in event order without
+draining the partitions, the seed port stops at its own event boundary
+while no filter bank is left, and a status read right behind an update
+reports configuration loaded as 0 (run record "Configuration in event
+order and the seed port's boundary", `runs/config_order.rst`).  The
+partition changed with it, so both levels were laid out again from
+synthesis at commit `b2ec838`.
 
-The partition's whole `signoff` run on that layout gives **SIGNOFF FAIL**
-on setup alone (`rtp_partition_signoff_8`, excerpt in
-`runs/rtp_partition_signoff_8.txt`): 10 of 18,918 endpoints in solver
-lane 0 miss by up to 0.487 ns at the slow corner, on a path that carries a
-row of 24 `rebuffer` cells (3.0 ns) left by the layout stages' setup
-repair, which the ECO stage did not take out.  The top's new layout
-(`himlung_rtp_stage_3`) was synthesized, placed, given its clock tree and
-globally routed without overflow.  Its detailed routing reached 48
-violations in the second pass and then made no progress on one worker for
-over 20 minutes, so the run was stopped, and it has no sign-off run.  Two own checks
-fail as well and are listed in `signoff/pending`: the top's own
-utilization (44.0% against 52% in release 1.3, specification section
-10.2) and the hit latency to the solver (9 to 23 cycles after the west port against 8,
+The partition's whole `signoff` run gives **SIGNOFF PASS**
+(`rtp_partition_signoff_10`, excerpt in `runs/rtp_partition_signoff_10.txt`)
+on its layout `rtp_partition_eco_9`, whose ECO stage now repairs setup
+without new buffers and routes again only the nets that it touches (run
+record "Partition closure of the configuration change",
+`runs/closure_6.rst`).  The top's new layout was routed to 0 violations
+with one round of antenna repair (`himlung_rtp_stage_4`).  Its ECO stage,
+which repairs the 20 nets still over the antenna ratio, stopped making
+progress in detailed routing after its first antenna round, on one router
+thread, as the route stage had after its second round, so the top has no
+hand-off layout and no recorded sign-off run.  Two own checks fail as well
+and are listed in `signoff/pending`: the top's own utilization (44.0%
+against 52% in release 1.3, specification section 10.2) and the hit
+latency to the solver (9 to 23 cycles after the west port against 8,
 specification section 5.2, run record "Hit latency to the solver",
 `runs/latency.rst`).  Release 1.3 (`v1.3`) remains the last layout with
 SIGNOFF PASS at both levels, on the earlier RTL.  The figures are those of
@@ -45,7 +46,7 @@ the runs named; their commits are in `runs/runs.csv`.
 
 The figures come from the runs named in the last column, listed in
 `runs/runs.csv` and described in the run records of `runs/`.  Rows that
-name `rtp_partition_signoff_8`, `ci_95b36fa_mutants` or a `b2ec838` run
+name `rtp_partition_signoff_10`, `ci_95b36fa_mutants` or a `b2ec838` run
 are of the changed RTL; the top's layout rows still name release 1.3's
 runs (`himlung_rtp_eco_3`, `himlung_rtp_signoff_8`, `own_checks_eco_3`),
 of the earlier RTL, until the top's new layout is signed off.  Sign-off
@@ -54,15 +55,15 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench on the RTL | every run passes | every run at both levels (12 runs each): the balanced workload and the random case in `workload` and `status_poll`, the rate floor, the BIST restart case, the partition symmetry sweep, and the configuration, seed bank, status, BIST timing and stalled-port tests joined to four of the runs | `ci_95b36fa_mutants` (bench), `bench_b2ec838` |
+| Testbench on the RTL | every run passes | every run at both levels (12 runs each): the balanced workload and the random case in `workload` and `status_poll`, the rate floor, the BIST restart case, the partition symmetry sweep, and the configuration, seed bank, status, BIST timing and stalled-port tests joined to four of the runs | `ci_95b36fa_mutants` (bench), `bench_b2ec838`, `rtp_partition_signoff_10` |
 | Pair rate against plan, sustained workload (specification 12.1: 2 events of 32 tracks, seed 2, pairs balanced over the partitions within 1%) | at least 0.98 | 1.000 (333.3 pairs per 1000 cycles at M = 4; result port 332.8, 0.998); seeds 3 to 10 of the same rule 0.989 mean, 0.965 worst (not part of the goal; cause in specification 12.3) | `himlung_rtp_signoff_8` (goals), `runs/workload.rst` sections 8 and 9 |
 | Random-event rate against plan (specification 12.3: the same events, tracks in the order drawn), recorded beside the goal | no bound; bench floor 0.90 | 0.933 (310.9), load bound of its split 0.934; seeds 3 to 10 0.897 mean, 0.852 worst | `himlung_rtp_signoff_8` (goals), `runs/workload.rst` section 8 |
 | Status polls during the workload | no loss | 333.4 with polls against 333.3 without (0.03%), results equal | bench run `status_poll` (`himlung_rtp_signoff_8`) |
-| Partition setup and hold, every mode and corner | 0 | **missed**: setup -0.487 ns on 10 endpoints of solver lane 0 (func and bist, slow), on a row of 24 rebuffer cells; hold +0.042 ns (fast) | `rtp_partition_signoff_8` |
-| Partition sign-off, whole run | SIGNOFF PASS | **SIGNOFF FAIL** on slack alone: 28 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage among them), 5 not applicable (the run wrote the record anew with `--record`) | `rtp_partition_signoff_8` |
-| Mutants | every survivor killed or argued | partition: survivors 101, 105 and 110, argued equivalent at the ports (`runs/mutants.rst`, sections 8 and 10); top: survivors 31 and 101, argued (sections 8 and 10) | `rtp_partition_signoff_8`, `ci_95b36fa_mutants` |
-| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_8` (goals) |
-| Partition utilization | 54% +-2 | passes | `make utilization` on `rtp_partition_eco_5` |
+| Partition setup and hold, every mode and corner | 0 | setup +0.307 ns (slow), hold +0.065 ns (fast) | `rtp_partition_signoff_10` |
+| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage among them); frozen, rebuilt, levels, faults and record not applicable (the run wrote the record anew with `--record`) | `rtp_partition_signoff_10` |
+| Mutants | every survivor killed or argued | partition: survivors 101, 105 and 110, argued equivalent at the ports (`runs/mutants.rst`, sections 8 and 10); top: survivors 31 and 101, argued (sections 8 and 10) | `rtp_partition_signoff_10`, `ci_95b36fa_mutants` |
+| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_10` (goals) |
+| Partition utilization | 54% +-2 | 54.6% of the core (cells and SRAMs), with every floorplan and scan rule passing | `flow/check_floorplan.py` on `rtp_partition_eco_9` (`own_partition_eco_9`) |
 | Partition cells | at most 84,000 | 52,905 synthesized | `rtp_partition_eco_6` (synthesis) |
 | Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | `himlung_rtp_signoff_8` (goals) |
 | Top's own utilization | 52% | 44.0% of 1.958 mm2 (column 61.5%); 52% would need a 354 um column, and the 369 um columns did not route (specification 10.2) | `make utilization` on `himlung_rtp_eco_3` (`own_checks_eco_3`) |
@@ -78,10 +79,10 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Flat timing across the hierarchy | 0 | setup +0.095 ns (func and bist, inside a partition), +4.994 ns (shift); hold +0.038 ns (fast); netlists with antenna diodes | `make flat-timing` on `himlung_rtp_eco_3` and `rtp_partition_eco_5` (`own_checks_eco_3`) |
 | Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco_3` and `rtp_partition_eco_5` (`own_checks_eco_3`) |
 | Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
-| Power at the workload | none set | balanced workload's pair window: 81.391 mW a partition (80.095 mW in release 1.3); the top with its four partitions 330.070 mW in release 1.3, not measured on the new layout | `rtp_partition_signoff_8`, `himlung_rtp_signoff_8` |
+| Power at the workload | none set | balanced workload's pair window: 81.383 mW a partition (80.095 mW in release 1.3); the top with its four partitions 330.070 mW in release 1.3, not measured on the new layout | `rtp_partition_signoff_10`, `himlung_rtp_signoff_8` |
 | Partition power counted at the top | the partition's own figure, within 1% | 80.095 mW stated and measured (0.00%) | `make macro-power` on `rtp_partition_signoff_7` (`own_checks_eco_3`) |
 | Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gates over 200, worst 202.0; top: 8 gate shapes over 200, worst 214.1; none above 220 | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco6` for the unchanged partition, `strict_antenna_eco_3` for the top) |
-| Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | over: 68 s (partition) and 65 s (top) in the command's own count, measured beside a layout run; 39.8 s for the top in release 1.3 | `ci_95b36fa_mutants` |
+| Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | over: 61 s (partition, `rtp_partition_signoff_10`) and 65 s (top, `ci_95b36fa_mutants`) in the command's own count, each measured beside a layout run; 39.8 s for the top in release 1.3 | `rtp_partition_signoff_10`, `ci_95b36fa_mutants` |
 
 ## Closed and open
 
@@ -116,21 +117,36 @@ order and the seed port's boundary" and "Hit latency to the solver",
   rated frequencies, a stopped `ring_clk` and the configuration rules.
 - A bench run may name several tests, so each sign-off bench keeps the
   command's twelve runs.  The partition reads only its own sources.
+- The partition of the changed RTL passes sign-off.  Its ECO stage repairs
+  setup by sizing, pin swaps and cloning, without the buffering that had
+  strung 24 rebuffer cells on one path, and routes again only the nets
+  that it touches, so that the extraction it repaired on stays valid
+  (run record "Partition closure of the configuration change",
+  `runs/closure_6.rst`).  The script that routed every net,
+  `flow/scripts/eco_timing.tcl`, stays in the tree outside the build, as
+  run at commits `b2ec838` and `563c33c`.
 
 What is open:
 
-- The partition's sign-off fails on setup: 10 endpoints of solver lane 0
-  miss by up to 0.487 ns on a row of 24 `rebuffer` cells that the layout
-  stages' setup repair left and the ECO stage kept (run record section
-  6).  A trial ECO that removed the rows and repaired without new buffers
-  estimated -0.454 ns and was stopped; the rows are to be kept from
-  forming in the clock tree and global route repairs, as the top's clock
-  tree stage does, and no such run has been made.
-- The top's layout of the changed RTL (`himlung_rtp_stage_3`) was stopped
-  in detailed routing at 48 violations and has no sign-off run, so its
-  rows in the table are release 1.3's.  Its clock tree stage estimated a
-  flat insertion of 4.701 ns (3.687 ns in release 1.3) against the 5.1 ns
-  limit, so the partition's new clock latency needs a look.
+- The top's layout of the changed RTL has no hand-off database and no
+  recorded sign-off run, so its rows in the table are release 1.3's.  The
+  route stage ends with 0 violations and 20 nets over the antenna ratio
+  (`himlung_rtp_stage_4`).  The ECO stage repaired timing on sign-off's
+  extraction of that base (setup -0.757 ns to an estimated -0.116 ns, on
+  `core_rst_n` to the result merger's reset pins in the flow's mode, where
+  the test ports are free) and routed its touched nets to 0 violations,
+  but after its first antenna round one router thread ran on alone for
+  over ten minutes at 53 violations, and the run was stopped
+  (`himlung_rtp_eco_4`).  The route stage had stopped the same way after
+  its second round, at 8 and 4 threads and with two router seeds (run
+  record section 3).  The cause in the router was not found.
+- A trial of the top's ECO without its antenna rounds, from a copy of the
+  scripts outside the tree, routed to 0 violations and is under a trial
+  `signoff` run that is not recorded (`himlung_rtp_eco_4_trial`).  Its
+  layout cannot be handed off, because it keeps the antenna violations.
+- The top's clock tree stage estimated a flat insertion of 4.701 ns
+  (3.687 ns in release 1.3) against the 5.1 ns limit, because the
+  partition's tree now starts with a chain of twelve delay buffers.
 - Hit latency to the solver: 9 to 23 cycles after the west port against 8
   (listed in `signoff/pending`; `make latency` fails, and CI runs `make
   latency-listed`, which passes only while the row names the measured
@@ -139,7 +155,7 @@ What is open:
   the 452 um column that routes leaves 1.958 mm2 of own area; 52% needs
   1.677 mm2, a 354 um column (1.495:1), and the 369 um columns of the
   1.5:1 die already overflowed (`runs/floorplan_3.rst`).
-- The sign-off bench takes 65 to 68 s against the command's advice of 40 s,
+- The sign-off bench takes 61 to 68 s against the command's advice of 40 s,
   since six tests joined it.
 - The `config_boundary` test's window between an update and configuration
   loaded was not reached by the changed design, because no bank was free
@@ -159,8 +175,8 @@ What is open:
 
 ## Releases
 
-No release has been made from the changed RTL, whose partition does not
-pass sign-off yet.
+No release has been made from the changed RTL, whose top has no
+hand-off layout yet.
 
 Release 1.3 is tagged `v1.3` (commit `fe10045`, 2026-12-25) and recorded
 in `runs/release_1_3.rst`.  It rebuilds the top from its own stages with
