@@ -99,3 +99,36 @@ own routing.
 With one round (``himlung_rtp_stage_4``, commit ``7441148``) the route
 stage ended with 0 violations after the round's route, and 20 nets over
 the antenna ratio went on to the ECO stage.
+
+4. The top's ECO stage
+----------------------
+
+The top's ECO (``himlung_rtp_eco_4``) read sign-off's extraction of that
+base on the views of ``rtp_partition_eco_9``: setup -0.757 ns and hold
+-0.024 ns.  It gave 7 SRAM inputs a delay cell of their own, added 175
+hold delay cells and resized 8 cells, and estimated setup -0.116 ns and
+hold +0.053 ns.  The setup figure is on ``core_rst_n`` through the reset
+bypass multiplexer to the result merger's reset pins, in the flow's mode,
+where the test ports are free::
+
+    core_rst_n (in)                       4.331   input external delay 4.303
+    _15326_/X (sg13g2_mux2_2)             4.651
+    place19235/X (sg13g2_buf_16)          5.553   597 fF
+    place19234/X (sg13g2_buf_16)          6.421   242 fF
+    part_ready[3]$_DFF_PN0_/RESET_B       7.151   max delay 7.27, slack -0.089
+
+(the base before repair, from a session on sign-off's extraction).  The
+repair resizes only, so it cannot split those nets.
+
+The ECO routed its 1298 touched nets to 0 violations.  Its first antenna
+round found 63 violations, and the route after it reached 53 violations
+in its third iteration, where one router thread ran on alone for over ten
+minutes while the others waited::
+
+    [INFO DRT-0195] Start 3rd guides tiles iteration.
+        Completing 90% with 53 violations.
+
+The run was stopped.  A trial with the same repair and no antenna round
+(``himlung_rtp_eco_4_trial``), from a copy of the scripts outside the
+tree, routed to 0 violations.  Its layout keeps the antenna violations and
+is not handed off.
