@@ -132,3 +132,25 @@ The run was stopped.  A trial with the same repair and no antenna round
 (``himlung_rtp_eco_4_trial``), from a copy of the scripts outside the
 tree, routed to 0 violations.  Its layout keeps the antenna violations and
 is not handed off.
+
+5. Trial sign-off of the top
+----------------------------
+
+A whole ``signoff`` run on the trial layout, without ``--record``
+(``himlung_rtp_signoff_9_trial``), was made to see what else the new top
+misses.  Slack passes in every mode and corner, and so do LVS, IR, power,
+the bench, gate-level simulation and mutants.  Three checks fail:
+
+- antennas: 63 nets over the ratio, such as ``_00290_`` on Metal3 at
+  ``u_result_merger.u_port.out_data[19]`` (207.48 against 200);
+- electrical: six pins over the slow corner's slew limit of 2.507 ns, up
+  to 2.705 ns at ``u_result_merger.input_word[19]`` and the diode beside
+  it, on result words that come from the partitions, and
+  ``u_hit_dispatcher.part_x[13]/Q`` at 608.7 fF against 600;
+- clocks: ``u_hit_dispatcher.current_y[14]`` and one other clock pin at
+  151.12 ps of slew against 150 ps at the typical corner.
+
+The top's ECO keeps design repair off (``flow/himlung_rtp/eco``), so the
+slew and capacitance misses of the routed base stayed.  The next round
+needs antenna diodes that the router can finish, design repair or a
+buffer on those seven nets, and one leaf clock buffer a size larger.
