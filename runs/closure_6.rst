@@ -138,8 +138,11 @@ is not handed off.
 
 A whole ``signoff`` run on the trial layout, without ``--record``
 (``himlung_rtp_signoff_9_trial``), was made to see what else the new top
-misses.  Slack passes in every mode and corner, and so do LVS, IR, power,
-the bench, gate-level simulation and mutants.  Three checks fail:
+misses (excerpt in ``himlung_rtp_signoff_9_trial.txt``).  Slack passes in
+every mode and corner (setup +0.247 ns, hold +0.057 ns), and so do DRC,
+LVS, IR, power (331.77 mW), the bench, gate-level simulation, mutants and
+levels.  Three checks of the layout fail, and the record check fails
+because the run did not record:
 
 - antennas: 63 nets over the ratio, such as ``_00290_`` on Metal3 at
   ``u_result_merger.u_port.out_data[19]`` (207.48 against 200);

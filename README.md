@@ -144,15 +144,17 @@ What is open:
   scripts outside the tree, routed to 0 violations
   (`himlung_rtp_eco_4_trial`).  Its layout cannot be handed off, because it
   keeps the antenna violations.  A whole `signoff` run on it, not recorded
-  (`himlung_rtp_signoff_9_trial`), passes slack in every mode and corner,
-  LVS, IR, power, the bench, gate-level simulation and mutants, and fails
-  three checks: antennas (63 nets, worst ratio 207.48), electrical (six
+  (`himlung_rtp_signoff_9_trial`), passes slack in every mode and corner
+  (setup +0.247 ns, hold +0.057 ns), DRC, LVS, IR, power (331.77 mW), the
+  bench, gate-level simulation, mutants and levels, and fails three
+  checks of the layout: antennas (63 nets, worst ratio 207.48), electrical (six
   pins over the slow corner's 2.507 ns slew limit, up to 2.705 ns, on
   result words from the partitions into the merger and their diodes, and
   `u_hit_dispatcher.part_x[13]` at 608.7 fF against 600) and clocks (two
   clock pins at 151.12 ps against 150 ps at the typical corner).  The
   ECO's design repair is off at the top, so it left the slew and
-  capacitance misses of the routed base.
+  capacitance misses of the routed base.  Its record check fails as well,
+  since the run was not made with `--record`.
 - The top's clock tree stage estimated a flat insertion of 4.701 ns
   (3.687 ns in release 1.3) against the 5.1 ns limit, because the
   partition's tree now starts with a chain of twelve delay buffers.
