@@ -14,8 +14,8 @@ The specification is `doc/specification.rst`.
 ![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco_3, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
 
 **The design is not signed off.**  The partition of the changed RTL gives
-SIGNOFF PASS, and the top's new layout has no sign-off run of its own
-stages yet.  A configuration now takes effect in event order without
+SIGNOFF PASS, and the top's new layout has no hand-off database and no
+recorded sign-off run yet.  A configuration now takes effect in event order without
 draining the partitions, the seed port stops at its own event boundary
 while no filter bank is left, and a status read right behind an update
 reports configuration loaded as 0 (run record "Configuration in event
@@ -33,14 +33,19 @@ with one round of antenna repair (`himlung_rtp_stage_4`).  Its ECO stage,
 which repairs the 20 nets still over the antenna ratio, stopped making
 progress in detailed routing after its first antenna round, on one router
 thread, as the route stage had after its second round, so the top has no
-hand-off layout and no recorded sign-off run.  Two own checks fail as well
+hand-off layout and no recorded sign-off run.  A trial sign-off run on
+the same ECO without antenna rounds passes slack (setup +0.247 ns, hold
++0.057 ns), DRC and LVS, and fails antennas, seven slew and capacitance
+pins and two clock pins (`himlung_rtp_signoff_9_trial`, excerpt in
+`runs/himlung_rtp_signoff_9_trial.txt`).  Two own checks fail as well
 and are listed in `signoff/pending`: the top's own utilization (44.0%
 against 52% in release 1.3, specification section 10.2) and the hit
 latency to the solver (9 to 23 cycles after the west port against 8,
 specification section 5.2, run record "Hit latency to the solver",
 `runs/latency.rst`).  Release 1.3 (`v1.3`) remains the last layout with
 SIGNOFF PASS at both levels, on the earlier RTL.  The figures are those of
-the runs named; their commits are in `runs/runs.csv`.
+the runs named; their commits are in `runs/runs.csv`, and this state was
+written at commit `cb0b979` and the README commit after it.
 
 ## Targets and results
 
