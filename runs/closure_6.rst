@@ -77,6 +77,10 @@ Power at the workload      81.391 mW    not run      81.383 mW
 Whole run                  FAIL         stopped      PASS
 =========================  ===========  ===========  ===========
 
+The routed partition of ``rtp_partition_eco_9`` is drawn in
+``rtp_partition_routed.png`` (``flow/scripts/layout_picture.py``, SRAMs
+grey, cells coloured by unit).
+
 3. The top's detailed routing
 -----------------------------
 
