@@ -161,3 +161,22 @@ The top's ECO keeps design repair off (``flow/himlung_rtp/eco``), so the
 slew and capacitance misses of the routed base stayed.  The next round
 needs antenna diodes that the router can finish, design repair or a
 buffer on those seven nets, and one leaf clock buffer a size larger.
+
+6. A second trial of the top's ECO
+----------------------------------
+
+A further trial (``himlung_rtp_eco_4_trial3``, scripts outside the tree)
+turned the ECO's design repair on and put the antenna diodes in on the
+ECO's global route, ahead of its detailed routing.  Design repair found 4
+slew, 20 fanout and 17 capacitance violations and inserted 45 buffers in
+40 nets, and the estimate stayed at -0.114 ns.  Antenna repair on the
+global route found 82 violations and inserted 116 diodes, without jumpers.
+Detailed routing then stopped at once::
+
+    [ERROR DRT-1231] Pin clkbuf_leaf_75_core_clk/X does not have access point
+    Error: top_eco_trial3.tcl, 28 DRT-1231
+
+on six pins beside the new diodes, among them two clock buffers.  The
+diodes were placed after the nets' wires had been kept, so cells whose
+wires stayed lost their access.  Taking the wires off the nets of every
+cell next to a new diode before detailed routing is the step to try next.
