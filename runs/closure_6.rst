@@ -176,7 +176,8 @@ Detailed routing then stopped at once::
     [ERROR DRT-1231] Pin clkbuf_leaf_75_core_clk/X does not have access point
     Error: top_eco_trial3.tcl, 28 DRT-1231
 
-on six pins beside the new diodes, among them two clock buffers.  The
-diodes were placed after the nets' wires had been kept, so cells whose
-wires stayed lost their access.  Taking the wires off the nets of every
-cell next to a new diode before detailed routing is the step to try next.
+on six pins, among them two clock buffers.  The likely cause, not
+checked, is that the diodes were placed beside cells whose wires were
+kept, so that their pins lost every access point.  Taking the wires off
+the nets of every cell next to a new diode before detailed routing is the
+step to try next.
