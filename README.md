@@ -162,8 +162,8 @@ What is open:
   since the run was not made with `--record`.
 - A second trial with design repair on and the antenna diodes put in on
   the ECO's global route stopped in detailed routing with DRT-1231 on six
-  pins beside the new diodes (`himlung_rtp_eco_4_trial3`, run record
-  section 6).  The next round should take the wires off the nets of the
+  pins without an access point, likely beside the new diodes
+  (`himlung_rtp_eco_4_trial3`, run record section 6).  The next round should take the wires off the nets of the
   cells next to each new diode, then route.
 - The top's clock tree stage estimated a flat insertion of 4.701 ns
   (3.687 ns in release 1.3) against the 5.1 ns limit, because the
