@@ -152,4 +152,4 @@ own_partition_eco_9,4d9046c,rtp_partition,own,,,,,,1221338,flow/check_floorplan.
 himlung_rtp_eco_4,26d50b3,himlung_rtp,eco,-0.116,,0.053,,53,,ECO of himlung_rtp_stage_4 on the views of rtp_partition_eco_9: sign-off's extraction of the base read setup -0.757 and hold -0.024; 7 macro input delay cells; 175 hold delay cells; 8 resized; estimated setup -0.116 (core_rst_n to u_result_merger reset pins in the flow mode) and hold +0.053; 1298 touched nets routed to 0 violations; after the first antenna round (63 violations) one router thread ran alone for over 10 minutes at 53 violations in the third iteration; stopped
 himlung_rtp_eco_4_trial,26d50b3,himlung_rtp,eco,,,,,0,,trial of himlung_rtp_eco_4 from a copy of the scripts outside the tree with no antenna round: the same repair; 1298 nets routed to 0 violations; written as variant trial (not handed off; its antenna violations stay)
 himlung_rtp_signoff_9_trial,524e89e,himlung_rtp,signoff,0.247,0.00,0.057,,0,702700,whole signoff run without --record on himlung_rtp_eco_4_trial (-D variant=trial): SIGNOFF FAIL with 27 passed (slack DRC LVS IR power bench gatesim mutants levels goals among them); antenna fails (63 nets; worst 207.48); electrical fails (6 slew pins up to 2.705 ns against 2.507; 1 pin 608.7 fF against 600); clocks fail (2 pins 151.12 ps against 150 at typ); record fails as the run did not record; power 331.77 mW (excerpt runs/himlung_rtp_signoff_9_trial.txt)
-himlung_rtp_eco_4_trial3,d2b7bf2,himlung_rtp,eco,-0.114,,0.053,,,,trial of the top's ECO from a copy of the scripts outside the tree with design repair on (4 slew; 20 fanout and 17 capacitance violations; 45 buffers in 40 nets) and antenna diodes on the ECO's global route (-diode_only -ratio_margin 20: 82 violations; 116 diodes); 2078 nets rerouted; detailed routing stopped at once with DRT-1231 on 6 pins without an access point (clock buffers and cells beside the new diodes); not routed
+himlung_rtp_eco_4_trial3,d2b7bf2,himlung_rtp,eco,-0.114,,0.053,,,,trial of the top's ECO from a copy of the scripts outside the tree with design repair on (4 slew; 20 fanout and 17 capacitance violations; 45 buffers in 40 nets) and antenna diodes on the ECO's global route (-diode_only -ratio_margin 20: 82 violations; 116 diodes); 2078 nets rerouted; detailed routing stopped at once with DRT-1231 on 6 pins without an access point (two clock buffers among them); not routed
