@@ -970,9 +970,9 @@ M    Cycles per pair   Pairs per kcycle      Pairs per second    Goal minimum
 8    6                 666.7                 91.7 million        653.3
 ===  ================  ====================  ==================  =============
 
-When 48 / M is not an integer the starts are spaced unevenly within the frame
-(10, 10, 10, 9 and 9 cycles at M = 5). Every end-of-event marker uses one
-start in each partition.
+The starts are spaced unevenly at every M, 48 / M cycles apart on average
+(5.2 gives the gaps at M = 4). Every end-of-event marker uses one start in
+each partition.
 
 12.1 Sustained workload
 -----------------------
