@@ -5,17 +5,121 @@
 # One round on sign-off's extraction of the routed base, for the few
 # endpoints that the placement estimate read better than extraction.  Hold
 # first, then setup by resizing only, with unchanged cells locked.  Only
-# the touched nets and the trunk are routed again.  Design repair stays
-# off: the stage's own repair met every slew and capacitance limit, and on
-# the routed top it would count antenna diodes toward the fanout limit,
-# which sign-off does not.  The repair uses the stages' repeater set, and
-# macro inputs short of hold get their own delay cell (edits.tcl).
+# the touched nets and the trunk are routed again.  The repair uses the
+# stages' repeater set; macro inputs short of hold get their own delay
+# cell, and sink clock nets with a slow edge go on the trunk's rule
+# (edits.tcl).
+#
+# Design repair is on: without it, sign-off of the repaired layout found 6
+# pins over the slew limit on three result words into the merger and one
+# output over the capacitance limit (himlung_rtp_signoff_9_trial).  On the
+# routed top it also counts the antenna diodes toward the fanout limit,
+# which sign-off does not, and buffers those nets as well.
 set ::eco_edits             $::env(LEVEL_DIR)/eco/edits.tcl
 set ::eco_setup_margin      0.2
 set ::eco_hold_margin       0.06
-set ::eco_repair_design     0
+set ::eco_repair_design     1
 set ::eco_sizing_only       1
 set ::eco_repair_hold       1
 set ::eco_reroute_rule_nets 1
 set ::eco_clock_layers      Metal4-TopMetal1
+
+# ----------------------------------------------------------------------------
+# Antenna repair with the placement held
+# ----------------------------------------------------------------------------
+# repair_antennas legalizes its diodes with the detailed placer, which also
+# moved placed cells (39 after the first round of himlung_rtp_eco_4), and
+# a moved cell keeps its old wires.  After that round the router started
+# from 3,010 violations and stopped making progress at 53 on one worker.
+# Here every placed cell is locked while diodes go in, so that only the
+# new diodes move, and a cell that moves all the same stops the round.
+rename repair_antennas eco_stock_repair_antennas
+proc repair_antennas {args} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst [$inst getLocation]
+    }
+  }
+  set diodes_before [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp"]]
+  set status [catch {eco_stock_repair_antennas {*}$args} result]
+  set moved 0
+  foreach {inst location} $held {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  if {$status} {
+    error $result
+  }
+  set diodes [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp"]] - $diodes_before}]
+  puts "eco_timing.tcl: repair_antennas $args added $diodes diodes, [llength $held] cells held, $moved moved"
+  if {$moved} {
+    error "eco_timing.tcl: $moved held cells moved during antenna repair"
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Antenna diodes on the ECO's global route
+# ----------------------------------------------------------------------------
+# The ECO's nets get diodes on their global routes, with 20% of margin, so
+# that fewer rounds follow the detailed route.  On such a round without
+# the placement held (himlung_rtp_eco_4_trial3), the router stopped at
+# once with DRT-1231 on six pins, of which it is not known whether they
+# lie beside the new diodes.  Here the nets of each new diode and of every
+# standard cell within one site of it lose their wires, so that the router lays
+# each pin beside a diode out again; their guides come from the global
+# route, which has routed every net.
+rename global_route eco_stock_global_route
+proc global_route {args} {
+  eco_stock_global_route {*}$args
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_antennas -diode_only -ratio_margin 20
+  set site [ord::microns_to_dbu 0.48]
+  set boxes {}
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list $inst [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    if {![dict exists $before [$inst getName]]} {
+      lappend diodes [lindex $boxes end]
+    }
+  }
+  set nets {}
+  foreach diode $diodes {
+    lassign $diode - dx0 dx1 y0 y1
+    set x0 [expr {$dx0 - $site}]
+    set x1 [expr {$dx1 + $site}]
+    foreach entry $boxes {
+      lassign $entry inst ox0 ox1 oy0 oy1
+      if {$ox1 < $x0 || $ox0 > $x1 || $oy1 <= $y0 || $oy0 >= $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set cleared 0
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco_timing.tcl: [dict size $nets] nets at the new diodes, $cleared of them lost their wires"
+  check_placement -verbose
+}
+
 source $::env(HOOK_DIR)/eco_touched.tcl
