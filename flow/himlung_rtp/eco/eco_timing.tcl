@@ -6,9 +6,8 @@
 # endpoints that the placement estimate read better than extraction.  Hold
 # first, then setup by resizing only, with unchanged cells locked.  Only
 # the touched nets and the trunk are routed again.  The repair uses the
-# stages' repeater set; macro inputs short of hold get their own delay
-# cell, and sink clock nets with a slow edge go on the trunk's rule
-# (edits.tcl).
+# stages' repeater set, and macro inputs short of hold get their own delay
+# cell (edits.tcl).
 #
 # Design repair is on: without it, sign-off of the repaired layout found 6
 # pins over the slew limit on three result words into the merger and one
@@ -27,23 +26,29 @@ set ::eco_clock_layers      Metal4-TopMetal1
 # ----------------------------------------------------------------------------
 # Antenna repair with the placement held
 # ----------------------------------------------------------------------------
-# repair_antennas legalizes its diodes with the detailed placer, which also
-# moved placed cells (39 after the first round of himlung_rtp_eco_4), and
-# a moved cell keeps its old wires.  After that round the router started
-# from 3,010 violations and stopped making progress at 53 on one worker.
-# Here every placed cell is locked while diodes go in, so that only the
-# new diodes move, and a cell that moves all the same stops the round.
+# After the first antenna round of himlung_rtp_eco_4 (63 violations, 103
+# diodes) the router started from 3,010 violations and stopped making
+# progress at 53 on one worker; on a round on the ECO's global route
+# (himlung_rtp_eco_4_trial3) it stopped at once with DRT-1231 on six pins.
+# Whether those pins lie beside the new diodes was not checked.  Here every
+# placed cell is locked while the diodes go in, so that only the diodes
+# move, and a held cell that moves all the same stops the round.  The
+# nets of each new diode and of every standard cell within one site of it
+# then lose their wires, so that the router lays every pin beside a diode
+# out again; their guides come from the ECO's global route, which routes
+# every net.
 rename repair_antennas eco_stock_repair_antennas
 proc repair_antennas {args} {
   set block [ord::get_db_block]
   set held {}
+  set before {}
   foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst [$inst getLocation]
     }
   }
-  set diodes_before [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp"]]
   set status [catch {eco_stock_repair_antennas {*}$args} result]
   set moved 0
   foreach {inst location} $held {
@@ -55,34 +60,10 @@ proc repair_antennas {args} {
   if {$status} {
     error $result
   }
-  set diodes [expr {[llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp"]] - $diodes_before}]
-  puts "eco_timing.tcl: repair_antennas $args added $diodes diodes, [llength $held] cells held, $moved moved"
   if {$moved} {
     error "eco_timing.tcl: $moved held cells moved during antenna repair"
   }
-  return $result
-}
 
-# ----------------------------------------------------------------------------
-# Antenna diodes on the ECO's global route
-# ----------------------------------------------------------------------------
-# The ECO's nets get diodes on their global routes, with 20% of margin, so
-# that fewer rounds follow the detailed route.  On such a round without
-# the placement held (himlung_rtp_eco_4_trial3), the router stopped at
-# once with DRT-1231 on six pins, of which it is not known whether they
-# lie beside the new diodes.  Here the nets of each new diode and of every
-# standard cell within one site of it lose their wires, so that the router lays
-# each pin beside a diode out again; their guides come from the global
-# route, which has routed every net.
-rename global_route eco_stock_global_route
-proc global_route {args} {
-  eco_stock_global_route {*}$args
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  repair_antennas -diode_only -ratio_margin 20
   set site [ord::microns_to_dbu 0.48]
   set boxes {}
   set diodes {}
@@ -118,7 +99,16 @@ proc global_route {args} {
       incr cleared
     }
   }
-  puts "eco_timing.tcl: [dict size $nets] nets at the new diodes, $cleared of them lost their wires"
+  puts "eco_timing.tcl: repair_antennas $args: [llength $diodes] diodes, [expr {[llength $held] / 2}] cells held, [dict size $nets] nets at the diodes, $cleared of them lost their wires"
+  return $result
+}
+
+# The ECO's nets get diodes on their global routes, with 20% of margin, so
+# that fewer rounds follow the detailed route.
+rename global_route eco_stock_global_route
+proc global_route {args} {
+  eco_stock_global_route {*}$args
+  repair_antennas -diode_only -ratio_margin 20
   check_placement -verbose
 }
 
