@@ -112,4 +112,62 @@ proc global_route {args} {
   check_placement -verbose
 }
 
+# ----------------------------------------------------------------------------
+# Pins without access point
+# ----------------------------------------------------------------------------
+# With design repair on and diodes on the global route, the first detailed
+# route stopped within a minute with DRT-1231 (a pin without access point)
+# on six pins of nets that the round had not touched and whose cells had
+# not moved, with no new or moved cell within 3 um of them (the database
+# before the route of the first try of himlung_rtp_eco_5).  The nets on
+# every pin of such cells lose their wires and the route runs again, at
+# most ten times; the router's own messages are read back for the pin
+# names.  On that database the first three tries each named other pins
+# (six, then one, then one).
+rename detailed_route eco_stock_detailed_route
+proc detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {eco_stock_detailed_route {*}$args} result]
+    set messages [utl::teeStringEnd]
+    if {!$status} {
+      return $result
+    }
+    set nets {}
+    foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco_timing.tcl: DRT-1231 names $pin_name, whose cell is not in the design"
+      }
+      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_timing.tcl: DRT-1231 names $pin_name, which is not a connected pin"
+      }
+      foreach cell_iterm [$inst getITerms] {
+        set net [$cell_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    if {![dict size $nets] || $attempt >= 10} {
+      error $result
+    }
+    set cleared 0
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco_timing.tcl: detailed_route try $attempt stopped with DRT-1231; the nets of the cells named, [join [dict keys $nets] {, }], $cleared of which had wires, lose them and the route runs again"
+    if {!$cleared} {
+      error $result
+    }
+  }
+}
+
 source $::env(HOOK_DIR)/eco_touched.tcl
