@@ -24,73 +24,148 @@ set ::eco_reroute_rule_nets 1
 set ::eco_clock_layers      Metal4-TopMetal1
 
 # ----------------------------------------------------------------------------
-# Antenna repair with the placement held
+# Antenna diodes without the legalizer
 # ----------------------------------------------------------------------------
 # After the first antenna round of himlung_rtp_eco_4 (63 violations, 103
-# diodes) the router started from 3,010 violations and stopped making
-# progress at 53 on one worker; on a round on the ECO's global route
-# (himlung_rtp_eco_4_trial3) it stopped at once with DRT-1231 on six pins.
-# Whether those pins lie beside the new diodes was not checked.  Here every
-# placed cell is locked while the diodes go in, so that only the diodes
-# move, and a held cell that moves all the same stops the round.  The
-# nets of each new diode and of every standard cell within one site of it
-# then lose their wires, so that the router lays every pin beside a diode
-# out again; their guides come from the ECO's global route, which routes
-# every net.
-rename repair_antennas eco_stock_repair_antennas
-proc repair_antennas {args} {
-  set block [ord::get_db_block]
-  set held {}
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst [$inst getLocation]
-    }
+# diodes from repair_antennas) the router started from 3,010 violations
+# and stopped making progress at 53 on one worker.  Diodes from
+# repair_antennas on the ECO's global route, with every placed cell
+# locked so that only the diodes moved, made the router stop with
+# DRT-1231 (a pin without access point) on pins of untouched nets, with
+# design repair on and off alike (first tries of himlung_rtp_eco_5); with
+# no diodes on the global route it had not (himlung_rtp_eco_4_trial).
+# repair_antennas legalizes its diodes with the detailed placer.
+#
+# Here the ECO's antenna rounds, after its detailed route, put one
+# sg13g2_antennanp beside each gate pin that check_antennas reports (SRAM
+# inputs among them), on the nearest free sites of the pin's row or of the
+# four rows on either side, without the legalizer and without moving any
+# cell.  One diode's diffusion area
+# (2.0154 um2) raises the technology LEF's cumulative ratio limit on every
+# metal from 200 to over 40,000.  The incremental global route gives the
+# changed nets their guides, and only those nets lose their wires.
+proc eco_free_site {rows boxes x_want y_want width height} {
+  set reach [expr {80 * [lindex $rows 0 3] + $width}]
+  set near {}
+  foreach box $boxes {
+    lassign $box bx0 bx1 by0 by1
+    if {$bx1 < $x_want - $reach || $bx0 > $x_want + $reach
+        || $by1 < $y_want - 5 * $height || $by0 > $y_want + 6 * $height} continue
+    lappend near $box
   }
-  set status [catch {eco_stock_repair_antennas {*}$args} result]
-  set moved 0
-  foreach {inst location} $held {
-    $inst setPlacementStatus PLACED
-    if {[$inst getLocation] ne $location} {
-      incr moved
-    }
-  }
-  if {$status} {
-    error $result
-  }
-  if {$moved} {
-    error "eco_timing.tcl: $moved held cells moved during antenna repair"
-  }
-
-  set site [ord::microns_to_dbu 0.48]
-  set boxes {}
-  set diodes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend boxes [list $inst [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    if {![dict exists $before [$inst getName]]} {
-      lappend diodes [lindex $boxes end]
-    }
-  }
-  set nets {}
-  foreach diode $diodes {
-    lassign $diode - dx0 dx1 y0 y1
-    set x0 [expr {$dx0 - $site}]
-    set x1 [expr {$dx1 + $site}]
-    foreach entry $boxes {
-      lassign $entry inst ox0 ox1 oy0 oy1
-      if {$ox1 < $x0 || $ox0 > $x1 || $oy1 <= $y0 || $oy0 >= $y1} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
+  set best {}
+  foreach row $rows {
+    lassign $row row_y row_x0 row_x1 site orient
+    set dy [expr {abs($row_y - $y_want)}]
+    if {$dy > 4 * $height} continue
+    set k [expr {int(round(($x_want - $row_x0) / double($site)))}]
+    for {set step 0} {$step < 80} {incr step} {
+      set found 0
+      foreach sign {1 -1} {
+        set x [expr {$row_x0 + ($k + $sign * $step) * $site}]
+        if {$x < $row_x0 || $x + $width > $row_x1} continue
+        set free 1
+        foreach box $near {
+          lassign $box bx0 bx1 by0 by1
+          if {$bx1 > $x && $bx0 < $x + $width && $by1 > $row_y && $by0 < $row_y + $height} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set found 1
+        set cost [expr {abs($x - $x_want) + $dy}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $x $row_y $orient]
         }
       }
+      if {$found} break
     }
   }
+  return $best
+}
+
+proc repair_antennas {args} {
+  set block [ord::get_db_block]
+  set report [file join $::env(REPORTS_DIR) eco_antenna_round.log]
+  check_antennas -report_file $report
+  set pins {}
+  set stream [open $report]
+  set pin ""
+  set net ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        error "eco_timing.tcl: $report names a violation outside a pin: $line"
+      }
+      dict set pins $pin $net
+    }
+  }
+  close $stream
+  if {![dict size $pins]} {
+    error "eco_timing.tcl: check_antennas found violations, and $report names no pin"
+  }
+
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient]]
+  }
+  set halo [ord::microns_to_dbu 2]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set grow [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
+    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}] \
+                        [expr {[$box yMin] - $grow}] [expr {[$box yMax] + $grow}]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+
+  global_route -start_incremental
+  set nets {}
+  set count 0
+  foreach pin_name [dict keys $pins] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_timing.tcl: the antenna report names $pin_name, whose cell is not in the design"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_timing.tcl: the antenna report names $pin_name, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "eco_timing.tcl: $pin_name has no pin shape"
+    }
+    set near [eco_free_site $rows $boxes $pin_x [expr {$pin_y - $height / 2}] $width $height]
+    if {![llength $near]} {
+      error "eco_timing.tcl: no free site within 80 sites of $pin_name"
+    }
+    lassign $near - x y orient
+    while {[$block findInst eco_antenna_$count] ne "NULL"} {
+      incr count
+    }
+    set diode [odb::dbInst_create $block $master eco_antenna_$count]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend boxes [list $x [expr {$x + $width}] $y [expr {$y + $height}]]
+    dict set nets [$net getName] $net
+  }
+  global_connect
   set cleared 0
   foreach net [dict values $nets] {
     set wire [$net getWire]
@@ -99,17 +174,9 @@ proc repair_antennas {args} {
       incr cleared
     }
   }
-  puts "eco_timing.tcl: repair_antennas $args: [llength $diodes] diodes, [expr {[llength $held] / 2}] cells held, [dict size $nets] nets at the diodes, $cleared of them lost their wires"
-  return $result
-}
-
-# The ECO's nets get diodes on their global routes, with 20% of margin, so
-# that fewer rounds follow the detailed route.
-rename global_route eco_stock_global_route
-proc global_route {args} {
-  eco_stock_global_route {*}$args
-  repair_antennas -diode_only -ratio_margin 20
+  global_route -end_incremental
   check_placement -verbose
+  puts "eco_timing.tcl: antenna round: [dict size $pins] gates over the ratio on [dict size $nets] nets, one diode beside each, $cleared nets lost their wires"
 }
 
 # ----------------------------------------------------------------------------
