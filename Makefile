@@ -76,7 +76,7 @@ check-placed: place-rtp_partition
 # with their checksums
 HANDOFF := build/handoff
 
-handoff: eco-rtp_partition abstract-rtp_partition eco-himlung_rtp abstract-himlung_rtp
+handoff: eco-rtp_partition abstract-rtp_partition eco2-himlung_rtp abstract-himlung_rtp
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/rtp_partition $(HANDOFF)/himlung_rtp
 	cp $(PARTITION_HANDOFF)/6_final.gds $(HANDOFF)/rtp_partition/rtp_partition.gds
 	cp $(PARTITION_HANDOFF)/6_final.v $(HANDOFF)/rtp_partition/rtp_partition.v

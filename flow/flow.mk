@@ -198,8 +198,42 @@ TOP_ECO := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco
 $(eval $(call eco_level,rtp_partition,$(PARTITION_HANDOFF),flow/scripts/eco_touched.tcl))
 $(eval $(call eco_level,himlung_rtp,$(TOP_ECO),flow/scripts/eco_touched.tcl))
 
+# ----------------------------------------------------------------------------
+# Second ECO round of the top
+# ----------------------------------------------------------------------------
+# The router of the first round lays out again some nets that the round
+# did not touch, around the ones it routes, and such a net can come out
+# over a limit that the round's repair had met on the base's extraction
+# (run record "Top closure of the configuration change", section 5).  The
+# second round repairs the first round's layout on sign-off's extraction
+# of it, with the procedures of the first (flow/himlung_rtp/eco2).
+TOP_ECO2 := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco2
+
+$(call content_stamp,$(call eco_stamp,himlung_rtp,eco2),$(wildcard flow/himlung_rtp/eco2/*.tcl flow/himlung_rtp/eco/*.tcl) flow/scripts/eco_touched.tcl)
+
+build/signoff/himlung_rtp_eco_rc/parasitics/slow_1p08V_125C.spef: $(TOP_ECO)/6_final.odb
+	signoff run signoff/himlung_rtp.toml -D variant=eco --only parasitics -j $(SIGNOFF_J) \
+	  --out build/signoff/himlung_rtp_eco_rc
+
+$(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO)/6_final.odb \
+    build/signoff/himlung_rtp_eco_rc/parasitics/slow_1p08V_125C.spef \
+    $(call eco_stamp,himlung_rtp,eco2)
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/himlung_rtp/eco2/eco_timing.tcl) \
+	  ECO_RESULTS=$(abspath $(TOP_ECO2)) RUN_LOG_NAME_STEM=eco2_timing \
+	  ECO_SPEF_DIR=$(abspath build/signoff/himlung_rtp_eco_rc/parasitics)
+
+$(TOP_ECO2)/6_final.odb: $(TOP_ECO2)/6_1_fill.odb
+	cp $(TOP_ECO2)/6_1_fill.sdc $(TOP_ECO2)/6_final.sdc
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 do-6_report
+
+$(TOP_ECO2)/6_final.gds: $(TOP_ECO2)/6_final.odb
+	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 do-gds
+
+.PHONY: eco2-himlung_rtp
+eco2-himlung_rtp: $(TOP_ECO2)/6_final.gds
+
 # the top that is handed off
-TOP_HANDOFF := $(TOP_ECO)
+TOP_HANDOFF := $(TOP_ECO2)
 
 eco_orfs = $(call flow_orfs,rtp_partition) FLOW_VARIANT=eco
 
@@ -252,7 +286,7 @@ TOP_VIEWS := $(TOP_HANDOFF)/himlung_rtp.lef \
 # (flow/himlung_rtp/wire_rc.tcl) name both the slow and the fast one, so
 # the sessions take the platform's values.  A view is timed on the
 # extraction, not on the estimate.
-top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco \
+top_eco_orfs = $(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco2 \
                LAYER_PARASITICS_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # The top's flow lists no typical view of the partition (its stages time

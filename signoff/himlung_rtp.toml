@@ -8,10 +8,10 @@ design  = "design.json"
 # the top's DRC ran past its time-out at the default (first pass)
 patience = 4
 
-# the routed layout judged: the timing ECO round's (eco) or the routed
-# base (-D variant=base)
+# the routed layout judged: the second timing ECO round's (eco2), the
+# first round's (-D variant=eco) or the routed base (-D variant=base)
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/base/1_2_yosys.v"

@@ -1,0 +1,42 @@
+# ============================================================================
+# eco_timing.tcl : second ECO round of the top, on the first round's layout
+# ============================================================================
+
+# The first round (flow/himlung_rtp/eco/eco_timing.tcl) repaired the routed
+# base on sign-off's extraction of the base.  Its router laid out again
+# some nets that it had not touched, and one of them, a partition result
+# word into the merger, came out over the slow corner's slew limit
+# (himlung_rtp_signoff_10).  This round reads sign-off's extraction of the
+# first round's layout and repairs what is left, with the first round's
+# procedures and options except those set below.
+#
+# The first round's script defines its procedures and options and then
+# sources the shared round (flow/scripts/eco_touched.tcl).  It is read here
+# with that last step held back, so that the options below take its place.
+set eco2_touched [file normalize $::env(HOOK_DIR)/eco_touched.tcl]
+set eco2_held 0
+rename source eco2_source
+proc source {args} {
+  if {[llength $args] == 1 && [file normalize [lindex $args 0]] eq $::eco2_touched} {
+    incr ::eco2_held
+    return
+  }
+  uplevel 1 [list eco2_source {*}$args]
+}
+eco2_source $::env(LEVEL_DIR)/eco/eco_timing.tcl
+rename source {}
+rename eco2_source source
+if {$eco2_held != 1} {
+  error "eco2/eco_timing.tcl: the first round's script sourced the shared round $eco2_held times, not once"
+}
+
+# Only what the first round's layout misses: hold under 0.03 ns (the first
+# round met 0.06 ns on its estimate, and sign-off measured it), setup
+# under 0.1 ns, and slew and capacitance with design repair's 20% margin.
+# The clock trunk keeps its wires, so that the router has fewer nets to
+# lay out around; whether the first round's rerouted trunk is what made it
+# lay out untouched nets again was not checked.
+set ::eco_setup_margin      0.1
+set ::eco_hold_margin       0.03
+set ::eco_reroute_rule_nets 0
+source $::env(HOOK_DIR)/eco_touched.tcl
