@@ -209,7 +209,7 @@ $(eval $(call eco_level,himlung_rtp,$(TOP_ECO),flow/scripts/eco_touched.tcl))
 # of it, with the procedures of the first (flow/himlung_rtp/eco2).
 TOP_ECO2 := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco2
 
-$(call content_stamp,$(call eco_stamp,himlung_rtp,eco2),$(wildcard flow/himlung_rtp/eco2/*.tcl flow/himlung_rtp/eco/*.tcl) flow/scripts/eco_touched.tcl)
+$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco2),$(wildcard flow/himlung_rtp/eco2/*.tcl flow/himlung_rtp/eco/*.tcl) flow/scripts/eco_touched.tcl))
 
 build/signoff/himlung_rtp_eco_rc/parasitics/slow_1p08V_125C.spef: $(TOP_ECO)/6_final.odb
 	signoff run signoff/himlung_rtp.toml -D variant=eco --only parasitics -j $(SIGNOFF_J) \
