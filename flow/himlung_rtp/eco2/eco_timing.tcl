@@ -33,10 +33,9 @@ if {$eco2_held != 1} {
 # Only what the first round's layout misses: hold under 0.03 ns (the first
 # round met 0.06 ns on its estimate, and sign-off measured it), setup
 # under 0.1 ns, and slew and capacitance with design repair's 20% margin.
-# The clock trunk keeps its wires, so that the router has fewer nets to
-# lay out around; whether the first round's rerouted trunk is what made it
-# lay out untouched nets again was not checked.
+# The trunk is routed again as in the first round: left with its wires,
+# five of its nets came out of this round's route with partial
+# extraction at sign-off (himlung_rtp_eco2_5_try1).
 set ::eco_setup_margin      0.1
 set ::eco_hold_margin       0.03
-set ::eco_reroute_rule_nets 0
 source $::env(HOOK_DIR)/eco_touched.tcl
