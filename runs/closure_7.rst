@@ -122,3 +122,43 @@ The top's sign-off counts each partition at the power that its
 configuration states.  It now states 81.383 mW, the figure of
 ``rtp_partition_signoff_10``; ``make macro-power`` passes at +0.00%.  The
 former 80.095 mW was that of ``rtp_partition_signoff_7``.
+
+5. The second ECO round
+-----------------------
+
+Sign-off of ``himlung_rtp_eco_5`` (``himlung_rtp_signoff_10_round1``,
+stopped by hand once the second round was ready, not recorded) passed
+antennas, slack, clocks, parasitics, routing, power, IR and 15 further
+checks before it was stopped, with DRC, LVS, mutants, levels and goals not
+finished.  Electrical failed on one net::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst
+      u_result_merger.input_word[15]$_DFF_P_/D 2.606 ns (at most 2.507),
+      diode_load_52/A 2.606 ns (at most 2.507)
+
+The net, ``part_result_data[15]``, runs 1.4 mm from partition 0's output
+to the merger.  None of its cells changed in the round.  On sign-off's
+extraction of the base it had 1.336 ns at the merger; the round's router
+laid it out again (37 DEF lines in the base, 22 after the round), and it
+extracted at 405 fF of wire and 2.606 ns.  Design repair had buffered the
+three nets of this kind that the trial's sign-off had named (those of
+``input_word[5]``, ``[17]`` and ``[19]``), which it saw over the limit on
+the base.
+
+The second round (``flow/himlung_rtp/eco2``) repairs the first round's
+layout on sign-off's extraction of it, with the first round's
+procedures, hold and setup margins of 0.03 and 0.1 ns, and design repair.
+Its first try (``himlung_rtp_eco2_5_try1``, commit ``1ed8538``) kept the
+trunk's wires.  It read the flow-mode setup at -0.015 ns and hold at
++0.047 ns, inserted 9 buffers in 12 nets, resized one cell, routed 277
+nets to 0 violations and put 6 diodes on 5 nets.  Its sign-off run
+(``himlung_rtp_signoff_11_try1``, stopped by hand) passed electrical,
+slack, clocks and antennas, and failed parasitics::
+
+    fail slow_1p08V_125C: 5 of 32896 loaded nets have no or partial
+      parasitics (unrouted or open?): core_clk, clk_partition_late_net21096,
+      clk_partition_late_net21092, clk_east_pin, clk_spine
+
+as a touched-only round had done on ``clk_spine`` before the trunk was
+routed again in every round.  The second round now routes the trunk
+again, as the first does.

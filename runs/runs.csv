@@ -153,3 +153,13 @@ himlung_rtp_eco_4,26d50b3,himlung_rtp,eco,-0.116,,0.053,,53,,ECO of himlung_rtp_
 himlung_rtp_eco_4_trial,26d50b3,himlung_rtp,eco,,,,,0,,trial of himlung_rtp_eco_4 from a copy of the scripts outside the tree with no antenna round: the same repair; 1298 nets routed to 0 violations; written as variant trial (not handed off; its antenna violations stay)
 himlung_rtp_signoff_9_trial,524e89e,himlung_rtp,signoff,0.247,0.00,0.057,,0,702700,whole signoff run without --record on himlung_rtp_eco_4_trial (-D variant=trial): SIGNOFF FAIL with 27 passed (slack DRC LVS IR power bench gatesim mutants levels goals among them); antenna fails (63 nets; worst 207.48); electrical fails (6 slew pins up to 2.705 ns against 2.507; 1 pin 608.7 fF against 600); clocks fail (2 pins 151.12 ps against 150 at typ); record fails as the run did not record; power 331.77 mW (excerpt runs/himlung_rtp_signoff_9_trial.txt)
 himlung_rtp_eco_4_trial3,d2b7bf2,himlung_rtp,eco,-0.114,,0.053,,,,trial of the top's ECO from a copy of the scripts outside the tree with design repair on (4 slew; 20 fanout and 17 capacitance violations; 45 buffers in 40 nets) and antenna diodes on the ECO's global route (-diode_only -ratio_margin 20: 82 violations; 116 diodes); 2078 nets rerouted; detailed routing stopped at once with DRT-1231 on 6 pins without an access point (two clock buffers among them); not routed
+himlung_rtp_eco_5_try1,1f3da3a,himlung_rtp,eco,-0.114,,0.053,,,,top ECO with design repair on (45 buffers in 40 nets) and repair_antennas on the ECO's global route with every placed cell locked: 116 diodes and 0 of the 34047 held cells moved; a clock slew rule on the base extraction put no net on the trunk rule; stopped by hand at the start of detailed routing
+himlung_rtp_eco_5_try2,f3f5ae9,himlung_rtp,eco,-0.114,,0.053,,,,as try1 with the nets of each new diode and of every standard cell within one site of it cleared (226 nets; 143 had wires): detailed routing stopped with DRT-1231 on the same six pins as himlung_rtp_eco_4_trial3
+exp_eco5_pre_route,f3f5ae9,himlung_rtp,eco,,,,,,,try2 written before its detailed route (a copy of the script outside the tree): the six DRT-1231 cells unchanged and unmoved with their wires kept; no new or resized or moved cell within 3 um and none in their runs of abutting cells; routed again from it with the nets of the named pins cleared: 6 then 1 then 1 pins and stopped at the third try
+himlung_rtp_eco_5_try3,f49de5b,himlung_rtp,eco,-0.114,,0.053,,,,as try2 with the route tried again after DRT-1231 and the nets of the named cells cleared: the tries named 6 then 1 then 1 then 7 pins; stopped by hand in the fifth try
+exp_eco5_no_design_repair,f49de5b,himlung_rtp,eco,-0.116,,0.053,,,,try3's scripts outside the tree with design repair off and diodes on the global route (100 diodes): DRT-1231 on clkbuf_4_9__f_u_window_filter.gen_box[22].bank_0_clk/X and _23387_/A1 at the first route
+exp_antenna_trial,4177583,himlung_rtp,eco,,,,,0,,the ECO's own antenna procedures outside the tree on the layout of himlung_rtp_eco_4_trial: 71 diodes beside the 71 gates of the 63 nets over the ratio; the route went from 1525 violations to 0 in 7 iterations; check_antennas then 0
+himlung_rtp_eco_5,4177583,himlung_rtp,eco,-0.114,,0.053,,0,,top ECO round 1 on sign-off's extraction of himlung_rtp_stage_4 (setup -0.757 hold -0.024): 7 SRAM input delay cells; design repair 45 buffers in 40 nets; 175 hold cells; 7 resized; 2078 of 2321 touched nets routed again; route 13653 to 0 violations; antenna rounds of 80 and 8 diodes (77 and 3 nets) each routed to 0; check_antennas 0
+himlung_rtp_signoff_10_round1,4177583,himlung_rtp,signoff,,,,,,,whole signoff run with --record on himlung_rtp_eco_5 stopped by hand once round 2 was ready (not recorded): 23 checks pass (antenna slack clocks parasitics routing power ir gatesim coverage macros bench among them); electrical fails (part_result_data[15] at 2.606 ns against 2.507 at slow and the diode on it); drc lvs mutants levels goals not finished
+himlung_rtp_eco2_5_try1,1ed8538,himlung_rtp,eco,-0.043,,0.047,,0,,top ECO round 2 on sign-off's extraction of himlung_rtp_eco_5 (flow mode setup -0.015 hold +0.047) with the trunk's wires kept: design repair 9 buffers in 12 nets and 1 resized; no hold repair; 277 of 290 touched nets routed again; route 5928 to 0; one antenna round (6 diodes on 5 nets) routed to 0
+himlung_rtp_signoff_11_try1,1ed8538,himlung_rtp,signoff,,,,,,,whole signoff run with --record on himlung_rtp_eco2_5_try1 stopped by hand after its first 20 checks (not recorded): parasitics fails with 5 trunk nets partly extracted (core_clk clk_spine clk_east_pin clk_partition_late_net21092 and 21096); electrical slack clocks antenna pass
