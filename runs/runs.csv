@@ -163,3 +163,6 @@ himlung_rtp_eco_5,4177583,himlung_rtp,eco,-0.114,,0.053,,0,,top ECO round 1 on s
 himlung_rtp_signoff_10_round1,4177583,himlung_rtp,signoff,,,,,,,whole signoff run with --record on himlung_rtp_eco_5 stopped by hand once round 2 was ready (not recorded): 23 checks pass (antenna slack clocks parasitics routing power ir gatesim coverage macros bench among them); electrical fails (part_result_data[15] at 2.606 ns against 2.507 at slow and the diode on it); drc lvs mutants levels goals not finished
 himlung_rtp_eco2_5_try1,1ed8538,himlung_rtp,eco,-0.043,,0.047,,0,,top ECO round 2 on sign-off's extraction of himlung_rtp_eco_5 (flow mode setup -0.015 hold +0.047) with the trunk's wires kept: design repair 9 buffers in 12 nets and 1 resized; no hold repair; 277 of 290 touched nets routed again; route 5928 to 0; one antenna round (6 diodes on 5 nets) routed to 0
 himlung_rtp_signoff_11_try1,1ed8538,himlung_rtp,signoff,,,,,,,whole signoff run with --record on himlung_rtp_eco2_5_try1 stopped by hand after its first 20 checks (not recorded): parasitics fails with 5 trunk nets partly extracted (core_clk clk_spine clk_east_pin clk_partition_late_net21092 and 21096); electrical slack clocks antenna pass
+himlung_rtp_eco2_5,5ad0ced,himlung_rtp,eco,-0.043,,0.047,,0,704475,top ECO round 2 on sign-off's extraction of himlung_rtp_eco_5 with the trunk routed again: design repair 9 buffers in 12 nets and 1 resized; no hold repair; setup estimate -0.043 in the flow mode (core_rst_n to the merger's reset pins); 296 of 309 touched nets routed again; route 5975 to 0; one antenna round (9 diodes on 8 nets) routed 621 to 0; check_antennas 0; the hand-off layout
+himlung_rtp_signoff_12,4005619,himlung_rtp,signoff,0.229,0.00,0.044,,0,704475,whole signoff run with --record on himlung_rtp_eco2_5: SIGNOFF PASS (30 pass; frozen rebuilt faults record not applicable); power 336.919 mW; IR 0.849% (VDD); clock slew 126.97 ps; mutant survivors 31 and 101 (96.7%); bench 62 s; DRC 862 rules clean; 34 figures written to runs/signoff.csv (excerpt runs/himlung_rtp_signoff_12.txt)
+own_checks_eco2_5,4005619,both,own,0.081,,0.044,,,,every own check on himlung_rtp_eco2_5 and rtp_partition_eco_9: handoff-check scan-flush gate-xcheck bist-gate macro-power (+0.00%) pass; flat timing setup +0.081 ns hold +0.044 ns; clock tree skew 0.622 ns insertion 4.512 ns (slow) 0.289 and 2.017 ns (fast) trunk met; ir-em top 0.814% (VDD) partition 0.056% both at 1.25 x 1.087%; current density 38.75% (top) and 34.78% (partition); utilization fails: top 45.8% of 1957665 um2; latency fails as listed (23 cycles)
