@@ -162,3 +162,42 @@ slack, clocks and antennas, and failed parasitics::
 as a touched-only round had done on ``clk_spine`` before the trunk was
 routed again in every round.  The second round now routes the trunk
 again, as the first does.
+
+6. Sign-off of the hand-off layout
+----------------------------------
+
+The second round with the trunk routed again (``himlung_rtp_eco2_5``,
+commit ``5ad0ced``) made the same repair as its first try, routed 296 of
+309 touched nets from 5,975 violations to 0, and put 9 diodes on the 8
+nets that were then over the ratio; after their route ``check_antennas``
+found none.  Its whole ``signoff`` run, recorded in ``signoff.csv``
+(``himlung_rtp_signoff_12``, excerpt in ``himlung_rtp_signoff_12.txt``),
+gives SIGNOFF PASS with 30 checks passing.  The table compares it with the
+trial of the earlier record.
+
+=========================  ===================  =====================
+Sign-off                   Trial (eco_4 trial)  ``himlung_rtp_eco2_5``
+=========================  ===================  =====================
+Setup, slow                +0.247 ns            +0.229 ns
+Hold, fast                 +0.057 ns            +0.044 ns
+Nets over the antenna      63                   0
+ratio
+Slew pins over, slow       6 (2.705 ns)         0
+Capacitance pins over      1 (608.7 fF)         0
+Clock slew, typical        151.12 ps            126.97 ps
+Power at the workload      331.77 mW            336.919 mW
+Whole run                  FAIL                 PASS
+=========================  ===================  =====================
+
+The own checks on the hand-off layout (``own_checks_eco2_5``) pass except
+the two that are listed: the top's own utilization, now 45.8% with the
+repair buffers and diodes, and the hit latency.  Flat timing gives setup
++0.081 ns and hold +0.044 ns, and the flat clock tree a skew of 0.622 ns
+and an insertion of 4.512 ns at the slow corner, against 0.7 and 5.1 ns.
+
+The top was closed with two ECO rounds on its routed base, against the
+single stage that the design review's finding W2 set as its fix.  The
+first round's router lays out again nets that the round did not touch,
+and the second round repaired the one of them that came out over a limit.
+`make strict-antenna` was not run on this layout before the record was
+written.
