@@ -249,16 +249,16 @@ current figures.
 ==========  ========================================  ===============
 Chains      Path                                      Flip-flops
 ==========  ========================================  ===============
-0 2 4 6     Chain 0 of ``u_partition_0`` to ``_3``,   5,140 each
+0 2 4 6     Chain 0 of ``u_partition_0`` to ``_3``,   5,258 each
             then top registers
-1 3 5       Chain 1 of ``u_partition_0`` to ``_2``,   5,141 each
+1 3 5       Chain 1 of ``u_partition_0`` to ``_2``,   5,260 each
             then top registers
-7           Chain 1 of ``u_partition_3``, top         5,380
+7           Chain 1 of ``u_partition_3``, top         5,498
             registers, lockup latch, ring registers
 ==========  ========================================  ===============
 
-The partition's own chains hold 4,478 (chain 0) and 4,479 (chain 1)
-flip-flops, and the block holds 41,363 in all.
+The partition's own chains hold 4,595 (chain 0) and 4,596 (chain 1)
+flip-flops, and the block holds 42,310 in all.
 
 A shift runs as follows.
 
@@ -271,7 +271,7 @@ A shift runs as follows.
 3. Set ``test_se`` to 1, which also opens every clock gate.
 4. Apply ``test_si`` and strobe ``test_so`` at the falling edge, as the
    scan flush does. Each side has 25 ns.
-5. Shift 5,380 cycles to load or unload the longest chain.
+5. Shift 5,498 cycles to load or unload the longest chain.
 
 Only the shift is timed. No capture mode is constrained.
 
@@ -368,8 +368,8 @@ the check.
 =====================
 
 The block is not signed off. Both levels pass their whole sign-off runs,
-and the README names those runs and the own check that fails (sections
-"Targets and results" and "Closed and open"). The following limitations
+and the README names those runs and the two own checks that fail
+(sections "Targets and results" and "Closed and open"). The following limitations
 stand on the delivered layouts.
 
 * The pair rate meets its goal on the sustained workload, whose events give
@@ -379,7 +379,7 @@ stand on the delivered layouts.
   0.852 to 0.947 over eight other seeds (section 12.3). A source of seeds
   that knows each track's pairs could order the tracks as the workload
   does.
-* The top's own area is used to 44.0% against 52%, because the narrower
+* The top's own area is used to 45.8% against 52%, because the narrower
   column of a 1.5:1 die did not route.
 * An uncontended hit reaches the solver input register 8 cycles after the
   west port, but the solver starts it only in a lane's next start slot, 9 to
