@@ -126,7 +126,7 @@ former 80.095 mW was that of ``rtp_partition_signoff_7``.
 5. The second ECO round
 -----------------------
 
-Sign-off of ``himlung_rtp_eco_5`` (``himlung_rtp_signoff_10_round1``,
+Sign-off of ``himlung_rtp_eco_5`` (``himlung_rtp_signoff_10``,
 stopped by hand once the second round was ready, not recorded) passed
 antennas, slack, clocks, parasitics, routing, power, IR and 15 further
 checks before it was stopped, with DRC, LVS, mutants, levels and goals not

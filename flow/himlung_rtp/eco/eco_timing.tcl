@@ -32,17 +32,17 @@ set ::eco_clock_layers      Metal4-TopMetal1
 # repair_antennas on the ECO's global route, with every placed cell
 # locked so that only the diodes moved, made the router stop with
 # DRT-1231 (a pin without access point) on pins of untouched nets, with
-# design repair on and off alike (first tries of himlung_rtp_eco_5); with
-# no diodes on the global route it had not (himlung_rtp_eco_4_trial).
-# repair_antennas legalizes its diodes with the detailed placer.
+# design repair on (himlung_rtp_eco_5_try2) and off
+# (exp_eco5_no_design_repair) alike; with no diodes on the global route
+# it had not (himlung_rtp_eco_4_trial).  repair_antennas legalizes its
+# diodes with the detailed placer.
 #
 # Here the ECO's antenna rounds, after its detailed route, put one
 # sg13g2_antennanp beside each gate pin that check_antennas reports (SRAM
 # inputs among them), on the nearest free sites of the pin's row or of the
 # four rows on either side, without the legalizer and without moving any
-# cell.  One diode's diffusion area
-# (2.0154 um2) raises the technology LEF's cumulative ratio limit on every
-# metal from 200 to over 40,000.  The incremental global route gives the
+# cell.  One diode's diffusion area (2.0154 um2) raises the technology
+# LEF's cumulative ratio limit on every metal from 200 to over 40,000.  The incremental global route gives the
 # changed nets their guides, and only those nets lose their wires.
 proc eco_free_site {rows boxes x_want y_want width height} {
   set reach [expr {80 * [lindex $rows 0 3] + $width}]
@@ -186,7 +186,7 @@ proc repair_antennas {args} {
 # route stopped within a minute with DRT-1231 (a pin without access point)
 # on six pins of nets that the round had not touched and whose cells had
 # not moved, with no new or moved cell within 3 um of them (the database
-# before the route of the first try of himlung_rtp_eco_5).  The nets on
+# of himlung_rtp_eco_5_try2 before its route).  The nets on
 # every pin of such cells lose their wires and the route runs again, at
 # most ten times; the router's own messages are read back for the pin
 # names.  On that database the first three tries each named other pins

@@ -31,8 +31,9 @@ if {$eco2_held != 1} {
 }
 
 # Only what the first round's layout misses: hold under 0.03 ns (the first
-# round met 0.06 ns on its estimate, and sign-off measured it), setup
-# under 0.1 ns, and slew and capacitance with design repair's 20% margin.
+# round repaired to 0.06 ns on its estimate, and this round reads +0.047 ns
+# on sign-off's extraction of its layout), setup under 0.1 ns, and slew and
+# capacitance with design repair's 20% margin.
 # The trunk is routed again as in the first round: left with its wires,
 # five of its nets came out of this round's route with partial
 # extraction at sign-off (himlung_rtp_eco2_5_try1).
