@@ -5,7 +5,8 @@ This record covers the top's timing ECO on the routed base
 ``himlung_rtp_stage_4`` (layout of commit ``b2ec838``) and the views of
 ``rtp_partition_eco_9``, from the stop of ``himlung_rtp_eco_4`` (run record
 "Partition closure of the configuration change", sections 4 to 6) to the
-hand-off layout ``himlung_rtp_eco_5``.  The runs named here are listed in
+hand-off layout ``himlung_rtp_eco2_5`` of a second round.  The runs named
+here are listed in
 ``runs.csv``.  Slack is at the slow corner (1.08 V, 125 C) unless a corner
 is named.
 
@@ -34,11 +35,12 @@ checked here and is not it:
   sign-off had extracted, no new, resized or moved cell lay within 3 um of
   any of them, and no run of abutting cells that holds one of them held a
   changed cell.
-- Reading the router's messages back and clearing the nets of the cells
-  named, the route was tried again from that database and in the ECO
-  (``himlung_rtp_eco_5_try3``, commit ``f49de5b``).  The four tries named
-  6, 1, 1 and 7 pins, each try other pins than the one before, and the
-  run was stopped by hand in the fifth.
+- Reading the router's messages back and clearing the nets of the named
+  pins, the route was tried again from that database: the tries named 6,
+  1 and 1 pins, and the third stopped the session.  Clearing every net of
+  the named cells in the ECO itself (``himlung_rtp_eco_5_try3``, commit
+  ``f49de5b``), four tries named 6, 1, 1 and 7 pins, each try other pins
+  than the one before, and the run was stopped by hand in the fifth.
 - With design repair off and the diodes on the global route
   (``exp_eco5_no_design_repair``, scripts outside the tree), the route
   stopped with DRT-1231 on the first two of the same pins.  With design
@@ -81,8 +83,9 @@ Design repair (now on)                  4 slew, 20 fanout and 17 capacitance
 Hold repair                             175 delay cells, estimate +0.060 ns
 Setup repair, sizing only               7 cells resized, estimate -0.114 ns
 Nets routed again                       2,078 of 2,321 touched nets
-Detailed route                          13,653 violations, 0 after 6
-                                        iterations (9 min 53 s at 8 threads)
+Detailed route                          13,653 violations, 0 in the
+                                        seventh iteration (9 min 53 s at 8
+                                        threads)
 Antenna round 1                         80 gates on 77 nets, 80 diodes; route
                                         to 0 violations (6 min 45 s)
 Antenna round 2                         8 gates on 3 nets, 8 diodes; route to
@@ -113,7 +116,8 @@ extraction the ECO's own timing read 120 ps at slow, so a rule on the
 base extraction cannot find the net.  A rule that put such nets on the
 trunk's wider rule before repair (commit ``1f3da3a``) found none and was
 taken out.  On the flow's own extraction of ``himlung_rtp_eco_5`` the
-same session read 127 ps at worst on a register clock pin at typical.
+same session read 127 ps at worst on a register clock pin at typical,
+and sign-off of the hand-off layout reads 126.97 ps (section 6).
 
 4. Partition power at the top
 -----------------------------
@@ -128,9 +132,9 @@ former 80.095 mW was that of ``rtp_partition_signoff_7``.
 
 Sign-off of ``himlung_rtp_eco_5`` (``himlung_rtp_signoff_10``,
 stopped by hand once the second round was ready, not recorded) passed
-antennas, slack, clocks, parasitics, routing, power, IR and 15 further
-checks before it was stopped, with DRC, LVS, mutants, levels and goals not
-finished.  Electrical failed on one net::
+26 checks before it was stopped, antennas, slack, clocks, parasitics,
+routing, power, IR, LVS and mutants among them, with DRC, levels and goals
+not finished.  Electrical failed on one net::
 
     fail slew/func/slow_1p08V_125C: 2 pins over; worst
       u_result_merger.input_word[15]$_DFF_P_/D 2.606 ns (at most 2.507),
@@ -199,5 +203,5 @@ The top was closed with two ECO rounds on its routed base, against the
 single stage that the design review's finding W2 set as its fix.  The
 first round's router lays out again nets that the round did not touch,
 and the second round repaired the one of them that came out over a limit.
-`make strict-antenna` was not run on this layout before the record was
+``make strict-antenna`` was not run on this layout before the record was
 written.

@@ -160,7 +160,7 @@ himlung_rtp_eco_5_try3,f49de5b,himlung_rtp,eco,-0.114,,0.053,,,,as try2 with the
 exp_eco5_no_design_repair,f49de5b,himlung_rtp,eco,-0.116,,0.053,,,,try3's scripts outside the tree with design repair off and diodes on the global route (100 diodes): DRT-1231 on clkbuf_4_9__f_u_window_filter.gen_box[22].bank_0_clk/X and _23387_/A1 at the first route
 exp_antenna_trial,4177583,himlung_rtp,eco,,,,,0,,the ECO's own antenna procedures outside the tree on the layout of himlung_rtp_eco_4_trial: 71 diodes beside the 71 gates of the 63 nets over the ratio; the route went from 1525 violations to 0 in 7 iterations; check_antennas then 0
 himlung_rtp_eco_5,4177583,himlung_rtp,eco,-0.114,,0.053,,0,,top ECO round 1 on sign-off's extraction of himlung_rtp_stage_4 (setup -0.757 hold -0.024): 7 SRAM input delay cells; design repair 45 buffers in 40 nets; 175 hold cells; 7 resized; 2078 of 2321 touched nets routed again; route 13653 to 0 violations; antenna rounds of 80 and 8 diodes (77 and 3 nets) each routed to 0; check_antennas 0
-himlung_rtp_signoff_10,4177583,himlung_rtp,signoff,,,,,,,whole signoff run with --record on himlung_rtp_eco_5 stopped by hand once round 2 was ready (not recorded): 23 checks pass (antenna slack clocks parasitics routing power ir gatesim coverage macros bench among them); electrical fails (part_result_data[15] at 2.606 ns against 2.507 at slow and the diode on it); drc lvs mutants levels goals not finished
+himlung_rtp_signoff_10,4177583,himlung_rtp,signoff,,,,,,,whole signoff run with --record on himlung_rtp_eco_5 stopped by hand once round 2 was ready (not recorded): 26 checks pass (antenna slack clocks parasitics routing power ir lvs mutants gatesim among them); electrical fails (part_result_data[15] at 2.606 ns against 2.507 at slow and the diode on it); drc levels goals not finished
 himlung_rtp_eco2_5_try1,1ed8538,himlung_rtp,eco,-0.043,,0.047,,0,,top ECO round 2 on sign-off's extraction of himlung_rtp_eco_5 (flow mode setup -0.015 hold +0.047) with the trunk's wires kept: design repair 9 buffers in 12 nets and 1 resized; no hold repair; 277 of 290 touched nets routed again; route 5928 to 0; one antenna round (6 diodes on 5 nets) routed to 0
 himlung_rtp_signoff_11_try1,1ed8538,himlung_rtp,signoff,,,,,,,whole signoff run with --record on himlung_rtp_eco2_5_try1 stopped by hand after its first 20 checks (not recorded): parasitics fails with 5 trunk nets partly extracted (core_clk clk_spine clk_east_pin clk_partition_late_net21092 and 21096); electrical slack clocks antenna pass
 himlung_rtp_eco2_5,5ad0ced,himlung_rtp,eco,-0.043,,0.047,,0,704475,top ECO round 2 on sign-off's extraction of himlung_rtp_eco_5 with the trunk routed again: design repair 9 buffers in 12 nets and 1 resized; no hold repair; setup estimate -0.043 in the flow mode (core_rst_n to the merger's reset pins); 296 of 309 touched nets routed again; route 5975 to 0; one antenna round (9 diodes on 8 nets) routed 621 to 0; check_antennas 0; the hand-off layout
