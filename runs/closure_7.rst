@@ -203,5 +203,18 @@ The top was closed with two ECO rounds on its routed base, against the
 single stage that the design review's finding W2 set as its fix.  The
 first round's router lays out again nets that the round did not touch,
 and the second round repaired the one of them that came out over a limit.
-``make strict-antenna`` was not run on this layout before the record was
-written.
+``make strict-antenna``, the project's antenna check that credits only a
+diode on the net itself, fails on the partition's layout
+(``strict_antenna_eco_9``): 4 gate shapes inside the SRAM of histogram
+bank 1, 51 um above its B port address pins, at 253.9 and 226.7 against
+200, above the bar of 220.  The nets of those pins carry no diode of
+their own; the kit's deck credits a diode joined through a higher metal,
+and sign-off's antenna check passes.  The row stands in
+``signoff/pending``.
+
+After the ECO scripts' comments were corrected (commit ``19f01de``, no
+command changed), both rounds were run again by ``make eco2-himlung_rtp``.
+The first round's DEF, netlist, SPEF and GDS came out identical to those
+of ``himlung_rtp_eco_5``, and the second round's DEF, netlist, SPEF and
+SDC identical to those of ``himlung_rtp_eco2_5``; its GDS differs only in
+the time stamps of the library and of its 418 structures.

@@ -166,3 +166,5 @@ himlung_rtp_signoff_11_try1,1ed8538,himlung_rtp,signoff,,,,,,,whole signoff run 
 himlung_rtp_eco2_5,5ad0ced,himlung_rtp,eco,-0.043,,0.047,,0,704475,top ECO round 2 on sign-off's extraction of himlung_rtp_eco_5 with the trunk routed again: design repair 9 buffers in 12 nets and 1 resized; no hold repair; setup estimate -0.043 in the flow mode (core_rst_n to the merger's reset pins); 296 of 309 touched nets routed again; route 5975 to 0; one antenna round (9 diodes on 8 nets) routed 621 to 0; check_antennas 0; the hand-off layout
 himlung_rtp_signoff_12,4005619,himlung_rtp,signoff,0.229,0.00,0.044,,0,704475,whole signoff run with --record on himlung_rtp_eco2_5: SIGNOFF PASS (30 pass; frozen rebuilt faults record not applicable); power 336.919 mW; IR 0.849% (VDD); clock slew 126.97 ps; mutant survivors 31 and 101 (96.7%); bench 62 s; DRC 862 rules clean; 34 figures written to runs/signoff.csv (excerpt runs/himlung_rtp_signoff_12.txt)
 own_checks_eco2_5,4005619,both,own,0.081,,0.044,,,,every own check on himlung_rtp_eco2_5 and rtp_partition_eco_9: handoff-check scan-flush gate-xcheck bist-gate macro-power (+0.00%) pass; flat timing setup +0.081 ns hold +0.044 ns; clock tree skew 0.622 ns insertion 4.512 ns (slow) 0.289 and 2.017 ns (fast) trunk met; ir-em top 0.814% (VDD) partition 0.056% both at 1.25 x 1.087%; current density 38.75% (top) and 34.78% (partition); utilization fails: top 45.8% of 1957665 um2; latency fails as listed (23 cycles)
+strict_antenna_eco_9,19f01de,rtp_partition,own,,,,,,,tests/antenna/strict_antenna.sh on the GDS of rtp_partition_eco_9: fails the bar of 220: 4 gate shapes over 200 (18 items) and all 4 above 220 (253.9 and 226.7 twice each) inside the SRAM of histogram bank 1 (u_histogram.g_bank[1].u_bank.u_macro) 51 um above its B port address pins whose nets carry no diode of their own; deck 1146 s
+rebuild_eco_rounds,19f01de,himlung_rtp,eco,,,,,0,,make eco2-himlung_rtp after a comment-only change to both ECO scripts: round 1's DEF netlist SPEF and GDS identical to himlung_rtp_eco_5; round 2's DEF netlist SPEF and SDC identical to himlung_rtp_eco2_5 and its GDS different only in the BGNLIB and 418 BGNSTR time stamps

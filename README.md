@@ -19,12 +19,14 @@ Both levels of the changed RTL give **SIGNOFF PASS** in their whole
 hand-off layout `himlung_rtp_eco2_5` (excerpts in
 `runs/rtp_partition_signoff_10.txt` and `runs/himlung_rtp_signoff_12.txt`,
 figures recorded in `runs/signoff.csv`).  **The design is not signed
-off**, because two of the project's own checks fail and are listed in
-`signoff/pending`: the top's own utilization (45.8% against 52%,
-specification section 10.2) and the hit latency to the solver (9 to 23
-cycles after the west port against 8, specification section 5.2, run
+off**, because two of the own checks of `make signoff` fail and are
+listed in `signoff/pending`: the top's own utilization (45.8% against
+52%, specification section 10.2) and the hit latency to the solver (9 to
+23 cycles after the west port against 8, specification section 5.2, run
 record "Hit latency to the solver", `runs/latency.rst`).  Every other own
-check passes on the hand-off layouts (`own_checks_eco2_5`).
+check passes on the hand-off layouts (`own_checks_eco2_5`).  The strict
+antenna check, which `make signoff` does not run, fails on the
+partition's layout with 4 gate shapes above its bar (listed as well).
 
 A configuration now takes effect in event order without draining the
 partitions, the seed port stops at its own event boundary while no filter
@@ -47,8 +49,7 @@ commit `d291327` and the README commit after it.
 
 The figures come from the runs named in the last column, listed in
 `runs/runs.csv` and described in the run records of `runs/`.  Every row
-is of the changed RTL except the figures marked as release 1.3's and the
-strict antenna row, whose runs are of the earlier layouts.  Sign-off
+is of the changed RTL except the figures marked as release 1.3's.  Sign-off
 timing is at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with
 extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 
@@ -80,7 +81,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
 | Power at the workload | none set | balanced workload's pair window: 81.383 mW a partition; the top with its four partitions 336.919 mW (330.070 mW in release 1.3) | `rtp_partition_signoff_10`, `himlung_rtp_signoff_12` |
 | Partition power counted at the top | the partition's own figure, within 1% | 81.383 mW stated and measured (0.00%) | `make macro-power` on `rtp_partition_signoff_10` (`own_checks_eco2_5`) |
-| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gates over 200, worst 202.0; top: 8 gate shapes over 200, worst 214.1; none above 220 | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco6` for the unchanged partition, `strict_antenna_eco_3` for the top) |
+| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: missed, 4 gate shapes over 200 and all above 220 (worst 253.9), inside the SRAM of histogram bank 1 near its B port address pins; top: TOPRESULT | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco_9`, `strict_antenna_eco2_5`) |
 | Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | over: 61 s (partition, `rtp_partition_signoff_10`) and 62 s (top, `himlung_rtp_signoff_12`) in the command's own count, each measured beside other runs; 39.8 s for the top in release 1.3 | `rtp_partition_signoff_10`, `himlung_rtp_signoff_12` |
 
 ## Closed and open
@@ -150,6 +151,12 @@ What is open:
   second round repairs on the first round's extraction.  Why the router
   finds no access point on pins away from the diodes of `repair_antennas`
   (DRT-1231) was not found.
+- Antenna ratios with diode credit only for a diode on the net itself
+  (`make strict-antenna`, not among the own checks of `make signoff`): the
+  partition's layout has 4 gate shapes above the bar of 220 (worst 253.9)
+  inside the SRAM of histogram bank 1, near its B port address pins, whose
+  nets carry no diode of their own (listed in `signoff/pending`).
+  Sign-off's own antenna check passes at both levels.
 - Hit latency to the solver: 9 to 23 cycles after the west port against 8
   (listed in `signoff/pending`; `make latency` fails, and CI runs `make
   latency-listed`, which passes only while the row names the measured
