@@ -209,7 +209,10 @@ diode on the net itself, fails on the partition's layout
 bank 1, 51 um above its B port address pins, at 253.9 and 226.7 against
 200, above the bar of 220.  The nets of those pins carry no diode of
 their own; the kit's deck credits a diode joined through a higher metal,
-and sign-off's antenna check passes.  The row stands in
+and sign-off's antenna check passes.  The top's GDS, which holds the
+partitions' layouts, has 22 gate shapes over 200 and 6 above 220
+(``strict_antenna_eco2_5``), the worst at 254.0 inside the queue's mask
+SRAM (``u_hit_queue.u_mask_sram.u_macro``).  Both rows stand in
 ``signoff/pending``.
 
 After the ECO scripts' comments were corrected (commit ``19f01de``, no

@@ -25,8 +25,8 @@ listed in `signoff/pending`: the top's own utilization (45.8% against
 23 cycles after the west port against 8, specification section 5.2, run
 record "Hit latency to the solver", `runs/latency.rst`).  Every other own
 check passes on the hand-off layouts (`own_checks_eco2_5`).  The strict
-antenna check, which `make signoff` does not run, fails on the
-partition's layout with 4 gate shapes above its bar (listed as well).
+antenna check, which `make signoff` does not run, fails at both levels
+with gate shapes inside SRAMs above its bar (listed as well).
 
 A configuration now takes effect in event order without draining the
 partitions, the seed port stops at its own event boundary while no filter
@@ -81,7 +81,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
 | Power at the workload | none set | balanced workload's pair window: 81.383 mW a partition; the top with its four partitions 336.919 mW (330.070 mW in release 1.3) | `rtp_partition_signoff_10`, `himlung_rtp_signoff_12` |
 | Partition power counted at the top | the partition's own figure, within 1% | 81.383 mW stated and measured (0.00%) | `make macro-power` on `rtp_partition_signoff_10` (`own_checks_eco2_5`) |
-| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: missed, 4 gate shapes over 200 and all above 220 (worst 253.9), inside the SRAM of histogram bank 1 near its B port address pins; top: TOPRESULT | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco_9`, `strict_antenna_eco2_5`) |
+| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: missed, 4 gate shapes over 200 and all above 220 (worst 253.9), inside the SRAM of histogram bank 1 near its B port address pins; top (its GDS holds the partitions' layouts): missed, 22 gate shapes over 200 and 6 above 220, worst 254.0 inside the queue's mask SRAM (`u_hit_queue.u_mask_sram`) and the partition's four | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco_9`, `strict_antenna_eco2_5`) |
 | Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | over: 61 s (partition, `rtp_partition_signoff_10`) and 62 s (top, `himlung_rtp_signoff_12`) in the command's own count, each measured beside other runs; 39.8 s for the top in release 1.3 | `rtp_partition_signoff_10`, `himlung_rtp_signoff_12` |
 
 ## Closed and open
@@ -155,8 +155,11 @@ What is open:
   (`make strict-antenna`, not among the own checks of `make signoff`): the
   partition's layout has 4 gate shapes above the bar of 220 (worst 253.9)
   inside the SRAM of histogram bank 1, near its B port address pins, whose
-  nets carry no diode of their own (listed in `signoff/pending`).
-  Sign-off's own antenna check passes at both levels.
+  nets carry no diode of their own, and the top's GDS adds two more at
+  254.0 inside the queue's mask SRAM (listed in `signoff/pending`).  Both
+  ECO rounds put diodes where sign-off's antenna check asks for them, and
+  that check passes at both levels; the strict check was not run on the
+  trial layouts before the rounds were written.
 - Hit latency to the solver: 9 to 23 cycles after the west port against 8
   (listed in `signoff/pending`; `make latency` fails, and CI runs `make
   latency-listed`, which passes only while the row names the measured
