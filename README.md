@@ -43,7 +43,7 @@ round repairs a net that the first round's router had laid out again
 over the slew limit (run record "Top closure of the configuration
 change", `runs/closure_7.rst`).  The figures are those of the runs named;
 their commits are in `runs/runs.csv`, and this state was written at
-commit `d291327` and the README commit after it.
+commit `a54c079`.
 
 ## Targets and results
 
