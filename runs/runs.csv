@@ -169,3 +169,4 @@ own_checks_eco2_5,4005619,both,own,0.081,,0.044,,,,every own check on himlung_rt
 strict_antenna_eco_9,19f01de,rtp_partition,own,,,,,,,tests/antenna/strict_antenna.sh on the GDS of rtp_partition_eco_9: fails the bar of 220: 4 gate shapes over 200 (18 items) and all 4 above 220 (253.9 and 226.7 twice each) inside the SRAM of histogram bank 1 (u_histogram.g_bank[1].u_bank.u_macro) 51 um above its B port address pins whose nets carry no diode of their own; deck 1146 s
 rebuild_eco_rounds,19f01de,himlung_rtp,eco,,,,,0,,make eco2-himlung_rtp after a comment-only change to both ECO scripts: round 1's DEF netlist SPEF and GDS identical to himlung_rtp_eco_5; round 2's DEF netlist SPEF and SDC identical to himlung_rtp_eco2_5 and its GDS different only in the BGNLIB and 418 BGNSTR time stamps
 strict_antenna_eco2_5,19f01de,himlung_rtp,own,,,,,,,tests/antenna/strict_antenna.sh on the GDS of himlung_rtp_eco2_5 (with the partitions' layouts): STRICT-ANTENNA FAIL; 22 gate shapes over 200 (96 items) and 6 above the bar of 220; worst 254.0 inside the queue's mask SRAM (u_hit_queue.u_mask_sram.u_macro) then the partition's 253.9 and 226.7; deck 2557 s
+ci_bde38f0,bde38f0,both,ci,,,,,,,.ci/run as one command in a fresh clone with an empty HOME: ci: every step passed in 1555 s (latency as a listed miss)

@@ -169,9 +169,9 @@ What is open:
   column (1.495:1), and the 369 um columns of the 1.5:1 die already
   overflowed (`runs/floorplan_3.rst`).
 - The layouts of the changed RTL were not rebuilt from a clean checkout
-  as one `make signoff`, no `signoff run --release` was made on them, and
-  the whole `.ci/run` was not run on the changed RTL as one command (a
-  fresh clone parses `make ci`).
+  as one `make signoff`, and no `signoff run --release` was made on them.
+  Both top ECO rounds were run again by `make eco2-himlung_rtp` and gave
+  the same layout (`rebuild_eco_rounds`).
 - The sign-off bench takes 61 to 62 s against the command's advice of 40 s,
   since six tests joined it.
 - The `config_boundary` test's window between an update and configuration
@@ -269,13 +269,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make ci` passed in a fresh clone with an empty HOME on `c6f4048` (through
-`.ci/run`) in 21 minutes 3 seconds.  After the configuration change its steps
-were run one by one in fresh clones and each passed: the sign-off bench
-and mutants on `95b36fa`, and the early sign-off, the placed-partition
-check, the cases, the model tests and `latency-listed` on `13026a3`
-(`ci_95b36fa_mutants`, `ci_13026a3_steps`); the whole `.ci/run` was not
-run as one command on the changed RTL.
+`make ci` passed through `.ci/run` as one command in a fresh clone with
+an empty HOME on `bde38f0`, the changed RTL, in 25 minutes 55 seconds
+(`ci_bde38f0`).
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
