@@ -150,7 +150,7 @@ ir-em: handoff
 
 # antenna ratios of both GDS with diode credit only for a diode on the net
 # itself (the kit's deck also credits one joined through a higher metal);
-# about 45 minutes, so not among the own checks of make signoff
+# about 45 minutes, one of the own checks of make signoff
 .PHONY: strict-antenna
 strict-antenna: handoff
 	bash tests/antenna/strict_antenna.sh $(PARTITION_HANDOFF)/6_final.gds:rtp_partition \
@@ -162,7 +162,7 @@ strict-antenna: handoff
 bist-gate: handoff
 	bash tests/bist_gate/run.sh $(TOP_HANDOFF)/6_final.v $(PARTITION_HANDOFF)/6_final.v
 
-OWN_CHECKS := handoff-check macro-power scan-flush gate-xcheck bist-gate flat-timing clock-tree current-density utilization latency ir-em
+OWN_CHECKS := handoff-check macro-power scan-flush gate-xcheck bist-gate flat-timing clock-tree current-density utilization latency ir-em strict-antenna
 
 # placement wire estimate of a routed top against sign-off's extraction of
 # it, by net kind and at the worst setup endpoints (the platform's wire

@@ -70,7 +70,8 @@ flow_inputs_floorplan  = $(wildcard flow/$(1)/*.tcl) flow/scripts/make_tracks.tc
 flow_inputs_place      = flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl \
                          $(wildcard flow/$(1)/place/*.tcl)
 flow_inputs_cts        = flow/scripts/post_cts.tcl $(wildcard flow/$(1)/cts/*.tcl)
-flow_inputs_grt        = flow/$(1)/route.mk $(wildcard flow/$(1)/grt/*.tcl)
+flow_inputs_grt        = flow/$(1)/route.mk $(wildcard flow/$(1)/grt/*.tcl) \
+                         flow/scripts/sram_pin_diodes.tcl
 flow_inputs_route      = $(wildcard flow/$(1)/route/*.tcl flow/$(1)/route/*.mk)
 flow_inputs_final      = $(wildcard flow/$(1)/final/*.tcl)
 

@@ -1,6 +1,8 @@
 # ============================================================================
-# post_grt.tcl : partition pin diodes after global route repair
+# post_grt.tcl : partition pin and SRAM input diodes after global route repair
 # ============================================================================
+
+source $::env(HOOK_DIR)/sram_pin_diodes.tcl
 
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
@@ -50,6 +52,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "post_grt.tcl: $count partition pin diodes"
+
+# ----------------------------------------------------------------------------
+# SRAM input diodes
+# ----------------------------------------------------------------------------
+# One diode on each input net of the queue's SRAMs, outside their halo
+# (flow/scripts/sram_pin_diodes.tcl), after the stage's repair for the
+# same reason.
+set sram_count [sram_pin_diodes $block $diode \
+                  [ord::microns_to_dbu [expr {$::env(MACRO_HALO_UM) + 2.0}]]]
+puts "post_grt.tcl: $sram_count SRAM input diodes"
 
 detailed_placement -max_displacement {800 1600}
 check_placement -verbose
