@@ -49,16 +49,16 @@ rtp_partition,bench_stall_words_basic,177
 rtp_partition,bench_stall_words_eoe,7
 rtp_partition,bench_stall_words_long,339
 rtp_partition,bench_stall_words_no_box,448
-rtp_partition,cell_area_um2,1.22134e+06
+rtp_partition,cell_area_um2,1.225e+06
 rtp_partition,core_area_um2,2.53889e+06
 rtp_partition,die_area_um2,2.60954e+06
-rtp_partition,excepted_endpoints,870
+rtp_partition,excepted_endpoints,874
 rtp_partition,exceptions,8
-rtp_partition,hold_slack_ns,0.064672
+rtp_partition,hold_slack_ns,0.025998
 rtp_partition,max_delays_ns,7.27
 rtp_partition,period_ns,7.27
-rtp_partition,power_mw,81.3827
-rtp_partition,setup_slack_ns,0.30708
+rtp_partition,power_mw,81.3924
+rtp_partition,setup_slack_ns,0.297737
 rtp_partition,synth_cells,52902
-rtp_partition,timed_endpoints,58091
-rtp_partition,wire_length_um,4.24062e+06
+rtp_partition,timed_endpoints,58093
+rtp_partition,wire_length_um,4.24555e+06

@@ -66,7 +66,7 @@ from_ns  = "peak_start_ns"
 to_ns    = "peak_end_ns"
 # each partition draws what its own sign-off run measured on the same
 # window; tests/power/macro_power.py fails when the two differ by over 1%
-macro_mw.rtp_partition = 81.383
+macro_mw.rtp_partition = 81.392
 sources.VDD = [["TopMetal2", 438.10, 47.34], ["TopMetal2", 1314.29, 47.34], ["TopMetal2", 2190.48, 47.34], ["TopMetal2", 3066.67, 47.34], ["TopMetal2", 3942.86, 47.34], ["TopMetal2", 438.10, 2831.34], ["TopMetal2", 1314.29, 2831.34], ["TopMetal2", 2190.48, 2831.34], ["TopMetal2", 3066.67, 2831.34], ["TopMetal2", 3942.86, 2831.34]]
 sources.VSS = [["TopMetal2", 438.10, 23.34], ["TopMetal2", 1314.29, 23.34], ["TopMetal2", 2190.48, 23.34], ["TopMetal2", 3066.67, 23.34], ["TopMetal2", 3942.86, 23.34], ["TopMetal2", 438.10, 2807.34], ["TopMetal2", 1314.29, 2807.34], ["TopMetal2", 2190.48, 2807.34], ["TopMetal2", 3066.67, 2807.34], ["TopMetal2", 3942.86, 2807.34]]
 
