@@ -32,11 +32,28 @@ if {$eco2_held != 1} {
 
 # Only what the first round's layout misses: hold under 0.03 ns (the first
 # round repaired to 0.06 ns on its estimate, and this round reads +0.047 ns
-# on sign-off's extraction of its layout), setup under 0.1 ns, and slew and
+# on sign-off's extraction of its layout), setup under 0.2 ns, and slew and
 # capacitance with design repair's 20% margin.
+#
+# Setup is repaired with new buffers here, not by resizing alone.  On
+# himlung_rtp_eco2_6 the worst setup endpoint, both in this round's flow
+# mode and at sign-off (+0.007 ns), was the seed loader's clock gate
+# enable (u_seed_loader.u_loader_gate), from a partition's seed_ready
+# through a nor2b_2 and a nor2_2 that drives 152 fF: both are the largest
+# cells of their kind, so resizing found nothing.  The margin of 0.2 ns
+# covers the partition's timing view, which gives that partition output
+# 0.10 ns earlier than flat timing of both netlists does (3.183 against
+# 3.286 ns from the partition's clock pin; flat timing missed that endpoint
+# by 0.099 ns).  Design repair runs ahead of the setup repair and inserted
+# buffers in every round so far (8 in 23 nets in himlung_rtp_eco2_6); a
+# resize ahead of any inserted cell had stopped in the global router's
+# callback (flow/scripts/eco_touched.tcl, on hold repair).
+#
 # The trunk is routed again as in the first round: left with its wires,
 # five of its nets came out of this round's route with partial
 # extraction at sign-off (himlung_rtp_eco2_5_try1).
-set ::eco_setup_margin      0.1
+set ::eco_setup_margin      0.2
 set ::eco_hold_margin       0.03
+set ::eco_sizing_only       0
+set ::eco_setup_buffering   1
 source $::env(HOOK_DIR)/eco_touched.tcl
