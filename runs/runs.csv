@@ -170,3 +170,13 @@ strict_antenna_eco_9,19f01de,rtp_partition,own,,,,,,,tests/antenna/strict_antenn
 rebuild_eco_rounds,19f01de,himlung_rtp,eco,,,,,0,,make eco2-himlung_rtp after a comment-only change to both ECO scripts: round 1's DEF netlist SPEF and GDS identical to himlung_rtp_eco_5; round 2's DEF netlist SPEF and SDC identical to himlung_rtp_eco2_5 and its GDS different only in the BGNLIB and 418 BGNSTR time stamps
 strict_antenna_eco2_5,19f01de,himlung_rtp,own,,,,,,,tests/antenna/strict_antenna.sh on the GDS of himlung_rtp_eco2_5 (with the partitions' layouts): STRICT-ANTENNA FAIL; 22 gate shapes over 200 (96 items) and 6 above the bar of 220; worst 254.0 inside the queue's mask SRAM (u_hit_queue.u_mask_sram.u_macro) then the partition's 253.9 and 226.7; deck 2557 s
 ci_bde38f0,bde38f0,both,ci,,,,,,,.ci/run as one command in a fresh clone with an empty HOME: ci: every step passed in 1555 s (latency as a listed miss)
+rtp_partition_eco_10,d823fa7,rtp_partition,eco,0.271,,0.069,0,0,,partition from synthesis in an empty build folder with one diode on each SRAM input net (628 by flow/scripts/sram_pin_diodes.tcl after the global route's repair): no overflow; detailed route 1042 s to 0 violations; antenna rounds of 31 2 and 1 diodes; ECO on the base's extraction (setup -0.687 hold +0.029): 39 buffers in 32 nets and 129 resized (estimate +0.271 hold +0.069); 1197 of 1236 touched nets routed again to 0 violations; one antenna round of 9 diodes on 7 nets
+rtp_partition_signoff_11,d823fa7,rtp_partition,signoff,0.298,0.00,0.026,,0,,whole signoff run with --record on rtp_partition_eco_10: SIGNOFF PASS (29 pass; frozen rebuilt levels faults record not applicable); power 81.392 mW; mutant survivors 101 105 110; bench 29.6 s (excerpt runs/rtp_partition_signoff_11.txt)
+strict_antenna_eco_10,d823fa7,rtp_partition,own,,,,,,,tests/antenna/strict_antenna.sh on the GDS of rtp_partition_eco_10: STRICT-ANTENNA PASS; 2 gate shapes over 200 (8 items) both at 211.1 inside the track store's SRAM (u_track_store.u_memory.u_macro) and none above the bar of 220; deck 1048 s
+ci_6ce9f6a,6ce9f6a,both,ci,,,,,,,.ci/run as one command in a fresh clone with an empty HOME beside the layout runs: ci: every step passed in 1538 s (latency as a listed miss)
+himlung_rtp_stage_5,d823fa7,himlung_rtp,route,,,,0,0,,top from synthesis on the views of rtp_partition_eco_10: 616 partition pin diodes and 608 SRAM input diodes after the global route's repair (SRAM diodes below or above the turned SRAMs up to 359 um from their pins); no overflow; detailed route 1141 s to 0 violations; one antenna round of 409 diodes leaving 12 nets over the ratio
+himlung_rtp_eco_6,d823fa7,himlung_rtp,eco,0.014,,0.060,,0,,top ECO round 1 on sign-off's extraction of himlung_rtp_stage_5 (setup -0.172 hold -0.058): 1 SRAM input delay cell; 79 design repair buffers; 184 hold buffers; 2 resized for setup (estimate +0.014); 2392 of 2672 touched nets routed again to 0 violations; antenna rounds of 82 and 3 diodes; 0 antenna nets after
+himlung_rtp_eco2_6,d823fa7,himlung_rtp,eco,0.001,,0.047,,0,,top ECO round 2 on sign-off's extraction of himlung_rtp_eco_6 (setup by resizing only to 0.1 ns): 8 design repair buffers in 23 nets; no hold repair; nothing resized (worst the seed loader's clock gate enable); 729 of 737 touched nets routed again to 0 violations; one antenna round of 45 diodes
+himlung_rtp_signoff_13,6ce9f6a,himlung_rtp,signoff,0.007,0.00,0.047,,0,,whole signoff run with --record on himlung_rtp_eco2_6: SIGNOFF FAIL (29 pass; electrical fails: 4 SRAM input pins over the slew limit at slow: mask SRAM A_BIST_EN and B_BIST_EN 1.078 ns against 1 ns; coordinate SRAM A_DIN[20] and A_MEN over 0.6 ns); setup +0.007 at u_seed_loader.u_loader_gate; power 336.389 mW; IR 0.771%; clock slew 145.77 ps; mutant survivors 31 and 101; bench 47.2 s; 34 figures written to runs/signoff.csv (excerpt runs/himlung_rtp_signoff_13.txt)
+strict_antenna_eco2_6,6ce9f6a,himlung_rtp,own,,,,,,,tests/antenna/strict_antenna.sh on the GDS of himlung_rtp_eco2_6 (with the partitions' layouts): STRICT-ANTENNA FAIL; 22 gate shapes over 200 (94 items) and 2 above the bar of 220; worst 238.2 inside the queue's coordinate SRAM; deck 2396 s
+own_checks_eco2_6,6ce9f6a,both,own,-0.099,,0.026,,,,own checks on himlung_rtp_eco2_6 and rtp_partition_eco_10: handoff-check scan-flush gate-xcheck bist-gate pass; flat timing fails: setup -0.099 ns (func and bist slow) at u_seed_loader.u_loader_gate from partition 2's seed_ready, hold +0.026 ns (fast); the rest not run (stopped for the rebuild)

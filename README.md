@@ -11,45 +11,55 @@ quartic, bins the emission angle cosine into 32 bins per track, and returns
 one peak result per track through the top's merger on a 32-bit result port.
 The specification is `doc/specification.rst`.
 
-![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco2_5, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
+![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco2_6, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
 
-Both levels of the changed RTL give **SIGNOFF PASS** in their whole
-`signoff` runs: the partition `rtp_partition_signoff_10` on its layout
-`rtp_partition_eco_9`, and the top `himlung_rtp_signoff_12` on its
-hand-off layout `himlung_rtp_eco2_5` (excerpts in
-`runs/rtp_partition_signoff_10.txt` and `runs/himlung_rtp_signoff_12.txt`,
-figures recorded in `runs/signoff.csv`).  **The design is not signed
-off**, because two of the own checks of `make signoff` fail and are
-listed in `signoff/pending`: the top's own utilization (45.8% against
-52%, specification section 10.2) and the hit latency to the solver (9 to
-23 cycles after the west port against 8, specification section 5.2, run
-record "Hit latency to the solver", `runs/latency.rst`).  Every other own
-check passes on the hand-off layouts (`own_checks_eco2_5`).  The strict
-antenna check, which `make signoff` does not run, fails at both levels
-with gate shapes inside SRAMs above its bar (listed as well).
+Both levels were laid out again from synthesis in an empty build folder,
+with one antenna diode on each SRAM input net (run record "SRAM input
+diodes and a rebuild from an empty build folder", `runs/closure_8.rst`).
+The partition `rtp_partition_eco_10` gives **SIGNOFF PASS** in its whole
+`signoff` run `rtp_partition_signoff_11` (excerpt
+`runs/rtp_partition_signoff_11.txt`), and `make strict-antenna` passes on
+its GDS.  The top's last finished whole run, `himlung_rtp_signoff_13` on
+`himlung_rtp_eco2_6`, gives **SIGNOFF FAIL**: electrical fails on four
+SRAM input slews (`runs/himlung_rtp_signoff_13.txt`), because the diodes
+of the top's SRAMs, whose pins face east, stood up to 359 um from their
+pins; setup met by only 0.007 ns at the seed loader's clock gate, flat
+timing missed it by 0.099 ns, and the strict antenna check found 2 gate
+shapes above its bar.  The diodes now stand across the SRAM edge nearest
+to each pin, the top's second ECO round repairs setup with buffers to a
+0.2 ns margin, and the top is being laid out again from its global route
+with them; until its run lands, the top is open.  **The design is not
+signed off.**  The figures of `runs/signoff.csv` are those of
+`rtp_partition_signoff_11` and `himlung_rtp_signoff_13`.
 
-A configuration now takes effect in event order without draining the
+Known misses listed in `signoff/pending`: the top's own utilization
+(specification section 10.2) and the hit latency to the solver (9 to 23
+cycles after the west port against 8, specification section 5.2, run
+record "Hit latency to the solver", `runs/latency.rst`).
+
+A configuration takes effect in event order without draining the
 partitions, the seed port stops at its own event boundary while no filter
 bank is left, and a status read right behind an update reports
 configuration loaded as 0 (run record "Configuration in event order and
-the seed port's boundary", `runs/config_order.rst`).  The partition
-changed with it, so both levels were laid out again from synthesis at
-commit `b2ec838`.  The partition's ECO stage repairs setup without new
-buffers and routes again only the nets that it touches (run record
-"Partition closure of the configuration change", `runs/closure_6.rst`).
-The top was closed by two ECO rounds on its routed base, which place
-their own antenna diodes beside the gates over the ratio, and the second
-round repairs a net that the first round's router had laid out again
-over the slew limit (run record "Top closure of the configuration
+the seed port's boundary", `runs/config_order.rst`).  The partition's ECO
+stage repairs setup without new buffers and routes again only the nets
+that it touches (run record "Partition closure of the configuration
+change", `runs/closure_6.rst`).  The top is closed by two ECO rounds on
+its routed base, which place their own antenna diodes beside the gates
+over the ratio; the second round repairs on sign-off's extraction of the
+first round's layout (run record "Top closure of the configuration
 change", `runs/closure_7.rst`).  The figures are those of the runs named;
-their commits are in `runs/runs.csv`, and this state was written at
-commit `a54c079`.
+their commits are in `runs/runs.csv`.
 
 ## Targets and results
 
 The figures come from the runs named in the last column, listed in
 `runs/runs.csv` and described in the run records of `runs/`.  Every row
-is of the changed RTL except the figures marked as release 1.3's.  Sign-off
+is of the changed RTL except the figures marked as release 1.3's.  Rows
+that name `rtp_partition_eco_9`, `himlung_rtp_stage_*`, `himlung_rtp_eco_5`,
+`himlung_rtp_eco2_5` or `own_checks_eco2_5` are of the layouts before the
+SRAM input diodes, which the rebuild replaced; the own checks have not
+yet been run on the rebuilt layouts, except as the run record names.  Sign-off
 timing is at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with
 extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 
@@ -59,17 +69,17 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Pair rate against plan, sustained workload (specification 12.1: 2 events of 32 tracks, seed 2, pairs balanced over the partitions within 1%) | at least 0.98 | 1.000 (333.3 pairs per 1000 cycles at M = 4); seeds 3 to 10 of the same rule 0.989 mean, 0.965 worst in release 1.3 (not part of the goal; cause in specification 12.3) | `himlung_rtp_signoff_12` (goals), `runs/workload.rst` sections 8 and 9 |
 | Random-event rate against plan (specification 12.3: the same events, tracks in the order drawn), recorded beside the goal | no bound; bench floor 0.90 | 0.933 (310.9), load bound of its split 0.934; seeds 3 to 10 0.897 mean, 0.852 worst in release 1.3 | `himlung_rtp_signoff_12` (goals), `runs/workload.rst` section 8 |
 | Status polls during the workload | no loss | 333.4 with polls against 333.3 without (0.03%), results equal | bench run `status_poll` (`himlung_rtp_signoff_12`) |
-| Partition setup and hold, every mode and corner | 0 | setup +0.307 ns (slow), hold +0.065 ns (fast) | `rtp_partition_signoff_10` |
-| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage among them); frozen, rebuilt, levels, faults and record not applicable (the run wrote the record anew with `--record`) | `rtp_partition_signoff_10` |
-| Mutants | every survivor killed or argued | partition: survivors 101, 105 and 110, argued equivalent at the ports (`runs/mutants.rst`, sections 8 and 10); top: survivors 31 and 101, argued (sections 8 and 10) | `rtp_partition_signoff_10`, `himlung_rtp_signoff_12` |
-| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_10` (goals) |
+| Partition setup and hold, every mode and corner | 0 | setup +0.298 ns (slow), hold +0.026 ns (fast) | `rtp_partition_signoff_11` |
+| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage among them); frozen, rebuilt, levels, faults and record not applicable (the run wrote the record anew with `--record`) | `rtp_partition_signoff_11` |
+| Mutants | every survivor killed or argued | partition: survivors 101, 105 and 110, argued equivalent at the ports (`runs/mutants.rst`, sections 8 and 10); top: survivors 31 and 101, argued (sections 8 and 10) | `rtp_partition_signoff_11`, `himlung_rtp_signoff_13` |
+| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_11` (goals) |
 | Partition utilization | 54% +-2 | 54.6% of the core (cells and SRAMs), with every floorplan and scan rule passing | `flow/check_floorplan.py` on `rtp_partition_eco_9` (`own_partition_eco_9`) |
 | Partition cells | at most 84,000 | 52,905 synthesized | `rtp_partition_eco_6` (synthesis) |
 | Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | `himlung_rtp_signoff_12` (goals) |
 | Top's own utilization | 52% | missed: 45.8% of 1.958 mm2 with the ECO rounds' buffers and diodes (44.0% in release 1.3); 52% would need a 354 um column, and the 369 um columns did not route (specification 10.2); listed in `signoff/pending` | `make utilization` on `himlung_rtp_eco2_5` (`own_checks_eco2_5`) |
 | Top routing | no overflow, clean | no overflow at global route; 0 violations after detailed routing and after each ECO round | `himlung_rtp_stage_3`, `himlung_rtp_stage_4`, `himlung_rtp_eco_5`, `himlung_rtp_eco2_5` |
-| Top setup, hold, electrical, clocks | clean | setup +0.229 ns, hold +0.044 ns (fast); slew, capacitance and fanout pass; clock slew 126.97 ps against 150 ps (typical) | `himlung_rtp_signoff_12` |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (DRC, LVS, antennas, IR, power, gate-level simulation, mutants, levels and goals among them); frozen, rebuilt, faults and record not applicable (the run wrote the record anew with `--record`) | `himlung_rtp_signoff_12` |
+| Top setup, hold, electrical, clocks | clean | missed: slew fails on 4 SRAM input pins (mask SRAM `A_BIST_EN` and `B_BIST_EN` 1.078 ns against 1 ns; coordinate SRAM `A_DIN[20]` 0.67 and `A_MEN` 0.62 ns against 0.6 ns), on nets whose diodes stood up to 359 um away; setup +0.007 ns (the seed loader's clock gate enable), hold +0.047 ns (fast); clock slew 145.77 ps against 150 ps (typical) | `himlung_rtp_signoff_13` on `himlung_rtp_eco2_6` |
+| Top sign-off, whole run | SIGNOFF PASS | missed: SIGNOFF FAIL, 29 checks pass (DRC, LVS, antennas, IR, power, slack, clocks, gate-level simulation, mutants, levels and goals among them) and electrical fails; frozen, rebuilt, faults and record not applicable (the run wrote the record anew with `--record`) | `himlung_rtp_signoff_13` |
 | Top closure | from its own stages, one ECO stage at most (design review W2) | missed: two ECO rounds on the routed base.  Round 1 on the base's extraction (setup -0.757 ns, hold -0.024 ns): 7 SRAM input delay cells, 45 design repair buffers, 175 hold cells, 7 resized, 88 antenna diodes; round 2 on round 1's extraction: 9 buffers, 1 resized, 9 diodes, for a result word that round 1's router had laid out again at 2.606 ns against the 2.507 ns slew limit | `himlung_rtp_eco_5`, `himlung_rtp_eco2_5`, `runs/closure_7.rst` |
 | Flat clock skew and insertion | 0.7 ns, 5.1 ns | skew 0.622 ns and insertion 4.512 ns (slow), 0.289 and 2.017 ns (fast); ring_clk 0.160 ns | `make clock-tree` on `himlung_rtp_eco2_5` and `rtp_partition_eco_9` (`own_checks_eco2_5`) |
 | Clock trunk on upper layers | Metal4 and above | every trunk net on Metal4 and above where longer than 20 um, on the trunk rule; the partition pin nets 153.12 and 153.60 um on Metal4 | `make clock-tree` (`own_checks_eco2_5`) |
@@ -79,16 +89,27 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Flat timing across the hierarchy | 0 | setup +0.081 ns (func and bist, slow), +4.422 ns (shift); hold +0.044 ns (fast); netlists with antenna diodes | `make flat-timing` on `himlung_rtp_eco2_5` and `rtp_partition_eco_9` (`own_checks_eco2_5`) |
 | Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco2_5` and `rtp_partition_eco_9` (`own_checks_eco2_5`) |
 | Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
-| Power at the workload | none set | balanced workload's pair window: 81.383 mW a partition; the top with its four partitions 336.919 mW (330.070 mW in release 1.3) | `rtp_partition_signoff_10`, `himlung_rtp_signoff_12` |
-| Partition power counted at the top | the partition's own figure, within 1% | 81.383 mW stated and measured (0.00%) | `make macro-power` on `rtp_partition_signoff_10` (`own_checks_eco2_5`) |
-| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: missed, 4 gate shapes over 200 and all above 220 (worst 253.9), inside the SRAM of histogram bank 1 near its B port address pins; top (its GDS holds the partitions' layouts): missed, 22 gate shapes over 200 and 6 above 220, worst 254.0 inside the queue's mask SRAM (`u_hit_queue.u_mask_sram`) and the partition's four | `make strict-antenna` on the hand-off GDS (`strict_antenna_eco_9`, `strict_antenna_eco2_5`) |
-| Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | over: 61 s (partition, `rtp_partition_signoff_10`) and 62 s (top, `himlung_rtp_signoff_12`) in the command's own count, each measured beside other runs; 39.8 s for the top in release 1.3 | `rtp_partition_signoff_10`, `himlung_rtp_signoff_12` |
+| Power at the workload | none set | balanced workload's pair window: 81.392 mW a partition; the top with its four partitions 336.389 mW (330.070 mW in release 1.3) | `rtp_partition_signoff_11`, `himlung_rtp_signoff_13` |
+| Partition power counted at the top | the partition's own figure, within 1% | 81.392 mW stated in `signoff/himlung_rtp.toml`, the figure of `rtp_partition_signoff_11`; `make macro-power` not yet run on it | `rtp_partition_signoff_11` |
+| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: pass, 2 gate shapes over 200, both at 211.1 inside the track store's SRAM, none above 220; top (its GDS holds the partitions' layouts): missed on `himlung_rtp_eco2_6`, 22 gate shapes over 200 and 2 above 220, worst 238.2 inside the queue's coordinate SRAM, whose diodes stood up to 359 um from its pins | `make strict-antenna` (`strict_antenna_eco_10`, `strict_antenna_eco2_6`; `runs/strict_antenna_rtp_partition_eco_10.txt`, `runs/strict_antenna_himlung_rtp_eco2_6.txt`) |
+| Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | partition 29.6 s (`rtp_partition_signoff_11`); top over, 47.2 s (`himlung_rtp_signoff_13`), in the command's own count, each measured beside layout runs | `rtp_partition_signoff_11`, `himlung_rtp_signoff_13` |
 
 ## Closed and open
 
 What is closed after release 1.3 (run records "Configuration in event
 order and the seed port's boundary" and "Hit latency to the solver",
 `runs/config_order.rst` and `runs/latency.rst`):
+
+- Each SRAM input net of both levels carries its own antenna diode, just
+  outside the SRAM's halo across the edge nearest to the pin
+  (`flow/scripts/sram_pin_diodes.tcl`), since `check_antennas` does not
+  count the metal inside an SRAM up to its gates, up to 41% of the limit
+  (run record "SRAM input diodes and a rebuild from an empty build
+  folder", section 1).  The partition's GDS passes `make strict-antenna`
+  (2 gate shapes at 211.1, none above 220), and `make signoff` runs that
+  check among its own.
+- The partition, rebuilt from synthesis in an empty build folder, gives
+  SIGNOFF PASS (`rtp_partition_signoff_11`).
 
 - A configuration takes effect in event order.  The seed port frames the
   words as it takes them and stops at its own event boundary while a
@@ -144,6 +165,27 @@ order and the seed port's boundary" and "Hit latency to the solver",
 
 What is open:
 
+- The top's rebuild with the diodes across the nearest SRAM edge and the
+  second ECO round's setup repair with buffers to 0.2 ns had not finished
+  its sign-off when this was written.  Its last finished run,
+  `himlung_rtp_signoff_13` on `himlung_rtp_eco2_6`, fails electrical on
+  four SRAM input slews (diodes up to 359 um from their pins), its GDS
+  fails `make strict-antenna` (2 gate shapes above 220, worst 238.2 inside
+  the coordinate SRAM), and flat timing of both netlists misses setup by
+  0.099 ns at the seed loader's clock gate enable, which sign-off, timing
+  the partition by its view, met by 0.007 ns (listed in
+  `signoff/pending`).  The partition's view gives that output 0.10 ns
+  earlier than flat timing does.
+- The top layout of `himlung_rtp_signoff_12` (setup +0.229 ns) could not
+  come again from an empty build folder: it was placed and given its
+  clock tree on the views of `rtp_partition_eco_6` (`himlung_rtp_stage_3`)
+  and signed off with those of `rtp_partition_eco_9`, since make laid the
+  top out again only when the partition's LEF changed, not its timing
+  views.  A build from an empty folder places the top on the views it
+  signs off with, and gives another layout.  In the rebuild the worst
+  setup endpoints at sign-off are the seed loader's clock gate enables
+  (+0.007 ns at `u_seed_loader.u_loader_gate`).  Whether the views alone
+  account for the difference in slack was not checked.
 - The top was closed with two ECO rounds on its routed base, against the
   single ECO stage of design review finding W2.  The first round's router
   lays out again nets that the round did not touch, so a net that met
@@ -151,29 +193,24 @@ What is open:
   second round repairs on the first round's extraction.  Why the router
   finds no access point on pins away from the diodes of `repair_antennas`
   (DRT-1231) was not found.
-- Antenna ratios with diode credit only for a diode on the net itself
-  (`make strict-antenna`, not among the own checks of `make signoff`): the
-  partition's layout has 4 gate shapes above the bar of 220 (worst 253.9)
-  inside the SRAM of histogram bank 1, near its B port address pins, whose
-  nets carry no diode of their own, and the top's GDS adds two more at
-  254.0 inside the queue's mask SRAM (listed in `signoff/pending`).  Both
-  ECO rounds put diodes where sign-off's antenna check asks for them, and
-  that check passes at both levels; the strict check was not run on the
-  trial layouts before the rounds were written.
 - Hit latency to the solver: 9 to 23 cycles after the west port against 8
   (listed in `signoff/pending`; `make latency` fails, and CI runs `make
   latency-listed`, which passes only while the row names the measured
   figure).  The solver starts a pair only in a lane's start slot.
-- Top's own utilization 45.8% against 52% (listed): the 452 um column
-  that routes leaves 1.958 mm2 of own area; 52% needs 1.677 mm2, a 354 um
+- Top's own utilization 45.8% against 52% (listed, measured on
+  `himlung_rtp_eco2_5`, not yet on the rebuild): the 452 um column that
+  routes leaves 1.958 mm2 of own area; 52% needs 1.677 mm2, a 354 um
   column (1.495:1), and the 369 um columns of the 1.5:1 die already
   overflowed (`runs/floorplan_3.rst`).
-- The layouts of the changed RTL were not rebuilt from a clean checkout
-  as one `make signoff`, and no `signoff run --release` was made on them.
-  Both top ECO rounds were run again by `make eco2-himlung_rtp` and gave
-  the same layout (`rebuild_eco_rounds`).
-- The sign-off bench takes 61 to 62 s against the command's advice of 40 s,
-  since six tests joined it.
+- Both levels were built from synthesis in an empty build folder, but by
+  make's level targets one after another, not as one `make signoff`, and
+  the top's second build started from its global route stage with make
+  told to take the partition's LEF stamp as current (`make -o`) while the
+  partition was built again beside it.  No `signoff run --release` was
+  made.
+- The top's sign-off bench took 47.2 s in `himlung_rtp_signoff_13`
+  against the command's advice of 40 s, beside layout runs; the
+  partition's took 29.6 s.
 - The `config_boundary` test's window between an update and configuration
   loaded was not reached by the changed design, because no bank was free
   for event 2 before the update.  The reasons given for the minimum reset
@@ -270,8 +307,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 `make ci` passed through `.ci/run` as one command in a fresh clone with
-an empty HOME on `bde38f0`, the changed RTL, in 25 minutes 55 seconds
-(`ci_bde38f0`).
+an empty HOME on `6ce9f6a` in 25 minutes 38 seconds (`ci_6ce9f6a`).
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
@@ -289,8 +325,8 @@ its timing ECO rounds; the partition's round and the top's second round
 are handed off), `make handoff`, `make -j2 signoff`
 (both levels whole, then the own checks `handoff-check`, `macro-power`,
 `scan-flush`, `gate-xcheck`, `bist-gate`, `flat-timing`, `clock-tree`,
-`current-density`, `utilization`, `latency` and `ir-em`), `make
-strict-antenna` (about 45 minutes, not among them), `make wire-rc` (the
+`current-density`, `utilization`, `latency`, `ir-em` and
+`strict-antenna`, the last about 45 minutes), `make wire-rc` (the
 top's placement wire estimate against sign-off's extraction of a routed
 top), `make bench` (the bench's runs under Verilator), `tb/spread.sh` (the
 workload and random rates of other generator seeds), `tb/probe/run.sh`
