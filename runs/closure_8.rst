@@ -49,10 +49,16 @@ ns), routed 1,197 of 1,236 touched nets again to 0 violations, and one
 antenna round put 9 diodes on 7 nets.
 
 After the diode procedure was changed to the nearest edge (section 3),
-the partition was built again from its global route stage
-(``rtp_partition_eco_10_rebuild``); on the partition's clock tree
-database both versions of the procedure place the same 628 diodes on the
-same nets and sites.
+the partition was built again from its global route stage (commit
+``ceb8287``, ``rtp_partition_eco_10_rebuild``); on the partition's clock
+tree database both versions of the procedure place the same 628 diodes on
+the same nets and sites.  The rebuild's DEF, netlist, SDC, LEF and three
+Liberty views came out identical to those of ``rtp_partition_eco_10``,
+and its SPEF differs only in its ``*DATE`` line.  Its GDS was written
+anew, and ``make macro-power`` found that the GDS which
+``rtp_partition_signoff_11`` had read no longer matched the build's, so
+the partition's sign-off was run again on the rebuild
+(``rtp_partition_signoff_12``).
 
 Its whole sign-off run, recorded in ``signoff.csv``
 (``rtp_partition_signoff_11``, excerpt ``rtp_partition_signoff_11.txt``),
@@ -139,8 +145,35 @@ first, inserted buffers in both rounds here.
 passed on this layout (``own_checks_eco2_6``); the other own checks were
 not run on it.
 
-The top is being laid out again from its global route stage with both
-changes (``himlung_rtp_stage_6``, ``himlung_rtp_eco_7``,
-``himlung_rtp_eco2_7``); the partition was built again from its global
-route stage beside it, and its results are compared with those of
-``rtp_partition_eco_10`` before the top's second round.
+4. The top's second rebuild
+---------------------------
+
+The top was laid out again from its global route stage with both changes
+(commits ``ceb8287`` and ``f9fd267``), beside the partition's rebuild.
+make was told to take the partition's LEF stamp as current (``make -o``),
+so that the top did not wait for the partition; the second round was run
+once the partition's views had been found identical.
+
+======================================  =========================================
+Stage or round                          Result
+======================================  =========================================
+Base (``himlung_rtp_stage_6``)          616 partition pin and 608 SRAM input
+                                        diodes; detailed routing 1,299 s to 0
+                                        violations; one antenna round of 346
+                                        diodes, 20 nets left over the ratio
+Round 1 (``himlung_rtp_eco_7``), on     setup -0.074 ns, hold -0.052 ns; 11
+the base's extraction                   SRAM input delay cells; 58 design
+                                        repair buffers in 40 nets; 58 hold
+                                        buffers; 3 cells resized (estimate
+                                        +0.049 ns, hold +0.060 ns); 2,377 of
+                                        2,635 touched nets routed again;
+                                        antenna rounds of 37 and 3 diodes, 0
+                                        nets over the ratio after them
+Round 2 (``himlung_rtp_eco2_7``), on    setup -0.107 ns at the seed loader's
+the first round's extraction            clock gate enable, hold +0.038 ns; 12
+                                        design repair buffers in 15 nets; setup
+                                        repaired with 1 buffer and 2 pin swaps
+                                        to +0.204 ns (2 endpoints); no hold
+                                        repair; 270 of 287 touched nets routed
+                                        again; one antenna round of 6 diodes
+======================================  =========================================
