@@ -146,16 +146,17 @@ clean-$(1):
 
 endef
 
-# The top's layout follows the partition's outline and pins, so it is
-# rebuilt when the content of the partition's LEF changes.  The timing
-# views are read again by the top's ECO and by sign-off, and a new timing
-# ECO of the partition (same LEF) leaves the top's layout standing.
-PARTITION_LEF_STAMP := build/himlung_rtp/stamps/$(FLOW_VARIANT)/partition_lef.sha256
-$(eval $(call content_stamp,$(PARTITION_LEF_STAMP),$(PARTITION_HANDOFF)/rtp_partition.lef))
-$(PARTITION_LEF_STAMP): $(PARTITION_VIEWS)
+# The top's layout follows the partition's outline and pins (LEF) and its
+# timing (the three Liberty views, which the top's placement, clock tree
+# and repairs read), so every stage of the top from its synthesis database
+# on is run again when the content of any of the four views changes.  A
+# build from an empty folder then gives the same top as a working build.
+PARTITION_VIEWS_STAMP := build/himlung_rtp/stamps/$(FLOW_VARIANT)/partition_views.sha256
+$(eval $(call content_stamp,$(PARTITION_VIEWS_STAMP),$(PARTITION_VIEWS)))
+$(PARTITION_VIEWS_STAMP): $(PARTITION_VIEWS)
 
 $(eval $(call flow_level,rtp_partition,))
-$(eval $(call flow_level,himlung_rtp,$(PARTITION_LEF_STAMP)))
+$(eval $(call flow_level,himlung_rtp,$(PARTITION_VIEWS_STAMP)))
 
 # ----------------------------------------------------------------------------
 # Timing ECO of each level
