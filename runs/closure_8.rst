@@ -177,3 +177,99 @@ the first round's extraction            clock gate enable, hold +0.038 ns; 12
                                         repair; 270 of 287 touched nets routed
                                         again; one antenna round of 6 diodes
 ======================================  =========================================
+
+5. Sign-off of the second rebuild
+---------------------------------
+
+The whole sign-off run on ``himlung_rtp_eco2_7``, recorded in
+``signoff.csv`` (``himlung_rtp_signoff_14``, excerpt
+``himlung_rtp_signoff_14.txt``), gives SIGNOFF_VERDICT.  Electrical now
+passes: the SRAM inputs are within their slew limits.  Setup is met by
+SETUP_SLACK ns and hold by HOLD_SLACK ns; the seed loader's clock gate
+enables are no longer the worst endpoints.  Clocks fails on one clock pin
+at the typical corner::
+
+    fail slew/func/typ_1p20V_25C: 170.5 ps (at most 150),
+      u_seed_loader.u_skid.tail_data[61]$_DFF_P_/CLK; 1 of 5547 pins over
+
+The leaf net that clocks it, ``clknet_4_9__leaf_u_seed_loader.u_skid.tail_clk``
+(a ``buf_16`` at (332, 2383)), has three flops of the skid's tail register
+near (330, 2610) and this one at (333, 1612), 770 um away, beside a diode
+(``eco_antenna_33``) that the first round's antenna round put at its clock
+pin before routing the net again; 266 fF of wire.  The register stands
+beside the logic that it feeds (the skid's output register bit 61 at
+(301, 1569) and a filter bank flop), as the other bits of the tail
+register stand beside theirs, up to 1,000 um apart, and the clock tree
+builder gave it the leaf of three bits near y = 2610 um.  On
+``himlung_rtp_eco2_6``, whose placement and clock tree are the same, that
+pin read 145.77 ps, the worst clock pin there too.  The ECO rounds load
+the slow and fast corners only and do not repair clock nets.
+
+Its LVS check stopped with an error::
+
+    error inside/rtp_partition: nothing shows that this macro is clean:
+      give its SPICE as netlist, or give its gds and sign that off first
+
+The partition's own sign-off was being run again beside it
+(``rtp_partition_signoff_12``, after ``make macro-power`` had found that
+the GDS read by ``rtp_partition_signoff_11`` was no longer the build's),
+and the top's LVS found no finished partition run.  Run alone afterwards
+on the same layout (``himlung_rtp_lvs_14``, excerpt
+``himlung_rtp_lvs_14.txt``), LVS passes, 11 of 11 items, with the
+partition a black box passed in ``rtp_partition_signoff_12``.
+
+``make clock-tree`` finds skew and insertion within their limits (0.681
+and 4.057 ns at the slow corner, 0.350 and 1.828 ns at the fast) and two
+pieces of the trunk below Metal4: ``clk_spine`` runs 42.72 um and 31.20
+um on Metal3 at y = 1502 um, in the channel under partition 1's lower
+edge.  The base and the first round met the rule (their longest Metal3
+piece of ``clk_spine`` 1.86 and 0.96 um); the second round routes the
+trunk again, and its router laid these two pieces.
+
+The other own checks on this layout (``own_checks_eco2_7``): flat timing
+passes (setup +0.198 ns, hold +0.026 ns at the fast corner); scan flush,
+four-state outputs after reset, BIST on the final netlists and the
+hand-off views pass; the top's own utilization is 45.7% against 52% and
+the hit latency 23 cycles against 8, both listed.  ``make ir-em``
+gives 0.738% (top, VDD) and 0.055% (partition) of drop at the workload,
+0.991% for both levels at 1.25 times it, and current density at most
+36.0% of the LEF limit; ``make current-density`` reads 35.98% (top) and
+35.21% (partition) from the sign-off runs' current reports, and ``make
+macro-power`` passes at -0.00%.  ``make strict-antenna`` on the top's GDS
+(``strict_antenna_eco2_7``, excerpt
+``strict_antenna_himlung_rtp_eco2_7.txt``) finds 6 gate shapes over 200,
+the worst the partitions' 211.1, then 204.9 and 200.0 in the west column,
+and none above the bar of 220.
+
+6. The top's dependence on the partition's views
+------------------------------------------------
+
+The top layout of ``himlung_rtp_signoff_12`` (setup +0.229 ns) was placed
+and given its clock tree on the views of ``rtp_partition_eco_6``
+(``himlung_rtp_stage_3``, routed again as ``himlung_rtp_stage_4``) and
+signed off with those of ``rtp_partition_eco_9``: make laid the top out
+again only when the partition's LEF changed, so the later partition ECO
+left the top's layout standing.  A build from an empty folder places the
+top on the views that it is signed off with, and so gives another layout;
+whether the views alone account for a difference in slack was not
+checked.  The stamp that gates the top's synthesis database now holds the
+checksums of the partition's LEF and its three Liberty views (commit
+``a9daf2b``), so every stage of the top runs again when any of them
+changes.  No rebuild was run with that stamp: the top of
+``himlung_rtp_eco2_7`` was placed on the views of ``rtp_partition_eco_10``,
+which the partition's rebuild gave again unchanged.
+
+7. What is open
+---------------
+
+- The top's clock pin over the clock slew limit (section 5) and the
+  clock trunk's two Metal3 pieces, both listed in ``signoff/pending``.
+  Neither was repaired: a repair would move the far register of the
+  skid's tail next to its leaf or give it a leaf of its own, and keep the
+  trunk's wires, or check them, in the second ECO round.
+- The top's sign-off run's LVS check stopped with an error while the
+  partition's run was being made again beside it; LVS was run alone
+  afterwards (section 5).
+- Two ECO rounds at the top against the single ECO stage of design review
+  finding W2; the top's own utilization (45.7%) and the hit latency (23
+  cycles) stay listed.
