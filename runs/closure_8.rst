@@ -181,12 +181,16 @@ the first round's extraction            clock gate enable, hold +0.038 ns; 12
 5. Sign-off of the second rebuild
 ---------------------------------
 
-The whole sign-off run on ``himlung_rtp_eco2_7``, recorded in
-``signoff.csv`` (``himlung_rtp_signoff_14``, excerpt
-``himlung_rtp_signoff_14.txt``), gives SIGNOFF_VERDICT.  Electrical now
-passes: the SRAM inputs are within their slew limits.  Setup is met by
-SETUP_SLACK ns and hold by HOLD_SLACK ns; the seed loader's clock gate
-enables are no longer the worst endpoints.  Clocks fails on one clock pin
+The whole sign-off run on ``himlung_rtp_eco2_7``
+(``himlung_rtp_signoff_14``, started with ``--record``, excerpt
+``himlung_rtp_signoff_14.txt``) had no verdict when this record was
+written: 25 checks had passed, clocks had failed, LVS had stopped with an
+error, and its DRC had run for over 1 h 40 min, against about 40 min in
+``himlung_rtp_signoff_13``, beside the partition's run.  It has written
+no record.  Electrical passes: the SRAM inputs are within their slew
+limits.  Setup is met by +0.337 ns and hold by +0.0365 ns (its timing
+reports); the seed loader's clock gate enables are no longer the worst
+endpoints.  Clocks fails on one clock pin
 at the typical corner::
 
     fail slew/func/typ_1p20V_25C: 170.5 ps (at most 150),

@@ -11,31 +11,33 @@ quartic, bins the emission angle cosine into 32 bins per track, and returns
 one peak result per track through the top's merger on a 32-bit result port.
 The specification is `doc/specification.rst`.
 
-![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco2_6, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
+![Routed top level, 4381 x 2865 um: four partitions (grey), the west column with the window filter and the queue SRAMs at its ends, and the spine with the two clock pin columns kept free (himlung_rtp_eco2_7, drawn by flow/scripts/layout_picture.py)](runs/himlung_rtp_routed.png)
 
 Both levels were laid out again from synthesis in an empty build folder,
-with one antenna diode on each SRAM input net (run record "SRAM input
-diodes and a rebuild from an empty build folder", `runs/closure_8.rst`).
-The partition `rtp_partition_eco_10` gives **SIGNOFF PASS** in its whole
-`signoff` run `rtp_partition_signoff_11` (excerpt
-`runs/rtp_partition_signoff_11.txt`), and `make strict-antenna` passes on
-its GDS.  The top's last finished whole run, `himlung_rtp_signoff_13` on
-`himlung_rtp_eco2_6`, gives **SIGNOFF FAIL**: electrical fails on four
-SRAM input slews (`runs/himlung_rtp_signoff_13.txt`), because the diodes
-of the top's SRAMs, whose pins face east, stood up to 359 um from their
-pins; setup met by only 0.007 ns at the seed loader's clock gate, flat
-timing missed it by 0.099 ns, and the strict antenna check found 2 gate
-shapes above its bar.  The diodes now stand across the SRAM edge nearest
-to each pin, the top's second ECO round repairs setup with buffers to a
-0.2 ns margin, and the top is being laid out again from its global route
-with them; until its run lands, the top is open.  **The design is not
-signed off.**  The figures of `runs/signoff.csv` are those of
-`rtp_partition_signoff_11` and `himlung_rtp_signoff_13`.
+with one antenna diode on each SRAM input net, across the SRAM edge
+nearest to its pin (run record "SRAM input diodes and a rebuild from an
+empty build folder", `runs/closure_8.rst`).  The partition
+`rtp_partition_eco_10` gives **SIGNOFF PASS** in its whole `signoff` run
+`rtp_partition_signoff_12` (excerpt `runs/rtp_partition_signoff_12.txt`).
+The top's hand-off layout `himlung_rtp_eco2_7` has no verdict yet in its whole run
+`himlung_rtp_signoff_14` (excerpt `runs/himlung_rtp_signoff_14.txt`):
+25 checks pass, setup is met by +0.337 ns and hold by +0.0365 ns, and
+clocks fails on one clock pin, `u_seed_loader.u_skid.tail_data[61]`, at
+170.5 ps against the clock slew limit of 150 ps at the typical corner;
+that register stands 770 um from the other three on its clock tree leaf.
+Its LVS check stopped with an error, because the partition's own run was
+being made again beside it and no finished partition run was found; run
+alone afterwards on the same layout (`himlung_rtp_lvs_14`), LVS passes (11 of 11 items).
+`make strict-antenna` passes at both levels (worst 211.1 against the bar
+of 220), and flat timing passes (setup +0.198 ns, hold +0.026 ns).  **The
+design is not signed off.**  The top's whole run had not finished when this was written (its DRC had run for over 1 h 40 min), so it has written no record: `runs/signoff.csv` holds the figures of `rtp_partition_signoff_12` and, for the top, those of `himlung_rtp_signoff_13` on `himlung_rtp_eco2_6`.
 
-Known misses listed in `signoff/pending`: the top's own utilization
-(specification section 10.2) and the hit latency to the solver (9 to 23
-cycles after the west port against 8, specification section 5.2, run
-record "Hit latency to the solver", `runs/latency.rst`).
+Misses listed in `signoff/pending`: the top's clock pin over the clock
+slew limit, the clock trunk's two pieces on Metal3 (`make clock-tree`),
+the top's own utilization (45.7% against 52%, specification section
+10.2) and the hit latency to the solver (9 to 23 cycles after the west
+port against 8, specification section 5.2, run record "Hit latency to the
+solver", `runs/latency.rst`).
 
 A configuration takes effect in event order without draining the
 partitions, the seed port stops at its own event boundary while no filter
@@ -44,8 +46,8 @@ configuration loaded as 0 (run record "Configuration in event order and
 the seed port's boundary", `runs/config_order.rst`).  The partition's ECO
 stage repairs setup without new buffers and routes again only the nets
 that it touches (run record "Partition closure of the configuration
-change", `runs/closure_6.rst`).  The top is closed by two ECO rounds on
-its routed base, which place their own antenna diodes beside the gates
+change", `runs/closure_6.rst`).  The top's layout comes from two ECO
+rounds on its routed base, which place their own antenna diodes beside the gates
 over the ratio; the second round repairs on sign-off's extraction of the
 first round's layout (run record "Top closure of the configuration
 change", `runs/closure_7.rst`).  The figures are those of the runs named;
@@ -56,10 +58,8 @@ their commits are in `runs/runs.csv`.
 The figures come from the runs named in the last column, listed in
 `runs/runs.csv` and described in the run records of `runs/`.  Every row
 is of the changed RTL except the figures marked as release 1.3's.  Rows
-that name `rtp_partition_eco_9`, `himlung_rtp_stage_*`, `himlung_rtp_eco_5`,
-`himlung_rtp_eco2_5` or `own_checks_eco2_5` are of the layouts before the
-SRAM input diodes, which the rebuild replaced; the own checks have not
-yet been run on the rebuilt layouts, except as the run record names.  Sign-off
+of the layouts are of `rtp_partition_eco_10` and `himlung_rtp_eco2_7`;
+`own_checks_eco2_7` names the own checks of `make signoff` run on them.  Sign-off
 timing is at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with
 extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 
@@ -68,31 +68,31 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Testbench on the RTL | every run passes | every run at both levels (12 runs each): the balanced workload and the random case in `workload` and `status_poll`, the rate floor, the BIST restart case, the partition symmetry sweep, and the configuration, seed bank, status, BIST timing and stalled-port tests joined to four of the runs | `ci_95b36fa_mutants` (bench), `bench_b2ec838`, `rtp_partition_signoff_10` |
 | Pair rate against plan, sustained workload (specification 12.1: 2 events of 32 tracks, seed 2, pairs balanced over the partitions within 1%) | at least 0.98 | 1.000 (333.3 pairs per 1000 cycles at M = 4); seeds 3 to 10 of the same rule 0.989 mean, 0.965 worst in release 1.3 (not part of the goal; cause in specification 12.3) | `himlung_rtp_signoff_12` (goals), `runs/workload.rst` sections 8 and 9 |
 | Random-event rate against plan (specification 12.3: the same events, tracks in the order drawn), recorded beside the goal | no bound; bench floor 0.90 | 0.933 (310.9), load bound of its split 0.934; seeds 3 to 10 0.897 mean, 0.852 worst in release 1.3 | `himlung_rtp_signoff_12` (goals), `runs/workload.rst` section 8 |
-| Status polls during the workload | no loss | 333.4 with polls against 333.3 without (0.03%), results equal | bench run `status_poll` (`himlung_rtp_signoff_12`) |
-| Partition setup and hold, every mode and corner | 0 | setup +0.298 ns (slow), hold +0.026 ns (fast) | `rtp_partition_signoff_11` |
-| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage among them); frozen, rebuilt, levels, faults and record not applicable (the run wrote the record anew with `--record`) | `rtp_partition_signoff_11` |
-| Mutants | every survivor killed or argued | partition: survivors 101, 105 and 110, argued equivalent at the ports (`runs/mutants.rst`, sections 8 and 10); top: survivors 31 and 101, argued (sections 8 and 10) | `rtp_partition_signoff_11`, `himlung_rtp_signoff_13` |
-| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_11` (goals) |
-| Partition utilization | 54% +-2 | 54.6% of the core (cells and SRAMs), with every floorplan and scan rule passing | `flow/check_floorplan.py` on `rtp_partition_eco_9` (`own_partition_eco_9`) |
-| Partition cells | at most 84,000 | 52,905 synthesized | `rtp_partition_eco_6` (synthesis) |
-| Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | `himlung_rtp_signoff_12` (goals) |
-| Top's own utilization | 52% | missed: 45.8% of 1.958 mm2 with the ECO rounds' buffers and diodes (44.0% in release 1.3); 52% would need a 354 um column, and the 369 um columns did not route (specification 10.2); listed in `signoff/pending` | `make utilization` on `himlung_rtp_eco2_5` (`own_checks_eco2_5`) |
-| Top routing | no overflow, clean | no overflow at global route; 0 violations after detailed routing and after each ECO round | `himlung_rtp_stage_3`, `himlung_rtp_stage_4`, `himlung_rtp_eco_5`, `himlung_rtp_eco2_5` |
-| Top setup, hold, electrical, clocks | clean | missed: slew fails on 4 SRAM input pins (mask SRAM `A_BIST_EN` and `B_BIST_EN` 1.078 ns against 1 ns; coordinate SRAM `A_DIN[20]` 0.67 and `A_MEN` 0.62 ns against 0.6 ns), on nets whose diodes stood up to 359 um away; setup +0.007 ns (the seed loader's clock gate enable), hold +0.047 ns (fast); clock slew 145.77 ps against 150 ps (typical) | `himlung_rtp_signoff_13` on `himlung_rtp_eco2_6` |
-| Top sign-off, whole run | SIGNOFF PASS | missed: SIGNOFF FAIL, 29 checks pass (DRC, LVS, antennas, IR, power, slack, clocks, gate-level simulation, mutants, levels and goals among them) and electrical fails; frozen, rebuilt, faults and record not applicable (the run wrote the record anew with `--record`) | `himlung_rtp_signoff_13` |
-| Top closure | from its own stages, one ECO stage at most (design review W2) | missed: two ECO rounds on the routed base.  Round 1 on the base's extraction (setup -0.757 ns, hold -0.024 ns): 7 SRAM input delay cells, 45 design repair buffers, 175 hold cells, 7 resized, 88 antenna diodes; round 2 on round 1's extraction: 9 buffers, 1 resized, 9 diodes, for a result word that round 1's router had laid out again at 2.606 ns against the 2.507 ns slew limit | `himlung_rtp_eco_5`, `himlung_rtp_eco2_5`, `runs/closure_7.rst` |
-| Flat clock skew and insertion | 0.7 ns, 5.1 ns | skew 0.622 ns and insertion 4.512 ns (slow), 0.289 and 2.017 ns (fast); ring_clk 0.160 ns | `make clock-tree` on `himlung_rtp_eco2_5` and `rtp_partition_eco_9` (`own_checks_eco2_5`) |
-| Clock trunk on upper layers | Metal4 and above | every trunk net on Metal4 and above where longer than 20 um, on the trunk rule; the partition pin nets 153.12 and 153.60 um on Metal4 | `make clock-tree` (`own_checks_eco2_5`) |
-| Static IR drop at the workload | 0.96% top, 0.64% partition | balanced workload, gate-level activity: top 0.814% (VDD), partition 0.056%; both levels at 1.25 x 1.087% against 2%; sign-off's own IR check 0.849% (top) and 0.040% (partition) | `make ir-em` on `himlung_rtp_eco2_5` and `rtp_partition_eco_9` (`own_checks_eco2_5`), `himlung_rtp_signoff_12`, `rtp_partition_signoff_10` |
-| Supply current density at 1.25 x workload | 60% of the LEF limit | balanced workload: worst 38.7% (top VDD Metal1); from sign-off's own current reports 38.75% (top) and 34.78% (partition) | `make ir-em` and `make current-density` (`own_checks_eco2_5`) on `himlung_rtp_signoff_12` and `rtp_partition_signoff_10` |
-| BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named | `make bist-gate` on `himlung_rtp_eco2_5` and `rtp_partition_eco_9` (`own_checks_eco2_5`) |
-| Flat timing across the hierarchy | 0 | setup +0.081 ns (func and bist, slow), +4.422 ns (shift); hold +0.044 ns (fast); netlists with antenna diodes | `make flat-timing` on `himlung_rtp_eco2_5` and `rtp_partition_eco_9` (`own_checks_eco2_5`) |
-| Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco2_5` and `rtp_partition_eco_9` (`own_checks_eco2_5`) |
+| Status polls during the workload | no loss | 333.4 with polls against 333.3 without (0.03%) | bench run `status_poll` (`himlung_rtp_signoff_14`) |
+| Partition setup and hold, every mode and corner | 0 | setup +0.298 ns (slow), hold +0.026 ns (fast) | `rtp_partition_signoff_12` |
+| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass (lock, DRC, LVS, antennas, IR, power, electrical, gate-level simulation, mutants, coverage among them); frozen, rebuilt, levels, faults and record not applicable (the run wrote the record anew with `--record`) | `rtp_partition_signoff_12` |
+| Mutants | every survivor killed or argued | partition: survivors 101, 105 and 110, argued equivalent at the ports (`runs/mutants.rst`, sections 8 and 10); top: survivors 31 and 101, argued (sections 8 and 10) | `rtp_partition_signoff_12`, `himlung_rtp_signoff_14` |
+| Partition outline | 2.55 to 2.66 mm2 | 1939.20 x 1345.68 um, 2.610 mm2 | `rtp_partition_signoff_12` (goals) |
+| Partition utilization | 54% +-2 | 54.8% of the core (cells and SRAMs), with every floorplan and scan rule passing | `make utilization` on `rtp_partition_eco_10` (`own_checks_eco2_7`) |
+| Partition cells | at most 84,000 | 52,902 synthesized | `rtp_partition_signoff_12` |
+| Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | `himlung_rtp_signoff_14` (goals) |
+| Top's own utilization | 52% | missed: 45.7% of 1.958 mm2 with the ECO rounds' buffers and diodes; 52% would need a 354 um column, and the 369 um columns did not route (specification 10.2); listed in `signoff/pending` | `make utilization` on `himlung_rtp_eco2_7` (`own_checks_eco2_7`) |
+| Top routing | no overflow, clean | no overflow at global route; 0 violations after detailed routing and after each ECO round | `himlung_rtp_stage_6`, `himlung_rtp_eco_7`, `himlung_rtp_eco2_7` |
+| Top setup, hold, electrical, clocks | clean | setup +0.337 ns, hold +0.0365 ns (fast); slew, capacitance and fanout pass; clocks missed: `u_seed_loader.u_skid.tail_data[61]` clock pin 170.5 ps against 150 ps (typical), 770 um from its leaf driver; listed in `signoff/pending` | `himlung_rtp_signoff_14` |
+| Top sign-off, whole run | SIGNOFF PASS | missed: no verdict: DRC still running when this was written; 25 checks pass (electrical, slack, antennas, IR, power, gate-level simulation and mutants among them) and clocks fails; LVS stopped with an error (no finished partition run, as the partition's run was being made again beside it) and passes run alone (`himlung_rtp_lvs_14`: passes (11 of 11 items)); DRC, levels and goals had not finished | `himlung_rtp_signoff_14` |
+| Top closure | from its own stages, one ECO stage at most (design review W2) | missed: two ECO rounds on the routed base.  Round 1 on the base's extraction (setup -0.074 ns, hold -0.052 ns): 11 SRAM input delay cells, 58 design repair buffers, 58 hold buffers, 3 resized, 40 antenna diodes; round 2 on round 1's extraction (setup -0.107 ns at the seed loader's clock gate enable): 12 design repair buffers, 1 setup buffer and 2 pin swaps, 6 diodes | `himlung_rtp_eco_7`, `himlung_rtp_eco2_7`, `runs/closure_8.rst` |
+| Flat clock skew and insertion | 0.7 ns, 5.1 ns | skew 0.681 ns and insertion 4.057 ns (slow), 0.350 and 1.828 ns (fast); ring_clk 0.198 ns | `make clock-tree` on `himlung_rtp_eco2_7` and `rtp_partition_eco_10` (`own_checks_eco2_7`) |
+| Clock trunk on upper layers | Metal4 and above | missed: `clk_spine` has 42.72 um and 31.20 um on Metal3 in the channel under partition 1, laid by the second ECO round's router (the base and round 1 met the rule); every other trunk net met; listed in `signoff/pending` | `make clock-tree` (`own_checks_eco2_7`) |
+| Static IR drop at the workload | 0.96% top, 0.64% partition | balanced workload, gate-level activity: top 0.738% (VDD), partition 0.055%; both levels at 1.25 x 0.991% against 2%; sign-off's own IR check 0.772% (top) and 0.055% (partition) | `make ir-em` on `himlung_rtp_eco2_7` and `rtp_partition_eco_10` (`own_checks_eco2_7`), `himlung_rtp_signoff_14`, `rtp_partition_signoff_12` |
+| Supply current density at 1.25 x workload | 60% of the LEF limit | balanced workload: worst 36.0% (top VDD Via1 and Via2); from sign-off's own current reports 35.98% (top) and 35.21% (partition) | `make ir-em` and `make current-density` (`own_checks_eco2_7`) on `himlung_rtp_signoff_14` and `rtp_partition_signoff_12` |
+| BIST of all 14 SRAMs on the final netlists | passes; a planted fault is named | pass, and each planted fault named | `make bist-gate` on `himlung_rtp_eco2_7` and `rtp_partition_eco_10` (`own_checks_eco2_7`) |
+| Flat timing across the hierarchy | 0 | setup +0.198 ns (func and bist, slow), +4.703 ns (shift); hold +0.026 ns (fast); netlists with antenna diodes | `make flat-timing` on `himlung_rtp_eco2_7` and `rtp_partition_eco_10` (`own_checks_eco2_7`) |
+| Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco2_7` and `rtp_partition_eco_10` (`own_checks_eco2_7`) |
 | Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
-| Power at the workload | none set | balanced workload's pair window: 81.392 mW a partition; the top with its four partitions 336.389 mW (330.070 mW in release 1.3) | `rtp_partition_signoff_11`, `himlung_rtp_signoff_13` |
-| Partition power counted at the top | the partition's own figure, within 1% | 81.392 mW stated in `signoff/himlung_rtp.toml`, the figure of `rtp_partition_signoff_11`; `make macro-power` not yet run on it | `rtp_partition_signoff_11` |
-| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: pass, 2 gate shapes over 200, both at 211.1 inside the track store's SRAM, none above 220; top (its GDS holds the partitions' layouts): missed on `himlung_rtp_eco2_6`, 22 gate shapes over 200 and 2 above 220, worst 238.2 inside the queue's coordinate SRAM, whose diodes stood up to 359 um from its pins | `make strict-antenna` (`strict_antenna_eco_10`, `strict_antenna_eco2_6`; `runs/strict_antenna_rtp_partition_eco_10.txt`, `runs/strict_antenna_himlung_rtp_eco2_6.txt`) |
-| Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | partition 29.6 s (`rtp_partition_signoff_11`); top over, 47.2 s (`himlung_rtp_signoff_13`), in the command's own count, each measured beside layout runs | `rtp_partition_signoff_11`, `himlung_rtp_signoff_13` |
+| Power at the workload | none set | balanced workload's pair window: 81.392 mW a partition; the top with its four partitions not measured by the unfinished `himlung_rtp_signoff_14` (336.389 mW on `himlung_rtp_eco2_6`, `himlung_rtp_signoff_13`) | `rtp_partition_signoff_12`, `himlung_rtp_signoff_14` |
+| Partition power counted at the top | the partition's own figure, within 1% | 81.392 mW stated and measured (-0.00%) | `make macro-power` on `rtp_partition_signoff_12` (`own_checks_eco2_7`) |
+| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gate shapes over 200, both at 211.1 inside the track store's SRAM, none above 220; top (its GDS holds the partitions' layouts): 6 gate shapes over 200 (the partitions' 211.1, then 204.9 and 200.0 in the west column), none above 220 | `make strict-antenna` (`strict_antenna_eco_10`, `strict_antenna_eco2_7`; `runs/strict_antenna_rtp_partition_eco_10.txt`, `runs/strict_antenna_himlung_rtp_eco2_7.txt`) |
+| Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | top over: 45 s (`himlung_rtp_signoff_14`); partition 37.5 s (`rtp_partition_signoff_12`), the two run side by side | `rtp_partition_signoff_12`, `himlung_rtp_signoff_14` |
 
 ## Closed and open
 
@@ -109,7 +109,14 @@ order and the seed port's boundary" and "Hit latency to the solver",
   (2 gate shapes at 211.1, none above 220), and `make signoff` runs that
   check among its own.
 - The partition, rebuilt from synthesis in an empty build folder, gives
-  SIGNOFF PASS (`rtp_partition_signoff_11`).
+  SIGNOFF PASS (`rtp_partition_signoff_12`), and its rebuild from the
+  global route stage gave the same DEF, netlist and views.
+- The top's GDS passes `make strict-antenna` (worst 211.1, none above
+  220); electrical passes at the top with the diodes beside the SRAM
+  pins, and setup at the seed loader's clock gate enables is met at
+  sign-off and in flat timing: the second ECO round repairs setup with
+  buffers to 0.2 ns, since the partition's view gives `seed_ready` 0.10
+  ns earlier than flat timing does.
 
 - A configuration takes effect in event order.  The seed port frames the
   words as it takes them and stops at its own event boundary while a
@@ -146,46 +153,43 @@ order and the seed port's boundary" and "Hit latency to the solver",
   `runs/closure_6.rst`).  The script that routed every net,
   `flow/scripts/eco_timing.tcl`, stays in the tree outside the build, as
   run at commits `b2ec838` and `563c33c`.
-- The top of the changed RTL passes sign-off on its hand-off layout
-  (`himlung_rtp_signoff_12`).  Its ECO rounds place one antenna diode
-  beside each gate pin over the ratio, on free sites and without the
-  legalizer, and route again only the nets that they change and the
-  clock trunk: with `repair_antennas`, the
-  router had stalled after a round or stopped with DRT-1231 on pins of
-  untouched nets.  A second round, on sign-off's extraction of the first
-  round's layout, repaired the one net that the first round's router had
-  laid out again over the slew limit, and the clock pin that had been over
-  the clock slew limit in the earlier trial is at 126.97 ps (run record
-  "Top closure of the configuration change", `runs/closure_7.rst`).  The
-  flat clock insertion is 4.512 ns against 5.1 ns.
-- The top counts each partition at 81.383 mW, the partition's own figure.
+- The top's ECO rounds place one antenna diode beside each gate pin over
+  the ratio, on free sites and without the legalizer, and route again
+  only the nets that they change and the clock trunk: with
+  `repair_antennas`, the router had stalled after a round or stopped with
+  DRT-1231 on pins of untouched nets.  The second round repairs on
+  sign-off's extraction of the first round's layout (run record "Top
+  closure of the configuration change", `runs/closure_7.rst`).  The flat
+  clock insertion is 4.057 ns against 5.1 ns (`own_checks_eco2_7`).
+- The top counts each partition at 81.392 mW, the partition's own figure
+  (`make macro-power` passes).
 - Section 12 of the specification says that the solver's starts are
   spaced unevenly at every M, 48 / M cycles apart on average, with the gaps
   at M = 4 in section 5.2.
 
 What is open:
 
-- The top's rebuild with the diodes across the nearest SRAM edge and the
-  second ECO round's setup repair with buffers to 0.2 ns had not finished
-  its sign-off when this was written.  Its last finished run,
-  `himlung_rtp_signoff_13` on `himlung_rtp_eco2_6`, fails electrical on
-  four SRAM input slews (diodes up to 359 um from their pins), its GDS
-  fails `make strict-antenna` (2 gate shapes above 220, worst 238.2 inside
-  the coordinate SRAM), and flat timing of both netlists misses setup by
-  0.099 ns at the seed loader's clock gate enable, which sign-off, timing
-  the partition by its view, met by 0.007 ns (listed in
-  `signoff/pending`).  The partition's view gives that output 0.10 ns
-  earlier than flat timing does.
-- The top layout of `himlung_rtp_signoff_12` (setup +0.229 ns) could not
-  come again from an empty build folder: it was placed and given its
-  clock tree on the views of `rtp_partition_eco_6` (`himlung_rtp_stage_3`)
-  and signed off with those of `rtp_partition_eco_9`, since make laid the
-  top out again only when the partition's LEF changed, not its timing
-  views.  A build from an empty folder places the top on the views it
-  signs off with, and gives another layout.  In the rebuild the worst
-  setup endpoints at sign-off are the seed loader's clock gate enables
-  (+0.007 ns at `u_seed_loader.u_loader_gate`).  Whether the views alone
-  account for the difference in slack was not checked.
+- The top's clock pin `u_seed_loader.u_skid.tail_data[61]` reads 170.5 ps
+  against the clock slew limit of 150 ps at the typical corner
+  (`himlung_rtp_signoff_14`): the register stands 770 um from the other
+  three flops of its clock tree leaf, and the ECO rounds, which load the
+  slow and fast corners only, do not repair clock nets.  The clock
+  trunk's `clk_spine` runs 42.72 um and 31.20 um on Metal3, laid by the
+  second ECO round's router, which routes the trunk again (`make
+  clock-tree`).  Both are listed in `signoff/pending` and were not
+  repaired (run record "SRAM input diodes and a rebuild from an empty
+  build folder", sections 5 and 7).
+- The top's whole sign-off run `himlung_rtp_signoff_14` has an LVS error:
+  the partition's own run was being made again beside it, and the top's
+  LVS found no finished partition run.  LVS was run alone afterwards on
+  the same layout (`himlung_rtp_lvs_14`: passes (11 of 11 items)).
+- The top's stages now run again when any of the partition's four views
+  changes, not only its LEF (`flow/flow.mk`).  Before, the working
+  build's top of `himlung_rtp_signoff_12` had been placed on the views of
+  `rtp_partition_eco_6` and signed off with those of `rtp_partition_eco_9`,
+  so a build from an empty folder gave another top.  No rebuild has run
+  with the new stamp; the top of `himlung_rtp_eco2_7` was placed on the
+  views that it is signed off with.
 - The top was closed with two ECO rounds on its routed base, against the
   single ECO stage of design review finding W2.  The first round's router
   lays out again nets that the round did not touch, so a net that met
@@ -197,9 +201,8 @@ What is open:
   (listed in `signoff/pending`; `make latency` fails, and CI runs `make
   latency-listed`, which passes only while the row names the measured
   figure).  The solver starts a pair only in a lane's start slot.
-- Top's own utilization 45.8% against 52% (listed, measured on
-  `himlung_rtp_eco2_5`, not yet on the rebuild): the 452 um column that
-  routes leaves 1.958 mm2 of own area; 52% needs 1.677 mm2, a 354 um
+- Top's own utilization 45.7% against 52% (listed, `himlung_rtp_eco2_7`):
+  the 452 um column that routes leaves 1.958 mm2 of own area; 52% needs 1.677 mm2, a 354 um
   column (1.495:1), and the 369 um columns of the 1.5:1 die already
   overflowed (`runs/floorplan_3.rst`).
 - Both levels were built from synthesis in an empty build folder, but by
@@ -208,9 +211,9 @@ What is open:
   told to take the partition's LEF stamp as current (`make -o`) while the
   partition was built again beside it.  No `signoff run --release` was
   made.
-- The top's sign-off bench took 47.2 s in `himlung_rtp_signoff_13`
-  against the command's advice of 40 s, beside layout runs; the
-  partition's took 29.6 s.
+- The sign-off bench took 45 s at the top and 37.5 s at the partition
+  in `himlung_rtp_signoff_14` and `rtp_partition_signoff_12`, run side
+  by side, against the command's advice of 40 s.
 - The `config_boundary` test's window between an update and configuration
   loaded was not reached by the changed design, because no bank was free
   for event 2 before the update.  The reasons given for the minimum reset
