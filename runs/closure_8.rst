@@ -181,16 +181,18 @@ the first round's extraction            clock gate enable, hold +0.038 ns; 12
 5. Sign-off of the second rebuild
 ---------------------------------
 
-The whole sign-off run on ``himlung_rtp_eco2_7``
-(``himlung_rtp_signoff_14``, started with ``--record``, excerpt
-``himlung_rtp_signoff_14.txt``) had no verdict when this record was
-written: 25 checks had passed, clocks had failed, LVS had stopped with an
-error, and its DRC had run for over 1 h 40 min, against about 40 min in
-``himlung_rtp_signoff_13``, beside the partition's run.  It has written
-no record.  Electrical passes: the SRAM inputs are within their slew
-limits.  Setup is met by +0.337 ns and hold by +0.0365 ns (its timing
-reports); the seed loader's clock gate enables are no longer the worst
-endpoints.  Clocks fails on one clock pin
+The whole sign-off run on ``himlung_rtp_eco2_7``, recorded in
+``signoff.csv`` (``himlung_rtp_signoff_14``, excerpt
+``himlung_rtp_signoff_14.txt``), gives SIGNOFF FAIL: 26 checks pass, and
+clocks, LVS, DRC and levels fail.  Its DRC ran for 2 h 13 min, beside the
+partition's run and the strict antenna check, and ended with an error
+(``klayout exited with -9``); the kernel's log shows the out-of-memory
+killer ending three ``klayout.bin`` processes in that time.  Levels
+failed with ``rtp_partition: no run of its own has judged this GDS``,
+which was not investigated.  Electrical passes: the SRAM inputs are
+within their slew limits.  Setup is met by +0.337 ns and hold by +0.036
+ns, and the power at the workload is 336.379 mW; the seed loader's clock
+gate enables are no longer the worst endpoints.  Clocks fails on one clock pin
 at the typical corner::
 
     fail slew/func/typ_1p20V_25C: 170.5 ps (at most 150),

@@ -19,9 +19,9 @@ nearest to its pin (run record "SRAM input diodes and a rebuild from an
 empty build folder", `runs/closure_8.rst`).  The partition
 `rtp_partition_eco_10` gives **SIGNOFF PASS** in its whole `signoff` run
 `rtp_partition_signoff_12` (excerpt `runs/rtp_partition_signoff_12.txt`).
-The top's hand-off layout `himlung_rtp_eco2_7` has no verdict yet in its whole run
+The top's hand-off layout `himlung_rtp_eco2_7` gives **SIGNOFF FAIL** in its whole run
 `himlung_rtp_signoff_14` (excerpt `runs/himlung_rtp_signoff_14.txt`):
-25 checks pass, setup is met by +0.337 ns and hold by +0.0365 ns, and
+26 checks pass, setup is met by +0.337 ns and hold by +0.036 ns, and
 clocks fails on one clock pin, `u_seed_loader.u_skid.tail_data[61]`, at
 170.5 ps against the clock slew limit of 150 ps at the typical corner;
 that register stands 770 um from the other three on its clock tree leaf.
@@ -30,7 +30,13 @@ being made again beside it and no finished partition run was found; run
 alone afterwards on the same layout (`himlung_rtp_lvs_14`), LVS passes (11 of 11 items).
 `make strict-antenna` passes at both levels (worst 211.1 against the bar
 of 220), and flat timing passes (setup +0.198 ns, hold +0.026 ns).  **The
-design is not signed off.**  The top's whole run had not finished when this was written (its DRC had run for over 1 h 40 min), so it has written no record: `runs/signoff.csv` holds the figures of `rtp_partition_signoff_12` and, for the top, those of `himlung_rtp_signoff_13` on `himlung_rtp_eco2_6`.
+design is not signed off.**  The top's run also failed DRC, whose
+KLayout jobs the kernel's out-of-memory killer ended while two sign-off
+runs and the strict antenna check ran side by side, and levels
+(`rtp_partition: no run of its own has judged this GDS`, not
+investigated); both need the top's run again, alone.  The figures of
+`runs/signoff.csv` are those of `rtp_partition_signoff_12` and
+`himlung_rtp_signoff_14`.
 
 Misses listed in `signoff/pending`: the top's clock pin over the clock
 slew limit, the clock trunk's two pieces on Metal3 (`make clock-tree`),
@@ -78,8 +84,8 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Top outline | 12.1 to 12.6 mm2, 1.5:1 | 4380.96 x 2865.24 um, 12.55 mm2, 1.529:1 | `himlung_rtp_signoff_14` (goals) |
 | Top's own utilization | 52% | missed: 45.7% of 1.958 mm2 with the ECO rounds' buffers and diodes; 52% would need a 354 um column, and the 369 um columns did not route (specification 10.2); listed in `signoff/pending` | `make utilization` on `himlung_rtp_eco2_7` (`own_checks_eco2_7`) |
 | Top routing | no overflow, clean | no overflow at global route; 0 violations after detailed routing and after each ECO round | `himlung_rtp_stage_6`, `himlung_rtp_eco_7`, `himlung_rtp_eco2_7` |
-| Top setup, hold, electrical, clocks | clean | setup +0.337 ns, hold +0.0365 ns (fast); slew, capacitance and fanout pass; clocks missed: `u_seed_loader.u_skid.tail_data[61]` clock pin 170.5 ps against 150 ps (typical), 770 um from its leaf driver; listed in `signoff/pending` | `himlung_rtp_signoff_14` |
-| Top sign-off, whole run | SIGNOFF PASS | missed: no verdict: DRC still running when this was written; 25 checks pass (electrical, slack, antennas, IR, power, gate-level simulation and mutants among them) and clocks fails; LVS stopped with an error (no finished partition run, as the partition's run was being made again beside it) and passes run alone (`himlung_rtp_lvs_14`: passes (11 of 11 items)); DRC, levels and goals had not finished | `himlung_rtp_signoff_14` |
+| Top setup, hold, electrical, clocks | clean | setup +0.337 ns, hold +0.036 ns (fast); slew, capacitance and fanout pass; clocks missed: `u_seed_loader.u_skid.tail_data[61]` clock pin 170.5 ps against 150 ps (typical), 770 um from its leaf driver; listed in `signoff/pending` | `himlung_rtp_signoff_14` |
+| Top sign-off, whole run | SIGNOFF PASS | missed: SIGNOFF FAIL; 26 checks pass (electrical, slack, antennas, IR, power, gate-level simulation and mutants among them) and clocks fails; LVS stopped with an error (no finished partition run, as the partition's run was being made again beside it) and passes run alone (`himlung_rtp_lvs_14`: passes (11 of 11 items)); DRC ended with an error (KLayout killed by the out-of-memory killer) and levels failed (`rtp_partition: no run of its own has judged this GDS`, not investigated) | `himlung_rtp_signoff_14` |
 | Top closure | from its own stages, one ECO stage at most (design review W2) | missed: two ECO rounds on the routed base.  Round 1 on the base's extraction (setup -0.074 ns, hold -0.052 ns): 11 SRAM input delay cells, 58 design repair buffers, 58 hold buffers, 3 resized, 40 antenna diodes; round 2 on round 1's extraction (setup -0.107 ns at the seed loader's clock gate enable): 12 design repair buffers, 1 setup buffer and 2 pin swaps, 6 diodes | `himlung_rtp_eco_7`, `himlung_rtp_eco2_7`, `runs/closure_8.rst` |
 | Flat clock skew and insertion | 0.7 ns, 5.1 ns | skew 0.681 ns and insertion 4.057 ns (slow), 0.350 and 1.828 ns (fast); ring_clk 0.198 ns | `make clock-tree` on `himlung_rtp_eco2_7` and `rtp_partition_eco_10` (`own_checks_eco2_7`) |
 | Clock trunk on upper layers | Metal4 and above | missed: `clk_spine` has 42.72 um and 31.20 um on Metal3 in the channel under partition 1, laid by the second ECO round's router (the base and round 1 met the rule); every other trunk net met; listed in `signoff/pending` | `make clock-tree` (`own_checks_eco2_7`) |
@@ -89,7 +95,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Flat timing across the hierarchy | 0 | setup +0.198 ns (func and bist, slow), +4.703 ns (shift); hold +0.026 ns (fast); netlists with antenna diodes | `make flat-timing` on `himlung_rtp_eco2_7` and `rtp_partition_eco_10` (`own_checks_eco2_7`) |
 | Scan flush through every chain; four-state outputs after reset | every chain; known | pass; pass | `make scan-flush gate-xcheck` on `himlung_rtp_eco2_7` and `rtp_partition_eco_10` (`own_checks_eco2_7`) |
 | Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
-| Power at the workload | none set | balanced workload's pair window: 81.392 mW a partition; the top with its four partitions not measured by the unfinished `himlung_rtp_signoff_14` (336.389 mW on `himlung_rtp_eco2_6`, `himlung_rtp_signoff_13`) | `rtp_partition_signoff_12`, `himlung_rtp_signoff_14` |
+| Power at the workload | none set | balanced workload's pair window: 81.392 mW a partition; the top with its four partitions 336.379 mW | `rtp_partition_signoff_12`, `himlung_rtp_signoff_14` |
 | Partition power counted at the top | the partition's own figure, within 1% | 81.392 mW stated and measured (-0.00%) | `make macro-power` on `rtp_partition_signoff_12` (`own_checks_eco2_7`) |
 | Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gate shapes over 200, both at 211.1 inside the track store's SRAM, none above 220; top (its GDS holds the partitions' layouts): 6 gate shapes over 200 (the partitions' 211.1, then 204.9 and 200.0 in the west column), none above 220 | `make strict-antenna` (`strict_antenna_eco_10`, `strict_antenna_eco2_7`; `runs/strict_antenna_rtp_partition_eco_10.txt`, `runs/strict_antenna_himlung_rtp_eco2_7.txt`) |
 | Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | top over: 45 s (`himlung_rtp_signoff_14`); partition 37.5 s (`rtp_partition_signoff_12`), the two run side by side | `rtp_partition_signoff_12`, `himlung_rtp_signoff_14` |
