@@ -274,8 +274,11 @@ which the partition's rebuild gave again unchanged.
   skid's tail next to its leaf or give it a leaf of its own, and keep the
   trunk's wires, or check them, in the second ECO round.
 - The top's sign-off run's LVS check stopped with an error while the
-  partition's run was being made again beside it; LVS was run alone
-  afterwards (section 5).
+  partition's run was being made again beside it, and LVS passed when run
+  alone afterwards; its DRC ended when the out-of-memory killer ended its
+  KLayout jobs, and levels failed on the partition's GDS (not
+  investigated).  The top's whole run has to be made again, alone
+  (section 5).
 - Two ECO rounds at the top against the single ECO stage of design review
   finding W2; the top's own utilization (45.7%) and the hit latency (23
   cycles) stay listed.

@@ -188,7 +188,11 @@ What is open:
 - The top's whole sign-off run `himlung_rtp_signoff_14` has an LVS error:
   the partition's own run was being made again beside it, and the top's
   LVS found no finished partition run.  LVS was run alone afterwards on
-  the same layout (`himlung_rtp_lvs_14`: passes (11 of 11 items)).
+  the same layout (`himlung_rtp_lvs_14`: passes, 11 of 11 items).  Its
+  DRC ended with an error when the out-of-memory killer ended its KLayout
+  jobs, and levels failed (`rtp_partition: no run of its own has judged
+  this GDS`, not investigated).  The top's whole run has to be made
+  again, alone.
 - The top's stages now run again when any of the partition's four views
   changes, not only its LEF (`flow/flow.mk`).  Before, the working
   build's top of `himlung_rtp_signoff_12` had been placed on the views of
