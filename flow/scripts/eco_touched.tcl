@@ -227,7 +227,12 @@ set grt_args {}
 if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
   set grt_args $::env(GLOBAL_ROUTE_ARGS)
 }
+# The trunk keeps the guides under which it was last routed on its layers
+# (flow/scripts/route_checks.tcl).
+source $::env(HOOK_DIR)/route_checks.tcl
+set trunk_guides [route_checks::save_trunk_guides]
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_touched_congestion.rpt {*}$grt_args
+route_checks::restore_trunk_guides $trunk_guides
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -238,6 +243,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
+# The trunk's nets are held to their upper layers after the round's
+# routes: the router of himlung_rtp_eco2_7 laid 74 um of clk_spine on
+# Metal3.
+route_checks::hold_trunk_layers $route_args
 check_antennas -report_file $::env(REPORTS_DIR)/eco_touched_antennas.log
 if {![design_is_routed]} {
   # the nets are listed and the database kept for diagnosis, outside the
