@@ -20,10 +20,13 @@
 # lie far from their driver, else at their centre, or beside a driver that
 # is not a large buffer.  Only the new buffers move (every other cell is
 # locked while legalizing), only the nets that changed are routed again,
-# and then the layout is extracted and measured again, for at most three
-# rounds.  A pin still over the target stops the stage.  The nets that keep
-# their wires keep their guides through the global route, and the trunk's
-# layers are held after each route (flow/scripts/route_checks.tcl).
+# with the trunk, and then the layout is extracted and measured again, for
+# at most three rounds.  A net that the extraction finds open (partial
+# parasitics) and a trunk run below Metal4 are routed again in the same
+# way.  A pin still over the target, an open or a low trunk run after the
+# last round stops the stage.  The nets that keep their wires keep their
+# guides through the global route, the trunk keeps its earlier ones, and
+# its layers are held after each route (flow/scripts/route_checks.tcl).
 #
 # The measurement runs in a session of its own, on a copy of the database:
 # extraction re-encodes the wires that it reads, and the detailed router
@@ -109,7 +112,43 @@ if {[env_var_exists_and_non_empty CLOCK_ROUTES_MEASURE]} {
       puts $stream "over\t$slew\t$name"
     }
   }
-  puts $stream "sinks\t[llength $sinks]\t[lindex $worst 0]\t[lindex $worst 1]"
+  # nets with partial parasitics: the extraction found a wire that does not
+  # reach every pin (an open).  The report names each driver with one
+  # leading space and its unannotated loads with two.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set in_partial 0
+  set partial_count -1
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial_count]} {
+      set in_partial 1
+      continue
+    }
+    if {!$in_partial || ![regexp {^ (\S+)$} $line -> driver]} continue
+    if {[string first / $driver] >= 0} {
+      set pin [get_pins -quiet $driver]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $driver]]
+      }
+      if {[llength $pin] != 1} {
+        error "clock_routes.tcl: the annotation report names driver $driver, which is not a pin"
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    } else {
+      set bterm [[ord::get_db_block] findBTerm $driver]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    if {$net eq "NULL"} {
+      error "clock_routes.tcl: the annotation report names driver $driver, whose net is not found"
+    }
+    puts $stream "partial\t[$net getName]"
+  }
+  if {$partial_count < 0} {
+    error "clock_routes.tcl: report_parasitic_annotation gave no count of partially annotated drivers"
+  }
+  puts $stream "sinks\t[llength $sinks]\t[lindex $worst 0]\t[lindex $worst 1]\t$partial_count"
   close $stream
   exit
 }
@@ -130,6 +169,7 @@ proc clock_routes_measure {round} {
   }
   set over {}
   set summary {}
+  set ::partial_nets {}
   set stream [open $::measure_tsv]
   while {[gets $stream line] >= 0} {
     set fields [split $line \t]
@@ -148,6 +188,13 @@ proc clock_routes_measure {round} {
         }
         lappend over [list $slew $name $pin]
       }
+      partial {
+        set net [[ord::get_db_block] findNet [lindex $fields 1]]
+        if {$net eq "NULL"} {
+          error "clock_routes.tcl: the measurement names net [lindex $fields 1], which is not in the design"
+        }
+        lappend ::partial_nets $net
+      }
       sinks {
         set summary [lrange $fields 1 end]
       }
@@ -160,10 +207,14 @@ proc clock_routes_measure {round} {
   if {![llength $summary]} {
     error "clock_routes.tcl: $::measure_tsv has no summary line"
   }
-  lassign $summary count worst worst_name
+  lassign $summary count worst worst_name partial_count
+  if {$partial_count != [llength $::partial_nets]} {
+    error "clock_routes.tcl: $partial_count partially annotated drivers counted, [llength $::partial_nets] nets named"
+  }
   set over [lsort -real -decreasing -index 0 $over]
-  set line [format "round %d: %d clock pins, worst %.1f ps at %s, %d over %.0f ps" $round \
-    $count [expr {$worst * 1000}] $worst_name [llength $over] [expr {$::target * 1000}]]
+  set line [format "round %d: %d clock pins, worst %.1f ps at %s, %d over %.0f ps; %d nets with an open: %s" $round \
+    $count [expr {$worst * 1000}] $worst_name [llength $over] [expr {$::target * 1000}] \
+    [llength $::partial_nets] [join [lmap net $::partial_nets {$net getName}] {, }]]
   puts "clock_routes.tcl: $line"
   puts $::report $line
   foreach item $over {
@@ -299,10 +350,14 @@ set repaired 0
 set fillers_removed 0
 for {set round 0} {1} {incr round} {
   set over [clock_routes_measure $round]
-  if {![llength $over]} break
+  set low [route_checks::trunk_low_runs]
+  dict for {name runs} $low {
+    puts $report "  trunk net $name: [join $runs {; }]"
+  }
+  if {![llength $over] && ![llength $::partial_nets] && ![dict size $low]} break
   if {$round >= 3} {
     close $report
-    error "clock_routes.tcl: [llength $over] clock pins still over [expr {$target * 1000}] ps after three rounds (see $report_file)"
+    error "clock_routes.tcl: after three rounds [llength $over] clock pins are over [expr {$target * 1000}] ps, [llength $::partial_nets] nets have an open and [dict size $low] trunk nets run below Metal4 (see $report_file)"
   }
   if {!$fillers_removed} {
     remove_fillers
@@ -311,7 +366,9 @@ for {set round 0} {1} {incr round} {
   foreach inst [$block getInsts] {
     set before([$inst getName]) [clock_routes_record $inst]
   }
-  clock_routes_repair $over
+  if {[llength $over]} {
+    clock_routes_repair $over
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -330,6 +387,10 @@ for {set round 0} {1} {incr round} {
   }
   check_placement -verbose
 
+  # The nets of changed cells, the nets with an open, and the trunk lose
+  # their wires.  The trunk is routed again whenever this stage routes:
+  # kept with its wires, core_clk and clk_east_pin came out of the route
+  # with an open, which the extraction showed as partial parasitics.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -341,6 +402,15 @@ for {set round 0} {1} {incr round} {
       }
     }
   }
+  foreach net [concat $::partial_nets [route_checks::trunk_nets]] {
+    dict set touched [$net getName] $net
+  }
+  # The trunk keeps the guides under which it was last routed on its
+  # layers, and every other net that keeps its wires keeps its guides too,
+  # so that the router lays again only the nets that lost their wires:
+  # after a whole global route, it laid the trunk again with 48 to 190 um
+  # runs on Metal3.
+  set trunk_guides [route_checks::save_trunk_guides]
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -355,9 +425,6 @@ for {set round 0} {1} {incr round} {
   if {[env_var_exists_and_non_empty CLOCK_ROUTES_CLOCK_LAYERS]} {
     set_routing_layers -clock $::env(CLOCK_ROUTES_CLOCK_LAYERS)
   }
-  # Every net that keeps its wires keeps its guides too, so that the
-  # router lays again only the nets that lost their wires: after a whole
-  # global route, it laid the trunk again with 48 to 190 um runs on Metal3.
   set kept {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -367,6 +434,7 @@ for {set round 0} {1} {incr round} {
   set kept_guides [route_checks::save_guides $kept]
   global_route
   puts "clock_routes.tcl: [llength $kept] routed nets keep their guides ([route_checks::restore_guides $kept_guides])"
+  route_checks::restore_trunk_guides $trunk_guides
   detailed_route {*}$route_args
   for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
     repair_antennas
@@ -377,11 +445,6 @@ for {set round 0} {1} {incr round} {
     design_is_routed -verbose
     error "clock_routes.tcl: the design has unrouted nets"
   }
-  set repaired 1
-}
-
-# The trunk is measured on every layout this stage reads, repaired or not.
-if {[route_checks::hold_trunk_layers $route_args]} {
   set repaired 1
 }
 close $report
