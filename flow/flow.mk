@@ -73,48 +73,36 @@ flow_inputs_cts        = flow/scripts/post_cts.tcl $(wildcard flow/$(1)/cts/*.tc
 flow_inputs_grt        = flow/$(1)/route.mk $(wildcard flow/$(1)/grt/*.tcl) \
                          flow/scripts/sram_pin_diodes.tcl
 flow_inputs_route      = $(wildcard flow/$(1)/route/*.tcl flow/$(1)/route/*.mk)
-flow_inputs_final      = $(wildcard flow/$(1)/final/*.tcl) $(CLOCK_ROUTES_SCRIPTS)
+flow_inputs_final      = $(wildcard flow/$(1)/final/*.tcl)
 
 # Settings of the detailed routing stage alone (route_stage_vars_LEVEL),
 # kept apart from config.mk so that a change there reruns only that stage
 include $(wildcard flow/*/route/stage.mk)
 
 # ----------------------------------------------------------------------------
-# Clock pins and trunk on each routed layout
+# Clock pins at the typical corner
 # ----------------------------------------------------------------------------
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner.
-# Each routed database of either level, the base's and every ECO round's,
-# goes through flow/scripts/clock_routes.tcl before its final report: a
-# session with the typical corner alone extracts it, measures every clock
-# pin, gives the pins over the target a clock buffer and routes the changed
-# nets again, and holds the trunk's layers.  The target leaves 10 ps under
-# sign-off's limit for the next round's changes; the stage's extraction
-# read 170.504 ps where sign-off read 170.5 ps (himlung_rtp_eco2_7).
-# $(1) level, $(2) folder of the 6_1_fill.odb to check, $(3) flow variant
-# of the session's logs and reports.
+# Each ECO round measures its input layout and its own in a session with
+# the typical corner alone (flow/scripts/clock_slew.tcl), buffers the pins
+# over the target ahead of its repair and stops on any left after its
+# routes.  The target leaves 10 ps under sign-off's limit; the measurement
+# read 170.504 ps where sign-off read 170.5 ps (himlung_rtp_eco2_7).  The
+# trunk's guides and layers are held in the rounds by
+# flow/scripts/route_checks.tcl.
 CLOCK_SLEW_TARGET_PS := 140
-CLOCK_ROUTES_SCRIPTS := flow/scripts/clock_routes.tcl flow/scripts/route_checks.tcl
+CLOCK_SLEW_SCRIPTS   := flow/scripts/clock_slew.tcl flow/scripts/route_checks.tcl
 
 # The top's flow lists no typical view of the partition (its stages time
-# the slow and fast corners only), so the typical view's session is given
-# the partition's typical Liberty here; the top's own configuration, whose
-# change would rebuild every stage, stays as it is.
+# the slow and fast corners only), so the sessions with the typical corner
+# are given the partition's typical Liberty here; the top's own
+# configuration, whose change would rebuild every stage, stays as it is.
 TOP_TYP_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
                 $(abspath $(PARTITION_HANDOFF))/rtp_partition_typ.lib
 
-clock_routes_vars_rtp_partition := CORNERS=typ
-# The top's typical view of the partition and its clock layers; its own
-# fitted wire values name the slow and the fast corner only.
-clock_routes_vars_himlung_rtp    = CORNERS=typ TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
-                                   LAYER_PARASITICS_FILE=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-                                   CLOCK_ROUTES_CLOCK_LAYERS=Metal4-TopMetal1
-
-define clock_routes
-	$(call flow_orfs,$(1)) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(abspath flow/scripts/clock_routes.tcl) \
-	  RUN_LOG_NAME_STEM=clock_routes CLOCK_ROUTES_ODB=$(abspath $(2))/6_1_fill.odb \
-	  CLOCK_ROUTES_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) $(clock_routes_vars_$(1))
-endef
+clock_slew_vars_rtp_partition := CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS)
+clock_slew_vars_himlung_rtp   := CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) CLOCK_SLEW_TYP_LIBS="$(TOP_TYP_LIBS)"
 
 # ----------------------------------------------------------------------------
 # Stages of one level: $(1) level, $(2) views of hardened blocks
@@ -153,9 +141,7 @@ $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb \
 
 $(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb \
     $(call flow_stamp,$(1),final)
-	$(call flow_orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(call clock_routes,$(1),$(call flow_results,$(1)),$(FLOW_VARIANT))
-	$(call flow_orfs,$(1)) do-6_report elapsed
+	$(call flow_orfs,$(1)) do-finish
 
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb
 	$(call flow_orfs,$(1)) do-gds
@@ -209,7 +195,7 @@ $(eval $(call flow_level,himlung_rtp,$(PARTITION_VIEWS_STAMP)))
 # $(1) level, $(2) its eco results, $(3) the shared script.
 define eco_level
 
-$(call content_stamp,$(call eco_stamp,$(1),eco),$(wildcard flow/$(1)/eco/*.tcl) $(3) $(CLOCK_ROUTES_SCRIPTS))
+$(call content_stamp,$(call eco_stamp,$(1),eco),$(wildcard flow/$(1)/eco/*.tcl) $(3) $(CLOCK_SLEW_SCRIPTS))
 
 build/signoff/$(1)_base_rc/parasitics/slow_1p08V_125C.spef: $(call flow_results,$(1))/6_final.odb
 	signoff run signoff/$(1).toml -D variant=base --only parasitics -j $$(SIGNOFF_J) \
@@ -220,8 +206,7 @@ $(2)/6_1_fill.odb: $(call flow_results,$(1))/6_final.odb \
     $(call eco_stamp,$(1),eco)
 	$(call flow_orfs,$(1)) run RUN_SCRIPT=$(abspath flow/$(1)/eco/eco_timing.tcl) \
 	  ECO_RESULTS=$(abspath $(2)) RUN_LOG_NAME_STEM=eco_timing \
-	  ECO_SPEF_DIR=$(abspath build/signoff/$(1)_base_rc/parasitics)
-	$(call clock_routes,$(1),$(2),eco) || { rm -f $$@; exit 1; }
+	  ECO_SPEF_DIR=$(abspath build/signoff/$(1)_base_rc/parasitics) $(clock_slew_vars_$(1))
 
 $(2)/6_final.odb: $(2)/6_1_fill.odb
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
@@ -251,7 +236,7 @@ $(eval $(call eco_level,himlung_rtp,$(TOP_ECO),flow/scripts/eco_touched.tcl))
 # of it, with the procedures of the first (flow/himlung_rtp/eco2).
 TOP_ECO2 := build/himlung_rtp/results/ihp-sg13g2/himlung_rtp/eco2
 
-$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco2),$(wildcard flow/himlung_rtp/eco2/*.tcl flow/himlung_rtp/eco/*.tcl) flow/scripts/eco_touched.tcl $(CLOCK_ROUTES_SCRIPTS)))
+$(eval $(call content_stamp,$(call eco_stamp,himlung_rtp,eco2),$(wildcard flow/himlung_rtp/eco2/*.tcl flow/himlung_rtp/eco/*.tcl) flow/scripts/eco_touched.tcl $(CLOCK_SLEW_SCRIPTS)))
 
 build/signoff/himlung_rtp_eco_rc/parasitics/slow_1p08V_125C.spef: $(TOP_ECO)/6_final.odb
 	signoff run signoff/himlung_rtp.toml -D variant=eco --only parasitics -j $(SIGNOFF_J) \
@@ -262,8 +247,7 @@ $(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO)/6_final.odb \
     $(call eco_stamp,himlung_rtp,eco2)
 	$(call flow_orfs,himlung_rtp) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/himlung_rtp/eco2/eco_timing.tcl) \
 	  ECO_RESULTS=$(abspath $(TOP_ECO2)) RUN_LOG_NAME_STEM=eco2_timing \
-	  ECO_SPEF_DIR=$(abspath build/signoff/himlung_rtp_eco_rc/parasitics)
-	$(call clock_routes,himlung_rtp,$(TOP_ECO2),eco2) || { rm -f $@; exit 1; }
+	  ECO_SPEF_DIR=$(abspath build/signoff/himlung_rtp_eco_rc/parasitics) $(clock_slew_vars_himlung_rtp)
 
 $(TOP_ECO2)/6_final.odb: $(TOP_ECO2)/6_1_fill.odb
 	cp $(TOP_ECO2)/6_1_fill.sdc $(TOP_ECO2)/6_final.sdc

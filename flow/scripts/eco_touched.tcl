@@ -52,6 +52,19 @@ if {[info exists ::eco_edits]} {
   source $::eco_edits
 }
 
+# Clock pins over the target at the typical corner, on the layout this
+# round reads, get a clock buffer ahead of the repair, so that the round
+# legalizes, times and routes it with its other changes; nets that the
+# extraction finds open are routed again (flow/scripts/clock_slew.tcl).
+source $::env(HOOK_DIR)/clock_slew.tcl
+set clock_start [clock_slew::measure start]
+set clock_buffers 0
+if {[llength [dict get $clock_start over]]} {
+  set clock_buffers [clock_slew::repair [dict get $clock_start over]]
+}
+set eco_open_nets [dict get $clock_start partial]
+puts "eco_touched.tcl: $clock_buffers clock buffers for the typical corner, [llength $eco_open_nets] open nets to route again"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -185,6 +198,9 @@ foreach inst [$block getInsts] {
 # cells changed (run himlung_rtp_eco2_1): the whole global route gives
 # every net new guides, and a net that keeps old wires outside them is
 # not safe from the router.
+foreach net_name $eco_open_nets {
+  dict set touched $net_name [$block findNet $net_name]
+}
 set rerouted [dict size $touched]
 if {[info exists ::eco_reroute_all] && $::eco_reroute_all} {
   set rerouted 0
@@ -247,6 +263,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 # routes: the router of himlung_rtp_eco2_7 laid 74 um of clk_spine on
 # Metal3.
 route_checks::hold_trunk_layers $route_args
+
+# The round's own layout is measured again: a clock pin over the target or
+# a net with an open stops the round.
+set clock_end [clock_slew::measure end]
+if {[llength [dict get $clock_end over]] || [llength [dict get $clock_end partial]]} {
+  error "eco_touched.tcl: after the round's routes [llength [dict get $clock_end over]] clock pins are over $::env(CLOCK_SLEW_TARGET_PS) ps at the typical corner and [llength [dict get $clock_end partial]] nets are open (see $::env(REPORTS_DIR)/clock_slew.rpt)"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_touched_antennas.log
 if {![design_is_routed]} {
   # the nets are listed and the database kept for diagnosis, outside the
