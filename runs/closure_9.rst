@@ -25,21 +25,46 @@ diode at the register's clock pin and routed the net again, the pin read
 the tree measured clock pins at the typical corner: the ECO rounds load
 the slow and fast corners only and repair no clock net.
 
-``flow/scripts/clock_routes.tcl`` now runs on every routed database of
-both levels before its final report: the base after detailed routing, and
-each ECO round (``flow/flow.mk``).  A session with the typical corner alone
-writes the database to a second session, which extracts it with the
+Each ECO round of both levels (``flow/scripts/eco_touched.tcl``) now
+measures the layout that it reads and then its own
+(``flow/scripts/clock_slew.tcl``).  The round writes its database to a
+second session with the typical corner alone, which extracts it with the
 flow's extraction rules, the nominal rules that sign-off reads for the
 typical corner, and measures every register, latch, macro and clock gate
-clock pin.  Pins over 140 ps get a ``sg13g2_buf_8``: halfway along the wire
-when they lie more than 300 um from their driver, else at their centre,
-or beside a driver that is not a ``buf_8`` or ``buf_16``.  Every other cell
-is locked while the new buffers are legalised, and only the changed nets
-and the trunk are routed again.  The layout is then measured again, for
-at most three rounds; a pin still over the target stops the stage.  The
-extraction is made in a session of its own because extraction re-encodes
-the wires it reads: in one session, the detailed router then stopped on
+clock pin.  Ahead of its repair, the round gives each clock pin over 140
+ps a ``sg13g2_buf_8``: halfway along the wire when the pins lie more than
+300 um from their driver, else at their centre, or beside a driver that
+is not a ``buf_8`` or ``buf_16``.  The buffer is then legalized, timed and
+routed with the round's other changes and the trunk.  Nets that the
+extraction finds open (partial parasitics, named by the timer's
+annotation report) are routed again too.  After its routes the round
+measures its own layout, and a clock pin over 140 ps or an open stops it.
+The first round covers the routed base and the second round the first.
+The extraction runs in a session of its own because it re-encodes the
+wires that it reads: in one session, the detailed router then stopped on
 non-orthogonal wires of untouched nets (DRT-1010).
+
+A stage of its own after each routed database was tried first
+(``flow/scripts/clock_routes.tcl`` at commits ``b55f8b6`` and ``c85fddf``,
+removed at ``9e6520f``).  It inserted the buffer, routed the few changed
+nets and measured again.  On the top's base it put one buffer for
+``u_seed_loader.u_skid.tail_data[61]`` (142.0 ps; 119.8 ps worst after), but
+its detailed routes laid nets that kept their wires again:
+
+* after a whole global route with every kept net's guides put back, two
+  trunk nets that kept their wires, ``core_clk`` and ``clk_east_pin``,
+  came out open (sign-off's extraction of that base failed on their
+  partial parasitics);
+* with the trunk routed again under its earlier guides, the base passed,
+  but after the first ECO round (163.9 ps at ``u_window_filter.out_y[14]``)
+  ``clk_spine`` ran 24.00 um on Metal3 on each of three tries;
+* with incremental global routing instead (a test on a copy of the first
+  round's layout), the route of the antenna repair's one diode laid
+  ``core_clk`` 36.54 um on Metal2 and ``clk_spine`` up to 39.36 um on
+  Metal3.
+
+None of those layouts is used.  The ECO rounds route the trunk again in
+any case, so the buffers now go in there.
 
 On a copy of ``himlung_rtp_eco2_7`` the measurement read 170.504 ps at
 that pin, where sign-off read 170.5 ps.  It measures 5,648 clock pins:
@@ -65,7 +90,7 @@ same 43.68 um.  With the first round's guides put back on the spine, the
 router laid it on its layers at the first try (a test on a copy of the
 database, not used further).
 
-``flow/scripts/route_checks.tcl`` now
+``flow/scripts/route_checks.tcl``, called by each ECO round, now
 
 * keeps the trunk's guides through each ECO round's global route, so that
   the trunk is routed again under the guides of its last route;
@@ -75,10 +100,8 @@ database, not used further).
   out until the trunk is routed, at most three times, else stops the
   round.
 
-The clock stage routes the trunk again whenever it routes: on the top's
-base, the first version of the stage kept the trunk's wires and routed 7
-other nets, and two trunk nets, ``core_clk`` and ``clk_east_pin``, came
-out with an open, which sign-off's extraction of that base reported as
-partial parasitics.  The measuring session now names every net with
-partial parasitics (the timer's annotation report), and the stage routes
-those nets again as well; on that database it named the two nets.
+In every test above where the spine came out on Metal3, the retries,
+alone or with the nets in the way held out, gave the same runs again: the
+guides decide, and the retries stand only as a last try before the round
+stops.  Nothing here keeps the detailed router from laying the trunk off
+its guides when other nets change around it; a round that does so stops.
