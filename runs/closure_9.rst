@@ -105,3 +105,57 @@ alone or with the nets in the way held out, gave the same runs again: the
 guides decide, and the retries stand only as a last try before the round
 stops.  Nothing here keeps the detailed router from laying the trunk off
 its guides when other nets change around it; a round that does so stops.
+
+3. The layouts
+--------------
+
+The partition's base and ECO round were run again at commit ``c85fddf``
+(``rtp_partition_eco_10_rebuild2``).  The measurement found 9,444 clock
+pins, worst 112.9 ps on the routed base and 113.5 ps after the ECO round,
+and repaired nothing, and the partition has no trunk net.  DEF, netlist,
+SDC, LEF, the three Liberty views and the SPEF (but its ``*DATE`` line)
+came out identical to those of ``rtp_partition_eco_10``; the GDS was
+written anew.  The partition's scripts changed again at ``9e6520f`` (the
+measurement moved into the round); the working build's partition was
+not run with that version, and the stamps of its final and ECO stages
+were held with ``make -o`` for the top's runs and the own checks.  On the
+partition the new version inserts no buffer (worst 113.5 ps, against the
+target of 140 ps).
+
+The top's base is that of ``himlung_rtp_stage_6``.  Its rounds at commit
+``9e6520f``, on the partition's views above (the top's build was given
+the partition's views stamp as current with ``make -o``; the views are
+identical to those the stamp names):
+
+======================================  =========================================
+Round                                   Result
+======================================  =========================================
+1 (``himlung_rtp_eco_8``), on the       setup -0.074 ns, hold -0.052 ns on the
+base's extraction                       extraction; 142.0 ps at
+                                        ``u_seed_loader.u_skid.tail_data[61]``,
+                                        one clock buffer halfway along its leaf
+                                        wire; 11 SRAM input delay cells; 58
+                                        design repair buffers in 40 nets; 58
+                                        hold buffers; 3 resized (estimate
+                                        +0.049 ns, hold +0.060 ns); 2,382 of
+                                        2,641 touched nets routed again to 0
+                                        violations, the trunk under the base's
+                                        guides; antenna rounds of 48 and 1
+                                        diodes; trunk on its layers; 125.6 ps
+                                        worst over 5,648 clock pins after
+2 (``himlung_rtp_eco2_8``), on round    setup -0.112 ns, hold +0.036 ns; 125.6
+1's extraction                          ps worst, no clock buffer; 11 design
+                                        repair buffers in 13 nets; 2 setup
+                                        buffers (estimate +0.360 ns); 309 of
+                                        326 touched nets routed again to 0
+                                        violations; one antenna round of 6
+                                        diodes on 2 nets; trunk on its layers;
+                                        127.4 ps worst after
+======================================  =========================================
+
+The first round's measurement of the base named 7 nets as open.  It runs
+after the round's own edits (``flow/himlung_rtp/eco/edits.tcl``), whose 11
+delay cells at SRAM inputs had changed those nets: each of the 7 drives
+SRAM inputs of the queue.  They were routed with the round's other
+changes in any case.  That the measurement comes after the edits was
+found after the runs; it stands as it is.

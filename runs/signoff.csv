@@ -17,19 +17,19 @@ himlung_rtp,bench_stall_words_basic,177
 himlung_rtp,bench_stall_words_eoe,7
 himlung_rtp,bench_stall_words_long,339
 himlung_rtp,bench_stall_words_no_box,448
-himlung_rtp,cell_area_um2,702371
+himlung_rtp,cell_area_um2,702349
 himlung_rtp,chip_pairs_per_us,45.8288
 himlung_rtp,core_area_um2,1.23958e+07
 himlung_rtp,die_area_um2,1.25525e+07
 himlung_rtp,excepted_endpoints,520
 himlung_rtp,exceptions,13
-himlung_rtp,hold_slack_ns,0.036486
+himlung_rtp,hold_slack_ns,0.031114
 himlung_rtp,max_delays_ns,7.27
 himlung_rtp,pair_rate_vs_plan,0.9999
 himlung_rtp,period_ns,7.27
-himlung_rtp,power_mw,336.379
+himlung_rtp,power_mw,336.367
 himlung_rtp,random_pair_rate_vs_plan,0.9327
-himlung_rtp,setup_slack_ns,0.336706
+himlung_rtp,setup_slack_ns,0.330519
 himlung_rtp,synth_cells,19778
 himlung_rtp,timed_endpoints,36441
 himlung_rtp,wire_length_um,3.59718e+06
