@@ -367,10 +367,11 @@ the check.
 10 Known limitations
 =====================
 
-The block is not signed off. Both levels pass their whole sign-off runs,
-and the README names those runs and the two own checks that fail
-(sections "Targets and results" and "Closed and open"). The following limitations
-stand on the delivered layouts.
+The block is not signed off. Both levels pass their whole sign-off runs on
+the delivered layouts, and the README names those runs and the two own
+checks that fail, the top's own utilization and the hit latency
+(sections "Targets and results" and "Closed and open"). The following
+limitations stand on the delivered layouts.
 
 * The pair rate meets its goal on the sustained workload, whose events give
   every partition the same pairs (Himlung-RTP specification, section
@@ -379,7 +380,7 @@ stand on the delivered layouts.
   0.852 to 0.947 over eight other seeds (section 12.3). A source of seeds
   that knows each track's pairs could order the tracks as the workload
   does.
-* The top's own area is used to 45.8% against 52%, because the narrower
+* The top's own area is used to 45.7% against 52%, because the narrower
   column of a 1.5:1 die did not route.
 * An uncontended hit reaches the solver input register 8 cycles after the
   west port, but the solver starts it only in a lane's next start slot, 9 to

@@ -885,9 +885,9 @@ The top's own area is the core less the four partition dies: the column's
 width times the core height (452.16 x 2842.56 um, 1.285 mm2), the spine's
 length times its height (3908.64 x 151.20 um, 0.591 mm2), the plain channel
 (20.16 x 2691.36 um, 0.054 mm2) and the east margin (10.08 x 2691.36 um,
-0.027 mm2), 1.958 mm2 in all. The handed-off top holds 0.704 mm2 of cells
-and 0.193 mm2 of queue SRAM there, 45.8% of it (Himlung-RTP run record
-"Top closure of the configuration change"), against the 52% of the
+0.027 mm2), 1.958 mm2 in all. The handed-off top holds 0.702 mm2 of cells
+and 0.193 mm2 of queue SRAM there, 45.7% of it (Himlung-RTP run record
+"Clock pins at the typical corner and the trunk's layers"), against the 52% of the
 target. The column alone runs at 61.5%. The smallest column that routed
 is 452.16 um, with the 151.20 um spine kept free of cells from the column to
 the channel during global placement; columns of 369 um, with the queue

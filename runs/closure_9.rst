@@ -159,3 +159,66 @@ delay cells at SRAM inputs had changed those nets: each of the 7 drives
 SRAM inputs of the queue.  They were routed with the round's other
 changes in any case.  That the measurement comes after the edits was
 found after the runs; it stands as it is.
+
+4. Sign-off
+-----------
+
+The partition's whole run ``rtp_partition_signoff_13`` (commit
+``8188d2e``) on the GDS written at ``c85fddf`` gives SIGNOFF PASS, 29
+checks, with the figures of ``rtp_partition_signoff_12``: setup +0.298 ns,
+hold +0.026 ns, 81.392 mW, IR 0.055%, clock pins at most 113.5 ps.  It ran
+beside the top's ECO rounds.
+
+The top's whole run was made after the partition's had finished, and
+beside no other sign-off run of this build folder, so that its LVS and
+levels checks read a finished partition run on the same GDS.  The own
+checks and the clean checkout's build (section 5) ran beside it.  A
+first start at ``4ad0ec4`` was stopped after its clocks check failed on
+``signoff/pending``: the row of the clock pin had nothing under it any
+more, and the command fails such a row.  With that row and the trunk's
+row removed (``409cdeb``), ``himlung_rtp_signoff_15`` gives SIGNOFF PASS,
+30 checks: setup +0.331 ns (slow), hold +0.031 ns (fast), clock pins at
+most 127.4 ps at the typical corner, 336.367 mW, IR 0.771%; DRC, LVS and
+levels pass, and the mutant survivors are 31 and 101, as before.
+
+The own checks of ``make signoff`` on these layouts (``own_checks_eco2_8``,
+with ``make -o`` on the partition's final and ECO stamps and the top's
+stamp of the partition's views): ``clock-tree`` passes (skew 0.681 ns,
+insertion 4.036 ns at the slow corner; every trunk net on the rule and
+every run over 20 um on Metal4 or above); ``flat-timing`` passes (setup
++0.183 ns, hold +0.026 ns); ``strict-antenna`` passes (worst 211.1, none
+above 220); ``ir-em`` passes (top 0.738%, partition 0.055%, both at 1.25
+times the workload 0.991%; current density at most 35.67% of the LEF
+limit); ``current-density`` (35.64% and 35.21%), ``macro-power``
+(-0.00%), ``handoff-check``, ``scan-flush``, ``gate-xcheck`` and
+``bist-gate`` pass.  ``utilization`` fails on the top's own area (45.7%,
+listed) and ``latency`` on the hit latency (23 cycles, listed).
+
+5. A clean checkout
+-------------------
+
+``make -j2 signoff`` was started in a clean checkout of ``9e6520f`` with an
+empty build folder (``clean_9e6520f``), at nice 10, at the same time as the
+top's rounds in the working build.  It built the partition from synthesis
+to its views in 1 h 25 min, and its DEF, netlist, SDC, SPEF (but its
+``*DATE`` line), LEF and three Liberty views are identical to those of the
+working build's ``rtp_partition_eco_10``.  It had reached the top's
+detailed route when this record was written; the top's stages, the two
+whole runs and the own checks were still ahead.  At ``9e6520f``
+``signoff/pending`` still held the two rows that ``409cdeb`` removed, so
+its top run would fail the clocks check on the row with nothing under
+it.
+
+6. What is open
+---------------
+
+* No ``make signoff`` from a clean checkout has run to its end on these
+  layouts (section 5).
+* Each round measures its input layout after its own edits, so the
+  top's first round named as open the 7 nets that its SRAM input delay
+  cells had changed (section 3).
+* The detailed router can still lay the trunk off its guides when other
+  nets change around it; the round then stops (section 2).
+* The top's own utilization (45.7%) and the hit latency (23 cycles) stay
+  missed and listed, and the top is closed with two ECO rounds against
+  design review W2's one.

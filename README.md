@@ -18,8 +18,8 @@ layouts that are handed off.  The partition `rtp_partition_eco_10` passes
 in `rtp_partition_signoff_13` (29 checks; excerpt
 `runs/rtp_partition_signoff_13.txt`).  The top's `himlung_rtp_eco2_8`
 passes in `himlung_rtp_signoff_15` (30 checks; excerpt
-`runs/himlung_rtp_signoff_15.txt`), run alone after the partition's run
-had finished: setup +0.331 ns, hold +0.031 ns, every clock pin within the
+`runs/himlung_rtp_signoff_15.txt`), made after the partition's run had
+finished and beside no other sign-off run of this build folder: setup +0.331 ns, hold +0.031 ns, every clock pin within the
 clock slew limit at the typical corner (worst 127.4 ps against 150 ps),
 and DRC, LVS and levels pass.  Each ECO round of both levels now measures
 every clock pin at the typical corner on the extracted layout that it
@@ -38,9 +38,10 @@ cycles after the west port against 8, specification section 5.2, run
 record "Hit latency to the solver", `runs/latency.rst`); `make
 utilization` and `make latency` fail on them and every other own check
 passes.  No `make signoff` from a clean checkout has run to its end on
-these layouts: the layouts come from the working build, where the top's
-rounds and the own checks were run with `make -o` on the partition's
-stamps (section "Closed and open").
+these layouts: they come from the working build, where the top's rounds
+and the own checks were run with `make -o` on the partition's stamps;
+a clean checkout's build rebuilt the partition identically and had not
+reached the top's sign-off (section "Closed and open").
 
 A configuration takes effect in event order without draining the
 partitions, the seed port stops at its own event boundary while no filter
@@ -83,7 +84,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Top's own utilization | 52% | missed: 45.7% of 1.958 mm2 (0.702 mm2 of cells, 0.193 mm2 of queue SRAM) with the ECO rounds' buffers and diodes; 52% would need a 354 um column, and the 369 um columns did not route (specification 10.2); listed in `signoff/pending` | `make utilization` on `himlung_rtp_eco2_8` (`own_checks_eco2_8`) |
 | Top routing | no overflow, clean | no overflow at global route; 0 violations after detailed routing and after each ECO round | `himlung_rtp_stage_6`, `himlung_rtp_eco_8`, `himlung_rtp_eco2_8` |
 | Top setup, hold, electrical, clocks | clean | setup +0.331 ns (slow), hold +0.031 ns (fast); slew, capacitance and fanout pass; clock pins at most 127.4 ps at the typical corner against 150 ps | `himlung_rtp_signoff_15` |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (DRC, LVS, levels, electrical, clocks, slack, antennas, IR, power, gate-level simulation and mutants among them), run alone after the partition's run had finished; frozen, rebuilt, faults and record not applicable | `himlung_rtp_signoff_15` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass (DRC, LVS, levels, electrical, clocks, slack, antennas, IR, power, gate-level simulation and mutants among them), made after the partition's run had finished, beside the own checks and a clean checkout's build in another folder; frozen, rebuilt, faults and record not applicable | `himlung_rtp_signoff_15` |
 | Top closure | from its own stages, one ECO stage at most (design review W2) | missed: two ECO rounds on the routed base.  Round 1 on the base's extraction (setup -0.074 ns, hold -0.052 ns; 142.0 ps at one clock pin): 1 clock buffer, 11 SRAM input delay cells, 58 design repair buffers, 58 hold buffers, 3 resized, 49 antenna diodes; round 2 on round 1's extraction (setup -0.112 ns): 11 design repair buffers, 2 setup buffers, 6 diodes | `himlung_rtp_eco_8`, `himlung_rtp_eco2_8`, `runs/closure_9.rst` |
 | Flat clock skew and insertion | 0.7 ns, 5.1 ns | skew 0.681 ns and insertion 4.036 ns (slow), 0.349 and 1.817 ns (fast); ring_clk 0.196 ns | `make clock-tree` on `himlung_rtp_eco2_8` and `rtp_partition_eco_10` (`own_checks_eco2_8`) |
 | Clock trunk on upper layers | Metal4 and above, twice the default width and spacing | met: every run over 20 um of the 10 trunk nets on Metal4 or above, all on the `clock_trunk` rule (`clk_spine` 3.48 um on Metal2 and 5.76 um on Metal3 in pin access pieces) | `make clock-tree` (`own_checks_eco2_8`) |
@@ -95,7 +96,7 @@ extracted parasitics, 5% derates and 220 ps of setup uncertainty.
 | Hit latency, uncontended, to the solver | at most 8 cycles | missed: the pair register is loaded 8 cycles after the west port at every phase, but the solver starts the pair 9 to 23 cycles after it (worst 23 at M = 4, every partition), because it takes a pair only in a lane's start slot; listed in `signoff/pending` (specification 5.2) | `make latency` on the changed RTL |
 | Power at the workload | none set | balanced workload's pair window: 81.392 mW a partition; the top with its four partitions 336.367 mW | `rtp_partition_signoff_13`, `himlung_rtp_signoff_15` |
 | Partition power counted at the top | the partition's own figure, within 1% | 81.392 mW stated and measured (-0.00%) | `make macro-power` on `rtp_partition_signoff_13` (`own_checks_eco2_8`) |
-| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gate shapes over 200, both at 211.1 inside the track store's SRAM, none above 220; top (its GDS holds the partitions' layouts): 6 gate shapes over 200 (the partitions' 211.1, then 204.9 and 200.0 in the west column), none above 220 | `make strict-antenna` (`strict_antenna_eco_10`, `strict_antenna_eco2_7`; `runs/strict_antenna_rtp_partition_eco_10.txt`, `runs/strict_antenna_himlung_rtp_eco2_7.txt`) |
+| Antenna ratios, diode credit only for a diode on the net itself (the kit's deck also credits one joined through a higher metal) | 200, and up to 220 may stand | partition: 2 gate shapes over 200, both at 211.1 inside the track store's SRAM, none above 220; top (its GDS holds the partitions' layouts): 6 gate shapes over 200 (the partitions' 211.1, then 204.9 and 200.0 in the west column), none above 220 | `make strict-antenna` on `himlung_rtp_eco2_8` and `rtp_partition_eco_10` (`strict_antenna_eco2_8`; `runs/strict_antenna_himlung_rtp_eco2_8.txt`) |
 | Sign-off bench time, twelve runs together | 40 s (the sign-off command's advice) | top over: 45 s (`himlung_rtp_signoff_14`); partition 37.5 s (`rtp_partition_signoff_12`), the two run side by side; not read from the runs of these layouts, whose benches ran beside layout runs | `rtp_partition_signoff_12`, `himlung_rtp_signoff_14` |
 
 ## Closed and open
@@ -115,9 +116,12 @@ order and the seed port's boundary" and "Hit latency to the solver",
 - Both levels give SIGNOFF PASS in whole runs on the layouts that are
   handed off: `rtp_partition_signoff_13` on `rtp_partition_eco_10` and
   `himlung_rtp_signoff_15` on `himlung_rtp_eco2_8`.  The top's run was
-  made alone, after the partition's run had finished, so that its LVS
-  and levels checks read a finished partition run on the same GDS and
-  its DRC had the memory it needed (the run before had both beside it).
+  made after the partition's run had finished and beside no other
+  sign-off run of this build folder, so that its LVS and levels checks
+  read a finished partition run on the same GDS; its DRC passed beside
+  the own checks and a clean checkout's build in another folder, with
+  at least 17 GB of memory free when last read (the run before had the
+  partition's run and the strict antenna check beside it).
 - Clock pins at the typical corner: each ECO round of both levels
   measures every clock pin of the layout that it reads and of its own on
   the extracted layout, in a session with the typical corner alone,
@@ -135,7 +139,7 @@ order and the seed port's boundary" and "Hit latency to the solver",
   netlist, SPEF and views each time.  The top's stages run again when any
   of the partition's four views changes, not only its LEF
   (`flow/flow.mk`).
-- The top's GDS passes `make strict-antenna` (STRICT_TOP); electrical
+- The top's GDS passes `make strict-antenna` (6 gate shapes over 200, worst 211.1, none above 220); electrical
   passes at the top with the diodes beside the SRAM pins, and setup at
   the seed loader's clock gate enables is met at sign-off and in flat
   timing: the second ECO round repairs setup with buffers to 0.2 ns,
@@ -194,18 +198,22 @@ order and the seed port's boundary" and "Hit latency to the solver",
 What is open:
 
 - No `make signoff` from a clean checkout has run to its end on these
-  layouts.  One `make -j2 signoff` from a clean checkout of commit
-  `9e6520f` in an empty build folder was started while the layouts above
-  were being made (CLEAN_STATE).
-  The layouts come from the working build: the partition's base and ECO
-  round were last run at `c85fddf`, and for the top's rounds at `9e6520f`
-  and for the own checks the partition's final and ECO stamps and the
-  top's stamp of the partition's views were held with `make -o`.  At
-  `9e6520f` the partition's round measures its clock pins inside the
-  round rather than in the stage after it; on the partition it finds
-  nothing over the target (113.5 ps) in the stage after it; the working
-  build's partition was not run with that version.  No `signoff run
-  --release` was made.
+  layouts.  The layouts come from the working build: the partition's
+  base and ECO round were last run there at `c85fddf`, and for the top's
+  rounds at `9e6520f` and for the own checks the partition's final and
+  ECO stamps and the top's stamp of the partition's views were held with
+  `make -o`.  One `make -j2 signoff` from a clean checkout of `9e6520f`
+  in an empty build folder (`clean_9e6520f`, started at the same time as
+  the top's rounds) rebuilt the partition in 1 h 25 min with the same
+  DEF, netlist, SDC, SPEF (but its `*DATE` line), LEF and three views as
+  the working build; it had reached the top's detailed route when this
+  was written, and its own checks and the top's run lie hours beyond.
+  At `9e6520f` `signoff/pending` still held the two rows that the top's
+  clocks check and `make clock-tree` no longer fail on, and the top's
+  clocks check fails on a row with nothing under it, so that run's top
+  sign-off cannot give SIGNOFF PASS; the rows went at `409cdeb`, which
+  changes nothing else that the build reads.  No `signoff run --release`
+  was made.
 - Each ECO round measures the layout that it reads after its own edits
   (`flow/himlung_rtp/eco/edits.tcl`), so the top's first round named the
   7 nets that its 11 SRAM input delay cells had changed as open; they
