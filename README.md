@@ -135,6 +135,12 @@ order and the seed port's boundary" and "Hit latency to the solver",
   route and holds every trunk run over 20 um to Metal4 and above after
   its routes, or stops (`flow/scripts/route_checks.tcl`; section 2);
   `make clock-tree` passes.
+- The clock stage of its own that was tried first, after each routed
+  database, stays in the tree outside the build as
+  `flow/retired/clock_routes.tcl`, as run at commit `c85fddf` (where it
+  was `flow/scripts/clock_routes.tcl`); its routes laid kept trunk nets
+  again (run record "Clock pins at the typical corner and the trunk's
+  layers", section 1).
 - The partition's rebuilds from its final stage gave the same DEF,
   netlist, SPEF and views each time.  The top's stages run again when any
   of the partition's four views changes, not only its LEF
