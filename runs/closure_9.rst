@@ -202,9 +202,12 @@ empty build folder (``clean_9e6520f``), at nice 10, at the same time as the
 top's rounds in the working build.  It built the partition from synthesis
 to its views in 1 h 25 min, and its DEF, netlist, SDC, SPEF (but its
 ``*DATE`` line), LEF and three Liberty views are identical to those of the
-working build's ``rtp_partition_eco_10``.  It had reached the top's
-detailed route when this record was written; the top's stages, the two
-whole runs and the own checks were still ahead.  At ``9e6520f``
+working build's ``rtp_partition_eco_10``.  The top's routed base followed
+in 1 h 56 min (synthesis to its final report), with DEF, netlist, SDC and
+SPEF identical to those of ``himlung_rtp_stage_6``, the working build's
+base.  It was in the top's first ECO round when this record was written;
+the second round, the two whole runs and the own checks were still
+ahead.  At ``9e6520f``
 ``signoff/pending`` still held the two rows that ``409cdeb`` removed, so
 its top run would fail the clocks check on the row with nothing under
 it.

@@ -40,8 +40,9 @@ utilization` and `make latency` fail on them and every other own check
 passes.  No `make signoff` from a clean checkout has run to its end on
 these layouts: they come from the working build, where the top's rounds
 and the own checks were run with `make -o` on the partition's stamps;
-a clean checkout's build rebuilt the partition identically and had not
-reached the top's sign-off (section "Closed and open").
+a clean checkout's build rebuilt the partition and the top's routed base
+identically and had not reached the top's ECO rounds' end or either
+sign-off run (section "Closed and open").
 
 A configuration takes effect in event order without draining the
 partitions, the seed port stops at its own event boundary while no filter
@@ -212,8 +213,11 @@ What is open:
   in an empty build folder (`clean_9e6520f`, started at the same time as
   the top's rounds) rebuilt the partition in 1 h 25 min with the same
   DEF, netlist, SDC, SPEF (but its `*DATE` line), LEF and three views as
-  the working build; it had reached the top's detailed route when this
-  was written, and its own checks and the top's run lie hours beyond.
+  the working build, and the top's routed base (synthesis to final
+  report) in a further 1 h 56 min with the same DEF, netlist, SDC and
+  SPEF as the working build's `himlung_rtp_stage_6`.  It was in the top's
+  first ECO round when this was written; the second round, the two whole
+  runs and the own checks were still ahead.
   At `9e6520f` `signoff/pending` still held the two rows that the top's
   clocks check and `make clock-tree` no longer fail on, and the top's
   clocks check fails on a row with nothing under it, so that run's top
@@ -342,7 +346,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 `make ci` passed through `.ci/run` as one command in a fresh clone with
-an empty HOME on `6ce9f6a` in 25 minutes 38 seconds (`ci_6ce9f6a`).
+an empty HOME on `d998c59` in 18 minutes 49 seconds, beside the
+clean checkout's build at nice 10 (`ci_d998c59`).
 
 It compares the project with the locked limits, regenerates and compares the
 test cases, runs the model's unit tests, checks in a four-state Icarus
