@@ -205,11 +205,13 @@ to its views in 1 h 25 min, and its DEF, netlist, SDC, SPEF (but its
 working build's ``rtp_partition_eco_10``.  The top's routed base followed
 in 1 h 56 min (synthesis to its final report), with DEF, netlist, SDC and
 SPEF identical to those of ``himlung_rtp_stage_6``, the working build's
-base, and the top's first ECO round with DEF, netlist, SDC and SPEF
-identical to those of ``himlung_rtp_eco_8``; its partition round, at the
-version of ``9e6520f``, read 112.9 ps before and 113.5 ps after and
-inserted nothing.  It was in the top's second round when this record was
-written; the two whole runs and the own checks were still ahead.  At ``9e6520f``
+base, and the top's two ECO rounds with DEF, netlist, SDC and SPEF
+identical to those of ``himlung_rtp_eco_8`` and ``himlung_rtp_eco2_8``,
+and the top's LEF and three Liberty views identical too, 2 h 36 min after
+the start.  Its partition round, at the version of ``9e6520f``, read
+112.9 ps before and 113.5 ps after and inserted nothing.  Its top's whole
+run had started when this record was written; it cannot give SIGNOFF
+PASS (below), and the own checks were still ahead.  At ``9e6520f``
 ``signoff/pending`` still held the two rows that ``409cdeb`` removed, so
 its top run would fail the clocks check on the row with nothing under
 it.

@@ -40,9 +40,9 @@ utilization` and `make latency` fail on them and every other own check
 passes.  No `make signoff` from a clean checkout has run to its end on
 these layouts: they come from the working build, where the top's rounds
 and the own checks were run with `make -o` on the partition's stamps;
-a clean checkout's build rebuilt the partition, the top's routed base
-and the top's first ECO round identically and had not reached the
-second round's end or either sign-off run (section "Closed and open").
+a clean checkout's build of `9e6520f` from an empty folder rebuilt both
+handed-off layouts and their views identically, and its sign-off runs
+and own checks had not ended (section "Closed and open").
 
 A configuration takes effect in event order without draining the
 partitions, the seed port stops at its own event boundary while no filter
@@ -215,10 +215,12 @@ What is open:
   DEF, netlist, SDC, SPEF (but its `*DATE` line), LEF and three views as
   the working build, and the top's routed base (synthesis to final
   report) in a further 1 h 56 min with the same DEF, netlist, SDC and
-  SPEF as the working build's `himlung_rtp_stage_6`, and the top's first
-  ECO round with the same DEF, netlist, SDC and SPEF as
-  `himlung_rtp_eco_8`.  It was in the top's second round when this was
-  written; the two whole runs and the own checks were still ahead.
+  SPEF as the working build's `himlung_rtp_stage_6`, and both ECO rounds
+  with the same DEF, netlist, SDC and SPEF as `himlung_rtp_eco_8` and
+  `himlung_rtp_eco2_8`, and the same top LEF and three views: the
+  committed files rebuild both handed-off layouts from an empty folder,
+  in 2 h 36 min to the top's views.  Its top's whole run had started
+  when this was written, and its own checks were still ahead.
   At `9e6520f` `signoff/pending` still held the two rows that the top's
   clocks check and `make clock-tree` no longer fail on, and the top's
   clocks check fails on a row with nothing under it, so that run's top
